@@ -1,0 +1,219 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : zconv ports, registers and tap link
+.. ----------------------------------------------------------------------------
+
+==================
+zconv interface
+==================
+
+1 Overview
+==========
+
+``zconv`` has two sample ports on ``clk``, a tap link from the fading
+generator on ``clk``, a register port on ``cfg_clk``, and scan. Samples enter
+as one 64-bit beat every fifth cycle and leave the same way, and the block
+holds its whole datapath for a cycle whenever an input beat misses its slot
+or the output is not allowed to advance. The tick, frame and latency
+definitions are those of the specification, section 3.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed below. Budgets count from the mean clock arrival at the
+port registers. Every input is driven by ``BUFx4_ASAP7_75t_R``, every output
+drives 5 fF, and the sample outputs drive 10 fF.
+
+==================  ====  =====  =====================  ===========  =======================  ===========
+Port                Dir   Width  Edge                   Clock        Input or output delay    Reset value
+==================  ====  =====  =====================  ===========  =======================  ===========
+``clk``             in    1      north                  (clock)
+``cfg_clk``         in    1      north                  (clock)
+``rst_n``           in    1      north                  asynchronous
+``cfg_rst_n``       in    1      north                  asynchronous
+``sin_valid``       in    1      west                   ``clk``      330 ps
+``sin_data``        in    64     west                   ``clk``      330 ps
+``sin_ready``       out   1      west                   ``clk``      330 ps                   0
+``sout_valid``      out   1      east, lower leg        ``clk``      410 ps                   0
+``sout_data``       out   64     east, lower leg        ``clk``      410 ps                   0
+``sout_ready``      in    1      east, lower leg        ``clk``      410 ps
+``tap_valid``       in    1      both notch edges       ``clk``      285 ps
+``tap_data``        in    48     both notch edges       ``clk``      285 ps
+``tap_ready``       out   1      notch                  ``clk``      285 ps                   0
+``reg_req``         in    1      north                  ``cfg_clk``  4.5 ns
+``reg_we``          in    1      north                  ``cfg_clk``  4.5 ns
+``reg_addr``        in    8      north                  ``cfg_clk``  4.5 ns
+``reg_wdata``       in    32     north                  ``cfg_clk``  4.5 ns
+``reg_ack``         out   1      north                  ``cfg_clk``  4.5 ns                   0
+``reg_rdata``       out   32     north                  ``cfg_clk``  4.5 ns                   0
+``scan_en``         in    1      west, north of samples both, shift  1.5 ns
+``scan_in``         in    24     west, north of samples both, shift  1.5 ns
+``scan_out``        out   24     west, north of samples both, shift  1.5 ns
+==================  ====  =====  =====================  ===========  =======================  ===========
+
+``scan_en`` is low in function mode. ``scan_out`` carries the last flip-flop
+of each chain once the chains are stitched in the layout, and is tied low in
+the RTL.
+
+2.2 Samples
+-----------
+
+A beat packs transmit antenna 0 I in bits 15 to 0, its Q in bits 31 to 16,
+antenna 1 I in bits 47 to 32 and its Q in bits 63 to 48. The output packs
+receive antennas 0 and 1 the same way. Input beat ``k`` is the ``k``-th beat
+accepted since the datapath left reset, and output beat ``q`` the ``q``-th beat
+presented.
+
+The input port is valid/ready. A beat is accepted in a cycle with
+``sin_valid`` and ``sin_ready`` both high. ``sin_ready`` is a register. It is
+high while the input register is empty and the datapath runs, so after a
+beat is accepted it stays low until that beat is consumed at its slot. The
+sender may raise ``sin_valid`` at any time and hold it until acceptance.
+
+The output port is valid/ready with one rule that differs from common use.
+``sout_valid`` rises when a beat is loaded and stays high with the beat until
+a cycle with ``sout_ready`` high. ``sout_ready`` is also the permission for
+the datapath to advance. A low ``sout_ready`` holds the whole datapath in the
+next cycle, whether a beat is waiting or not, so the receiver must not wait
+for ``sout_valid`` before raising ``sout_ready``. For one beat every fifth
+cycle it must keep ``sout_ready`` high between beats. A receiver that raises
+it for one cycle per beat holds the block for four cycles of every five.
+
+With ``sin_valid`` and ``sout_ready`` held high, one beat is accepted and one
+presented every five cycles.
+
+2.3 Tap link
+------------
+
+The tap link is valid/ready on ``clk`` and is never held. A word is accepted
+in a cycle with ``tap_valid`` and ``tap_ready`` both high. ``tap_ready`` is a
+register that is low while the core is in reset or clearing memory, and from
+an accepted commit until the frame boundary that applies it.
+
+The word formats are given below. Fields not listed are ignored.
+
+=======  ==============  =================================================
+Bits     Entry write     Commit
+=======  ==============  =================================================
+47       0               1
+46       carrier (0 A)
+44:40    entry 0 to 31
+33:24    delay 0 to 1023
+23:12    coefficient Q
+11:0     coefficient I
+1:0                      carrier mask (bit 0 A, bit 1 B)
+=======  ==============  =================================================
+
+An entry write goes to the shadow set of its carrier. Carrier B's entries 16
+to 31 are stored and never read. A commit swaps the active and shadow sets of
+each carrier in its mask at the next frame boundary. A commit with an empty
+mask waits for the boundary and swaps nothing. The first frame that uses a
+committed set is ``floor(n / 32)``, where ``n`` is the number of input beats
+accepted before the cycle in which ``tap_ready`` returns high.
+
+2.4 Register port
+-----------------
+
+The register port is a four-phase request and acknowledge on ``cfg_clk``. The
+host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
+and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and the
+block lowers ``reg_ack`` in a later cycle. For a read, ``reg_rdata`` is valid
+while ``reg_ack`` is high, and it is 0 otherwise.
+
+A read or a write of a register that the core does not use is acknowledged
+within two cycles. A write of ``CTRL``, ``NCO_A``, ``NCO_B`` or ``TAPS`` is
+acknowledged once the core holds the value as pending, which takes about
+three ``cfg_clk`` and three ``clk`` cycles each way. While the core is in
+reset, such a write is stored and acknowledged at once, because the core
+receives every register when it leaves reset.
+
+3 Registers
+===========
+
+The registers are listed below. Addresses are byte addresses of 32-bit
+registers. Reads of unused bits and unused addresses return 0, and writes to
+them have no effect.
+
+=======  ==========  ====  ============  ==========================================================
+Address  Name        Type  Reset value   Fields
+=======  ==========  ====  ============  ==========================================================
+0x00     ``ID``      RO    0x5A43_0001   block identifier
+0x04     ``CTRL``    RW    0x0000_0003   bit 0 ``EN_A``, bit 1 ``EN_B``: carrier enabled in the output
+0x08     ``NCO_A``   RW    0x0000_0000   carrier A frequency word, 2^32 is 245.76 MHz
+0x0C     ``NCO_B``   RW    0x0000_0000   carrier B frequency word
+0x10     ``TAPS``    RW    0x0000_0408   bits 3:0 ``TAPS_A``, bits 10:8 ``TAPS_B``
+0x20     ``STATUS``  RO    0x0000_0000   see below
+=======  ==========  ====  ============  ==========================================================
+
+``TAPS_A`` values above 8 act as 8, and ``TAPS_B`` values above 4 act as 4. The
+value written is what is read back.
+
+``CTRL``, ``NCO_A``, ``NCO_B`` and ``TAPS`` take effect at a frame boundary,
+as the specification, section 6, describes. The register file reads back
+its own copy, which after a register-file reset alone differs from the
+settings that the core keeps until each register is written again.
+
+``STATUS`` is a copy of core state that the status crossing refreshes about
+every 40 ``cfg_clk`` cycles. Its fields are listed below.
+
+=======  ================  ==============================================================
+Bits     Field             Meaning
+=======  ================  ==============================================================
+0        ``RUN``           the datapath has left reset and the clear is over
+1        ``SET_A``         active tap set of carrier A
+2        ``SET_B``         active tap set of carrier B
+15:8     ``UPDATES``       number of frame boundaries at which a setting changed, modulo 256
+31:16    ``UPDATE_FRAME``  frame from which the latest change is in use, modulo 2^16
+=======  ================  ==============================================================
+
+Settings that arrive before tick 0 are in use from frame 0 and are not
+counted in ``UPDATES``.
+
+4 Resets
+========
+
+The behaviour at each port while a domain is in reset is given below.
+Section 7 of the specification describes the sequence.
+
+=================  =================================================  =================================================
+Port               ``rst_n`` low (core reset)                         ``cfg_rst_n`` low (register-file reset)
+=================  =================================================  =================================================
+``sin_ready``      low, and until the clear and settings are done     unaffected
+``sout_valid``     low, a waiting beat is dropped                     unaffected
+``tap_ready``      low, and until the clear is done                   unaffected
+``reg_ack``        writes of core registers are acknowledged at once  low, requests are not accepted
+``STATUS.RUN``     0                                                  reads return 0 until the next status refresh
+=================  =================================================  =================================================
+
+5 Meeting requests
+==================
+
+The outcome wherever two requests can meet on one address or resource is
+given below. Where the order is free, the table says so.
+
+=====================================================  ==================================================================
+Case                                                   Outcome
+=====================================================  ==================================================================
+Register write while an earlier write is in flight     cannot happen, because the earlier write is not acknowledged
+                                                       until the core holds it
+Two writes of one register within a frame              the later value is used at the boundary
+A write that reaches the core in a boundary's cycle    the order is free. It takes effect at that boundary or the next,
+                                                       and ``STATUS.UPDATE_FRAME`` tells which
+Tap entry write at a commit                            cannot happen, because ``tap_ready`` is low from the commit until
+                                                       the swap
+Commit during the memory clear                         cannot happen, because ``tap_ready`` is low during the clear
+Core reset during a register write                     the write is stored and acknowledged, and the core receives it
+                                                       with every other register when it leaves reset
+Register-file reset during a register write            the write is abandoned without acknowledge. The order is free:
+                                                       the core may or may not have taken the value. The host writes
+                                                       again after the reset
+Register-file reset while the core resends settings    the resend stops, and restarts with the reset values once the
+                                                       register-file reset ends
+Core reset during a sample or tap transfer             beats in the input and output registers and tap sets are dropped
+Access in the first cycle after a reset ends           served normally. After ``cfg_rst_n`` rises the register port
+                                                       takes a request in the next ``cfg_clk`` cycle. After ``rst_n``
+                                                       rises the sample and tap ports stay not ready until the clear
+                                                       and settings are done
+=====================================================  ==================================================================

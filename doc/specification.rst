@@ -1,0 +1,540 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : zconv functional and physical specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+zconv channel convolver specification
+=====================================
+
+1 Design
+========
+
+``zconv`` applies a 2x2 MIMO fading channel to two aggregated carriers of a
+channel emulator. Two transmit antennas enter at 245.76 Msps. Each carrier is
+mixed to baseband and decimated into a history memory, up to 32 taps of the
+active tap set are convolved against that history, and the result is
+interpolated, remixed and summed into two receive antennas at 245.76 Msps.
+Carrier A runs at 122.88 Msps and carrier B at 30.72 Msps.
+
+The block runs on one core clock ``clk`` of 1.2288 GHz (813.8 ps), ten times
+the carrier A rate, and a register port on ``cfg_clk`` (100 MHz, unrelated).
+It is hardened flat in ASAP7 as the level ``zconv``, which is also the name of
+the top module. The chip carries eight copies, one per antenna pair.
+
+The history banking and the coefficient broadcast follow the bank-level engine
+of "CD-PIM: A High-Bandwidth and Compute-Efficient LPDDR5-Based PIM for
+Low-Batch LLM Acceleration on Edge-Device" (Sections III-A and III-C). Each
+carrier's history is split into an even and an odd bank that are addressed
+independently, so a window of consecutive samples is read in one cycle, and
+one coefficient is broadcast to every lane against that window.
+
+2 Units
+=======
+
+Every unit is one module in its own file under ``rtl/``. Macros, clock gates
+and synchronizers sit behind wrappers. The units are listed below in data-flow
+order.
+
+=================  ===================  =========================================================
+Unit               Module               Function
+=================  ===================  =========================================================
+Input port         ``zconv_sin``        input register, ``sin_ready``
+Hold control       ``zconv_hold``       registered hold decision and its eight copies
+Channelizer        ``zconv_chan``       NCO mix, halfband decimation, narrowing to 12 bits
+History writer     ``zconv_hist_wr``    packs five samples a word, bank writes, bank clear
+History bank       ``zconv_hist_bank``  wrapper of ``fakeram_256x128`` with its clock gate
+Window rotator     ``zconv_rotator``    picks four samples from an even and an odd word
+Tap store          ``zconv_taps``       wrapper of ``fakeregfile_64x64``, link writes, commit
+Sequencer          ``zconv_seq``        160-tick frame schedule, tap and bank read addresses
+MAC lane           ``zconv_mac_lane``   complex multiply-accumulate, one product per tick
+Synthesis          ``zconv_synth``      halfband interpolation, NCO remix, carrier sum
+Output port        ``zconv_sout``       output register, ``sout_valid``
+Register file      ``zconv_regs``       register port, crossings, settings in the core
+Reset control      ``zconv_rstctl``     reset synchronizers, memory clear, datapath reset
+Sine table         ``zconv_sine_rom``   quarter-wave sine table of the NCOs
+Clock gate         ``zconv_icg``        wrapper of the ``ICGx*`` cell
+Synchronizer       ``zconv_sync``       two-stage synchronizer
+=================  ===================  =========================================================
+
+LANES is the sizing parameter of the lanes and is 4. The frame of section 4
+needs exactly four lanes. At three lanes it needs 224 ticks, and a fifth lane
+would leave four of twenty A slots and one of five B slots idle.
+
+3 Ticks and the hold
+====================
+
+3.1 Ticks
+---------
+
+A tick is a core cycle in which the datapath advances. Every datapath
+register, the bank clocks and the tap stores' read clocks are gated by a copy
+of the hold register, so the datapath is a function of its inputs counted in
+ticks and never of the cycles between them. A frame is 160 ticks, which is 32
+input beats. Tick 0 is the first tick after the datapath leaves reset
+(section 7). Frame ``f`` holds ticks ``160f`` to ``160f + 159``. Within a frame
+the position ``t`` runs from 0 to 159, and the beat phase is ``t mod 5``.
+
+Input beat ``k`` (counted from 0 after reset) is consumed at the end of tick
+``5k``. Output beat ``q`` is loaded into the output register at the end of tick
+``5q + 240``. The latency from the consumption of a beat to the load of the
+beat with the same index is therefore 240 ticks, on both carriers and in every
+run from reset. Section 5.7 adds the filters' group delay.
+
+3.2 Hold
+--------
+
+The datapath holds for one cycle when an input beat misses its slot or
+``sout_ready`` is low. The decision is registered once from the pins, and
+each of eight copies computes the same function:
+
+``hold(c+1) = run(c+1) and ((slot(c+1) and empty(c+1)) or not sout_ready(c))``
+
+``slot`` is true when the beat phase of the next tick is 0, ``empty`` is true
+when the input register holds no beat, and ``run`` is false from the
+assertion of any core reset until the datapath starts (section 7). The input
+register takes a beat when ``sin_valid`` and ``sin_ready`` are both high and
+empties at the end of a tick of phase 0. ``sin_ready`` is high only while that
+register is empty and the datapath runs. Because the register stays full
+through an output hold, no beat is lost, and input and output freeze together.
+
+The output register loads at its slot and keeps ``sout_valid`` high until
+the transfer. A load comes five ticks after the previous one, and at most one
+tick passes between a low ``sout_ready`` and the hold it causes, so no output
+beat is overwritten. ``sout_ready`` is an advance permission. It must not wait
+for ``sout_valid``, and it must stay high between beats for the full rate
+(interface, section 2.2).
+
+Forcing the hold low while ``run`` is false lets the gated clocks run during
+reset and memory clear, so every gated register sees its synchronous reset
+even when ``sout_ready`` is low throughout the reset.
+
+The copies sit near the inside corner of the L and each drives the clock-gate
+enables and register enables of one region in the next cycle.
+
+=====  ==================================================================
+Copy   Region
+=====  ==================================================================
+0      input port, channelizer carrier A and the mixers
+1      channelizer carrier B stages
+2      history writer and the carrier A banks
+3      carrier B banks and the rotators
+4      sequencer, tap store read clocks, settings
+5      MAC lanes
+6      synthesis
+7      output port and the hold's own beat counter
+=====  ==================================================================
+
+A macro registers its read, so it must stop with its stage. Each bank's
+``clk`` and each tap store's ``rclk`` therefore come through a clock gate
+enabled by the copy of its stage. ``ce_in`` is never used to pause a macro,
+because its read data is undefined while it is low. The tap link and the tap
+stores' write side do not hold. They write only the shadow set, which is not
+read before the swap.
+
+4 Frame and schedule
+====================
+
+In one frame each transmit antenna gives 16 samples on carrier A and 4 on
+carrier B. For one window of four consecutive receive samples of one receive
+antenna, the sequencer issues one tap per tick over both transmit antennas,
+so each lane sums both paths into its receive sample. The issue order within
+the frame is given below, with ``r`` the receive antenna, ``w`` the window,
+``a`` the transmit antenna and ``k`` the tap.
+
+==============  ==================================================  =====================================
+Ticks           Work                                                Order
+==============  ==================================================  =====================================
+0 to 127        carrier A, 2 r x 4 w x (2 a x 8 k)                  ``t = 64r + 16w + 8a + k``
+128 to 143      carrier B, 2 r x 1 w x (2 a x 4 k)                  ``t = 128 + 8r + 4a + k``
+144 to 159      no tap issued                                       history writes of carrier A
+==============  ==================================================  =====================================
+
+A history write uses a carrier's banks only in ticks where that carrier's
+banks are not read: carrier A in ticks 128 to 159 and carrier B in ticks 0 to
+127 and 144 to 159. Carrier A needs at most 8 words a frame and has 32 such
+ticks, and carrier B needs at most 2 words and has 144.
+
+Taps at or beyond the tap count of their carrier (section 6) add nothing to
+the accumulator, so the schedule never changes.
+
+5 Datapath
+==========
+
+5.1 Formats and narrowing
+-------------------------
+
+Samples and coefficients are two's complement. Every narrowing by ``s`` bits
+to ``n`` bits is ``sat_n((x + 2^(s-1)) >> s)``, where ``>>`` is an arithmetic
+shift (floor) and ``sat_n`` clamps to ``-2^(n-1)`` and ``2^(n-1) - 1``. This
+rounds half up. No accumulator wraps, because every one is sized for its
+worst case.
+
+5.2 NCO
+-------
+
+Each carrier ``c`` has a 32-bit frequency word ``F_c`` (section 6) and two
+32-bit phase accumulators, one for the mix and one for the remix. Both start
+at 0 when the datapath leaves reset.
+
+* Mix: the phase of input beat ``k`` is ``P_c[k]``, with ``P_c[0] = 0`` and
+  ``P_c[k+1] = P_c[k] + F_c`` modulo 2^32, where ``F_c`` is the word in use in
+  frame ``floor(k / 32)`` (the frame of tick ``5k``).
+* Remix: the phase of output beat ``q`` is ``R_c[q]``, with ``R_c[0] = 0`` and
+  ``R_c[q+1] = R_c[q] + F_c`` modulo 2^32, where ``F_c`` is the word in use in
+  frame ``floor((q + 47) / 32)`` (the frame of tick ``5q + 235``).
+
+With a constant word, the remix phase trails the mix phase of the same beat
+index by a constant, so a tone passes a unit tap with a fixed phase.
+
+The sine and cosine of a phase use its top 12 bits ``p``. The quarter table
+holds ``Q[i] = round(32767 sin(pi i / 2048))`` for ``i`` from 0 to 1024, and
+the full tables are:
+
+=====================  ===================  ===================
+``p``                  ``S(p)``             ``C(p)``
+=====================  ===================  ===================
+0 to 1024              ``Q[p]``             ``S((p + 1024) mod 4096)``
+1025 to 2048           ``Q[2048 - p]``
+2049 to 3072           ``-Q[p - 2048]``
+3073 to 4095           ``-Q[4096 - p]``
+=====================  ===================  ===================
+
+``zconv_sine_rom.v`` is generated from this rule by ``model/gen_sine_rom.tcl``.
+
+5.3 Mix
+-------
+
+Input beat ``k`` carries ``x_a[k] = xi + j xq`` for transmit antenna ``a``
+(16-bit I and Q). With ``C`` and ``S`` of ``P_c[k]``, the mixed sample of
+carrier ``c`` is narrowed by 15 bits to 16 bits:
+
+``ui = narrow(xi C + xq S)``, ``uq = narrow(xq C - xi S)``
+
+5.4 Decimation
+--------------
+
+Every filter is a halfband with coefficients scaled by 2^17. A filter of
+length ``N`` has ``h[G] = 65536`` at its centre ``G = (N - 1) / 2``,
+``h[G - m] = h[G + m] = a_j`` for odd ``m = 2j - 1``, and zero at the other
+even offsets. The coefficients come from a least-squares design of the
+passband given, quantized so that the coefficients sum to exactly 2^17. The
+stopband is the passband mirrored about a quarter of the input rate, and the
+rejection below is measured on the quantized coefficients.
+
+======  ======  ==========  ===========================  ========================================================
+Filter  ``N``   ``G``       Passband (of input rate)     ``a_1`` to ``a_K``
+======  ======  ==========  ===========================  ========================================================
+HA      43      21          0.2 (49.15 MHz), 64.0 dB     41435, -13083, 7033, -4246, 2622, -1588, 918, -493, 238, -96, 28
+HB1     7       3           0.0366 (9 MHz), 80.2 dB      37006, -4238
+HB2     11      5           0.0733 (9 MHz), 77.1 dB      38762, -6972, 978
+HB3     19      9           0.1465 (9 MHz), 63.1 dB      40507, -10631, 3845, -1175, 222
+======  ======  ==========  ===========================  ========================================================
+
+A decimating stage with input ``u`` gives ``v[m] = sum over i of h[i] u[2m + 1 - i]``,
+with ``u`` zero before index 0. The sums are exact.
+
+* Carrier A: ``s_A[m]`` is the HA sum narrowed by 21 bits to 12 bits.
+* Carrier B: ``w1`` is the HB1 sum of the mixed samples narrowed by 17 bits to
+  16 bits, ``w2`` the HB2 sum of ``w1`` narrowed the same way, and ``s_B[m]``
+  the HB3 sum of ``w2`` narrowed by 21 bits to 12 bits.
+
+The 12-bit samples ``s_c,a[m]`` are the history. Sample ``m`` of carrier A
+needs input beat ``2m + 1`` and of carrier B input beat ``8m + 7``.
+
+5.5 History
+-----------
+
+Each carrier has an even and an odd ``fakeram_256x128`` bank. A word holds
+five consecutive samples of one antenna, sample ``5w + j`` in bits
+``24j + 23`` to ``24j``, with I in the low 12 bits and Q in the high 12 bits.
+Bits 127 to 120 are written zero. The history of each antenna is a ring of 256
+words, so sample ``m`` lies in word ``floor(m / 5) mod 256`` at offset
+``m mod 5``, and 1,280 samples are kept (10.4 us on A, 41.7 us on B). A bank
+address is ``{antenna, word[7:1]}``, and ``word[0]`` selects the bank. A window
+of four samples that starts at any offset spans at most two consecutive words,
+one even and one odd, so one read of each bank always covers it, and the
+rotator picks four of the ten samples.
+
+The history writer collects the five samples of a word and writes the word in
+the next tick in which its carrier's banks are free. A sample of carrier A
+reaches the writer no later than tick ``10m + 45`` and of carrier B no later
+than ``40m + 135``.
+
+5.6 Convolution
+---------------
+
+A tap entry holds a complex coefficient ``c`` (12-bit I and Q, 2048 is 1.0)
+and a delay ``d`` from 0 to 1023 in samples of its carrier. In frame ``f`` lane
+``l`` of window ``w`` of receive antenna ``r`` accumulates
+
+``acc = sum over a, k < T_c of c[r, a, k] s_c,a[n - d[r, a, k] - D_c]``
+
+with ``n = 16f + 4w + l`` on carrier A (``w`` from 0 to 3) and ``n = 4f + l``
+on carrier B, and ``s`` zero at negative indices. The offsets are
+``D_A = 57`` and ``D_B = 8`` samples. The products are complex
+(``ci si - cq sq``, ``ci sq + cq si``), each fits 25 bits, and the sum of 16
+fits 29 bits. The receive sample ``y_c,r[n]`` is ``acc`` narrowed by 7 bits to
+16 bits, so a coefficient of 1.0 on a full-scale 12-bit sample gives a
+full-scale 16-bit sample.
+
+The delay is stored as a word count ``d div 5`` (8 bits) and an offset
+``d mod 5`` (3 bits), split once when the tap link writes the entry, so the
+address step per tick is a subtraction with one borrow. Every delay from 0 to
+1023 reads the sample it names, because a frame reads samples no newer than
+``16f + 15 - D_A`` (or ``4f + 3 - D_B``), which are written before the frame's
+reads start, and no older than ``16f - 1023 - D_A`` (or ``4f - 1023 - D_B``),
+which the 1,280-sample ring still holds. Section 12 derives the margins.
+
+5.7 Synthesis
+-------------
+
+Each receive antenna of each carrier is interpolated back to 245.76 Msps by
+the same filters in reverse order. An interpolating stage with input ``y``
+gives ``z[q] = sum over i of h[i] y'[q - i]``, with ``y'[2n] = y[n]`` and
+``y'`` zero at odd indices and before index 0. Each stage output is narrowed
+by 16 bits to 16 bits, which restores the gain of 2 lost to the zeros.
+
+* Carrier A: ``z_A`` is HA applied to ``y_A``.
+* Carrier B: HB3 applied to ``y_B``, then HB2, then HB1, giving ``z_B``.
+
+With ``C`` and ``S`` of ``R_c[q]`` and the enables ``e_c`` (0 or 1) in use in
+frame ``floor((q + 47) / 32)``, output beat ``q`` of receive antenna ``r`` is
+
+``oi = narrow(sum over c of e_c (zi C - zq S))``, ``oq = narrow(sum over c of e_c (zi S + zq C))``
+
+narrowed by 15 bits to 16 bits.
+
+The offsets ``D_A`` and ``D_B`` give both carriers the same group delay. An
+impulse at input beat ``k0`` through a unit tap of delay 0 peaks at output
+beat ``k0 + 41 + 2 D_A`` on carrier A (for even ``k0``) and
+``k0 + 91 + 8 D_B`` on carrier B (for ``k0 mod 8 = 6``), both ``k0 + 155``.
+With the 240 ticks of section 3.1 the peak leaves 1,015 ticks (826 ns) after
+the impulse is consumed.
+
+6 Settings and taps
+===================
+
+The register file (interface, section 3) holds the carrier enables, the NCO
+words and the tap counts. The core keeps a pending and an active copy. A
+register write that reaches the core changes only that register's pending
+copy, and at the end of the last tick of a frame every pending value becomes
+active, so a setting takes effect at a frame boundary. Before tick 0 the
+active copy follows the pending one. ``STATUS`` reports the frame from which
+the latest change is in use.
+
+Each carrier's tap store holds two sets of 32 entries, set 0 at entries 0 to
+31 and set 1 at entries 32 to 63. One set is active and the other is the
+shadow. Entry ``e`` of a set is ``16r + 8a + k`` on carrier A and
+``8r + 4a + k`` on carrier B, whose entries 16 to 31 are unused. The tap
+count ``T_A`` runs from 0 to 8 and ``T_B`` from 0 to 4.
+
+A tap link word writes one shadow entry, or commits the shadow sets of the
+carriers in its mask. A commit takes effect at the next frame boundary, and
+``tap_ready`` stays low from the accepted commit until then, so no write can
+meet the swap. After the swap the old active set is the shadow, and the
+generator must rewrite every entry it uses before the next commit. The frame
+that first uses a committed set is ``floor(n / 32)``, where ``n`` is the number
+of input beats accepted before ``tap_ready`` returns high.
+
+A stored entry holds the coefficient I in bits 11 to 0, Q in bits 23 to 12,
+the delay offset in bits 26 to 24 and the word count in bits 34 to 27.
+
+7 Clocks, resets and modes
+==========================
+
+The two clocks are unrelated. In shift mode both run at 5 ns from the tester.
+
+=============  ============  ==========  ==========================================
+Clock          Function      Shift       Contents
+=============  ============  ==========  ==========================================
+``clk``        813.8 ps      5 ns        all but the register file's host side
+``cfg_clk``    10 ns         5 ns        register port, register file, its crossings
+=============  ============  ==========  ==========================================
+
+Register writes reach the core through a four-phase handshake. The register
+file holds the address and value of one register and raises a level request,
+which is synchronized in two stages. The core copies the held pair when it
+sees the request rise (a qualified crossing) and returns an acknowledge the
+same way. A toggle is not used, because a reset of one side alone would create
+or hide an edge depending on the number of earlier writes. Status returns
+through a second handshake of the same kind. Each crossing has a maximum delay
+of one core period with clock latency ignored, and no hold check.
+
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pins. Each
+passes a two-stage synchronizer in its own domain and then a pipelined,
+replicated synchronous reset, and each domain's reset state is synchronized
+into the other. No flip-flop has an asynchronous reset, because the ASAP7
+scan flip-flops have none, so each clock must run during its reset.
+
+A core reset (``rst_n`` low) works as follows.
+
+1. ``sin_ready``, ``tap_ready`` and ``sout_valid`` fall, the hold copies are
+   forced low and the datapath is held in reset. Beats in the input and
+   output registers are dropped.
+2. When the reset ends, the four banks and both tap stores are written to
+   zero over 256 ticks, and set 0 becomes active on both carriers.
+3. The core asks the register file for its settings, which sends every
+   writable register and then an end marker. A core reset alone therefore
+   keeps the programmed settings.
+4. When the clear is over and the end marker has arrived, the datapath leaves
+   reset, ``sin_ready`` and ``tap_ready`` rise, and the next tick is tick 0.
+
+A register-file reset (``cfg_rst_n`` low) returns every register of the
+register file to its reset value and holds ``reg_ack`` low. The core ignores
+the request line while it sees the register file in reset, keeps its settings,
+and raises no update. Reads after the reset return the register file's reset
+values until each register is written again, and a write after it changes only
+the register written.
+
+No port accepts a transfer while the logic behind it is in reset or clearing
+memory.
+
+The modes are ``func`` and ``shift``. Every flip-flop is scanned, in 24
+chains stitched in placement order on ``scan_en``, ``scan_in[23:0]`` and
+``scan_out[23:0]``. The ``cfg_clk`` flip-flops form their own chain, so no
+chain changes clock, and no chain ends on the first stage of a synchronizer.
+Datapath registers are gated by ``ICGx*`` cells through ``zconv_icg``, with
+the enable from a hold copy and the test enable on ``scan_en``.
+
+8 Memories
+==========
+
+The six macros are the kit's. Both have a typical Liberty view only, so
+paths through them carry a 10% derate, and every figure that rests on them is
+an estimate.
+
+===========================================================  =====================  ==============  ======================================
+Instance                                                     Macro                  Size (um)       Use
+===========================================================  =====================  ==============  ======================================
+``u_hist_a_even``, ``u_hist_a_odd``, ``u_hist_b_even``,      ``fakeram_256x128``    16.72 x 84.0    five samples of one antenna a word
+``u_hist_b_odd``
+``u_taps_a``, ``u_taps_b``                                   ``fakeregfile_64x64``  8.36 x 28.0     two tap sets, bits 34 to 0 used
+===========================================================  =====================  ==============  ======================================
+
+The kit's simulation models are unfit. The bank model ORs each write into the
+old word and drives its output unknown while ``ce_in`` is low, and the tap
+store model has the wrong ports. The project's own models in
+``rtl/models/`` are written from the LEF and Liberty pins, with a plain
+overwrite, the old word returned by a read of an address written in the same
+cycle, and the output held while the macro is not clocked.
+
+9 Floorplan
+===========
+
+The outline is an L. Its box has a width ``W`` of 1.6 times its height
+``H``, and the fading generator's notch takes the part east of ``0.5 W`` and
+north of ``0.3 H``, which is 35% of the box. The L is sized for 53%
+utilization, counted as cells, taps and macros over the L's core. The box is
+set by one value in the flow's settings and corrected from the first
+synthesis (runs record).
+
+The regions follow the data flow from the west edge to the east end of the
+lower leg. They are placement guides, not fences.
+
+=============  =================================  ==================================================
+Region         Place                              Contents
+=============  =================================  ==================================================
+West strip     x < 0.1 W, full height             samples in and the channelizer
+North strip    0.1 W to 0.5 W, above the banks    register file, crossings, reset synchronizers
+Bank row       0.1 W to 0.5 W, top edge 10 um     four banks paired about two 12 um channels that
+               below the north edge               hold the rotators
+MAC field      0.1 W to 0.45 W, y < 0.4 H         lanes, accumulators, sequencer, the channelizer's
+                                                  later B stages at its west end
+Inside corner  around (0.5 W, 0.3 H)              hold control, tap link register, both tap stores
+Lower leg      x > 0.5 W, y < 0.3 H               synthesis and samples out
+=============  =================================  ==================================================
+
+``u_hist_a_even`` and ``u_hist_b_even`` are placed MY with pins east, and
+``u_hist_a_odd`` and ``u_hist_b_odd`` R0 with pins west, so each pair faces its
+channel. No macro is rotated. The rotators send four samples south to the MAC
+field, and the coefficient broadcast starts at the tap stores by the inside
+corner and runs west, so the two do not meet at the corner. Macros keep a 2 um
+halo.
+
+Signals use M1 to M7, and M8 and M9 carry only power. VDD and VSS run on the
+M1 and M2 rails, M5 and M6 straps that also cross the macros' M4 supply pins,
+and an M8 and M9 mesh joined to M6 through via stacks. The static drop is at
+most 2% per rail at the workload's power, with 3 mW for each bank and 1 mW for
+each tap store added. The grid is fed at bump sites, a VDD and a VSS bump
+every 50 um on M9.
+
+10 Timing budgets
+=================
+
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also
+checked at FF. Setup uncertainty is 3% of the period (24.4 ps) and hold
+uncertainty 8 ps. The port budgets are given in the interface, section 2.
+
+The hold net sets the floorplan. Its budgets at the slow corner are listed
+below, after the setup uncertainty, about 60 ps of clock-to-output of an LVT
+scan flip-flop, about 45 ps of clock-gate enable setup, 40 to 70 ps by which a
+gate's clock leads its registers, and 5% OCV. They are the expected values of
+the routed report of the hold net.
+
+=========================================  ==============  ============
+Path                                       Distance (um)   Budget (ps)
+=========================================  ==============  ============
+``sout_ready`` pin to the hold copies      about 160       about 325
+``sin_valid`` pin to the hold copies       about 130       about 410
+hold copy to the farthest clock-gate       up to 230       590 to 620
+hold copy to a bank's clock-gate enable    about 185       about 620
+=========================================  ==============  ============
+
+The other single-cycle loops are the lane accumulator, the tap delay to bank
+address step (registered between the tap read and the address), and the NCO
+phase accumulators. A bank read takes 218 ps from the clock in Liberty, so
+its data is registered before the rotator.
+
+LVT is the first Vt, so flip-flops and clock buffers are LVT. RVT is free,
+and SLVT is used only where LVT misses, on at most 32% of cells.
+
+11 Size
+=======
+
+The planned size by unit is given below. The first synthesis checks it, and
+the runs record compares it.
+
+===========================================  =======
+Part                                         Cells
+===========================================  =======
+Channelizer                                  12,000
+History writer and rotators                  3,000
+Sequencer, hold, tap link                    2,000
+MAC array at 4 lanes                         10,000
+Synthesis                                    12,000
+Register file and crossings                  2,000
+Clock tree, repair and hold buffers          9,000
+Total                                        50,000
+===========================================  =======
+
+12 Derived margins
+==================
+
+The history offsets follow from the arrival bounds of section 5.5. The newest
+sample that frame ``f`` reads on carrier A is ``16f + 15 - 57 = 16f - 42``. Its
+word is complete once sample ``16f - 38`` arrives, no later than tick
+``160f - 335``, and it is written in the free ticks 128 to 159 of frame
+``f - 1`` at the latest. On carrier B the newest sample read is ``4f - 5``,
+whose word is complete by tick ``160f - 5 + 100`` at the latest and is written
+in ticks 0 to 127 of frame ``f``, before the B reads at tick 128.
+
+The oldest sample read on carrier A is ``16f - 1080``. When frame ``f`` reads,
+the newest word written ends no later than sample ``16f + 4``, so the ring
+holds samples from ``16f - 1275`` on, which leaves 195 samples spare. On
+carrier B the oldest is ``4f - 1031`` against a ring that starts at about
+``4f - 1272``.
+
+The offsets are then set for equal latency. With the group delays ``G`` of
+section 5.4, the peak of a unit tap lies at ``2 G_HA - 1 + 2 D_A = 41 + 2 D_A``
+beats on carrier A and at ``2 (G_HB1 + 2 G_HB2 + 4 G_HB3) - 7 + 8 D_B = 91 + 8 D_B``
+beats on carrier B. ``D_B = 8`` is the smallest value that covers carrier B's
+write and arrival bounds with margin, and ``D_A = 25 + 4 D_B = 57`` makes both
+155 beats.
+
+Output beat ``q`` is loaded at tick ``5q + 240``. It needs ``y_A`` up to
+``floor(q / 2)`` and ``y_B`` up to ``floor(q / 8)``. The lanes deliver a
+window's four samples no later than 15 ticks after its last tap, which is by
+tick ``160f + 64r + 16w + 30`` on carrier A and ``160f + 136 + 8r + 14`` on
+carrier B. The synthesis therefore has at least 146 ticks for carrier A and 82
+for carrier B from a window to the load of the first output beat that needs
+it.
