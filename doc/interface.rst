@@ -26,32 +26,32 @@ The ports are listed below. Budgets count from the mean clock arrival at the
 port registers. Every input is driven by ``BUFx4_ASAP7_75t_R``, every output
 drives 5 fF, and the sample outputs drive 10 fF.
 
-==================  ====  =====  =====================  ===========  =======================  ===========
-Port                Dir   Width  Edge                   Clock        Input or output delay    Reset value
-==================  ====  =====  =====================  ===========  =======================  ===========
-``clk``             in    1      north                  (clock)
-``cfg_clk``         in    1      north                  (clock)
-``rst_n``           in    1      north                  asynchronous
-``cfg_rst_n``       in    1      north                  asynchronous
-``sin_valid``       in    1      west                   ``clk``      330 ps
-``sin_data``        in    64     west                   ``clk``      330 ps
-``sin_ready``       out   1      west                   ``clk``      330 ps                   0
-``sout_valid``      out   1      east, lower leg        ``clk``      410 ps                   0
-``sout_data``       out   64     east, lower leg        ``clk``      410 ps                   0
-``sout_ready``      in    1      east, lower leg        ``clk``      410 ps
-``tap_valid``       in    1      both notch edges       ``clk``      285 ps
-``tap_data``        in    48     both notch edges       ``clk``      285 ps
-``tap_ready``       out   1      notch                  ``clk``      285 ps                   0
-``reg_req``         in    1      north                  ``cfg_clk``  4.5 ns
-``reg_we``          in    1      north                  ``cfg_clk``  4.5 ns
-``reg_addr``        in    8      north                  ``cfg_clk``  4.5 ns
-``reg_wdata``       in    32     north                  ``cfg_clk``  4.5 ns
-``reg_ack``         out   1      north                  ``cfg_clk``  4.5 ns                   0
-``reg_rdata``       out   32     north                  ``cfg_clk``  4.5 ns                   0
-``scan_en``         in    1      west, north of samples both, shift  1.5 ns
-``scan_in``         in    24     west, north of samples both, shift  1.5 ns
-``scan_out``        out   24     west, north of samples both, shift  1.5 ns
-==================  ====  =====  =====================  ===========  =======================  ===========
+==============  ===  =====  ======================  ============  =====================  ===========
+Port            Dir  Width  Edge                    Clock         Input or output delay  Reset value
+==============  ===  =====  ======================  ============  =====================  ===========
+``clk``         in   1      north                   (clock)
+``cfg_clk``     in   1      north                   (clock)
+``rst_n``       in   1      north                   asynchronous
+``cfg_rst_n``   in   1      north                   asynchronous
+``sin_valid``   in   1      west                    ``clk``       330 ps
+``sin_data``    in   64     west                    ``clk``       330 ps
+``sin_ready``   out  1      west                    ``clk``       330 ps                 0
+``sout_valid``  out  1      east, lower leg         ``clk``       410 ps                 0
+``sout_data``   out  64     east, lower leg         ``clk``       410 ps                 0
+``sout_ready``  in   1      east, lower leg         ``clk``       410 ps
+``tap_valid``   in   1      both notch edges        ``clk``       285 ps
+``tap_data``    in   48     both notch edges        ``clk``       285 ps
+``tap_ready``   out  1      notch                   ``clk``       285 ps                 0
+``reg_req``     in   1      north                   ``cfg_clk``   4.5 ns
+``reg_we``      in   1      north                   ``cfg_clk``   4.5 ns
+``reg_addr``    in   8      north                   ``cfg_clk``   4.5 ns
+``reg_wdata``   in   32     north                   ``cfg_clk``   4.5 ns
+``reg_ack``     out  1      north                   ``cfg_clk``   4.5 ns                 0
+``reg_rdata``   out  32     north                   ``cfg_clk``   4.5 ns                 0
+``scan_en``     in   1      west, north of samples  both, shift   1.5 ns
+``scan_in``     in   24     west, north of samples  both, shift   1.5 ns
+``scan_out``    out  24     west, north of samples  both, shift   1.5 ns                 0
+==============  ===  =====  ======================  ============  =====================  ===========
 
 ``scan_en`` is low in function mode. ``scan_out`` carries the last flip-flop
 of each chain once the chains are stitched in the layout, and is tied low in
@@ -94,17 +94,17 @@ an accepted commit until the frame boundary that applies it.
 
 The word formats are given below. Fields not listed are ignored.
 
-=======  ==============  =================================================
-Bits     Entry write     Commit
-=======  ==============  =================================================
-47       0               1
+=======  ================  =================================================
+Bits     Entry write       Commit
+=======  ================  =================================================
+47       0                 1
 46       carrier (0 A)
 44:40    entry 0 to 31
 33:24    delay 0 to 1023
 23:12    coefficient Q
 11:0     coefficient I
-1:0                      carrier mask (bit 0 A, bit 1 B)
-=======  ==============  =================================================
+1:0                        carrier mask (bit 0 A, bit 1 B)
+=======  ================  =================================================
 
 An entry write goes to the shadow set of its carrier. Carrier B's entries 16
 to 31 are stored and never read. A commit swaps the active and shadow sets of
@@ -126,8 +126,8 @@ A read or a write of a register that the core does not use is acknowledged
 within two cycles. A write of ``CTRL``, ``NCO_A``, ``NCO_B`` or ``TAPS`` is
 acknowledged once the core holds the value as pending, which takes about
 three ``cfg_clk`` and three ``clk`` cycles each way. While the core is in
-reset, such a write is stored and acknowledged at once, because the core
-receives every register when it leaves reset.
+reset or clearing memory, such a write is stored and acknowledged at once,
+because the core receives every register when the clear ends.
 
 3 Registers
 ===========
@@ -155,8 +155,8 @@ as the specification, section 6, describes. The register file reads back
 its own copy, which after a register-file reset alone differs from the
 settings that the core keeps until each register is written again.
 
-``STATUS`` is a copy of core state that the status crossing refreshes about
-every 40 ``cfg_clk`` cycles. Its fields are listed below.
+``STATUS`` is a copy of core state that the status crossing refreshes at
+least every 80 ``cfg_clk`` cycles. Its fields are listed below.
 
 =======  ================  ==============================================================
 Bits     Field             Meaning
@@ -183,7 +183,7 @@ Port               ``rst_n`` low (core reset)                         ``cfg_rst_
 ``sin_ready``      low, and until the clear and settings are done     unaffected
 ``sout_valid``     low, a waiting beat is dropped                     unaffected
 ``tap_ready``      low, and until the clear is done                   unaffected
-``reg_ack``        writes of core registers are acknowledged at once  low, requests are not accepted
+``reg_ack``        writes of core registers are acknowledged at once  low from the third cycle, requests are not accepted
 ``STATUS.RUN``     0                                                  reads return 0 until the next status refresh
 =================  =================================================  =================================================
 
@@ -212,8 +212,9 @@ Register-file reset during a register write            the write is abandoned wi
 Register-file reset while the core resends settings    the resend stops, and restarts with the reset values once the
                                                        register-file reset ends
 Core reset during a sample or tap transfer             beats in the input and output registers and tap sets are dropped
-Access in the first cycle after a reset ends           served normally. After ``cfg_rst_n`` rises the register port
-                                                       takes a request in the next ``cfg_clk`` cycle. After ``rst_n``
+Access in the first cycle after a reset ends           served normally. A request raised in the first ``cfg_clk``
+                                                       cycle after ``cfg_rst_n`` rises is held by the host and
+                                                       acknowledged once the reset synchronizer releases. After ``rst_n``
                                                        rises the sample and tap ports stay not ready until the clear
                                                        and settings are done
 =====================================================  ==================================================================
