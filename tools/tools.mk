@@ -1,0 +1,58 @@
+# ==============================================================================
+# tools.mk : tool commands, threads and paths of the zconv flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Threads
+# ------------------------------------------------------------------------------
+THREADS        ?= 4
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_TOOL     := gatesyn
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_VERSION   = $(shell $(SYNTH_TOOL) --version)
+
+# synth_run OUT_DIR RTL_FILES SDC_FILES
+synth_run = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
+	TOP=$(TOP) MACROS="$(MACROS)" RTL_FILES="$(2)" SDC_FILES="$(3)" \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout: the router takes OpenROAD's Tcl
+# ------------------------------------------------------------------------------
+LAYOUT_TOOL    := laypnr
+LAYOUT_VERSION  = $(shell $(LAYOUT_TOOL) --version)
+
+# layout_run SCRIPT LOG
+layout_run = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Pictures: the router draws none, so OpenROAD makes them
+# ------------------------------------------------------------------------------
+PICTURE_TOOL   := QT_QPA_PLATFORM=offscreen openroad
+picture_run = $(PICTURE_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Simulation and equivalence
+# ------------------------------------------------------------------------------
+SIM_TOOL       := poppy
+EQUIV_TOOL     := eqcheck
+
+# ------------------------------------------------------------------------------
+# Open tools
+# ------------------------------------------------------------------------------
+OPENROAD       := openroad
+SIGNOFF        := signoff
