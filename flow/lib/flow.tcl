@@ -1,0 +1,324 @@
+# ==============================================================================
+# flow.tcl : procedures common to the zconv layout stages
+# ==============================================================================
+
+proc flow_fail {message} {
+    puts "FLOW FAIL: $message"
+    exit 1
+}
+
+proc snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+
+proc microns {dbu} {
+    expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# ------------------------------------------------------------------------------
+# Reading
+# ------------------------------------------------------------------------------
+proc read_libraries {} {
+    global platform_dir lib_corner lib_flavours macro_masters
+    foreach flavour $lib_flavours {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${lib_corner}_nldm_*.lib*] 0]
+        }
+    }
+    foreach master $macro_masters {
+        read_liberty $platform_dir/lib/NLDM/$master.lib
+    }
+}
+
+# Every warning while the constraints are read (a pattern that matches
+# nothing, a command that does nothing) stops the stage.
+proc read_constraints {} {
+    global sdc_files
+    foreach sdc $sdc_files {
+        tee -variable messages -quiet [list read_sdc $sdc]
+        foreach line [split $messages "\n"] {
+            if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
+                flow_fail "constraints $sdc: [string trim $line]"
+            }
+        }
+    }
+}
+
+proc load_stage {name} {
+    global results_dir
+    read_db $results_dir/$name.odb
+    read_libraries
+    read_constraints
+}
+
+proc save_stage {name} {
+    global results_dir
+    write_db $results_dir/$name.odb
+    write_def $results_dir/$name.def
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+proc find_macro {master suffix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match "*$suffix*" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        flow_fail "expected one $master named *$suffix*, found [llength $found]"
+    }
+    return [lindex $found 0]
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+proc check_supply_pins {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                if {$open < 10} { puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+                incr open
+            }
+        }
+    }
+    if {$open} { flow_fail "$open supply pins unconnected" }
+}
+
+proc check_macro_places {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [dbu 0.001]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { flow_fail "macro $name is not fixed" }
+        set box [$inst getBBox]
+        set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign $coords x1 y1 x2 y2
+        if {$x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax]} {
+            flow_fail "macro $name lies outside the die"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} { flow_fail "macro $name is off the manufacturing grid" }
+        foreach {other others} $boxes {
+            lassign $others a1 b1 a2 b2
+            set halo [dbu $macro_halo]
+            if {$x1 < $a2 + 2 * $halo && $a1 < $x2 + 2 * $halo && $y1 < $b2 + 2 * $halo && $b1 < $y2 + 2 * $halo} {
+                flow_fail "macros $name and $other overlap with their halos"
+            }
+        }
+        lappend boxes $name $coords
+    }
+}
+
+# Endpoints without a check and inputs without a delay fail, except those
+# that a set_max_delay bounds, as on the asynchronous reset pins.
+proc check_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints -no_input_delay > $report
+    set file [open $report]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    set loose {}
+    foreach line $lines {
+        if {[string match Warning* $line]} continue
+        set name [string trim $line]
+        if {$name eq ""} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] && [get_property $port direction] eq "input"} {
+            tee -variable paths -quiet [list report_checks -from $port -format end]
+        } else {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} { set pin $port }
+            tee -variable paths -quiet [list report_checks -to $pin -format end]
+        }
+        if {![string match "*group path delay*" $paths]} { lappend loose $name }
+    }
+    if {[llength $loose]} {
+        flow_fail "[llength $loose] unconstrained ports or endpoints: [lrange $loose 0 9]"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Cuts the supply wires back to the edges of a keep-out box that touches the
+# die's north-east corner. Wires running along x end at its west edge, wires
+# running along y end at its south edge, and vias centred inside it go. A rail
+# centred on the south edge stays, since it serves the row below.
+proc trim_supply_wires {left bottom} {
+    set block  [ord::get_db_block]
+    set left   [dbu $left]
+    set bottom [dbu $bottom]
+    set trimmed 0
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                set x1 [$box xMin]
+                set y1 [$box yMin]
+                set x2 [$box xMax]
+                set y2 [$box yMax]
+                if {$x2 <= $left || $y2 <= $bottom} continue
+                if {[$box isVia]} {
+                    if {($x1 + $x2) / 2 > $left && ($y1 + $y2) / 2 > $bottom} {
+                        odb::dbSBox_destroy $box
+                        incr trimmed
+                    }
+                    continue
+                }
+                set shape [$box getWireShapeType]
+                if {$shape eq "FOLLOWPIN" && ($y1 + $y2) / 2 <= $bottom} continue
+                set layer [$box getTechLayer]
+                if {$x2 - $x1 >= $y2 - $y1} {
+                    set x2 $left
+                } else {
+                    set y2 $bottom
+                }
+                odb::dbSBox_destroy $box
+                if {$x2 > $x1 && $y2 > $y1} {
+                    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+                }
+                incr trimmed
+            }
+        }
+        foreach bterm [[$block findNet $name] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set boxes {}
+                set cut 0
+                foreach box [$bpin getBoxes] {
+                    set x1 [$box xMin]
+                    set y1 [$box yMin]
+                    set x2 [$box xMax]
+                    set y2 [$box yMax]
+                    if {$x2 > $left && $y2 > $bottom} {
+                        if {$x2 - $x1 >= $y2 - $y1} { set x2 $left } else { set y2 $bottom }
+                        set cut 1
+                    }
+                    if {$x2 > $x1 && $y2 > $y1} { lappend boxes [list [$box getTechLayer] $x1 $y1 $x2 $y2] }
+                }
+                if {!$cut} continue
+                odb::dbBPin_destroy $bpin
+                if {![llength $boxes]} continue
+                set trimmed_pin [odb::dbBPin_create $bterm]
+                foreach box $boxes { odb::dbBox_create $trimmed_pin {*}$box }
+                $trimmed_pin setPlacementStatus FIRM
+                incr trimmed
+            }
+        }
+    }
+    return $trimmed
+}
+
+# Every path between the two clocks must fall under a crossing's bound; a
+# path timed in a clock's own group is a crossing that the constraints miss.
+proc check_crossings {clocks} {
+    set missed {}
+    foreach from $clocks {
+        foreach to $clocks {
+            if {$from eq $to} continue
+            tee -variable paths -quiet [list report_checks -from [get_clocks $from] -to [get_clocks $to] \
+                -format end -group_path_count 3 -path_delay max]
+            set group ""
+            foreach line [split $paths "\n"] {
+                if {[regexp {group (.+)$} $line -> group]} continue
+                if {$group ne "path delay" && [regexp {^(\S+) .*\((MET|VIOLATED)\)} $line -> endpoint]} {
+                    lappend missed "$from to $to at $endpoint"
+                }
+            }
+        }
+    }
+    if {[llength $missed]} {
+        flow_fail "crossings without a bound: [join $missed {; }]"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# First region, in the order of the table, whose box holds the point
+proc region_of {regions x y} {
+    foreach {name box modules} $regions {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { return $name }
+    }
+    return other
+}
+
+# Cell area by region over the row area left to it, and the share of each
+# region's own registers that landed inside it.
+proc report_region_density {regions file} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach {name box modules} $regions { lappend names $name }
+    lappend names other
+    foreach name $names {
+        set free($name) 0.0
+        set used($name) 0.0
+        set own($name) 0
+        set home($name) 0
+    }
+
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set height [microns [expr {[$box yMax] - [$box yMin]}]]
+        set open [list [list [microns [$box xMin]] [microns [$box xMax]]]]
+        foreach {name region modules} $regions {
+            lassign $region x1 y1 x2 y2
+            if {$y < $y1 || $y >= $y2} continue
+            set rest {}
+            foreach piece $open {
+                lassign $piece a b
+                set low [expr {max($a, $x1)}]
+                set high [expr {min($b, $x2)}]
+                if {$high <= $low} { lappend rest $piece; continue }
+                set free($name) [expr {$free($name) + ($high - $low) * $height}]
+                if {$low > $a} { lappend rest [list $a $low] }
+                if {$high < $b} { lappend rest [list $high $b] }
+            }
+            set open $rest
+        }
+        foreach piece $open {
+            set free(other) [expr {$free(other) + ([lindex $piece 1] - [lindex $piece 0]) * $height}]
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$inst getBBox]
+        set name [region_of $regions [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                                     [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set used($name) [expr {$used($name) + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {![$master isSequential]} continue
+        foreach {region box modules} $regions {
+            foreach pattern $modules {
+                if {[string match $pattern [$inst getName]]} {
+                    incr own($region)
+                    if {$name eq $region} { incr home($region) }
+                    break
+                }
+            }
+        }
+    }
+
+    set out [open $file w]
+    puts $out [format "%-14s %10s %10s %8s %14s" region free_um2 cells_um2 density own_registers]
+    foreach name $names {
+        set density [expr {$free($name) > 0 ? 100 * $used($name) / $free($name) : 0}]
+        set share [expr {$own($name) ? [format "%d/%d" $home($name) $own($name)] : "-"}]
+        puts $out [format "%-14s %10.0f %10.0f %7.1f%% %14s" $name $free($name) $used($name) $density $share]
+    }
+    close $out
+}

@@ -1,0 +1,15 @@
+# ==============================================================================
+# picture.tcl : picture of a zconv layout from its DEF
+# ==============================================================================
+source $::env(FLOW_DIR)/setup.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
+read_def $::env(PICTURE_DEF)
+
+# cells and macros over the upper supply straps
+save_image -width 1600 \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    $::env(PICTURE)

@@ -1,0 +1,223 @@
+# ==============================================================================
+# place.tcl : zconv global placement, scan chains and legal placement
+# ==============================================================================
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_LIB)/flow.tcl
+
+load_stage floorplan
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $layout_dont_use
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+
+# The clock port behind a clock pin, through gates and buffers. Clock nets
+# are wide, so the port found for each net is kept.
+proc clock_port {iterm} {
+    global clock_ports
+    set first [$iterm getNet]
+    if {$first ne "NULL" && [info exists clock_ports($first)]} { return $clock_ports($first) }
+    set port ""
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} break
+        if {[llength [$net getBTerms]]} { set port [[lindex [$net getBTerms] 0] getName]; break }
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst]; break } }
+        if {$driver eq ""} break
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+        if {$iterm eq "NULL"} break
+    }
+    if {$first ne "NULL"} { set clock_ports($first) $port }
+    return $port
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [microns $x] [microns $y]
+}
+
+# scan units: one flop, or a synchronizer's stages in order
+set units(core) {}
+set units(cfg)  {}
+set partners {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[string match $sync_first_stage $name]} {
+        set partner [$block findInst [string map $sync_stage_names $name]]
+        if {$partner eq "NULL"} { flow_fail "synchronizer $name has no second stage" }
+        dict set partners [$partner getName] 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {[dict exists $partners $name]} continue
+    set members [list $inst]
+    if {[string match $sync_first_stage $name]} {
+        lappend members [$block findInst [string map $sync_stage_names $name]]
+    }
+    set domain [expr {[clock_port [$inst findITerm CLK]] eq $scan_cfg_clock ? "cfg" : "core"}]
+    lappend units($domain) [list {*}[location $inst] $members]
+}
+
+proc unit_size {unit} { llength [lindex $unit 2] }
+
+# Core chains: bands of equal flop count from south to north, each walked
+# east along its lower half and back west along its upper half, so both ends
+# lie near the scan pins on the west edge.
+set core_chains [expr {$scan_chains - 1}]
+set ordered [lsort -real -index 1 $units(core)]
+set total 0
+foreach unit $ordered { incr total [unit_size $unit] }
+set bands {}
+set band {}
+set count 0
+set index 0
+foreach unit $ordered {
+    lappend band $unit
+    incr count [unit_size $unit]
+    if {$count >= ($index + 1) * double($total) / $core_chains && $index < $core_chains - 1} {
+        lappend bands $band
+        set band {}
+        incr index
+    }
+}
+lappend bands $band
+
+set chains {}
+foreach band $bands {
+    set half [expr {[llength $band] / 2}]
+    set lower [lsort -real -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -real -decreasing -index 0 [lrange $band $half end]]
+    lappend chains [concat $lower $upper]
+}
+
+proc port_place {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+    list [microns [$box xMin]] [microns [$box yMin]]
+}
+
+# cfg_clk chain: nearest neighbour from its scan input
+set here [port_place "scan_in\[$cfg_chain\]"]
+set left $units(cfg)
+set cfg_order {}
+while {[llength $left]} {
+    set best 0
+    set best_distance 1e30
+    set position 0
+    foreach unit $left {
+        set distance [expr {abs([lindex $unit 0] - [lindex $here 0]) + abs([lindex $unit 1] - [lindex $here 1])}]
+        if {$distance < $best_distance} { set best $position; set best_distance $distance }
+        incr position
+    }
+    set unit [lindex $left $best]
+    lappend cfg_order $unit
+    set here [lrange $unit 0 1]
+    set left [lreplace $left $best $best]
+}
+
+# Core chains take the scan inputs in the order of the pins up the west edge.
+set core_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain == $cfg_chain} continue
+    lappend core_ports [list $chain [lindex [port_place "scan_in\[$chain\]"] 1]]
+}
+set port_order [lmap port [lsort -real -index 1 $core_ports] { lindex $port 0 }]
+
+# Removes a net that drives nothing, and the buffers and ties behind it
+# that then drive nothing either.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[$iterm isInputSignal]} return
+    }
+    set inputs {}
+    if {$driver ne ""} {
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master isBlock]} return
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    foreach input $inputs { remove_unloaded $input }
+}
+
+proc stitch {chain units} {
+    set block [ord::get_db_block]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops 0
+    foreach unit $units {
+        foreach inst [lindex $unit 2] {
+            [$inst findITerm SI] connect $previous
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_chain${chain}_[incr ::scan_nets]"]
+                $output connect $previous
+            }
+            incr flops
+        }
+    }
+    # The RTL ties the scan output low through a buffer. The port moves onto
+    # the chain's last output, and the tie's cone that drove it goes.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tied ne "NULL"} { remove_unloaded $tied }
+    return $flops
+}
+
+set scan_nets 0
+set lengths {}
+foreach chain $port_order chain_units $chains {
+    lappend lengths [stitch $chain $chain_units]
+}
+lappend lengths [stitch $cfg_chain $cfg_order]
+puts "scan chains: [llength $lengths], flops [join $lengths { }]"
+
+# ------------------------------------------------------------------------------
+# Repair and legal placement
+# ------------------------------------------------------------------------------
+global_connect
+estimate_parasitics -placement
+buffer_ports
+
+# buffer_ports passes over scan_en, which the function mode holds constant,
+# and the port must still see a buffer, since the enable switches in shift.
+insert_buffer -net $scan_enable -buffer_cell $port_buffer \
+    -buffer_name ${scan_enable}_input -net_name ${scan_enable}_buffered
+
+repair_design
+global_connect
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Checks and save
+# ------------------------------------------------------------------------------
+check_macro_places
+check_supply_pins
+check_constrained $results_dir/reports/place_unconstrained.rpt
+check_crossings {clk cfg_clk}
+report_region_density $regions $results_dir/reports/place_density.rpt
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+save_stage place

@@ -1,0 +1,177 @@
+# ==============================================================================
+# setup.tcl : zconv flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+# make passes the paths; the defaults serve scripts run by hand
+set top           zconv
+set platform_dir  /opt/orfs/flow/platforms/asap7
+set results_dir   build/zconv
+set netlist       build/zconv/synth/zconv.v
+set sdc_files     build/zconv/synth/zconv.sdc
+foreach {name variable} {PLATFORM_DIR platform_dir RESULTS_DIR results_dir NETLIST netlist SDC_FILES sdc_files} {
+    if {[info exists ::env($name)]} { set $variable $::env($name) }
+}
+
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [lmap flavour {L R SL} { set _ $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeregfile_64x64}
+set lib_corner    SS
+set lib_flavours  {LVT RVT SLVT}
+
+set site          asap7sc7p5t
+set site_width    0.054
+set row_height    0.270
+set tap_cell      TAPCELL_ASAP7_75t_R
+set tap_distance  25
+
+# ------------------------------------------------------------------------------
+# Floorplan: outline
+# ------------------------------------------------------------------------------
+# The box height is the one size setting; the notch, regions, macro places and
+# bump sites all follow from it. The floorplan log gives the height that meets
+# the target utilization.
+set box_height    182.0
+set box_width     [expr {1.6 * $box_height}]
+set notch_x       [expr {0.5 * $box_width}]
+set notch_y       [expr {0.3 * $box_height}]
+set core_margin   1.08
+set notch_gap     0.1
+set target_utilization 53.0
+
+# The core starts a whole number of sites and rows from the die corner, so
+# the notch corner moves onto the site and row grid, into the L.
+set notch_left    [expr {$core_margin + floor(($notch_x - $core_margin) / $site_width + 1e-9) * $site_width}]
+set notch_bottom  [expr {$core_margin + floor(($notch_y - $core_margin) / $row_height + 1e-9) * $row_height}]
+
+# ------------------------------------------------------------------------------
+# Floorplan: macros
+# ------------------------------------------------------------------------------
+set macro_halo    2.0
+set bank_channel  12.0
+set bank_top_gap  10.0
+set bank_top      [expr {$box_height - $bank_top_gap}]
+set tap_gap       10.0
+
+# instance suffix, master, orientation
+set macro_plan {
+    u_hist_a_even  fakeram_256x128    MY
+    u_hist_a_odd   fakeram_256x128    R0
+    u_hist_b_even  fakeram_256x128    MY
+    u_hist_b_odd   fakeram_256x128    R0
+    u_taps_a       fakeregfile_64x64  R0
+    u_taps_b       fakeregfile_64x64  R0
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan: regions
+# ------------------------------------------------------------------------------
+# Guides for placement and for the density report, not fences. A cell counts
+# in the first region that holds it.
+set regions [list \
+    inside_corner [list [expr {0.45 * $box_width}] [expr {0.1 * $box_height}] [expr {0.6 * $box_width}] [expr {0.4 * $box_height}]] \
+                  {u_hold* u_taps*} \
+    west_strip    [list 0 0 [expr {0.1 * $box_width}] $box_height] \
+                  {u_sin* u_chan*} \
+    north_strip   [list [expr {0.1 * $box_width}] $bank_top $notch_x $box_height] \
+                  {u_regs* u_rstctl*} \
+    bank_row      [list [expr {0.1 * $box_width}] [expr {0.4 * $box_height}] $notch_x $bank_top] \
+                  {u_hist* u_rot*} \
+    mac_field     [list [expr {0.1 * $box_width}] 0 [expr {0.45 * $box_width}] [expr {0.4 * $box_height}]] \
+                  {u_lane* u_seq* u_chan*} \
+    lower_leg     [list $notch_x 0 $box_width $notch_y] \
+                  {u_synth* u_sout*} \
+]
+
+# ------------------------------------------------------------------------------
+# Floorplan: pins
+# ------------------------------------------------------------------------------
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_pitch     0.48
+set pin_length    0.4
+
+set north_pins    {clk cfg_clk rst_n cfg_rst_n reg_*}
+set west_pins     {sin_*}
+set scan_pins     {scan_*}
+set east_pins     {sout_*}
+
+# The tap link is split over the two notch edges, nearest the inside corner.
+set notch_west_pins {tap_valid}
+set notch_south_pins {}
+for {set bit 0} {$bit < 24} {incr bit} {
+    lappend notch_west_pins  "tap_data\[$bit\]"
+    lappend notch_south_pins "tap_data\[[expr {$bit + 24}]\]"
+}
+lappend notch_south_pins tap_ready
+
+# ------------------------------------------------------------------------------
+# Floorplan: power grid
+# ------------------------------------------------------------------------------
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_signal_layer M7
+set supply_layers    {M8 M9}
+
+# layer width spacing pitch offset
+# M6 and M8 both run along x, so thin M7 straps under the M9 straps carry
+# the via stack between them; M7 has no other supply wires.
+set strap_plan {
+    M5  0.120  0.072   5.40  0.300
+    M6  0.288  0.096   5.40  0.513
+    M7  0.544  3.456   8.00  2.000
+    M8  1.600  2.400   8.00  2.000
+    M9  1.600  2.400   8.00  2.000
+}
+# pdngen's default cut pitch breaks the V6 and V8 spacing rules.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# bumps: one VDD and one VSS site every bump_pitch on M9, each fed over the
+# straps under a pad of bump_pad
+set bump_pitch      50.0
+set bump_pad        16.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Flops without a scan twin would stop the swap: the synthesis bars them.
+set scan_swap {
+    DFFHQNx1  SDFHx1
+    DFFHQNx2  SDFHx2
+    DFFHQNx3  SDFHx3
+}
+set scan_chains      24
+set cfg_chain        23
+set scan_enable      scan_en
+set scan_cfg_clock   cfg_clk
+
+# A synchronizer's stages stay together and in order in one chain, so no
+# chain ends on a first stage and the first stage feeds only the second.
+set sync_first_stage {*u_sync*stage1*}
+set sync_stage_names {stage1 stage2}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density    0.62
+set place_seed       1
+set max_displacement 20
+set port_buffer      BUFx4_ASAP7_75t_R
+
+# repair may not use these: the cells barred in synthesis, the gates, and
+# scan flops other than LVT
+set layout_dont_use {*DFFHQx4_* *DFFLQx4_* DFFHQN* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFASR* DHLx* DLLx*
+                     *x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Clock wires are priced on M5, whose resistance is far below the platform's
+# clock estimate, and the tree is built of LVT buffers.
+set clock_wire_layer  M5
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set hold_margin       10
