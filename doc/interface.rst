@@ -123,7 +123,7 @@ block lowers ``reg_ack`` in a later cycle. For a read, ``reg_rdata`` is valid
 while ``reg_ack`` is high, and it is 0 otherwise.
 
 A read or a write of a register that the core does not use is acknowledged
-within two cycles. A write of ``CTRL``, ``NCO_A``, ``NCO_B`` or ``TAPS`` is
+by the third ``cfg_clk`` edge after ``reg_req`` rises. A write of ``CTRL``, ``NCO_A``, ``NCO_B`` or ``TAPS`` is
 acknowledged once the core holds the value as pending, which takes about
 three ``cfg_clk`` and three ``clk`` cycles each way. While the core is in
 reset or clearing memory, such a write is stored and acknowledged at once,
@@ -164,12 +164,14 @@ Bits     Field             Meaning
 0        ``RUN``           the datapath has left reset and the clear is over
 1        ``SET_A``         active tap set of carrier A
 2        ``SET_B``         active tap set of carrier B
-15:8     ``UPDATES``       number of frame boundaries at which a setting changed, modulo 256
+15:8     ``UPDATES``       number of frame boundaries at which a setting in use changed, modulo 256
 31:16    ``UPDATE_FRAME``  frame from which the latest change is in use, modulo 2^16
 =======  ================  ==============================================================
 
-Settings that arrive before tick 0 are in use from frame 0 and are not
-counted in ``UPDATES``.
+A setting in use changes only when its clamped value changes, so rewriting
+a value, or changing ``TAPS_A`` from 8 to 9, is not counted. Tap commits are
+not counted. A core reset clears ``UPDATES`` and ``UPDATE_FRAME``, and the
+settings resent after it are in use from frame 0 and are not counted.
 
 4 Resets
 ========
@@ -182,7 +184,7 @@ Port               ``rst_n`` low (core reset)                         ``cfg_rst_
 =================  =================================================  =================================================
 ``sin_ready``      low, and until the clear and settings are done     unaffected
 ``sout_valid``     low, a waiting beat is dropped                     unaffected
-``tap_ready``      low, and until the clear is done                   unaffected
+``tap_ready``      low, and until the clear and settings are done     unaffected
 ``reg_ack``        writes of core registers are acknowledged at once  low from the third cycle, requests are not accepted
 ``STATUS.RUN``     0                                                  reads return 0 until the next status refresh
 =================  =================================================  =================================================

@@ -263,8 +263,8 @@ than ``40m + 135``.
 5.6 Convolution
 ---------------
 
-A tap entry holds a complex coefficient ``c`` (12-bit I and Q, 2048 is 1.0)
-and a delay ``d`` from 0 to 1023 in samples of its carrier. In frame ``f`` lane
+A tap entry holds a complex coefficient ``c`` (12-bit I and Q scaled by
+2^11, so -2048 is -1.0 and 2047 is just below 1.0) and a delay ``d`` from 0 to 1023 in samples of its carrier. In frame ``f`` lane
 ``l`` of window ``w`` of receive antenna ``r`` accumulates
 
 ``acc = sum over a, k < T_c of c[r, a, k] s_c,a[n - d[r, a, k] - D_c]``
@@ -332,7 +332,13 @@ A tap link word writes one shadow entry, or commits the shadow sets of the
 carriers in its mask. A commit takes effect at the next frame boundary, and
 ``tap_ready`` stays low from the accepted commit until then, so no write can
 meet the swap. After the swap the old active set is the shadow, and the
-generator must rewrite every entry it uses before the next commit. The frame
+generator must rewrite every entry it uses before the next commit.
+
+The reads for the first two ticks of a frame are issued in the last two
+ticks of the frame before, because a tap read and the address step each take
+a registered tick. Carrier A's tap store wrapper therefore keeps entries 0 and
+1 of both sets in flip-flops as well, written with the store, and picks the
+set for them at the boundary. The frame
 that first uses a committed set is ``floor(n / 32)``, where ``n`` is the number
 of input beats accepted before ``tap_ready`` returns high.
 
@@ -377,7 +383,10 @@ A core reset (``rst_n`` low) works as follows.
    writable register and then an end marker. A core reset alone therefore
    keeps the programmed settings.
 4. When the clear is over and the end marker has arrived, the datapath leaves
-   reset, ``sin_ready`` and ``tap_ready`` rise, and the next tick is tick 0.
+   reset and ``sin_ready`` and ``tap_ready`` rise. Tick 0 is the first tick,
+   which comes once beat 0 is in the input register. A register write that
+   arrives between the end marker and the end of tick 0 is taken by the core
+   only after tick 0, so every setting in use in frame 0 is the resent one.
 
 A register-file reset (``cfg_rst_n`` low) returns every register of the
 register file to its reset value and holds ``reg_ack`` low. The core ignores
@@ -462,7 +471,7 @@ every 50 um on M9.
 =================
 
 The slow corner is SS at 0.63 V and 100 C with 5% OCV, and hold is also
-checked at FF. Setup uncertainty is 3% of the period (24.4 ps) and hold
+checked at FF. Setup uncertainty is 3% of the period (24.5 ps) and hold
 uncertainty 8 ps. The port budgets are given in the interface, section 2.
 
 The hold net sets the floorplan. Its budgets at the slow corner are listed
