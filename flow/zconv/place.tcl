@@ -206,6 +206,13 @@ insert_buffer -net $scan_enable -buffer_cell $port_buffer \
 repair_design
 global_connect
 detailed_placement -max_displacement $max_displacement
+
+# Setup repair on placed wires, ahead of the clock tree, so the tree stage
+# starts from paths that fit the period.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin -max_utilization $place_max_utilization
+global_connect
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -159,6 +159,8 @@ set sync_stage_names {stage1 stage2}
 set place_density    0.62
 set place_seed       1
 set max_displacement 20
+set place_setup_margin 10
+set place_max_utilization 70
 set port_buffer      BUFx4_ASAP7_75t_R
 
 # repair may not use these: the cells barred in synthesis, the gates, and
