@@ -23,7 +23,7 @@ export PLATFORM_DIR
 export FLOW_DIR
 export FLOW_LIB
 
-.PHONY: all synth floorplan place picture ci-flow early floorplan-check floorplan-check-case \
+.PHONY: all ci synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
 	constraints-check-case power-sources cts route gds views signoff equiv clean FORCE
 .DELETE_ON_ERROR:
 
@@ -85,6 +85,23 @@ picture: $(RESULTS)/place.png
 
 $(RESULTS)/place.png: $(RESULTS)/place.def $(FLOW_DIR)/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(call picture_run,$(FLOW_DIR)/picture.tcl,$(RESULTS)/picture.log)
+
+# The README's picture, a reduced copy of the latest layout picture
+doc-picture: $(RESULTS)/place.png
+	convert $< -resize 720x -colors 64 doc/zconv_placed.png
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The test command of the README: the bench and coverage on the RTL, the flow
+# through placement with its gates, equivalence of the placed netlist, the
+# early sign-off of the placed DEF, and the floorplan check with its bad case.
+ci:
+	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage --out build/ci/function
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) floorplan-check floorplan-check-case constraints-check-case
 
 # ------------------------------------------------------------------------------
 # Checks

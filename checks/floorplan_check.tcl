@@ -405,7 +405,7 @@ proc loads {net {depth 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match HB* $master]} {
+        if {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} { set found [concat $found [loads [$output getNet] [expr {$depth + 1}]]] }
             }

@@ -434,8 +434,9 @@ The outline is an L. Its box has a width ``W`` of 1.6 times its height
 ``H``, and the fading generator's notch takes the part east of ``0.5 W`` and
 north of ``0.3 H``, which is 35% of the box. The L is sized for 53%
 utilization, counted as cells, taps and macros over the L's core. The box is
-set by one value in the flow's settings and corrected from the first
-synthesis (runs record).
+set by one value in the flow's settings. From the first synthesis it is
+291.2 x 182.0 um, which gives 53.2% utilization over the L at the floorplan
+(runs record r01 to r03).
 
 The regions follow the data flow from the west edge to the east end of the
 lower leg. They are placement guides, not fences.
@@ -500,21 +501,25 @@ and SLVT is used only where LVT misses, on at most 32% of cells.
 11 Size
 =======
 
-The planned size by unit is given below. The first synthesis checks it, and
-the runs record compares it.
+The plan's estimate was 50,000 placed cells. The first synthesis at LANES = 4
+counted 70,342 cells, and the table below gives the planned size by unit from
+that synthesis (runs record r01). The filters' delay lines and the kit's
+flip-flops, which have an inverted output only, account for most of the
+difference. Placement added 3,700 buffers and 5,279 taps, and the clock tree
+and hold repair are expected to add about 5,000 cells more.
 
-===========================================  =======
-Part                                         Cells
-===========================================  =======
-Channelizer                                  12,000
-History writer and rotators                  3,000
-Sequencer, hold, tap link                    2,000
-MAC array at 4 lanes                         10,000
-Synthesis                                    12,000
-Register file and crossings                  2,000
-Clock tree, repair and hold buffers          9,000
-Total                                        50,000
-===========================================  =======
+===========================================  ===============  ==============
+Part                                         First estimate   Planned (r01)
+===========================================  ===============  ==============
+Channelizer                                  12,000           21,400
+History writer and rotators                  3,000            6,300
+Sequencer, hold, tap link                    2,000            1,500
+MAC array at 4 lanes                         10,000           8,900
+Synthesis                                    12,000           30,600
+Register file, crossings, ports, reset       2,000            2,300
+Clock tree, repair and hold buffers          9,000            9,000
+Total without taps                           50,000           80,000
+===========================================  ===============  ==============
 
 12 Derived margins
 ==================

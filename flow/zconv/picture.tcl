@@ -9,7 +9,8 @@ foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
 read_def $::env(PICTURE_DEF)
 
 # cells and macros over the upper supply straps
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $::env(PICTURE)
