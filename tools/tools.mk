@@ -51,6 +51,9 @@ picture_run = $(PICTURE_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1)
 SIM_TOOL       := poppy
 EQUIV_TOOL     := eqcheck
 
+# sim_run FILE_LIST TOP LOG THREADS: four states from X, specify blocks off
+sim_run = $(SIM_TOOL) sim -nospecify --threads $(4) --seed 1 -f $(1) --top $(2) > $(3) 2>&1
+
 # ------------------------------------------------------------------------------
 # Open tools
 # ------------------------------------------------------------------------------
