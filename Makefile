@@ -129,6 +129,89 @@ constraints-check-case: $(NETLIST)
 		echo "the floorplan stage passed an unmatched constraint"; exit 1; fi
 	@grep "FLOW FAIL: constraints" $(RESULTS)/cases/unmatched_pin.log
 
+# ------------------------------------------------------------------------------
+# Scan shift, reset and Vt checks
+# ------------------------------------------------------------------------------
+.PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case vt-mix vt-mix-case
+
+CHECK_DEF     ?= $(RESULTS)/place.def
+CHECK_DIR     ?= $(RESULTS)/checks
+CHECK_CPUS    ?= 0,1
+CHECK_THREADS := 2
+CHECK_RUN     := timeout 600 taskset -c $(CHECK_CPUS)
+KIT_VERILOG   := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+MACRO_MODELS  := $(wildcard rtl/models/*.v)
+
+# The kit's models are RVT only, and a cell works alike in every Vt, so each
+# file is copied under the LVT and SLVT names as well.
+$(CHECK_DIR)/cells/cells.f: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@set -e; for flavour in R L SL; do for file in $^; do \
+		sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$file > $(@D)/$${flavour}_$$(basename $$file); \
+		echo $(@D)/$${flavour}_$$(basename $$file); done; done > $@.new
+	@mv $@.new $@
+
+# scan_prepare DEF EDIT DIR: netlist, chain trace and shift run
+define scan_prepare
+	@mkdir -p $(3)
+	@CHECK_DEF=$(1) CHECK_EDIT=$(2) CHECK_NETLIST=$(3)/netlist.v $(CHECK_RUN) $(OPENROAD) \
+		-threads $(CHECK_THREADS) -no_init -no_splash -exit checks/def_netlist.tcl > $(3)/netlist.log 2>&1 \
+		|| { tail -5 $(3)/netlist.log; exit 1; }
+	@$(CHECK_RUN) python3 checks/scan_shift.py trace --netlist $(3)/netlist.v --dir $(3) \
+		--bench checks/scan_shift_tb.sv --cells $(CHECK_DIR)/cells/cells.f --models $(MACRO_MODELS)
+	@$(CHECK_RUN) $(call sim_run,$(3)/shift.f,scan_shift_tb,$(3)/shift.log,$(CHECK_THREADS)) \
+		|| { tail -5 $(3)/shift.log; exit 1; }
+endef
+
+scan-shift: $(CHECK_DEF) $(CHECK_DIR)/cells/cells.f
+	$(call scan_prepare,$<,,$(CHECK_DIR)/scan)
+	@$(CHECK_RUN) python3 checks/scan_shift.py judge --dir $(CHECK_DIR)/scan
+
+# The check must fail on a chain that skips one flop.
+scan-shift-case: $(CHECK_DEF) $(CHECK_DIR)/cells/cells.f
+	$(call scan_prepare,$<,tests/cases/scan_skip_flop.tcl,$(CHECK_DIR)/cases/scan)
+	@if $(CHECK_RUN) python3 checks/scan_shift.py judge --dir $(CHECK_DIR)/cases/scan \
+		> $(CHECK_DIR)/cases/scan/judge.log; then echo "scan shift passed a broken chain"; exit 1; fi
+	@grep -q "^FAIL  chain 5 *shift: pattern after" $(CHECK_DIR)/cases/scan/judge.log \
+		|| { cat $(CHECK_DIR)/cases/scan/judge.log; echo "no shift failure on chain 5"; exit 1; }
+	@grep "^FAIL\|^SCAN" $(CHECK_DIR)/cases/scan/judge.log
+
+# xcheck_list LIST SWAPS: bench, RTL, macro and cell models
+define xcheck_list
+	@mkdir -p $(dir $(1))
+	@{ echo checks/reset_xcheck_tb.sv && python3 checks/design_files.py $(2) \
+		&& printf '%s\n' $(MACRO_MODELS) && cat $(CHECK_DIR)/cells/cells.f; } > $(1)
+endef
+
+reset-xcheck: $(CHECK_DIR)/cells/cells.f
+	$(call xcheck_list,$(CHECK_DIR)/reset/rtl.f,)
+	@$(CHECK_RUN) $(call sim_run,$(CHECK_DIR)/reset/rtl.f,reset_xcheck_tb,$(CHECK_DIR)/reset/rtl.log,$(CHECK_THREADS)); \
+		status=$$?; cat $(CHECK_DIR)/reset/rtl.log; \
+		test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(CHECK_DIR)/reset/rtl.log
+
+# The check must fail on an output port whose sout_valid has no reset.
+reset-xcheck-case: $(CHECK_DIR)/cells/cells.f
+	$(call xcheck_list,$(CHECK_DIR)/cases/reset/rtl.f,--swap rtl/zconv_sout.v=tests/cases/zconv_sout_no_reset.v)
+	@if $(CHECK_RUN) $(call sim_run,$(CHECK_DIR)/cases/reset/rtl.f,reset_xcheck_tb,$(CHECK_DIR)/cases/reset/rtl.log,$(CHECK_THREADS)); \
+		then echo "reset check passed an unreset sout_valid"; exit 1; fi
+	@grep -q "^RESET XCHECK FAIL" $(CHECK_DIR)/cases/reset/rtl.log \
+		&& grep -q "^FAULT sout_valid .* in core reset" $(CHECK_DIR)/cases/reset/rtl.log \
+		|| { tail -20 $(CHECK_DIR)/cases/reset/rtl.log; echo "no unknown sout_valid"; exit 1; }
+	@grep -m 2 "^FAULT" $(CHECK_DIR)/cases/reset/rtl.log; grep "faults$$" $(CHECK_DIR)/cases/reset/rtl.log
+
+vt-mix: $(CHECK_DEF)
+	@$(CHECK_RUN) python3 checks/vt_mix.py $< --macros $(MACROS)
+
+# The check must fail on a placement with too many SLVT cells.
+vt-mix-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(CHECK_RUN) python3 checks/vt_mix.py tests/cases/vt_mix_slvt.def --macros $(MACROS) \
+		> $(CHECK_DIR)/cases/vt_mix.log; then echo "Vt check passed too many SLVT cells"; exit 1; fi
+	@grep "^FAIL  SLVT on" $(CHECK_DIR)/cases/vt_mix.log || { cat $(CHECK_DIR)/cases/vt_mix.log; exit 1; }
+
 power-sources:
 	tclsh $(FLOW_DIR)/bumps.tcl > signoff/zconv_power.toml
 
