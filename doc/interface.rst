@@ -50,12 +50,13 @@ Port            Dir  Width  Edge                    Clock         Input or outpu
 ``reg_rdata``   out  32     north                   ``cfg_clk``   4.5 ns                 0
 ``scan_en``     in   1      west, north of samples  both, shift   1.5 ns
 ``scan_in``     in   24     west, north of samples  both, shift   1.5 ns
-``scan_out``    out  24     west, north of samples  both, shift   1.5 ns                 0
+``scan_out``    out  24     west, north of samples  both, shift   1.5 ns                 none
 ==============  ===  =====  ======================  ============  =====================  ===========
 
 ``scan_en`` is low in function mode. ``scan_out`` carries the last flip-flop
 of each chain once the chains are stitched in the layout, and is tied low in
-the RTL.
+the RTL. Some chains end on data registers that have no reset, so in the
+layout ``scan_out`` has no defined value during reset and in function mode.
 
 2.2 Samples
 -----------

@@ -496,7 +496,8 @@ phase accumulators. A bank read takes 218 ps from the clock in Liberty, so
 its data is registered before the rotator.
 
 LVT is the first Vt, so flip-flops and clock buffers are LVT. RVT is free,
-and SLVT is used only where LVT misses, on at most 32% of cells.
+and SLVT is used only where LVT misses, on at most 32% of cells. The share is
+counted over standard cells, without taps, fill, decap and macros.
 
 11 Size
 =======
