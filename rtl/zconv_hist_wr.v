@@ -127,12 +127,19 @@ always @(posedge gclk) begin
     end
 end
 
-always @(posedge gclk) begin
-    if (b_strobe) begin
-        b_ring0[24 * b_sample +: 24] <= b_s0;
-        b_ring1[24 * b_sample +: 24] <= b_s1;
+// Every slot is written at a constant offset, as for carrier A. A write at
+// b_sample * 24 reads back from synthesis as a negative shift, which the
+// simulator gets wrong.
+generate
+    for (slot = 0; slot < 5; slot = slot + 1) begin : g_b_ring
+        always @(posedge gclk) begin
+            if (b_strobe & (b_sample == slot)) begin
+                b_ring0[24 * slot +: 24] <= b_s0;
+                b_ring1[24 * slot +: 24] <= b_s1;
+            end
+        end
     end
-end
+endgenerate
 
 // ----------------------------------------------------------------------------
 // Carrier B writes
