@@ -181,10 +181,20 @@ module zconv_tb;
   int  source_gap_phase    = 0;
   bit  source_on           = 0;
   bit  source_impulses     = 0;
+  int  source_square       = 0;   // nonzero: full-scale square waves, this half period on I, 1.5 times it on Q
+  int  source_beats        = 0;
   bit  sin_taken           = 0;   // set by the monitor at the edge that accepted
 
   function automatic bit [63:0] next_input();
     bit [63:0] beat;
+    source_beats++;
+    if (source_square > 0) begin
+      bit [15:0] value_i;
+      bit [15:0] value_q;
+      value_i = (source_beats / source_square) % 2 == 0 ? 16'h7FFF : 16'h8000;
+      value_q = (source_beats / (source_square + source_square / 2)) % 2 == 0 ? 16'h8000 : 16'h7FFF;
+      return {value_q, value_i, value_q, value_i};
+    end
     for (int lane = 0; lane < 4; lane++) begin
       int value;
       if (source_impulses)
@@ -931,6 +941,64 @@ module zconv_tb;
     source_amplitude = 30000;
     send_taps(2'b11, 0);
     await_beats(beats_out + 500);
+    // full-scale square waves through strong taps of one sign, on rx0 for
+    // carrier A and on rx1 for carrier B
+    source_impulses = 0;
+    source_square   = 240;
+    for (int carrier = 0; carrier < 2; carrier++)
+      for (int entry = 0; entry < (carrier == 0 ? 32 : 16); entry++) begin
+        int per_antenna;
+        int k;
+        bit driven;
+        per_antenna = carrier == 0 ? 8 : 4;
+        k           = entry % per_antenna;
+        driven      = (entry / (2 * per_antenna)) == carrier;
+        if (!driven)
+          tap_queue.push_back(tap_entry_word(carrier, entry, pick(RNG_TAPS, 0, 1023), 0, 0));
+        else if (carrier == 0)
+          tap_queue.push_back(tap_entry_word(0, entry, 3 * k + entry / 8, k % 2 == 0 ? 2047 : 1800, 0));
+        else
+          tap_queue.push_back(tap_entry_word(1, entry, k, -2048, 0));
+      end
+    tap_queue.push_back(tap_commit_word(2'b11));
+    await_taps();
+    await_beats(beats_out + 1000);
+    check_lane_saturation(model.snapshots[model.snapshots.size() - 1].frame);
+  endtask
+
+  // Every lane clips at both ends on I and Q of the receive antenna that the
+  // strong taps drive. Saturated samples are read from the model.
+  task automatic check_lane_saturation(int frame);
+    bit    seen [2][4][2][2];
+    string missing;
+    for (int carrier = 0; carrier < 2; carrier++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int part = 0; part < 2; part++)
+          seen[carrier][lane][part] = '{0, 0};
+    for (int n = 16 * frame; n < model.conv_a.size(); n++)
+      for (int part = 0; part < 2; part++) begin
+        int value;
+        value = field(model.conv_a[n], 0, part);
+        if (value == 32767)  seen[0][n % 4][part][1] = 1;
+        if (value == -32768) seen[0][n % 4][part][0] = 1;
+      end
+    for (int n = 4 * frame; n < model.conv_b.size(); n++)
+      for (int part = 0; part < 2; part++) begin
+        int value;
+        value = field(model.conv_b[n], 1, part);
+        if (value == 32767)  seen[1][n % 4][part][1] = 1;
+        if (value == -32768) seen[1][n % 4][part][0] = 1;
+      end
+    missing = "";
+    for (int carrier = 0; carrier < 2; carrier++)
+      for (int lane = 0; lane < 4; lane++)
+        for (int part = 0; part < 2; part++)
+          for (int high = 0; high < 2; high++)
+            if (!seen[carrier][lane][part][high])
+              missing = {missing, $sformatf(" %s lane %0d %s %s", carrier == 0 ? "A" : "B", lane,
+                                            part == 0 ? "I" : "Q", high ? "high" : "low")};
+    if (missing != "")
+      fail({"lane narrowing not driven into saturation:", missing});
   endtask
 
   task automatic test_wrap();
@@ -1148,6 +1216,89 @@ module zconv_tb;
       @(posedge clk);
     send_taps(2'b11);
     await_beats(beats_out + 300);
+    cfg_reset_in_resend(12);
+  endtask
+
+  // Core reset with settings written while rst_n is low, which the register
+  // file stores at once and resends when the clear is over.
+  localparam bit [31:0] KEPT_CTRL  = 32'h0000_0002;
+  localparam bit [31:0] KEPT_NCO_A = 32'h0765_4321;
+  localparam bit [31:0] KEPT_NCO_B = 32'hF89A_BCDF;
+  localparam bit [31:0] KEPT_TAPS  = 32'h0000_0103;
+
+  task automatic reset_and_program();
+    if (commit_pending || reg_pending)
+      fail("core reset requested while a change is unresolved");
+    @(posedge clk);
+    #(clk_half_ns * pick(RNG_TEST, 1, 19) / 10.0);
+    rst_n = 1'b0;
+    tap_flush = 1;
+    clk_cycles(48);
+    reg_write(ADDR_CTRL, KEPT_CTRL);
+    reg_write(ADDR_NCO_A, KEPT_NCO_A);
+    reg_write(ADDR_NCO_B, KEPT_NCO_B);
+    reg_write(ADDR_TAPS, KEPT_TAPS);
+    @(posedge clk);
+    #(clk_half_ns * pick(RNG_TEST, 1, 19) / 10.0);
+    rst_n = 1'b1;
+  endtask
+
+  // cfg_rst_n falls during the resend that follows a core reset and takes
+  // effect at the third cfg_clk edge. A resend that has not raised sin_ready
+  // by then is stopped, so sin_ready must stay low until cfg_rst_n rises and
+  // frame 0 must run on the reset values. Otherwise the core keeps the written
+  // values. The offset steps back after a pass in which the end marker came
+  // first and forward otherwise, so the passes keep meeting it at that edge.
+  task automatic cfg_reset_in_resend(int passes);
+    int offset;
+    int stopped;
+    int finished;
+
+    // calibration pass without a register-file reset
+    reset_and_program();
+    offset = 0;
+    while (in_reset) begin
+      @(posedge cfg_clk);
+      offset++;
+      if (offset > 2000)
+        fail("datapath did not start after the core reset");
+    end
+    send_taps(2'b11);
+    await_beats(beats_out + 100);
+    offset = offset > 8 ? offset - 8 : 0;
+
+    // walk
+    stopped  = 0;
+    finished = 0;
+    for (int pass = 0; pass < passes; pass++) begin
+      bit started;
+      reset_and_program();
+      repeat (offset) @(posedge cfg_clk);
+      #(2.1 + pick(RNG_TEST, 0, 50) / 10.0);
+      cfg_rst_n = 1'b0;
+      repeat (3) @(posedge cfg_clk);
+      started = !in_reset || sin_ready === 1'b1;
+      repeat (6) @(posedge cfg_clk);
+      if (!started && (!in_reset || sin_ready !== 1'b0))
+        fail($sformatf("sin_ready rose during a register-file reset that began %0d cfg_clk cycles after rst_n",
+                       offset));
+      #3.7 cfg_rst_n = 1'b1;
+      rf_reset();
+      while (in_reset)
+        @(posedge clk);
+      send_taps(2'b11);
+      await_beats(beats_out + 100);
+      if (started) begin
+        finished++;
+        offset--;
+      end else begin
+        stopped++;
+        offset++;
+      end
+    end
+    $display("resend met by cfg_rst_n: %0d passes stopped it, %0d after its end", stopped, finished);
+    if (stopped == 0 || finished == 0)
+      fail("the register-file reset never straddled the end of the resend");
   endtask
 
   task automatic cfg_reset_then_write(bit [7:0] addr, bit [31:0] value);
