@@ -36,55 +36,55 @@ The findings of the first review are listed below.
      - serious
      - Each bank ``clk`` and tap store ``rclk`` is gated by the hold copy of its stage. ``ce_in`` never pauses a macro
      - bench ``holds`` (a stall at each of the 160 tick positions), ``stalls``. Macro gate enables in the routed hold-net report
-     - see section 4
+     - passes (bench); routed report open
    * - DR-2
      - With four samples a word a delay near 1023 reads an overwritten word once the latency offset is added
      - serious
      - Five samples a word, 1,280 a ring, delay split into word count and offset when written (specification, sections 5.5, 5.6 and 12)
      - bench ``wrap`` (delays 0 and 1023 on both carriers over a full wrap of both histories)
-     - see section 4
+     - passes
    * - DR-3
      - A toggle crossing creates or hides a register update when one side alone is reset
      - serious
      - Four-phase level handshake, reset states crossed both ways, full resend when the core leaves reset, requests ignored while the register file is in reset
      - bench ``reset_core`` and ``reset_cfg`` (each reset alone after an odd and an even number of writes, access in the first cycle after the reset)
-     - see section 4
+     - passes
    * - DR-4
      - Bank and tap contents survive a core reset, so old history and a half-written set reappear
      - serious
      - Banks and tap stores written to zero over 256 ticks after every core reset, ports not ready until the clear ends
      - bench ``reset_core`` (delay of 1000 or more after a mid-traffic core reset, model restarted). Four-state reset simulation
-     - see section 4
+     - passes (bench and reset check)
    * - DR-5
      - The kit's bank model ORs writes and drives X while ``ce_in`` is low, and the tap store model has the wrong ports
      - serious
      - Own models of both macros from their LEF and Liberty pins
      - bench ``wrap`` (writes every word more than once)
-     - see section 4
+     - passes
    * - DR-6
      - A fifth lane would compute nothing that the frame needs
      - serious
      - LANES is 4
      - first synthesis, cells by unit (runs record)
-     - see section 4
+     - done (r01)
    * - DR-7
      - A hold freezes the tap link while a word is being accepted, so the entry is never written
      - serious
      - The tap link and the tap stores' write side are never held
      - bench ``taps`` (sets streamed under random stalls, every entry checked through the output)
-     - see section 4
+     - passes
    * - DR-8
      - Two carriers cannot swap at one boundary
      - minor
      - The commit word carries a carrier mask
      - bench ``taps`` (one commit naming both carriers)
-     - see section 4
+     - passes
    * - DR-9
      - The west strip would be about 67% dense
      - serious
      - Regions are guides; the register file moves to the north strip
      - first placed run, density by region and picture (runs record)
-     - see section 4
+     - done (r03)
    * - DR-10
      - The hold-net budgets left out clock-to-output, gate setup and OCV
      - minor
@@ -113,23 +113,24 @@ The cases of the second reading are listed below.
      - serious
      - The hold copies are forced low from reset until the datapath starts, and the datapath except the clear logic is held in reset meanwhile (specification, section 3.2)
      - bench ``reset_core`` (core reset with ``sout_ready`` low throughout)
-     - see section 4
+     - passes
    * - SR-2
      - A framer that waits for ``sout_valid`` before raising ``sout_ready`` never receives a beat, because the datapath holds whenever ``sout_ready`` is low
      - serious
      - ``sout_ready`` is specified as an advance permission that must not wait for ``sout_valid`` (interface, section 2.2)
      - bench receiver assertion in every run (it never waits for ``sout_valid``)
-     - see section 4
+     - passes
    * - SR-3
      - After a register-file reset alone, one write could copy every reset value into the core
      - serious
      - Each request carries one register address and value, and the core  b updates only that register (specification, section 7)
      - ench ``reset_cfg`` (a write of one register after a            s register-file reset in mid-traffic)
-     - ee section 4
+     - passes
 
 
 4 State of the covering tests
 =============================
 
-The state of each cover is kept with the runs record and the README's
-results table, which name the run and the commit that produced them.
+The states above are those of the sign-off command's bench run at commit
+``5fc0a8e`` (all ten runs pass, mutants 30 of 30 and 20 of 20 caught), the
+project's four-state reset check, and the runs records r01 to r03.
