@@ -48,7 +48,9 @@ foreach sdc $::env(SDC_FILES) {
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-synthesize
+# The stages guide the equivalence proof, which found no answer in 13 minutes
+# without them.
+synthesize -stages $out_dir/stages
 
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt

@@ -34,6 +34,9 @@ synth_run = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS)
 LAYOUT_TOOL    := laypnr
 LAYOUT_VERSION  = $(shell $(LAYOUT_TOOL) --version)
 
+# The router's own options and the messages that the flow lets pass
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # layout_run SCRIPT LOG
 layout_run = $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
@@ -53,6 +56,15 @@ EQUIV_TOOL     := eqcheck
 
 # sim_run FILE_LIST TOP LOG THREADS: four states from X, specify blocks off
 sim_run = $(SIM_TOOL) sim -nospecify --threads $(4) --seed 1 -f $(1) --top $(2) > $(3) 2>&1
+
+EQUIV_SCRIPT   := tools/equiv.tcl
+
+# equiv_run DIR NETLIST RTL_FILES THREADS equal|different
+equiv_run = env TOP=$(TOP) MACROS="$(MACROS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	STAGES_DIR=$(dir $(NETLIST))stages EQUIV_DIR=$(1) EQUIV_NETLIST=$(2) RTL_FILES="$(3)" \
+	EQUIV_THREADS=$(4) EQUIV_EXPECT=$(5) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HELD="$(EQUIV_HELD)" \
+	EQUIV_REMOVED="$(EQUIV_REMOVED)" EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tclsh $(EQUIV_SCRIPT)
 
 # ------------------------------------------------------------------------------
 # Open tools
