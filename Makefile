@@ -7,6 +7,8 @@ TOP         := zconv
 MACROS      := fakeram_256x128 fakeregfile_64x64
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC    := constraints/zconv_func.sdc constraints/zconv_common.sdc
+SHIFT_SDC   := constraints/zconv_shift.sdc constraints/zconv_common.sdc
+VIEW_CORNERS := SS FF
 
 RESULTS     := build/zconv
 STAMPS      := $(RESULTS)/stamps
@@ -14,17 +16,19 @@ NETLIST     := $(RESULTS)/synth/$(TOP).v
 SYNTH_SDC   := $(RESULTS)/synth/$(TOP).sdc
 FLOW_DIR    := flow/zconv
 FLOW_LIB    := flow/lib
-FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl) tools/tools.mk
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl) tools/tools.mk $(LAYOUT_HOOKS)
 
 export RESULTS_DIR  := $(RESULTS)
 export NETLIST
 export SDC_FILES    := $(SYNTH_SDC)
+export SHIFT_SDC_FILES := $(SHIFT_SDC)
 export PLATFORM_DIR
 export FLOW_DIR
 export FLOW_LIB
+export THREADS
 
 .PHONY: all ci synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
-	constraints-check-case power-sources cts route gds views signoff equiv clean FORCE
+	constraints-check-case power-sources cts groute route final gds views signoff equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -60,6 +64,12 @@ $(NETLIST): $(STAMPS)/synth.sum
 # ------------------------------------------------------------------------------
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/place.def
+cts: $(RESULTS)/clock.def
+groute: $(RESULTS)/groute.def
+route: $(RESULTS)/route.def
+final: $(RESULTS)/final.def
+gds: $(RESULTS)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(TOP)_$(corner).lib)
 
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl,$(LAYOUT_VERSION))
@@ -74,6 +84,54 @@ $(STAMPS)/place.sum: $(RESULTS)/floorplan.odb FORCE
 $(RESULTS)/place.def: $(STAMPS)/place.sum
 	@mkdir -p $(RESULTS)/reports
 	$(call layout_run,$(FLOW_DIR)/place.tcl,$(RESULTS)/place.log)
+
+# Both modes at SS and FF from here on
+$(STAMPS)/clock.sum: $(RESULTS)/place.def FORCE
+	$(call stamp,clock,$(RESULTS)/place.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/clock.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/clock.def: $(STAMPS)/clock.sum
+	@mkdir -p $(RESULTS)/reports
+	$(call layout_run,$(FLOW_DIR)/clock.tcl,$(RESULTS)/clock.log)
+
+$(STAMPS)/groute.sum: $(RESULTS)/clock.def FORCE
+	$(call stamp,groute,$(RESULTS)/clock.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/global_route.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/groute.def: $(STAMPS)/groute.sum
+	$(call layout_run,$(FLOW_DIR)/global_route.tcl,$(RESULTS)/groute.log)
+
+$(STAMPS)/route.sum: $(RESULTS)/groute.def FORCE
+	$(call stamp,route,$(RESULTS)/groute.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/route.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/route.def: $(STAMPS)/route.sum
+	$(call layout_run,$(FLOW_DIR)/route.tcl,$(RESULTS)/route.log)
+
+$(STAMPS)/final.sum: $(RESULTS)/route.def FORCE
+	$(call stamp,final,$(RESULTS)/route.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/final.def: $(STAMPS)/final.sum
+	$(call layout_run,$(FLOW_DIR)/final.tcl,$(RESULTS)/final.log)
+
+# ------------------------------------------------------------------------------
+# GDS and views
+# ------------------------------------------------------------------------------
+CELL_FLAVOURS   := L R SL
+STREAM_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS      := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# The kit has no layout of either fake memory.
+STREAM_EMPTY    := fake.*
+KLAYOUT         ?= klayout
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW_LIB)/stream.py
+	$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$< -rd out=$@ \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" \
+		-rd gds="$(STREAM_GDS)" -rd empty='$(STREAM_EMPTY)' > $(RESULTS)/stream.log 2>&1 \
+		|| { grep -v "^Warning" $(RESULTS)/stream.log | tail -20; exit 1; }
+	@grep "^streamed" $(RESULTS)/stream.log
+
+$(RESULTS)/views/$(TOP)_%.lib: $(RESULTS)/final.def $(FLOW_DIR)/views.tcl
+	VIEW_CORNER=$* $(call layout_run,$(FLOW_DIR)/views.tcl,$(RESULTS)/views_$*.log)
 
 # Synthesis through global placement; every stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open
@@ -216,10 +274,92 @@ power-sources:
 	tclsh $(FLOW_DIR)/bumps.tcl > signoff/zconv_power.toml
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock and hold net reports on the routed layout
 # ------------------------------------------------------------------------------
-cts route gds views signoff equiv:
-	@echo "make $@: this stage is not written yet; the flow ends at placement"; exit 1
+.PHONY: clock-report clock-report-case hold-net-report hold-net-report-case
 
+FINAL_DEF  := $(RESULTS)/final.def
+FINAL_SPEF := $(RESULTS)/final.spef
+REPORTS    := $(RESULTS)/reports
+
+# report_run SCRIPT LOG EDIT
+report_run = CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_EDIT=$(3) \
+	$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
+
+clock-report: $(FINAL_DEF)
+	@$(call report_run,checks/clock_report.tcl,$(REPORTS)/clock_report.log,) \
+		|| { grep "^FAIL\|^CLOCK\|^Error" $(REPORTS)/clock_report.log; exit 1; }
+	@grep "^PASS\|^FAIL\|^INFO\|^CLOCK" $(REPORTS)/clock_report.log
+
+# The report must fail on a sample input register clocked late.
+clock-report-case: $(FINAL_DEF)
+	@if $(call report_run,checks/clock_report.tcl,$(REPORTS)/late_port_clock.log,tests/cases/late_port_clock.tcl); \
+		then echo "the clock report passed a late port register"; exit 1; fi
+	@grep -q "^FAIL  port skew sample" $(REPORTS)/late_port_clock.log \
+		|| { tail -5 $(REPORTS)/late_port_clock.log; echo "no port skew failure"; exit 1; }
+	@grep "^FAIL\|^CLOCK" $(REPORTS)/late_port_clock.log
+
+hold-net-report: $(FINAL_DEF)
+	@CHECK_REPORT=$(REPORTS)/hold_net_endpoints.rpt $(call report_run,checks/hold_net_report.tcl,$(REPORTS)/hold_net_report.log,) \
+		|| { grep "^FAIL\|^HOLD\|^Error" $(REPORTS)/hold_net_report.log; exit 1; }
+	@grep "^PASS\|^FAIL\|^INFO\|^HOLD" $(REPORTS)/hold_net_report.log
+
+# The report must fail on a hold copy whose way to a region gate is slowed.
+hold-net-report-case: $(FINAL_DEF)
+	@if $(call report_run,checks/hold_net_report.tcl,$(REPORTS)/slow_hold_net.log,tests/cases/slow_hold_net.tcl); \
+		then echo "the hold net report passed a slowed gate enable"; exit 1; fi
+	@grep -q "^FAIL  region_gates setup func SS" $(REPORTS)/slow_hold_net.log \
+		|| { tail -5 $(REPORTS)/slow_hold_net.log; echo "no setup failure at a region gate"; exit 1; }
+	@grep "^FAIL\|^HOLD" $(REPORTS)/slow_hold_net.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Every stage to GDS and the views, then the whole sign-off run.
+signoff: $(RESULTS)/final.gds views
+	$(SIGNOFF) run signoff/zconv.toml -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ------------------------------------------------------------------------------
+.PHONY: equiv-case
+
+# Function mode: scan_en is held low, and scan_out, which the RTL ties low,
+# is taken off both designs. The checker's budget runs out before the 600 s
+# timeout of CHECK_RUN, so a slow proof ends with no answer and fails.
+EQUIV_DIR     := $(RESULTS)/equiv
+EQUIV_CLOCKS  := clk cfg_clk
+EQUIV_HELD    := scan_en=0
+EQUIV_REMOVED := scan_out
+EQUIV_BUDGET  := 480
+DESIGN_FILES   = $(shell python3 checks/design_files.py)
+
+# equiv_netlist DEF EDIT NETLIST LOG
+define equiv_netlist
+	@mkdir -p $(dir $(3)) $(dir $(4))
+	@CHECK_DEF=$(1) CHECK_EDIT=$(2) CHECK_NETLIST=$(3) $(CHECK_RUN) $(OPENROAD) \
+		-threads $(CHECK_THREADS) -no_init -no_splash -exit checks/def_netlist.tcl > $(4) 2>&1 \
+		|| { tail -5 $(4); exit 1; }
+endef
+
+$(RESULTS)/place.v: $(RESULTS)/place.def
+	$(call equiv_netlist,$<,,$@,$(EQUIV_DIR)/place_netlist.log)
+
+equiv: $(RESULTS)/place.v
+	@$(CHECK_RUN) $(call equiv_run,$(EQUIV_DIR)/place,$<,$(DESIGN_FILES),$(CHECK_THREADS),equal)
+
+# The proof must fail on the placed layout with the sout_valid port buffer
+# made an inverter.
+equiv-case: $(RESULTS)/place.def
+	$(call equiv_netlist,$<,tests/cases/invert_gate.tcl,$(EQUIV_DIR)/inverted_gate.v,$(EQUIV_DIR)/inverted_gate.log)
+	@grep "^edit:" $(EQUIV_DIR)/inverted_gate.log
+	@$(CHECK_RUN) $(call equiv_run,$(EQUIV_DIR)/case,$(EQUIV_DIR)/inverted_gate.v,$(DESIGN_FILES),$(CHECK_THREADS),different) \
+		> $(EQUIV_DIR)/case.log; status=$$?; cat $(EQUIV_DIR)/case.log; test $$status -eq 0
+	@grep -q "^equivalence: difference at sout_valid" $(EQUIV_DIR)/case.log \
+		|| { echo "no difference at sout_valid"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
 clean:
 	rm -rf $(RESULTS)

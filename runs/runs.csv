@@ -2,3 +2,8 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um
 r01-synth,c8e1492,synthesis,-17,,,,,10359,first full-size synthesis: 70342 cells; estimate misses 17 ps on the sout_valid port path
 r02-place,6eddf72,placement,-47.5,,11,,,12103,first placement on the L at 53.2% without setup repair
 r03-place,cf7c47d,placement,25.1,0,28.3,,,12148,setup repair at placement with a 10 ps margin; SLVT 8.6% of cells
+r04-cts,5a960db,clock tree,17.1,0,9.9,,,12435,both modes at SS and FF with a cfg_clk tree 260 ps short of clk and shift hold at -268 ps before repair
+r05-cts,5a960db,clock tree,11.1,0,10.0,,,12417,15 buffers at the cfg_clk root and shift hold at -30 ps before repair
+r06-groute,5a960db,global route,11.6,0,10.0,5,,12468,25% held back on M6 left 5 gcell edges over u_taps_a one track short
+r07-route,5a960db,detailed route,10.1,0,10.0,0,48,12459,10% held back on M6 and 48 Rect Only markers on M3 along the notch edge
+r08-route,5a960db,extracted,6.4,0,7.2,0,0,12459,M3 fill patches kept at the notch and sign-off slack of +19.1 ps setup at SS and +7.8 ps hold at FF

@@ -2,6 +2,14 @@
 # flow.tcl : procedures common to the zconv layout stages
 # ==============================================================================
 
+# The router's own options and messages come from the make include.
+set clock_tree_options {}
+set passed_sdc_messages {}
+set passed_second_sdc_messages {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc flow_fail {message} {
     puts "FLOW FAIL: $message"
     exit 1
@@ -22,30 +30,69 @@ proc dbu {microns} {
 # ------------------------------------------------------------------------------
 # Reading
 # ------------------------------------------------------------------------------
-proc read_libraries {} {
-    global platform_dir lib_corner lib_flavours macro_masters
+proc library_files {corner} {
+    global platform_dir lib_flavours macro_masters
+    set files {}
     foreach flavour $lib_flavours {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
-            read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${lib_corner}_nldm_*.lib*] 0]
+            lappend files [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
         }
     }
     foreach master $macro_masters {
-        read_liberty $platform_dir/lib/NLDM/$master.lib
+        lappend files $platform_dir/lib/NLDM/$master.lib
     }
+    return $files
+}
+
+proc read_libraries {} {
+    global lib_corner
+    foreach file [library_files $lib_corner] { read_liberty $file }
 }
 
 # Every warning while the constraints are read (a pattern that matches
-# nothing, a command that does nothing) stops the stage.
-proc read_constraints {} {
-    global sdc_files
-    foreach sdc $sdc_files {
-        tee -variable messages -quiet [list read_sdc $sdc]
-        foreach line [split $messages "\n"] {
-            if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
-                flow_fail "constraints $sdc: [string trim $line]"
-            }
+# nothing, a command that does nothing) stops the stage, but for those that
+# the make include lets pass.
+proc read_checked_sdc {sdc args} {
+    global passed_sdc_messages passed_second_sdc_messages
+    set passed $passed_sdc_messages
+    if {[info exists ::shift_scenes]} { lappend passed {*}$passed_second_sdc_messages }
+    tee -variable messages -quiet [list read_sdc {*}$args $sdc]
+    foreach line [split $messages "\n"] {
+        if {[lsearch -exact [lmap pattern $passed { string match $pattern $line }] 1] >= 0} continue
+        if {[string match -nocase "*warning*" $line] || [string match -nocase "*error*" $line]} {
+            flow_fail "constraints $sdc: [string trim $line]"
         }
     }
+}
+
+proc read_constraints {} {
+    global sdc_files
+    foreach sdc $sdc_files { read_checked_sdc $sdc }
+}
+
+# Corners of timing_corners, each with the func scene made first. The macros
+# have one view, which serves every corner.
+proc read_corners {} {
+    global timing_corners
+    define_corners {*}[lmap corner $timing_corners { string cat func_ $corner }]
+    foreach corner $timing_corners {
+        foreach file [library_files $corner] { read_liberty -corner func_$corner $file }
+    }
+}
+
+# Both modes, the shift mode with scenes of its own from its first reading.
+proc read_modes {} {
+    global sdc_files shift_sdc_files timing_corners
+    foreach sdc $sdc_files { read_checked_sdc $sdc -mode func }
+    if {![info exists ::shift_scenes]} {
+        set_mode shift
+        foreach corner $timing_corners {
+            define_scene shift_$corner -mode shift -liberty [library_files $corner]
+        }
+        set_mode func
+        set ::shift_scenes 1
+    }
+    foreach sdc $shift_sdc_files { read_checked_sdc $sdc -mode shift }
 }
 
 proc load_stage {name} {
@@ -53,6 +100,13 @@ proc load_stage {name} {
     read_db $results_dir/$name.odb
     read_libraries
     read_constraints
+}
+
+proc load_timed_stage {name} {
+    global results_dir
+    read_db $results_dir/$name.odb
+    read_corners
+    read_modes
 }
 
 proc save_stage {name} {
@@ -123,8 +177,14 @@ proc check_macro_places {} {
     }
 }
 
+proc unread_input {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    expr {$net eq "NULL" || ![llength [$net getITerms]]}
+}
+
 # Endpoints without a check and inputs without a delay fail, except those
-# that a set_max_delay bounds, as on the asynchronous reset pins.
+# that a set_max_delay bounds, as on the asynchronous reset pins, and inputs
+# that nothing reads.
 proc check_constrained {report} {
     check_setup -verbose -unconstrained_endpoints -no_input_delay > $report
     set file [open $report]
@@ -137,6 +197,7 @@ proc check_constrained {report} {
         if {$name eq ""} continue
         set port [get_ports -quiet $name]
         if {[llength $port] && [get_property $port direction] eq "input"} {
+            if {[unread_input $name]} continue
             tee -variable paths -quiet [list report_checks -from $port -format end]
         } else {
             set pin [get_pins -quiet $name]
@@ -156,7 +217,9 @@ proc check_constrained {report} {
 # Cuts the supply wires back to the edges of a keep-out box that touches the
 # die's north-east corner. Wires running along x end at its west edge, wires
 # running along y end at its south edge, and vias centred inside it go. A rail
-# centred on the south edge stays, since it serves the row below.
+# centred on the south edge stays, since it serves the row below, and so do
+# the vias on it with their M3 fill patches, without which the via stacks
+# there break the rectangle rule of M3.
 proc trim_supply_wires {left bottom} {
     set block  [ord::get_db_block]
     set left   [dbu $left]
@@ -178,6 +241,13 @@ proc trim_supply_wires {left bottom} {
                     continue
                 }
                 set shape [$box getWireShapeType]
+                if {$shape eq "DRCFILL"} {
+                    if {($x1 + $x2) / 2 > $left && ($y1 + $y2) / 2 > $bottom} {
+                        odb::dbSBox_destroy $box
+                        incr trimmed
+                    }
+                    continue
+                }
                 if {$shape eq "FOLLOWPIN" && ($y1 + $y2) / 2 <= $bottom} continue
                 set layer [$box getTechLayer]
                 if {$x2 - $x1 >= $y2 - $y1} {
@@ -246,6 +316,108 @@ proc check_crossings {clocks} {
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Rising clock arrival at a pin in one scene, midway between early and late
+proc clock_arrival {scene clock pin} {
+    tee -variable text -quiet [list report_arrival -scene $scene -digits 3 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0} { return "" }
+    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return "" }
+    expr {($early + $late) / 2}
+}
+
+# Clock pin arrivals of a clock's registers and of the macros, by pin name.
+# Clock gates are left out, as in the port budgets.
+proc clock_pin_arrivals {scene clock} {
+    set found {registers {} macros {}}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+        set arrival [clock_arrival $scene $clock $pin]
+        if {$arrival ne ""} { dict set found registers [get_full_name $pin] $arrival }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![llength $pin] || ![get_property $pin is_clock]} continue
+            set arrival [clock_arrival $scene $clock $pin]
+            if {$arrival ne ""} { dict set found macros [get_full_name $pin] $arrival }
+        }
+    }
+    return $found
+}
+
+# Tracks over capacity, summed over the gcell edges of a congestion report
+proc congestion_overflow {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set overflow 0
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+        incr overflow [expr {$usage - $capacity}]
+    }
+    return $overflow
+}
+
+# Markers in a detailed routing report, one per violation entry
+proc route_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# Worst setup slack, total negative setup slack and worst hold slack of each
+# scene, in ps
+proc report_scene_slacks {} {
+    puts [format "%-10s %10s %10s %10s" scene setup_ps tns_ps hold_ps]
+    foreach scene [sta::scenes] {
+        puts [format "%-10s %10.1f %10.1f %10.1f" [$scene name] \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    }
+}
+
+# Buffers and inverters between a port and the pins that it reaches
+proc report_scan_enable_tree {port} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set buffers 0
+    set levels 0
+    set widest 0
+    set ends 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr loads
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                    incr buffers
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                } else {
+                    incr ends
+                }
+            }
+            set widest [expr {max($widest, $loads)}]
+        }
+        if {[llength $next]} { incr levels }
+        set nets $next
+    }
+    puts "$port tree: $buffers buffers and inverters in $levels levels, widest net $widest loads, $ends end pins"
+}
 # First region, in the order of the table, whose box holds the point
 proc region_of {regions x y} {
     foreach {name box modules} $regions {

@@ -11,7 +11,9 @@ set platform_dir  /opt/orfs/flow/platforms/asap7
 set results_dir   build/zconv
 set netlist       build/zconv/synth/zconv.v
 set sdc_files     build/zconv/synth/zconv.sdc
-foreach {name variable} {PLATFORM_DIR platform_dir RESULTS_DIR results_dir NETLIST netlist SDC_FILES sdc_files} {
+set shift_sdc_files {constraints/zconv_shift.sdc constraints/zconv_common.sdc}
+foreach {name variable} {PLATFORM_DIR platform_dir RESULTS_DIR results_dir NETLIST netlist SDC_FILES sdc_files
+                         SHIFT_SDC_FILES shift_sdc_files} {
     if {[info exists ::env($name)]} { set $variable $::env($name) }
 }
 
@@ -169,6 +171,13 @@ set layout_dont_use {*DFFHQx4_* *DFFLQx4_* DFFHQN* SDFH*_ASAP7_75t_R SDFH*_ASAP7
                      *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
 # ------------------------------------------------------------------------------
+# Timing from the clock tree on
+# ------------------------------------------------------------------------------
+# Setup binds at SS and hold at FF. The shift mode is timed beside func, so
+# hold repair also reaches the scan paths, where scan_en switches.
+set timing_corners {SS FF}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 # Clock wires are priced on M5, whose resistance is far below the platform's
@@ -176,4 +185,41 @@ set layout_dont_use {*DFFHQx4_* *DFFLQx4_* DFFHQN* SDFH*_ASAP7_75t_R SDFH*_ASAP7
 set clock_wire_layer  M5
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew    25
 set hold_margin       10
+
+# A macro clock pin may lie this far (ps) from the register mean at SS.
+set macro_clock_window 30
+
+# The cfg_clk registers are delayed at their root to within this much (ps)
+# of the clk mean at SS, by buffers of this cell.
+set cfg_clock_lag      10
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Capacity held back from global routing, by layer: the platform's 0.25,
+# less on M6. The tap stores block M1 to M4, so wires across them run on M6
+# alone, and 0.25 left five gcell edges over u_taps_a one track short.
+set route_layer_adjustments {
+    M2  0.25
+    M3  0.25
+    M4  0.25
+    M5  0.25
+    M6  0.10
+    M7  0.25
+}
+
+# Detailed routing starts only from a global route without overflow whose
+# worst setup and hold slack (ps) in any scene is above these.
+set route_setup_floor -20
+set route_hold_floor  -5
+
+set route_threads 8
+if {[info exists ::env(THREADS)]} { set route_threads $::env(THREADS) }
+
+# Rows are filled after routing with cells that hold no signal metal, in
+# every Vt, since a gap takes the implant of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
