@@ -27,7 +27,7 @@ export FLOW_DIR
 export FLOW_LIB
 export THREADS
 
-.PHONY: all ci synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
+.PHONY: all ci own-checks synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
 	constraints-check-case power-sources cts groute route final gds views signoff equiv clean FORCE
 .DELETE_ON_ERROR:
 
@@ -151,11 +151,11 @@ doc-picture: $(RESULTS)/place.png
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# The test command of the README: the bench and coverage on the RTL, the flow
+# The test command of the README: the bench, coverage and mutants on the RTL, the flow
 # through placement with its gates, equivalence of the placed netlist, the
 # early sign-off of the placed DEF, and the floorplan check with its bad case.
 ci:
-	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage --out build/ci/function
+	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -316,8 +316,16 @@ hold-net-report-case: $(FINAL_DEF)
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every stage to GDS and the views, then the whole sign-off run.
+# The sign-off command, then the project's own checks on the final layout.
+# Both run even when the first fails, and either failing fails the target.
 signoff: $(RESULTS)/final.gds views
-	$(SIGNOFF) run signoff/zconv.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/zconv.toml -j $(THREADS); status=$$?; \
+		$(MAKE) own-checks || status=1; exit $$status
+
+own-checks: $(RESULTS)/final.def
+	CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit checks/floorplan_check.tcl
+	$(MAKE) scan-shift vt-mix CHECK_DEF=$<
+	$(MAKE) reset-xcheck clock-report hold-net-report
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -80,8 +80,10 @@ foreach row [$block getRows] {
 set l_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1) \
     - max(0, $core_x2 - $notch_left) * max(0, $core_y2 - $notch_bottom)}]
 set used 0.0
+# fill and decap count as free room, as in the sign-off figure
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {[llength [$block getRows]] && $l_area > 0 ? 100 * $used / $l_area : 0}]

@@ -7,3 +7,5 @@ r05-cts,5a960db,clock tree,11.1,0,10.0,,,12417,15 buffers at the cfg_clk root an
 r06-groute,5a960db,global route,11.6,0,10.0,5,,12468,25% held back on M6 left 5 gcell edges over u_taps_a one track short
 r07-route,5a960db,detailed route,10.1,0,10.0,0,48,12459,10% held back on M6 and 48 Rect Only markers on M3 along the notch edge
 r08-route,5a960db,extracted,6.4,0,7.2,0,0,12459,M3 fill patches kept at the notch and sign-off slack of +19.1 ps setup at SS and +7.8 ps hold at FF
+r09-ir,47505aa,sign-off,19.1,0,7.8,0,0,12305,first full sign-off: 27 checks pass; static drop 2.42% VDD and 2.33% VSS at the tap stores against 2%
+r10-ir,47505aa,sign-off power and ir,,,,1,0,,M5 macro grid over each macro: VDD 1.81% passes but VSS 2.77% on the notch-edge rail between the tap stores; not kept
