@@ -144,9 +144,13 @@ picture: $(RESULTS)/place.png
 $(RESULTS)/place.png: $(RESULTS)/place.def $(FLOW_DIR)/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ $(call picture_run,$(FLOW_DIR)/picture.tcl,$(RESULTS)/picture.log)
 
-# The README's picture, a reduced copy of the latest layout picture
-doc-picture: $(RESULTS)/place.png
-	convert $< -resize 720x -colors 64 doc/zconv_placed.png
+$(RESULTS)/final.png: $(RESULTS)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ $(call picture_run,$(FLOW_DIR)/picture.tcl,$(RESULTS)/picture_final.log)
+
+# The README's pictures, reduced copies of the placed and routed layouts
+doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
+	convert $(RESULTS)/place.png -resize 720x -colors 64 doc/zconv_placed.png
+	convert $(RESULTS)/final.png -resize 720x -colors 64 doc/zconv_routed.png
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -36,7 +36,7 @@ The findings of the first review are listed below.
      - serious
      - Each bank ``clk`` and tap store ``rclk`` is gated by the hold copy of its stage. ``ce_in`` never pauses a macro
      - bench ``holds`` (a stall at each of the 160 tick positions), ``stalls``. Macro gate enables in the routed hold-net report
-     - passes (bench); routed report open
+     - passes (bench and routed report of r08)
    * - DR-2
      - With four samples a word a delay near 1023 reads an overwritten word once the latency offset is added
      - serious
@@ -90,7 +90,7 @@ The findings of the first review are listed below.
      - minor
      - Budgets recomputed (specification, section 10) as the expected values of the routed report
      - routed report of the hold and coefficient nets, per mode
-     - open until routing
+     - passes (routed report of r08, specification section 10)
 
 
 3 Second review
@@ -133,4 +133,5 @@ The cases of the second reading are listed below.
 
 The states above are those of the sign-off command's bench run at commit
 ``5fc0a8e`` (all ten runs pass, mutants 30 of 30 and 20 of 20 caught), the
-project's four-state reset check, and the runs records r01 to r03.
+project's four-state reset check, the runs records r01 to r03, and the
+routed report of the hold and coefficient nets on the layout of r08.

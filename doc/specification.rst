@@ -438,6 +438,20 @@ set by one value in the flow's settings. From the first synthesis it is
 291.2 x 182.0 um, which gives 53.2% utilization over the L at the floorplan
 (runs record r01 to r03).
 
+The outline is frozen with the RTL at these sizes.
+
+=================================  ==============
+Size                               Value
+=================================  ==============
+Box (die), width x height          291.2 x 182.0 um
+Die area                           52,998 um2
+Notch                              145.6 x 127.4 um
+L area                             34,449 um2
+L core area                        33,710 um2
+Utilization over the L core        53.2% floorplan, 55.0% routed
+=================================  ==============
+
+
 The regions follow the data flow from the west edge to the east end of the
 lower leg. They are placement guides, not fences.
 
@@ -489,6 +503,21 @@ Path                                       Distance (um)   Budget (ps)
 hold copy to the farthest clock-gate       up to 230       590 to 620
 hold copy to a bank's clock-gate enable    about 185       about 620
 =========================================  ==============  ============
+
+The routed report of run r08 (``make hold-net-report``) measured these
+paths at 197, 232, 171 and 137 ps with the slack below, all within their
+budgets. The clock gates lead their registers by 106 to 171 ps in that
+layout, more than the 40 to 70 ps assumed above, which the gate enables
+absorb with at least 456 ps of setup slack.
+
+===========================================  ===========  ============
+Path (r08)                                   Delay (ps)   Slack (ps)
+===========================================  ===========  ============
+``sout_ready`` pin to the hold copies        197          +141.0
+``sin_valid`` pin to the hold copies         232          +185.9
+hold copy to the farthest clock-gate         171          +456.2
+hold copy to a bank's clock-gate enable      137          +534.3
+===========================================  ===========  ============
 
 The other single-cycle loops are the lane accumulator, the tap delay to bank
 address step (registered between the tap read and the address), and the NCO
