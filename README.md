@@ -6,81 +6,97 @@ baseband and decimated (carrier A to 122.88 Msps, carrier B to 30.72 Msps)
 into a banked history memory, up to 32 taps of the active tap set are
 convolved against it in four MAC lanes, and the result is interpolated,
 remixed and summed into two receive antennas at 245.76 Msps. It is one flat
-ASAP7 block at 1.2288 GHz in an L-shaped outline, with four
-`fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
+ASAP7 block at 1.2288 GHz in an L-shaped outline of 291.2 x 182.0 um, with
+four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
 
-![Placed layout, run r03](doc/zconv_placed.png)
+![Routed layout, run r08](doc/zconv_routed.png)
 
-The block is **not signed off**. The full-size design is placed at the real
-clock with placed timing met, and the clock tree, routing, GDS and the full
-sign-off run are open.
+The block is **not signed off**. The full sign-off run passes every check
+but the static IR drop, which is 2.42% on VDD and 2.33% on VSS at the tap
+stores against a limit of 2%, and stands in `signoff/pending`.
+
+The RTL is frozen. Its last change is commit `d6fd45f`, and later work
+changes the bench, the flow and the documents only.
 
 ## Targets and results
 
-The table gives each target of the requirements against the latest measured
-figure and the run that produced it. Figures are from commit `24d00d7`
-unless a row says otherwise. Runs are recorded in `runs/`.
+The table gives each target of the requirements against the latest figure
+and the run that produced it. Sign-off figures are those of run r09, the
+full sign-off run on the routed layout of r08 (flow of commit `47505aa`,
+RTL of `d6fd45f`). Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | placed WNS +25.1 ps, TNS 0 (ideal clocks) | r03 |
-| Placed timing within 5% of the period | WNS at least -41 ps | +25.1 ps | r03 |
-| Hold at FF, 8 ps uncertainty | met | not run (no clock tree yet) | open |
-| Throughput | at most 5.0 cycles per beat | 5.000 | bench `workload` |
-| Output bit-exact, latency constant | every beat | 10 of 10 bench runs pass | sign-off bench |
-| RTL line and branch coverage | 90% | passes | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | open: the baseline run fails on the RTL as the mutant flow reads it | sign-off mutants |
-| Cells | ceiling 100,000 | 70,342 synthesized, 74,024 placed plus 5,279 taps | r01, r03 |
-| Utilization over the L | 53% at the start | 53.2% floorplan, 54.1% placed | r03 |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +19.1 ps, TNS 0 | r09 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +7.8 ps | r09 |
+| Shift mode at 200 MHz | met | setup +591 ps, hold +7.8 ps | r09 |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r09, bench `workload` |
+| Output bit-exact, latency constant | every beat | 10 of 10 bench runs, RTL and netlists | r09 bench, gatesim |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | r09 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r09 |
+| Equivalence, structure, crossings | pass | pass | r09 |
+| Clock skew, port skew | within 5% of the period or 30 ps | 21.8 ps, 15.4 ps | r09 |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +141 ps | r08, `make hold-net-report` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r09 |
+| Static IR drop | at most 2% per rail | 2.42% VDD, 2.33% VSS (open) | r09, r10 |
+| Power at the workload | estimate | 102.6 mW | r09 |
+| Cells | ceiling 100,000 | 70,336 synthesized | r09 |
+| Utilization over the L | 53% at the start | 53.2% floorplan, 55.0% routed | r03, r08 |
 | SLVT share | at most 32% of cells | 9.2% | r03, `make vt-mix` |
-| Full scan | 24 chains | 24 chains, 706 or 707 flops, cfg_clk chain 191 | r03, `make scan-shift` |
-| Pins, macro orientation, notch, layers | as planned | floorplan check passes | r03 |
-| Constraints and taps before routing | sign-off early | passes (lock, placement, sdc, constrained, exceptions) | r03 |
-| Static IR drop | at most 2% per rail | not run | open |
-| Routing, DRC, LVS, antennas | clean | not run | open |
+| Full scan | 24 chains | 24 chains of 706 or 707 flops, cfg_clk chain of 191 | r08, `make scan-shift` |
+
+The macros have a typical Liberty view only, so the power, the drop and the
+slack of paths through them are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review; the
-full-size RTL with its model and testbench; the constraints of both modes;
-the flow through placement on the L floorplan with scan inserted; the
-project's floorplan, scan shift, four-state reset and Vt checks.
+full-size RTL with its model and testbench; constraints of both modes; the
+flow from synthesis to GDS and the hand-off views; every sign-off check but
+the drop; the project's own checks (floorplan, scan shift, four-state reset,
+Vt mix, clock report, hold-net report), each seen to fail on its bad case.
 
-Open: the mutant check's baseline run, the clock tree, routing, GDS and the
-hand-off views, the full sign-off run in both modes, power and IR drop, and
-the routed report of the hold and coefficient nets. `signoff/pending` will
-list every miss once the full sign-off has run.
+Open: the static IR drop at the tap stores (`signoff/pending`, runs r09 and
+r10). A grid of M5 straps over each macro brought VDD to 1.81% but moved the
+VSS peak to 2.77% on the rail along the notch's south edge, so it was not
+kept.
+
+`zconv` is one flat level, so there is no hierarchy to time flat.
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off command's design, bench
-and coverage checks on the RTL, the flow from synthesis through placement
-with its gates, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout, and the floorplan check with its bad case.
-`.ci/run` calls it.
+The test command is `make ci`. It runs the sign-off command's design, bench,
+coverage and mutant checks on the RTL, the flow from synthesis through
+placement with its gates, equivalence of the placed netlist with the RTL,
+the early sign-off of the placed layout, and the floorplan check with its bad
+case. `.ci/run` calls it, and a clean checkout took about 10 minutes without
+the mutant check, which adds about 13.
 
 | Command | Result |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/zconv/` |
-| `make picture`, `make doc-picture` | layout picture, and the reduced copy above |
-| `make floorplan-check`, `make scan-shift`, `make reset-xcheck`, `make vt-mix` | the project's own checks; each has a `-case` target that must fail |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`, `gds` | flow stages, each saved under `build/zconv/` |
+| `make views` | hand-off views: LEF, SS and FF Liberty, netlist, SPEF, SDC by mode |
+| `make signoff THREADS=8` | the full sign-off from a clean checkout, then the own checks |
+| `make picture`, `make doc-picture` | layout pictures, and the reduced copies in `doc/` |
+| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `equiv` | the project's own checks; each has a `-case` target that must fail |
 | `make early` | sign-off of constraints and taps on the placed DEF |
 
-The project needs the sign-off command `signoff`, OpenROAD, Verilator,
-ImageMagick for the reduced picture, and the synthesis, layout, simulation
-and equivalence tools named in `tools/README.rst`. `build/` may be a link to a
-cache folder.
+The project needs the sign-off command `signoff`, OpenROAD, KLayout,
+Verilator, ImageMagick for the reduced pictures, and the synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`. `build/` may
+be a link to a cache folder.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, pictures |
 | `rtl/` | RTL, one module per file, and the macros' simulation models |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC by mode |
 | `flow/` | Tcl flow by stage |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and tool notes |
+| `tests/cases/` | bad inputs of the own checks |
