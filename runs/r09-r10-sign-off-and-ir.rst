@@ -78,3 +78,16 @@ The macro grid was not kept, and the drop stands open with r09's figures in
 the pending list. The next attempt joins the notch-edge rail between the tap
 stores to the straps above it and keeps the macro grid, or moves the tap
 stores one strap pitch away from the notch edge.
+
+3 Recorded run (r11)
+====================
+
+With the drop in the pending list, the whole sign-off ran again on the same
+layout with ``--record``, which wrote ``runs/signoff.csv``. Its verdict is
+given below, and its figures equal those of r09.
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN zconv (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record

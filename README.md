@@ -11,9 +11,10 @@ four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
 
 ![Routed layout, run r08](doc/zconv_routed.png)
 
-The block is **not signed off**. The full sign-off run passes every check
-but the static IR drop, which is 2.42% on VDD and 2.33% on VSS at the tap
-stores against a limit of 2%, and stands in `signoff/pending`.
+The block is **not signed off**. The full sign-off run ends in SIGNOFF OPEN:
+27 checks pass, and the static IR drop, 2.42% on VDD and 2.33% on VSS at the
+tap stores against a limit of 2%, stands in `signoff/pending` (runs r09 to
+r11; r11 wrote `runs/signoff.csv`).
 
 The RTL is frozen. Its last change is commit `d6fd45f`, and later work
 changes the bench, the flow and the documents only.
@@ -69,8 +70,8 @@ The test command is `make ci`. It runs the sign-off command's design, bench,
 coverage and mutant checks on the RTL, the flow from synthesis through
 placement with its gates, equivalence of the placed netlist with the RTL,
 the early sign-off of the placed layout, and the floorplan check with its bad
-case. `.ci/run` calls it, and a clean checkout took about 10 minutes without
-the mutant check, which adds about 13.
+case. `.ci/run` calls it, and it passed on a clean checkout of `f061c8e` with
+an empty HOME in 10 minutes.
 
 | Command | Result |
 |---|---|
