@@ -776,7 +776,7 @@ module zconv_tb;
   endtask
 
   // ===========================================================================
-  // Sequence helpers
+  // Sequence tasks
   // ===========================================================================
   task automatic clk_cycles(int count);
     repeat (count) @(posedge clk);
