@@ -1,7 +1,7 @@
 # zconv.limits.toml : sign-off limits of the zconv block
 kind  = "block"
 kit   = "asap7"
-cells = 100000          # ceiling: twice the planned 50,000 placed cells
+cells = 100000          # planned size: twice the estimate of 50,000 placed cells
 
 [limits]
 ir_drop_pct = 2         # per rail
@@ -85,3 +85,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_beat"
 max    = 5.0
+
+# frozen outline: 291.2 x 182.0 um box (1.6:1), L at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 53000.0
