@@ -277,6 +277,16 @@ vt-mix-case:
 power-sources:
 	tclsh $(FLOW_DIR)/bumps.tcl > signoff/zconv_power.toml
 
+# Worst static drop per 20 um tile from a sign-off run's drop analysis
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+NOTCH       = $(shell echo 'source $(FLOW_DIR)/setup.tcl; puts "$$notch_left $$notch_bottom"' | tclsh)
+
+.PHONY: drop-map
+drop-map: $(RESULTS)/final.def
+	@mkdir -p $(RESULTS)/reports
+	python3 $(FLOW_LIB)/drop_map.py --ir $(SIGNOFF_OUT)/ir --def $< --notch $(NOTCH) \
+		--table $(RESULTS)/reports/drop_map.txt --picture $(RESULTS)/reports/drop_map.png
+
 # ------------------------------------------------------------------------------
 # Clock and hold net reports on the routed layout
 # ------------------------------------------------------------------------------
