@@ -20,3 +20,11 @@ set passed_sdc_messages {*STA-1556* *STA-1122*}
 # clk delay replaces both delays of the first reading. The next line of the
 # file adds the cfg_clk delay back.
 set passed_second_sdc_messages {{*STA-9738*first at scan_en.}}
+
+# ------------------------------------------------------------------------------
+# ECO hold repair
+# ------------------------------------------------------------------------------
+# Without -hold_missed_only the router pads every endpoint within about 2 ps
+# of the margin as well: 1,511 buffers on the routed layout, against 52 for
+# the 51 endpoints below it.
+set eco_hold_options {-hold_missed_only}
