@@ -28,7 +28,7 @@ export FLOW_LIB
 export THREADS
 
 .PHONY: all ci own-checks synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
-	constraints-check-case power-sources cts groute route final gds views signoff equiv clean FORCE
+	constraints-check-case power-sources cts groute route eco final gds views signoff equiv clean FORCE
 .DELETE_ON_ERROR:
 
 all: ci-flow
@@ -67,6 +67,7 @@ place: $(RESULTS)/place.def
 cts: $(RESULTS)/clock.def
 groute: $(RESULTS)/groute.def
 route: $(RESULTS)/route.def
+eco: $(RESULTS)/eco.def
 final: $(RESULTS)/final.def
 gds: $(RESULTS)/final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(TOP)_$(corner).lib)
@@ -105,8 +106,15 @@ $(STAMPS)/route.sum: $(RESULTS)/groute.def FORCE
 $(RESULTS)/route.def: $(STAMPS)/route.sum
 	$(call layout_run,$(FLOW_DIR)/route.tcl,$(RESULTS)/route.log)
 
-$(STAMPS)/final.sum: $(RESULTS)/route.def FORCE
-	$(call stamp,final,$(RESULTS)/route.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl,$(LAYOUT_VERSION))
+# Repair on extracted parasitics, restartable from the routed database
+$(STAMPS)/eco.sum: $(RESULTS)/route.def FORCE
+	$(call stamp,eco,$(RESULTS)/route.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl,$(LAYOUT_VERSION))
+
+$(RESULTS)/eco.def: $(STAMPS)/eco.sum
+	$(call layout_run,$(FLOW_DIR)/eco.tcl,$(RESULTS)/eco.log)
+
+$(STAMPS)/final.sum: $(RESULTS)/eco.def FORCE
+	$(call stamp,final,$(RESULTS)/eco.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl,$(LAYOUT_VERSION))
 
 $(RESULTS)/final.def: $(STAMPS)/final.sum
 	$(call layout_run,$(FLOW_DIR)/final.tcl,$(RESULTS)/final.log)

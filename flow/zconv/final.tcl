@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_LIB)/flow.tcl
 
 set ::clock_tree_built 1
-load_timed_stage route
+load_timed_stage eco
 source $platform_dir/setRC.tcl
 
 # ------------------------------------------------------------------------------

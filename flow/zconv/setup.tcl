@@ -223,3 +223,15 @@ if {[info exists ::env(THREADS)]} { set route_threads $::env(THREADS) }
 # every Vt, since a gap takes the implant of its neighbours.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Slack (ps) that the repair on extracted parasitics keeps at SS and FF in
+# both modes. The hold margin matches that of the clock tree stage.
+set eco_setup_margin 0
+set eco_hold_margin  10
+
+# Hold padding uses slow RVT buffers. The kit's HB cells are barred by the
+# layout_dont_use list like every other xp67 cell.
+set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
