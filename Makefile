@@ -114,7 +114,8 @@ $(RESULTS)/eco.def: $(STAMPS)/eco.sum
 	$(call layout_run,$(FLOW_DIR)/eco.tcl,$(RESULTS)/eco.log)
 
 $(STAMPS)/final.sum: $(RESULTS)/eco.def FORCE
-	$(call stamp,final,$(RESULTS)/eco.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl,$(LAYOUT_VERSION))
+	$(call stamp,final,$(RESULTS)/eco.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl \
+		$(FLOW_LIB)/abstract_l.py,$(LAYOUT_VERSION))
 
 $(RESULTS)/final.def: $(STAMPS)/final.sum
 	$(call layout_run,$(FLOW_DIR)/final.tcl,$(RESULTS)/final.log)
@@ -282,6 +283,28 @@ vt-mix-case:
 		> $(CHECK_DIR)/cases/vt_mix.log; then echo "Vt check passed too many SLVT cells"; exit 1; fi
 	@grep "^FAIL  SLVT on" $(CHECK_DIR)/cases/vt_mix.log || { cat $(CHECK_DIR)/cases/vt_mix.log; exit 1; }
 
+# ------------------------------------------------------------------------------
+# Abstract outline check
+# ------------------------------------------------------------------------------
+.PHONY: lef-check lef-check-case
+
+CHECK_LEF   ?= $(RESULTS)/views/$(TOP).lef
+LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
+	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | tclsh)
+
+# The abstract is written by the final stage.
+$(RESULTS)/views/$(TOP).lef: $(RESULTS)/final.def ;
+
+lef-check: $(CHECK_LEF)
+	@$(CHECK_RUN) python3 checks/lef_check.py $< $(LEF_OUTLINE)
+
+# The check must fail on an abstract with an obstruction in the notch.
+lef-check-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(CHECK_RUN) python3 checks/lef_check.py tests/cases/notch_obstruction.lef $(LEF_OUTLINE) \
+		> $(CHECK_DIR)/cases/notch_obstruction.log; then echo "LEF check passed an obstruction in the notch"; exit 1; fi
+	@grep "^FAIL  notch" $(CHECK_DIR)/cases/notch_obstruction.log || { cat $(CHECK_DIR)/cases/notch_obstruction.log; exit 1; }
+
 power-sources:
 	tclsh $(FLOW_DIR)/bumps.tcl > signoff/zconv_power.toml
 
@@ -347,6 +370,7 @@ signoff: $(RESULTS)/final.gds views
 own-checks: $(RESULTS)/final.def
 	CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) scan-shift vt-mix CHECK_DEF=$<
+	$(MAKE) lef-check
 	$(MAKE) reset-xcheck clock-report hold-net-report
 
 # ------------------------------------------------------------------------------

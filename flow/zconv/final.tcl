@@ -30,6 +30,11 @@ set views_dir $results_dir/views
 file mkdir $views_dir
 write_verilog -remove_cells $fill_cells $views_dir/$top.v
 write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+if {[catch {exec python3 $::env(FLOW_LIB)/abstract_l.py $views_dir/$top.lef \
+                 --box $box_width $box_height --notch $notch_left $notch_bottom} message]} {
+    flow_fail "abstract: $message"
+}
+puts $message
 write_sdc -mode func  $views_dir/${top}_func.sdc
 write_sdc -mode shift $views_dir/${top}_shift.sdc
 foreach corner $timing_corners {
