@@ -290,6 +290,45 @@ proc trim_supply_wires {left bottom} {
     return $trimmed
 }
 
+# Each M1 follow-pin rail without an M1-M2 via takes the via of a rail of
+# the same span.
+proc join_rail_vias {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach name {VDD VSS} {
+        set rails {}
+        set vias {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} continue
+                    lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $via]
+                } elseif {[$box getWireShapeType] eq "FOLLOWPIN" && [[$box getTechLayer] getName] eq "M1"} {
+                    lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $swire]
+                }
+            }
+        }
+        foreach rail $rails {
+            lassign $rail x1 y1 x2 y2 swire
+            set joined 0
+            set template NULL
+            foreach via $vias {
+                lassign $via vx1 vy1 vx2 vy2 master
+                if {$vx2 > $x1 && $vx1 < $x2 && $vy2 > $y1 && $vy1 < $y2} { set joined 1; break }
+                if {$vx1 > $x1 && $vx1 - $x1 == $x2 - $vx2 && $vx1 - $x1 < 100} { set template $master }
+            }
+            if {$joined} continue
+            if {$template eq "NULL"} {
+                flow_fail "$name rail at [microns $x1] [microns $y1] has no M1-M2 via and no rail of its span to copy"
+            }
+            odb::dbSBox_create $swire $template [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] FOLLOWPIN
+            incr added
+        }
+    }
+    return $added
+}
+
 # Every path between the two clocks must fall under a crossing's bound; a
 # path timed in a clock's own group is a crossing that the constraints miss.
 proc check_crossings {clocks} {

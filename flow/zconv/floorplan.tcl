@@ -152,15 +152,22 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# The macros' M4 supply pins meet the M5 straps that cross them.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_grid_halo
+foreach {layer width spacing pitch offset} $macro_strap_plan {
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
 # The grid is built over the whole core box and then cut back out of the
 # notch, because pdngen drops whole straps that cross a routing obstruction.
 puts "supply shapes trimmed at the notch: [trim_supply_wires $notch_left $notch_bottom]"
+
+# The grid generator leaves the M1 rail that ends the gap between the tap
+# stores on the notch edge without its M1-M2 via.
+puts "rail vias added: [join_rail_vias]"
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     create_obstruction -region $notch_keepout -layer $layer
 }

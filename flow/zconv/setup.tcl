@@ -131,6 +131,14 @@ set strap_plan {
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
+# Each macro gets M5 straps of its own, since the tap stores' supply pins
+# met only one or two core straps a rail. The core straps run up to the
+# macro's edge, so the rails in its halo keep their vias up.
+set macro_strap_plan {
+    M5  0.120  0.420   1.08  0.300
+}
+set macro_grid_halo 0
+
 # bumps: one VDD and one VSS site every bump_pitch on M9, each fed over the
 # straps under a pad of bump_pad
 set bump_pitch      50.0
