@@ -313,9 +313,10 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 NOTCH       = $(shell echo 'source $(FLOW_DIR)/setup.tcl; puts "$$notch_left $$notch_bottom"' | tclsh)
 
 .PHONY: drop-map
-drop-map: $(RESULTS)/final.def
+# It reads the layout that the sign-off run read, and builds nothing.
+drop-map:
 	@mkdir -p $(RESULTS)/reports
-	python3 $(FLOW_LIB)/drop_map.py --ir $(SIGNOFF_OUT)/ir --def $< --notch $(NOTCH) \
+	python3 $(FLOW_LIB)/drop_map.py --ir $(SIGNOFF_OUT)/ir --def $(RESULTS)/final.def --notch $(NOTCH) \
 		--table $(RESULTS)/reports/drop_map.txt --picture $(RESULTS)/reports/drop_map.png
 
 # ------------------------------------------------------------------------------
