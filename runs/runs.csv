@@ -10,3 +10,4 @@ r08-route,5a960db,extracted,6.4,0,7.2,0,0,12459,M3 fill patches kept at the notc
 r09-ir,47505aa,sign-off,19.1,0,7.8,0,0,12305,first full sign-off: 27 checks pass; static drop 2.42% VDD and 2.33% VSS at the tap stores against 2%
 r10-ir,47505aa,sign-off power and ir,,,,1,0,,M5 macro grid over each macro: VDD 1.81% passes but VSS 2.77% on the notch-edge rail between the tap stores; not kept
 r11-signoff,f061c8e,sign-off,19.1,0,7.8,0,0,12305,make-equivalent full run with --record on r08's layout: SIGNOFF OPEN with 27 checks passed and the drop open
+r12-ir,bf888f7,sign-off power and ir,10.4,0,7.8,0,,,macro M5 straps with a zero halo and the notch-edge rail via: VDD 1.81% and VSS 1.59% pass; slacks from the final stage
