@@ -364,15 +364,219 @@ hold-net-report-case: $(FINAL_DEF)
 # Every stage to GDS and the views, then the whole sign-off run.
 # The sign-off command, then the project's own checks on the final layout.
 # Both run even when the first fails, and either failing fails the target.
+# The verdict's status waits in a file, so that make -n, which runs every
+# line that calls make, never starts the sign-off itself.
+SIGNOFF_FLAGS ?=
+
 signoff: $(RESULTS)/final.gds views
-	$(SIGNOFF) run signoff/zconv.toml -j $(THREADS); status=$$?; \
-		$(MAKE) own-checks || status=1; exit $$status
+	-$(SIGNOFF) run signoff/zconv.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(RESULTS)/signoff.status
+	$(MAKE) own-checks
+	@exit $$(cat $(RESULTS)/signoff.status)
 
 own-checks: $(RESULTS)/final.def
 	CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) scan-shift vt-mix CHECK_DEF=$<
 	$(MAKE) lef-check
 	$(MAKE) reset-xcheck clock-report hold-net-report
+
+# ------------------------------------------------------------------------------
+# Hand-off folder
+# ------------------------------------------------------------------------------
+.PHONY: handoff handoff-readback handoff-readback-case
+
+HANDOFF_DIR    := $(RESULTS)/handoff
+SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
+HANDOFF_VIEWS  := $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+	$(TOP)_func.sdc $(TOP)_shift.sdc
+HANDOFF_FILES  := $(TOP).gds $(HANDOFF_VIEWS) $(TOP).spef hold_net_endpoints.rpt \
+	signoff_report.json signoff_summary.txt
+SIGNOFF_INPUTS := $(wildcard signoff/$(TOP)*.toml) signoff/pending design.json $(RTL_FILES) \
+	$(wildcard rtl/models/*.v model/* tb/*) $(FLOW_SDC) $(SHIFT_SDC)
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+	@cat $<
+	$(MAKE) handoff-readback handoff-readback-case
+
+# The final stage writes these beside its DEF, and the abstract has a rule
+# of its own.
+$(addprefix $(RESULTS)/views/,$(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc) $(RESULTS)/final.spef: $(RESULTS)/final.def
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(RESULTS)/views/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(RESULTS)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A failing report stops the hand-off, and the rule deletes it.
+$(RESULTS)/reports/hold_net_endpoints.rpt: $(RESULTS)/final.def checks/hold_net_report.tcl $(FLOW_SDC) $(SHIFT_SDC)
+	$(MAKE) hold-net-report
+
+$(HANDOFF_DIR)/hold_net_endpoints.rpt: $(RESULTS)/reports/hold_net_endpoints.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Sign-off report
+# ------------------------------------------------------------------------------
+# The whole sign-off and the own checks. An OPEN verdict exits 0 and is
+# handed off with its pending items. A failed run loses its report.json, so
+# the next hand-off runs it again.
+$(SIGNOFF_REPORT): $(RESULTS)/final.gds $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(TOP)_$(corner).lib) \
+		$(SIGNOFF_INPUTS)
+	$(MAKE) signoff
+	@test -f $@ || { echo "the sign-off wrote no $@"; exit 1; }
+
+$(HANDOFF_DIR)/signoff_report.json: $(SIGNOFF_REPORT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every file that the sign-off read must still hold what it held then, so a
+# report older than the tree is never handed off. Runs with --only or
+# --early, and failed runs, stop here.
+define SIGNOFF_SUMMARY
+import hashlib, json, sys
+
+path = sys.argv[1]
+report = json.load(open(path))
+changed = []
+for name, digest in sorted(report.get("inputs", {}).items()):
+    try:
+        current = hashlib.sha256(open(name, "rb").read()).hexdigest()
+    except OSError:
+        current = "missing"
+    if current != digest:
+        changed.append(name)
+verdict = report.get("verdict", "none")
+if changed or verdict not in ("PASS", "OPEN"):
+    sys.exit("sign-off report %s: verdict %s, changed since the run: %s"
+             % (path, verdict, ", ".join(changed) or "nothing"))
+
+checks = report["checks"]
+figures = report["figures"]
+print("%s sign-off summary" % report["name"])
+print("")
+print("%-14s %s" % ("report", path))
+print("%-14s %s" % ("sign-off", report.get("version", "-")))
+print("%-14s %s%s" % ("verdict", verdict, "" if report.get("release") else ", release bars not applied"))
+print("%-14s %d files, none changed since the run" % ("inputs", len(report.get("inputs", {}))))
+
+print("")
+print("%-14s %-6s %s" % ("check", "status", "items passed"))
+for name, check in checks.items():
+    items = check.get("items", [])
+    passed = sum(1 for entry in items if entry["status"] == "pass")
+    print("%-14s %-6s %d of %d" % (name, check["status"], passed, len(items)))
+
+print("")
+print("open or failed items")
+opened = 0
+for name, check in checks.items():
+    for entry in check.get("items", []):
+        if entry["status"] in ("pass", "n/a"):
+            continue
+        opened += 1
+        print("  %s %s: %s" % (name, entry["name"], entry["text"]))
+        if entry.get("pending"):
+            print("    pending: %s" % entry["pending"])
+if not opened:
+    print("  none")
+
+print("")
+print("%-34s %s" % ("figure", "value"))
+shown = [
+    ("setup_slack_func_SS_ns", "setup slack, func SS (ps)", 1000, "%+.1f"),
+    ("hold_slack_func_FF_ns", "hold slack, func FF (ps)", 1000, "%+.1f"),
+    ("setup_slack_shift_SS_ns", "setup slack, shift SS (ps)", 1000, "%+.1f"),
+    ("hold_slack_shift_FF_ns", "hold slack, shift FF (ps)", 1000, "%+.1f"),
+    ("clock_arrival_clk_func_SS_ns", "clk mean arrival, SS (ps)", 1000, "%.1f"),
+    ("clock_arrival_clk_func_FF_ns", "clk mean arrival, FF (ps)", 1000, "%.1f"),
+    ("clock_arrival_cfg_clk_func_SS_ns", "cfg_clk mean arrival, SS (ps)", 1000, "%.1f"),
+    ("clock_arrival_cfg_clk_func_FF_ns", "cfg_clk mean arrival, FF (ps)", 1000, "%.1f"),
+    ("clock_skew_ns", "clock skew (ps)", 1000, "%.1f"),
+    ("port_skew_ns", "port skew (ps)", 1000, "%.1f"),
+    ("power_mw", "power at the workload (mW)", 1, "%.1f"),
+    ("ir_drop_pct", "static drop, worst rail (%)", 1, "%.2f"),
+    ("ir_drop_mv", "static drop, worst rail (mV)", 1, "%.1f"),
+    ("synth_cells", "cells after synthesis", 1, "%.0f"),
+    ("cell_area_um2", "cell area (um2)", 1, "%.0f"),
+    ("die_area_um2", "die area (um2)", 1, "%.0f"),
+    ("router_violations", "router violations", 1, "%.0f"),
+    ("drc_violations", "DRC markers", 1, "%.0f"),
+]
+for key, title, scale, style in shown:
+    value = figures.get(key)
+    print("%-34s %s" % (title, "-" if value is None else style % (value * scale)))
+endef
+export SIGNOFF_SUMMARY
+
+$(HANDOFF_DIR)/signoff_summary.txt: $(SIGNOFF_REPORT)
+	@mkdir -p $(@D)
+	python3 -c "$$SIGNOFF_SUMMARY" $< > $@
+
+# File, size in bytes and SHA-256 of every file handed off. A file left in
+# the folder by an earlier hand-off stops it. The sign-off comes first,
+# because its own checks write the hold net report as well.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/signoff_report.json $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	@extra=$$(cd $(@D) && ls | grep -vxF -e manifest.txt -e manifest.txt.new $(addprefix -e ,$(HANDOFF_FILES))); \
+		test -z "$$extra" || { echo "not a hand-off file: $$extra"; exit 1; }
+	@cd $(@D) && { printf '%-24s %12s  %s\n' file bytes sha256; for file in $(HANDOFF_FILES); do \
+		printf '%-24s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1); \
+		done; } > manifest.txt.new
+	@mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ------------------------------------------------------------------------------
+# Each view is read in a session of its own by OpenROAD, which reads no .odb
+# of the router. READBACK_DIR may name another folder of views, such as
+# $(RESULTS)/views, with READBACK_SPEF set to its SPEF.
+READBACK_DIR   ?= $(HANDOFF_DIR)
+READBACK_SPEF  ?= $(READBACK_DIR)/$(TOP).spef
+READBACK_WORK  ?= $(RESULTS)/readback
+READBACK_MODES := func shift
+READBACK_NEEDS := $(if $(filter $(HANDOFF_DIR),$(READBACK_DIR)),$(HANDOFF_DIR)/manifest.txt)
+
+# readback_run SESSION LOG SETTINGS
+readback_run = env READBACK_SESSION=$(1) READBACK_NETLIST=$(READBACK_DIR)/$(TOP).v $(3) \
+	$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit checks/handoff_readback.tcl > $(2) 2>&1
+
+# readback_judge LOG: its lines, and a status of 1 without a PASS verdict
+readback_judge = grep "^PASS\|^FAIL\|^INFO\|^READBACK" $(1); grep -q "^READBACK .* PASS$$" $(1) || status=1
+
+handoff-readback: $(READBACK_NEEDS)
+	@mkdir -p $(READBACK_WORK)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		$(call readback_run,abstract,$(READBACK_WORK)/abstract_$$corner.log,READBACK_CORNER=$$corner \
+			READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$(TOP)_$$corner.lib \
+			READBACK_WORK=$(READBACK_WORK)); \
+		$(call readback_judge,$(READBACK_WORK)/abstract_$$corner.log); \
+	done; \
+	for mode in $(READBACK_MODES); do \
+		$(call readback_run,constraints,$(READBACK_WORK)/constraints_$$mode.log,READBACK_MODE=$$mode \
+			READBACK_SDC=$(READBACK_DIR)/$(TOP)_$$mode.sdc); \
+		$(call readback_judge,$(READBACK_WORK)/constraints_$$mode.log); \
+	done; \
+	$(call readback_run,parasitics,$(READBACK_WORK)/parasitics.log,READBACK_SPEF=$(READBACK_SPEF)); \
+	$(call readback_judge,$(READBACK_WORK)/parasitics.log); \
+	exit $$status
+
+# The read-back must fail on function constraints that name a port the
+# netlist lacks.
+handoff-readback-case: $(READBACK_NEEDS)
+	@mkdir -p $(READBACK_WORK)
+	@if $(call readback_run,constraints,$(READBACK_WORK)/unknown_port.log,READBACK_MODE=func \
+		READBACK_SDC="$(READBACK_DIR)/$(TOP)_func.sdc tests/cases/readback_unknown_port.sdc"); \
+		then echo "the read-back passed a constraint on a missing port"; exit 1; fi
+	@grep -q "^FAIL  sdc readback_unknown_port.sdc .*sin_parity" $(READBACK_WORK)/unknown_port.log \
+		|| { tail -5 $(READBACK_WORK)/unknown_port.log; echo "no failure at the missing port"; exit 1; }
+	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/unknown_port.log
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -166,13 +166,13 @@ foreach {check side corner} $checks {
 # ------------------------------------------------------------------------------
 if {[info exists ::env(CHECK_REPORT)]} {
     set out [open $::env(CHECK_REPORT) w]
-    puts $out [format "%-60s %-17s %10s %10s %10s %10s" endpoint group \
-        func_setup func_hold shift_setup shift_hold]
+    puts $out [format "%-60s %-17s %14s %14s %14s %14s" endpoint group \
+        func_setup_SS func_hold_FF shift_setup_SS shift_hold_FF]
     foreach name [lsort [dict keys $groups]] {
         set line [format "%-60s %-17s" $name [dict get $groups $name]]
         foreach key {setup,func hold,func setup,shift hold,shift} {
             set value [expr {[info exists slack($key,$name)] ? [format %.1f $slack($key,$name)] : "-"}]
-            append line [format " %10s" $value]
+            append line [format " %14s" $value]
         }
         puts $out $line
     }

@@ -1,0 +1,433 @@
+# ==============================================================================
+# handoff_readback.tcl : zconv hand-off views read back
+# ==============================================================================
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow/zconv"}]
+set flow_lib [expr {[info exists ::env(FLOW_LIB)] ? $::env(FLOW_LIB) : "flow/lib"}]
+
+set failures 0
+proc item {status name text} {
+    global failures
+    puts [format "%-5s %-24s %s" $status $name $text]
+    if {$status eq "FAIL"} { incr failures }
+}
+
+proc finish {} {
+    global failures label
+    if {$failures} {
+        puts "READBACK $label FAIL: $failures items failed"
+        exit 1
+    }
+    puts "READBACK $label PASS"
+    exit 0
+}
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+    return $::env($name)
+}
+
+# Runs one read. An error fails it, and so does every warning when the file
+# is a hand-off view, but for the patterns in passed. The kit's own files
+# may warn.
+proc checked_read {name view command {passed {}}} {
+    set messages ""
+    if {[catch {tee -variable messages -quiet $command} result]} {
+        item FAIL $name "[string trim $result]"
+        return 0
+    }
+    set bad {}
+    foreach line [split $messages "\n"] {
+        if {[lsearch -exact [lmap pattern $passed { string match $pattern $line }] 1] >= 0} continue
+        if {[string match -nocase "*error*" $line] || ($view && [string match -nocase "*warning*" $line])} {
+            lappend bad [string trim $line]
+        }
+    }
+    if {[llength $bad]} {
+        foreach line [lrange $bad 0 9] { item FAIL $name $line }
+        if {[llength $bad] > 10} { item FAIL $name "[expr {[llength $bad] - 10}] more messages" }
+        return 0
+    }
+    return 1
+}
+
+# Ports of the top module with direction and bus range
+proc netlist_ports {file top} {
+    set in [open $file]
+    set ports {}
+    set inside 0
+    while {[gets $in line] >= 0} {
+        if {!$inside} {
+            if {[regexp "^\\s*module\\s+$top\\M" $line]} { set inside 1 }
+            continue
+        }
+        if {[regexp {^\s*(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*([^\s;]+)\s*;} $line -> direction range msb lsb name]} {
+            lappend ports [list $name $direction $msb $lsb]
+        } elseif {[llength $ports] && [regexp {^\s*(wire|assign|endmodule|[A-Za-z_]\S*\s+\S+\s*\()} $line]} {
+            break
+        }
+    }
+    close $in
+    return $ports
+}
+
+proc port_bits {ports} {
+    set bits {}
+    foreach port $ports {
+        lassign $port name direction msb lsb
+        if {$msb eq ""} {
+            lappend bits $name $direction
+            continue
+        }
+        set step [expr {$msb >= $lsb ? -1 : 1}]
+        for {set bit $msb} {$bit != $lsb + $step} {incr bit $step} {
+            lappend bits "$name\[$bit\]" $direction
+        }
+    }
+    return $bits
+}
+
+# Kit LEF and Liberty of the netlist's cells and macros at one corner
+proc read_kit {corner} {
+    global tech_lef cell_lefs macro_masters platform_dir
+    set read 1
+    foreach lef [list $tech_lef {*}$cell_lefs] {
+        set read [expr {[checked_read "kit lef" 0 [list read_lef $lef]] && $read}]
+    }
+    foreach master $macro_masters {
+        set read [expr {[checked_read "kit lef" 0 [list read_lef $platform_dir/lef/$master.lef]] && $read}]
+    }
+    foreach file [library_files $corner] {
+        set read [expr {[checked_read "kit liberty" 0 [list read_liberty $file]] && $read}]
+    }
+    return $read
+}
+
+# The tap cells have no pins and no Liberty view.
+proc read_netlist {netlist top} {
+    global tap_cell
+    if {![checked_read netlist 1 [list read_verilog $netlist]]} { return 0 }
+    if {![checked_read link 1 [list link_design $top] [list "*ORD-2011* LEF master $tap_cell has no liberty cell*"]]} {
+        return 0
+    }
+    set cells [llength [[ord::get_db_block] getInsts]]
+    if {!$cells} {
+        item FAIL link "no instances in $top"
+        return 0
+    }
+    item INFO netlist "[file tail $netlist], $cells instances linked"
+    return 1
+}
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+set label settings
+if {[catch {
+    source $flow_dir/setup.tcl
+    source $flow_lib/flow.tcl
+    set session [setting READBACK_SESSION]
+    set label $session
+    set netlist [setting READBACK_NETLIST]
+    if {![file readable $netlist]} { error "no netlist $netlist" }
+} message]} {
+    item FAIL settings $message
+    finish
+}
+if {$session ni {abstract constraints parasitics}} {
+    item FAIL settings "unknown session $session (abstract, constraints or parasitics)"
+    finish
+}
+
+# ------------------------------------------------------------------------------
+# Abstract: LEF and Liberty of the block under a one-instance top
+# ------------------------------------------------------------------------------
+if {$session eq "abstract"} {
+    if {[catch {
+        set lef    [setting READBACK_LEF]
+        set lib    [setting READBACK_LIB]
+        set corner [setting READBACK_CORNER]
+        set work   [setting READBACK_WORK]
+        foreach file [list $lef $lib] {
+            if {![file readable $file]} { error "no view $file" }
+        }
+        set ports [netlist_ports $netlist $top]
+        if {![llength $ports]} { error "no port declarations of $top in [file tail $netlist]" }
+    } message]} {
+        item FAIL inputs $message
+        finish
+    }
+    set label "abstract $corner"
+    set bits [port_bits $ports]
+    item INFO inputs "[file tail $lef], [file tail $lib], [expr {[llength $bits] / 2}] port bits of [file tail $netlist]"
+
+    set wrapper ${top}_readback_top
+    set top_file $work/${wrapper}_$corner.v
+    file mkdir $work
+    set out [open $top_file w]
+    puts $out "module $wrapper ("
+    puts $out "    [join [lmap port $ports { lindex $port 0 }] ",\n    "]);"
+    foreach port $ports {
+        lassign $port name direction msb lsb
+        puts $out [expr {$msb eq "" ? "  $direction $name;" : "  $direction \[$msb:$lsb\] $name;"}]
+    }
+    puts $out "  $top u_$top ("
+    puts $out "    [join [lmap port $ports { set name [lindex $port 0]; string cat ".$name" "($name)" }] ",\n    "]);"
+    puts $out "endmodule"
+    close $out
+
+    # The abstract draws the L on OVERLAP as well, which the kit's technology
+    # LEF lacks, so the session reads a copy with that layer added, as the
+    # chip's top must.
+    set in [open $lef]
+    set block_lef_text [read $in]
+    close $in
+    set layers_tech $tech_lef
+    if {[regexp {\mLAYER\s+OVERLAP\s*;} $block_lef_text]} {
+        set in [open $tech_lef]
+        set text [read $in]
+        close $in
+        set end [string last "END LIBRARY" $text]
+        if {$end < 0} {
+            item FAIL "tech lef" "no END LIBRARY in [file tail $tech_lef]"
+            finish
+        }
+        set layers_tech $work/tech_with_overlap.lef
+        set out [open $layers_tech w]
+        puts -nonewline $out [string range $text 0 [expr {$end - 1}]]
+        puts $out "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n"
+        puts $out [string range $text $end end]
+        close $out
+        item INFO "tech lef" "[file tail $tech_lef] with an OVERLAP layer added for the outline"
+    }
+
+    set read [checked_read "tech lef" 0 [list read_lef $layers_tech]]
+    set read [expr {[checked_read "block lef" 1 [list read_lef $lef]] && $read}]
+    set read [expr {[checked_read "block liberty" 1 [list read_liberty $lib]] && $read}]
+    set read [expr {[checked_read "top netlist" 1 [list read_verilog $top_file]] && $read}]
+    if {!$read || ![checked_read link 1 [list link_design $wrapper]]} { finish }
+
+    # Macro
+    set master [[ord::get_db] findMaster $top]
+    if {$master eq "NULL"} {
+        item FAIL "lef macro" "no macro $top in [file tail $lef]"
+        finish
+    }
+    set width  [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    set size [format "%.3f x %.3f um, class %s" $width $height [$master getType]]
+    if {abs($width - $box_width) > 1e-3 || abs($height - $box_height) > 1e-3 || ![$master isBlock]} {
+        item FAIL "lef macro" "$size, the floorplan's box is $box_width x $box_height um"
+    } else {
+        item PASS "lef macro" $size
+    }
+
+    # LEF pins
+    set signal 0
+    set supply {}
+    set lef_pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            lappend supply [$mterm getName]
+        } else {
+            dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
+            incr signal
+        }
+    }
+    item INFO "lef pins" "$signal signal pins, supply pins [join $supply {, }]"
+    set missing {}
+    set turned {}
+    foreach {name direction} $bits {
+        if {![dict exists $lef_pins $name]} {
+            lappend missing $name
+        } elseif {[dict get $lef_pins $name] ne $direction} {
+            lappend turned "$name [dict get $lef_pins $name]"
+        }
+    }
+    set extra [lmap name [dict keys $lef_pins] { expr {[dict exists $bits $name] ? [continue] : $name} }]
+    if {[llength $missing] || [llength $turned] || [llength $extra]} {
+        item FAIL "lef pins" "missing [llength $missing] ([lrange $missing 0 7]), direction [llength $turned] ([lrange $turned 0 3]), not in the netlist [llength $extra] ([lrange $extra 0 7])"
+    } else {
+        item PASS "lef pins" "every one of [expr {[llength $bits] / 2}] port bits, directions agree"
+    }
+
+    # Outline and obstructions in the notch, where the chip places the fading
+    # generator. Reported only, since the abstract check judges them.
+    set covered {}
+    set outline 0.0
+    foreach box [$master getObstructions] {
+        if {[$box getTechLayer] eq "NULL"} continue
+        set layer [[$box getTechLayer] getName]
+        set x1 [microns [$box xMin]]
+        set y1 [microns [$box yMin]]
+        set x2 [microns [$box xMax]]
+        set y2 [microns [$box yMax]]
+        if {$layer eq "OVERLAP"} { set outline [expr {$outline + ($x2 - $x1) * ($y2 - $y1)}] }
+        set across [expr {min($x2, $box_width) - max($x1, $notch_left + $notch_gap)}]
+        set up     [expr {min($y2, $box_height) - max($y1, $notch_bottom + $notch_gap)}]
+        if {$across > 0 && $up > 0} { dict set covered $layer 1 }
+    }
+    item INFO "lef outline" [expr {$outline > 0 ? [format "OVERLAP covers %.0f um2" $outline] : "no OVERLAP outline"}]
+    item INFO "lef notch" [expr {[dict size $covered] ? "obstructions cover the notch on [join [dict keys $covered] { }]" \
+        : "no obstruction in the notch"}]
+
+    # Liberty pins
+    set cell [get_lib_cells -quiet */$top]
+    if {[llength $cell] != 1} {
+        item FAIL "liberty cell" "[llength $cell] cells named $top"
+        finish
+    }
+    set library [get_name [$cell liberty_library]]
+    item INFO "liberty cell" "[get_full_name $cell], area [get_property $cell area] um2"
+    set lib_pins {}
+    foreach pin [get_lib_pins -of_objects $cell] {
+        dict set lib_pins [get_name $pin] [get_property $pin direction]
+    }
+    set missing {}
+    set turned {}
+    foreach {name direction} $bits {
+        if {![dict exists $lib_pins $name]} {
+            lappend missing $name
+        } elseif {[dict get $lib_pins $name] ne $direction} {
+            lappend turned "$name [dict get $lib_pins $name]"
+        }
+    }
+    if {[llength $missing] || [llength $turned]} {
+        item FAIL "liberty pins" "missing [llength $missing] ([lrange $missing 0 7]), direction [llength $turned] ([lrange $turned 0 3])"
+    } else {
+        item PASS "liberty pins" "every one of [expr {[llength $bits] / 2}] port bits, directions agree"
+    }
+
+    # A pin without an arc is invisible to the chip's timing, which is
+    # expected only of pins that the function mode does not time.
+    set timed {}
+    foreach arc [concat {*}[get_timing_edges -of_objects $cell]] {
+        foreach end [list [$arc from] [$arc to]] {
+            if {$end ne "NULL"} { dict set timed [$end name] 1 }
+        }
+    }
+    set untimed [lmap {name direction} $bits { expr {[dict exists $timed $name] ? [continue] : $name} }]
+    item INFO "liberty arcs" "[llength $untimed] port bits without an arc: [join $untimed { }]"
+
+    # Link
+    set inst [[ord::get_db_block] findInst u_$top]
+    set open {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { lappend open [[$iterm getMTerm] getName] }
+    }
+    if {[llength $open]} {
+        item FAIL link "[llength $open] pins of u_$top unconnected: [lrange $open 0 7]"
+    } else {
+        item PASS link "u_$top linked to LEF $top and Liberty $library, every signal pin connected"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints: one mode's SDC on the netlist
+# ------------------------------------------------------------------------------
+if {$session eq "constraints"} {
+    if {[catch {
+        set mode [setting READBACK_MODE]
+        set sdc_list [setting READBACK_SDC]
+        foreach sdc $sdc_list {
+            if {![file readable $sdc]} { error "no constraints $sdc" }
+        }
+    } message]} {
+        item FAIL inputs $message
+        finish
+    }
+    set label "constraints $mode"
+    item INFO inputs "[file tail $netlist] at $lib_corner, [join [lmap sdc $sdc_list { file tail $sdc }] {, }]"
+    if {![read_kit $lib_corner] || ![read_netlist $netlist $top]} { finish }
+
+    foreach sdc $sdc_list {
+        if {[checked_read "sdc [file tail $sdc]" 1 [list read_sdc $sdc]]} {
+            item PASS "sdc [file tail $sdc]" "read without a warning, every object matched"
+        }
+    }
+
+    # Clocks as the project's constraints of the mode create them
+    set source constraints/${top}_$mode.sdc
+    set expected {}
+    if {[catch {
+        set in [open $source]
+        foreach line [split [read $in] "\n"] {
+            if {[regexp {^\s*create_clock\s.*-name\s+(\S+)\s+-period\s+([0-9.]+)} $line -> name period]} {
+                dict set expected $name $period
+            }
+        }
+        close $in
+    } message] || ![dict size $expected]} {
+        item FAIL clocks "no clocks found in $source"
+        finish
+    }
+    dict for {name period} $expected {
+        set clock [get_clocks -quiet $name]
+        if {![llength $clock]} {
+            item FAIL "clock $name" "not defined"
+            continue
+        }
+        set read_period [get_property $clock period]
+        item [expr {abs($read_period - $period) <= 1e-3 * $period ? "PASS" : "FAIL"}] "clock $name" \
+            "period $read_period ps, $source gives $period"
+    }
+    set others [lmap clock [all_clocks] { expr {[dict exists $expected [get_name $clock]] ? [continue] : [get_name $clock]} }]
+    if {[llength $others]} { item FAIL clocks "clocks not in $source: $others" }
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics: the SPEF on the netlist
+# ------------------------------------------------------------------------------
+if {$session eq "parasitics"} {
+    if {[catch {
+        set spef [setting READBACK_SPEF]
+        if {![file readable $spef]} { error "no parasitics $spef" }
+    } message]} {
+        item FAIL inputs $message
+        finish
+    }
+    item INFO inputs "[file tail $netlist] at $lib_corner, [file tail $spef]"
+    if {![read_kit $lib_corner] || ![read_netlist $netlist $top]} { finish }
+
+    if {[checked_read spef 1 [list read_spef $spef]]} {
+        item PASS spef "read without a warning, every net and pin matched"
+    }
+
+    set text ""
+    if {[catch {tee -variable text -quiet {report_parasitic_annotation -report_unannotated}} message]} {
+        item FAIL annotation [string trim $message]
+        finish
+    }
+    set counts {}
+    foreach kind {unannotated {partially unannotated}} {
+        if {[regexp "Found (\\d+) $kind drivers" $text -> count]} { dict set counts $kind $count }
+    }
+    if {[dict size $counts] != 2} {
+        item FAIL annotation "report not understood: [string range [string trim $text] 0 200]"
+        finish
+    }
+    # A driver whose net has no load has no wire, so the SPEF leaves it out.
+    set names [lmap line [split $text "\n"] { expr {[regexp {^\s+(\S+)\s*$} $line -> name] ? $name : [continue]} }]
+    set listed [expr {[dict get $counts unannotated] + [dict get $counts {partially unannotated}]}]
+    if {[llength $names] != $listed} {
+        item FAIL annotation "$listed drivers reported, [llength $names] names read: [lrange $names 0 7]"
+        finish
+    }
+    set loaded {}
+    set idle 0
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_ports -quiet $name] }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {![llength $net] || $loads} { lappend loaded $name } else { incr idle }
+    }
+    if {[llength $loaded]} {
+        item FAIL annotation "[llength $loaded] drivers of loaded nets without parasitics: [lrange $loaded 0 7]"
+    } else {
+        item PASS annotation "every loaded net annotated, $idle drivers without a load have no wire"
+    }
+}
+
+finish
