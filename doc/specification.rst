@@ -476,8 +476,10 @@ corner and runs west, so the two do not meet at the corner. Macros keep a 2 um
 halo.
 
 Signals use M1 to M7, and M8 and M9 carry only power. VDD and VSS run on the
-M1 and M2 rails, M5 and M6 straps that also cross the macros' M4 supply pins,
-and an M8 and M9 mesh joined to M6 through via stacks. The static drop is at
+M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh joined to M6
+through via stacks. Each macro has M5 straps of its own at 1.08 um across its
+M4 supply pins, joined to M6, because a tap store draws about ten times the
+core's mean current density and met only one or two core straps a rail. The static drop is at
 most 2% per rail at the workload's power, with 3 mW for each bank and 1 mW for
 each tap store added. The grid is fed at bump sites, a VDD and a VSS bump
 every 50 um on M9.

@@ -1,0 +1,411 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : zconv integration notes for the chip
+.. ----------------------------------------------------------------------------
+
+========================
+zconv integration notes
+========================
+
+1 Design
+========
+
+``zconv`` is the channel convolver of the channel emulator, a flat ASAP7 block
+in an L-shaped outline with four ``fakeram_256x128`` history banks and two
+``fakeregfile_64x64`` tap stores. It runs on ``clk`` at 1.2288 GHz and has a
+register port on ``cfg_clk``. The chip places eight copies. Each copy has the
+fading-profile generator in its notch, the deframer to the west and the
+framer to the east. The ports work as the interface, section 2, describes.
+
+Every figure below names the run of the runs record that produced it. The
+block is not signed off. The verdict is SIGNOFF OPEN, with the static drop
+pending (section 8).
+
+The hand-off folder ``build/zconv/handoff/`` is written by ``make handoff``
+and holds the files below.
+
+==========================  ======================================================
+File                        Contents
+==========================  ======================================================
+``zconv.gds``               layout with fill. The macros are empty cells named
+                            after their masters, because the kit has no layout
+                            of either fake memory
+``zconv.lef``               abstract
+``zconv_SS.lib``            timing model at SS, for setup
+``zconv_FF.lib``            timing model at FF, for hold
+``zconv.v``                 netlist without fill cells
+``zconv.spef``              parasitics, one extraction for every corner
+``zconv_func.sdc``          function mode constraints as the layout was timed
+``zconv_shift.sdc``         shift mode constraints as the layout was timed
+``hold_net_endpoints.rpt``  slack at every endpoint of the hold and coefficient
+                            nets, setup at SS and hold at FF in both modes
+``signoff_report.json``     report of the sign-off run
+``signoff_summary.txt``     verdict, checks, open items and main figures
+``manifest.txt``            size and SHA-256 of every file above
+==========================  ======================================================
+
+``make handoff-readback`` reads the LEF and each Liberty view under a
+one-instance top, each mode's constraints on the netlist, and the SPEF on
+the netlist, each in a session of its own, and fails on any pin, object or
+net that does not match.
+
+2 Outline
+=========
+
+The box is 1.6 times as wide as it is high, and the notch takes its part east
+of half the width and north of 0.3 of the height (specification, section 9).
+The notch corner lies on the site and row grid at (145.584, 54.54) um, 16 nm
+west and 60 nm south of the nominal corner. The L area below is that of the
+nominal notch, so the L as built is 11 um2 smaller. The core area is that of
+the L as built. Coordinates count from the lower-left corner of the box.
+
+=================================  ============================================
+Size                               Value
+=================================  ============================================
+Box, width x height                291.2 x 182.0 um
+Die area                           52,998 um2
+Notch                              x from 145.584 to 291.2 um, y from 54.54 to
+                                   182.0 um
+L area                             34,449 um2
+L core area                        33,710 um2
+Core margin                        1.08 um on every outer edge
+Utilization over the L core        53.2% at the floorplan, 55.0% routed (r08)
+=================================  ============================================
+
+The abstract declares the L with an overlap shape. Its OBS section holds the
+lower leg (0 0 291.2 54.54) and the upper arm (0 54.54 145.584 182.0) on the
+layer ``OVERLAP``, and the same two rectangles on every layer that the block
+uses (the Vt implants and M1 to M9), so the notch is free on every layer. The
+size stays the box. The kit's technology LEF has its overlap layer commented
+out, so the chip must add this line to its copy of the technology LEF, among
+the layers:
+
+.. code-block:: text
+
+    LAYER OVERLAP TYPE OVERLAP ; END OVERLAP
+
+A separate LEF holding only this line does not serve, because a technology
+that has been read takes no new layers. Without the line, the abstract is
+still read, with a warning, and the overlap shape is dropped. The routing
+obstructions are read either way, but a placer then sees only the box, and
+the generator must be placed in the notch by hand. ``make lef-check`` fails
+the abstract if an obstruction enters the notch, a pin lies off its planned
+edge, or the size differs from the box.
+
+The block keeps the notch free as follows, so the generator can be placed and
+routed in it.
+
+=================================  ============================================
+Keep-out                           Extent
+=================================  ============================================
+Placement blockage                 the whole notch
+Routing obstruction, M1 to M9      the notch less a band of 0.1 um along both
+                                   notch edges, from (145.684, 54.64) um to the
+                                   box corner
+=================================  ============================================
+
+The band is left open so that the generator's wires can reach the tap link
+pins from the notch. The block's M1 and M2 rails on the notch's south edge
+reach 9 nm into the notch, so the chip's M1 and M2 shapes must keep their
+spacing from that edge.
+
+3 Pins
+======
+
+Every signal pin is listed below, buses in one row. Coordinates are those of
+the pin centres along the edge, from the routed layout of run r08. The pins on
+the outer edges are 0.024 x 0.084 um and touch the box edge. The tap link
+pins are 0.024 x 0.4 um and end on the notch edge. Bits of a bus are not
+placed in index order, so the abstract gives each bit's place.
+
+====================  ===  ==============  =====  ===============================  ======================
+Port                  Dir  Edge            Layer  Centres (um)                     Neighbour
+====================  ===  ==============  =====  ===============================  ======================
+``clk``               in   north           M5     x 135.372                        chip clock tree
+``cfg_clk``           in   north           M5     x 136.332                        chip clock tree
+``rst_n``             in   north           M5     x 113.388                        chip reset
+``cfg_rst_n``         in   north           M5     x 125.388                        chip reset
+``reg_req``           in   north           M5     x 127.596                        register host
+``reg_we``            in   north           M5     x 128.556                        register host
+``reg_addr[7:0]``     in   north           M5     x 128.748 to 129.516             register host
+``reg_wdata[31:0]``   in   north           M5     x 130.188 to 143.340             register host
+``reg_ack``           out  north           M5     x 127.692                        register host
+``reg_rdata[31:0]``   out  north           M5     x 130.668 to 143.532             register host
+``sin_valid``         in   west            M4     y 44.076                         deframer
+``sin_data[63:0]``    in   west            M4     y 29.484 to 45.324               deframer
+``sin_ready``         out  west            M4     y 43.980                         deframer
+``scan_en``           in   west            M4     y 111.660                        test controller
+``scan_in[23:0]``     in   west            M4     y 109.932 to 112.236 (bits 9     test controller
+                                                  to 3), 173.676 to 179.916
+``scan_out[23:0]``    out  west            M4     y 109.260 to 112.140             test controller
+``sout_valid``        out  east            M4     y 42.060                         framer
+``sout_data[63:0]``   out  east            M4     y 28.716 to 41.100               framer
+``sout_ready``        in   east            M4     y 42.732                         framer
+``tap_valid``         in   notch west      M4     y 55.548                         fading generator
+``tap_data[23:0]``    in   notch west      M4     y 56.028 to 67.068               fading generator
+``tap_data[47:24]``   in   notch south     M5     x 146.604 to 157.644             fading generator
+``tap_ready``         out  notch south     M5     x 158.124                        fading generator
+====================  ===  ==============  =====  ===============================  ======================
+
+The outer edges lie at x = 0 (west), x = 291.2 (east) and y = 182.0 (north),
+and the notch edges at x = 145.584 (notch west) and y = 54.54 (notch south).
+``tap_data`` bits 34 to 39 and 45 are reserved and read by nothing (interface,
+section 2.3). VDD and VSS are the block's M9 straps (section 7).
+
+4 Timing at the boundary
+========================
+
+4.1 Port budgets
+----------------
+
+Each budget is the part of the period that the neighbour may use, counted
+from the mean clock arrival at the block's port registers. An input budget
+covers the neighbour's clock-to-output and the wire to the pin, and an output
+budget the wire from the pin and the neighbour's setup. The minimum delay is
+0 on every port, so a neighbour must not launch before, or capture after, the
+block's port registers are clocked. The neighbours' registers must therefore
+be clocked with the block's port registers, which sit one insertion delay
+(section 4.2) behind the ``clk`` pin. The budgets of each mode are given
+below.
+
+=============================================  ============  ===============  ===============
+Ports                                          Clock         Function (ps)    Shift (ps)
+=============================================  ============  ===============  ===============
+``sin_valid``, ``sin_data``, ``sin_ready``     ``clk``       330              1,500
+``sout_valid``, ``sout_data``, ``sout_ready``  ``clk``       410              1,500
+``tap_valid``, ``tap_data``, ``tap_ready``     ``clk``       285              1,500
+``reg_*``                                      ``cfg_clk``   4,500            1,500
+``scan_in``, ``scan_out``, chains 0 to 22      ``clk``       410              1,500
+``scan_in[23]``, ``scan_out[23]``              ``cfg_clk``   410              1,500
+``scan_en``                                    both          held low         1,500 on each
+``rst_n``, ``cfg_rst_n``                       none          813.8 maximum    813.8 maximum
+=============================================  ============  ===============  ===============
+
+The clocks are ``clk`` at 813.8 ps and ``cfg_clk`` at 10 ns in the function
+mode, and both at 5 ns in the shift mode. Setup uncertainty is 24.5 ps on
+``clk`` and 300 ps on ``cfg_clk`` in the function mode and 150 ps in the shift
+mode, and hold uncertainty 8 ps throughout. Every input is taken as driven by
+``BUFx4_ASAP7_75t_R``, every output drives 5 fF, and the sample outputs
+10 fF. The resets are asynchronous at the pins and bounded only by the
+maximum delay to the first synchronizer stage, with no hold check.
+
+4.2 Clock arrival
+-----------------
+
+The insertion delay from each clock pin to its registers (16,242 on ``clk``
+and 191 on ``cfg_clk``) is given below. The SS figures come from the routed
+clock report, and the FF figures from the sign-off, which extracts the layout
+again and reports the mean only.
+
+============  ======  ===============  ==========  ======
+Clock         Corner  Range (ps)       Mean (ps)   Run
+============  ======  ===============  ==========  ======
+``clk``       SS      283.0 to 308.4   301.0       r08
+``cfg_clk``   SS      336.2 to 338.1   337.1       r08
+``clk``       FF                       184.2       r11
+``cfg_clk``   FF                       187.8       r11
+============  ======  ===============  ==========  ======
+
+The port registers lie close to their clock's mean, as given below, and the
+port budgets of section 4.1 count from that mean. The sign-off counts the
+port registers of ``clk`` together.
+
+======================  ============  ======  ==========  ==================  ======
+Interface               Clock         Corner  Registers   Worst from mean     Run
+======================  ============  ======  ==========  ==================  ======
+samples                 ``clk``       SS      139         -9.9 ps             r08
+tap link                ``clk``       SS      45          -8.4 ps             r08
+register port           ``cfg_clk``   SS      111         +1.0 ps             r08
+samples and tap link    ``clk``       FF      219         +7.2 ps             r11
+register port           ``cfg_clk``   FF      113         +0.8 ps             r11
+======================  ============  ======  ==========  ==================  ======
+
+The Liberty views carry the insertion delay of ``clk`` and ``cfg_clk`` as
+clock tree path arcs, against which the chip's tree can be balanced.
+
+4.3 Margins at the ports
+------------------------
+
+The worst slack of the paths through the ports is given below. No input hold
+figure is reported apart from the hold net, so the block's worst hold slack
+bounds the other inputs.
+
+================================================  ==========  ===========  ======
+Path                                              Corner      Slack (ps)   Run
+================================================  ==========  ===========  ======
+``tap_valid`` to the tap link register, setup     SS          +19.1        r11
+worst output, setup (``scan_out[7]``)             SS          +168.8       r11
+worst output, hold (``scan_out[13]``)             FF          +46.2        r11
+``sout_ready`` and ``sin_valid`` to the hold      FF          +58.8        r08
+copies, hold
+any path of the block, hold                       FF          +7.8         r11
+================================================  ==========  ===========  ======
+
+The setup path from ``tap_valid`` is the worst of the whole block, so the
+generator must keep to the tap link's budget.
+
+4.4 Liberty views
+-----------------
+
+``zconv_SS.lib`` (SS, 0.63 V, 100 C) is used for setup and ``zconv_FF.lib``
+(FF, 0.77 V, 0 C) for hold, one corner each, and never the two together in
+one corner. Each was written in a session of its own, because with both
+loaded the fast view would take the slow clock-to-output. Both model the
+function mode only. ``scan_en`` has no arc, and the shift mode is timed
+inside the block (section 6). The models leave out the input driver, so the
+chip's own driver counts at each input. The macros have typical views only
+and carry a 10% derate, so every figure through them is an estimate.
+
+The constraints of each mode name the kit's SS buffer library for the input
+driver, so a session that reads them with the netlist must load that library,
+at FF as well.
+
+5 Clocks and resets
+===================
+
+The two clocks are unrelated, and each domain has its own reset. ``rst_n``
+and ``cfg_rst_n`` are active low and asynchronous at the pins, and each
+passes a two-stage synchronizer in its own domain. No flip-flop has an
+asynchronous reset, so each clock must run while its reset is asserted. A
+core reset (``rst_n`` low) runs as follows (specification, section 7):
+
+1. ``sin_ready``, ``tap_ready`` and ``sout_valid`` fall, and beats in the
+   input and output registers are dropped. The hold is forced low, so the
+   gated clocks run even with ``sout_ready`` low.
+2. When the reset ends, the four banks and both tap stores are written to
+   zero over 256 ``clk`` cycles (208 ns).
+3. The core asks the register file for its settings, which resends every
+   writable register and an end marker over the register crossing, so the
+   programmed settings survive a core reset.
+4. When the clear is over and the end marker has arrived, ``sin_ready`` and
+   ``tap_ready`` rise.
+
+The ports are ready only after both the clear and the resend, and the resend
+runs at the pace of ``cfg_clk``. The neighbours must wait for ``sin_ready``
+and ``tap_ready`` and not count cycles. A register-file reset
+(``cfg_rst_n`` low) returns the registers to their reset values and leaves
+the core running on the settings it holds. Each port behaves as below during
+and after each reset (interface, section 4).
+
+==============  =======================================  ==================================  ======================================
+Port            ``rst_n`` low                            After ``rst_n`` rises               ``cfg_rst_n`` low
+==============  =======================================  ==================================  ======================================
+``sin_ready``   low                                      low until the clear and resend end  unaffected
+``tap_ready``   low                                      low until the clear and resend end  unaffected
+``sout_valid``  low, a waiting beat is dropped           low until the first output beat     unaffected
+``sout_data``   0                                        0 until the first output beat       unaffected
+``sout_ready``  ignored, may be low throughout           advance permission                  unaffected
+``reg_ack``     core register writes acknowledged at     normal                              low from the third cycle, requests
+                once                                                                         not accepted
+``reg_rdata``   normal                                   normal                              0
+``scan_out``    undefined                                undefined in the function mode      undefined
+==============  =======================================  ==================================  ======================================
+
+``sout_ready`` is an advance permission, not a reply to ``sout_valid``. A low
+``sout_ready`` holds the whole datapath in the next cycle, whether a beat is
+waiting or not. The framer must raise it without waiting for ``sout_valid``
+and keep it high between beats to take one beat every five cycles. A framer
+that raises it for one cycle per beat holds the block for four cycles of
+every five (interface, section 2.2).
+
+6 Test
+======
+
+Every flip-flop is scanned. The scan ports are listed below.
+
+==================  ===  =====  ======================================================
+Port                Dir  Width  Use
+==================  ===  =====  ======================================================
+``scan_en``         in   1      shift enable of every chain and test enable of every
+                                clock gate, low in the function mode
+``scan_in[23:0]``   in   24     chain inputs
+``scan_out[23:0]``  out  24     chain outputs
+==================  ===  =====  ======================================================
+
+The chains are stitched in placement order, and no chain changes clock. Their
+lengths from the routed layout are given below (``make scan-shift``).
+
+===============  ============  =====================================  ======
+Chains           Clock         Flip-flops                             Run
+===============  ============  =====================================  ======
+0 to 22          ``clk``       706 each, 707 on chains 1, 4, 9, 14    r08
+23               ``cfg_clk``   191                                    r08
+===============  ============  =====================================  ======
+
+In the shift mode both clocks come from the tester at 5 ns, and ``rst_n`` and
+``cfg_rst_n`` are held inactive. Every port has the 1.5 ns budget of
+section 4.1, and ``scan_en`` is timed on both clocks. The shift mode has
++591.2 ps of setup slack at SS and +7.8 ps of hold slack at FF (r11).
+``scan_out`` has no defined value during a reset or in the function mode,
+because some chains end on data registers without reset.
+
+7 Power
+=======
+
+VDD and VSS run on M1 and M2 rails on every row and on the straps below. M5
+straps of their own cross each macro's M4 supply pins, M7 carries only the via stack under
+the M9 straps, and the M8 and M9 mesh is joined to M6 through via stacks.
+M8 and M9 carry no signal.
+
+=====  =========  ==========  ============  ==========  ======================================
+Layer  Direction  Width (um)  Spacing (um)  Pitch (um)  Notes
+=====  =========  ==========  ============  ==========  ======================================
+M1     along x    0.018                     0.54        on every row edge, VDD and VSS in turn
+M2     along x    0.018                     0.54        over the M1 rails
+M5     along y    0.120       0.072         5.40
+M5     along y    0.120       0.420         1.08        over each macro, across its M4 pins
+M6     along x    0.288       0.096         5.40
+M7     along y    0.544       3.456         8.00        under the M9 straps only
+M8     along x    1.600       2.400         8.00
+M9     along y    1.600       2.400         8.00        VSS at x = 3.08 + 8k, VDD at 7.08 + 8k
+=====  =========  ==========  ============  ==========  ======================================
+
+The drop analysis takes the bump sites below as ideal supplies. Each site is
+fed over the M9 straps of its net that lie under its pad, at three heights
+5.33 um apart, which gives 90 VDD and 66 VSS points (``make power-sources``).
+No site lies in the notch.
+
+=========  ===============================  ======  =====  ======
+Net        Sites (um)                       Pad     Layer  Count
+=========  ===============================  ======  =====  ======
+VDD        (25 + 50i, 25 + 50j)             16 um   M9     15
+VSS        (50 + 50i, 25 + 50j)             16 um   M9     11
+=========  ===============================  ======  =====  ======
+
+The block's own static drop and power at the workload are given below. The
+drop is that of the block alone. The chip's drop from the supply to the bump
+sites adds to it.
+
+======================================  =====================================  ========
+Figure                                  Value                                  Run
+======================================  =====================================  ========
+Static drop, VDD                        2.42% (17.0 mV) at ``u_taps_a``,       r09, r11
+                                        limit 2%
+Static drop, VSS                        2.33% (16.3 mV) at ``u_taps_a``,       r09, r11
+                                        limit 2%
+Power at the workload, TT               102.6 mW                               r11
+Of which macros                         41.3 mW                                r11
+Of which clock network                  10.5 mW                                r11
+======================================  =====================================  ========
+
+The workload is the bench run ``workload`` (seed 1) in the function mode at
+the function mode's clock periods. Its activity comes from a simulation
+without cell delays, so glitch power is left out. The drop adds
+3 mW for each bank and 1 mW for each tap store. Both the power and the drop
+rest on the macros' typical views and are estimates.
+
+8 Open at release
+=================
+
+The items below stand in the sign-off's pending list. Their figures are those
+of section 7.
+
+=============  ===============================================================
+Item           State
+=============  ===============================================================
+Drop, VDD      over the limit at ``u_taps_a``, where each tap store meets one
+               or two M5 straps a rail. A grid of M5 straps over each macro
+               gave 1.81% (r10) but moved the VSS peak
+Drop, VSS      over the limit at ``u_taps_a``. With the macro grid it was
+               2.77% (r10), on the rail along the notch's south edge between
+               the tap stores
+=============  ===============================================================
