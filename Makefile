@@ -166,13 +166,14 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # ------------------------------------------------------------------------------
 # The test command of the README: the bench, coverage and mutants on the RTL, the flow
 # through placement with its gates, equivalence of the placed netlist, the
-# early sign-off of the placed DEF, and the floorplan check with its bad case.
+# early sign-off of the placed DEF, the floorplan check with its bad case, and
+# the abstract check on its bad case.
 ci:
 	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) floorplan-check floorplan-check-case constraints-check-case
+	$(MAKE) floorplan-check floorplan-check-case constraints-check-case lef-check-case
 
 # ------------------------------------------------------------------------------
 # Checks
