@@ -123,8 +123,8 @@ The cases of the second reading are listed below.
    * - SR-3
      - After a register-file reset alone, one write could copy every reset value into the core
      - serious
-     - Each request carries one register address and value, and the core  b updates only that register (specification, section 7)
-     - ench ``reset_cfg`` (a write of one register after a            s register-file reset in mid-traffic)
+     - Each request carries one register address and value, and the core updates only that register (specification, section 7)
+     - bench ``reset_cfg`` (a write of one register after a register-file reset in mid-traffic)
      - passes
 
 
@@ -134,4 +134,46 @@ The cases of the second reading are listed below.
 The states above are those of the sign-off command's bench run at commit
 ``5fc0a8e`` (all ten runs pass, mutants 30 of 30 and 20 of 20 caught), the
 project's four-state reset check, the runs records r01 to r03, and the
-routed report of the hold and coefficient nets on the layout of r08.
+routed report of the hold and coefficient nets on the layout of r08. The
+clean-checkout sign-off r14 ran the same bench (14 of 14 items, mutants 30
+of 30 and 20 of 20) and the same reports on its own layout, and every state
+holds.
+
+5 Weaknesses left open
+======================
+
+The weaknesses below were found by reasoning, by probes of the checks or in
+the runs, and are left as they are. None fails a check of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Place
+     - Weakness
+     - Why it stands
+   * - ``rtl/zconv_rstctl.v``
+     - Eight datapath-reset copies are kept, but the rotator and lane regions take no reset, so copies 3 and 5 drive nothing and synthesis drops them
+     - RTL frozen at ``d6fd45f``
+   * - tap store wrapper
+     - The kit's Liberty does not state the write-mask polarity. The wrapper ties the mask to all ones and the model takes a set bit as a write
+     - no view of the kit gives the polarity
+   * - history writer
+     - The backlog holds four words per antenna on carrier A and one on carrier B, enough for the channelizer's even sample spacing. A bursty source would overrun it
+     - the channelizer never bursts
+   * - bench ``reset_cfg``
+     - The check that catches a broken register-file reset synchronizer relies on the reset taking effect by the third ``cfg_clk`` edge, which the interface states for ``reg_ack`` only
+     - the documents give no cycle-exact latency across the crossing
+   * - clock tree
+     - The region and bank clock gates lead their registers by 106 to 170 ps, against the 40 to 70 ps that the hold-net budgets assume (run r14)
+     - the routed hold-net slacks meet their budgets with room
+   * - ECO stage
+     - The stage judges new wires by estimate and ended 0.1 ps short of its 10 ps hold margin (run r13). Its retry after a pin without access point was never met in a run
+     - the sign-off hold slack is +9.3 ps
+   * - abstract
+     - The overlap shape needs an ``OVERLAP`` layer that the kit's technology LEF lacks, so the chip must add one (integration notes, section 2)
+     - the kit's files are not changed
+   * - hand-off constraints
+     - The written SDC of each mode names the kit's SS buffer library for the input driver, so a session at FF must load that library too
+     - noted in the integration notes, section 4.4
+
