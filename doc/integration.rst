@@ -17,8 +17,8 @@ fading-profile generator in its notch, the deframer to the west and the
 framer to the east. The ports work as the interface, section 2, describes.
 
 Every figure below names the run of the runs record that produced it. The
-block is not signed off. The verdict is SIGNOFF OPEN, with the static drop
-pending (section 8).
+figures are those of release 1.0, whose clean-checkout sign-off (run r14)
+gave SIGNOFF PASS with nothing pending.
 
 The hand-off folder ``build/zconv/handoff/`` is written by ``make handoff``
 and holds the files below.
@@ -68,7 +68,7 @@ Notch                              x from 145.584 to 291.2 um, y from 54.54 to
 L area                             34,449 um2
 L core area                        33,710 um2
 Core margin                        1.08 um on every outer edge
-Utilization over the L core        53.2% at the floorplan, 55.0% routed (r08)
+Utilization over the L core        53.2% at the floorplan, 55.0% routed (r14)
 =================================  ============================================
 
 The abstract declares the L with an overlap shape. Its OBS section holds the
@@ -112,7 +112,7 @@ spacing from that edge.
 ======
 
 Every signal pin is listed below, buses in one row. Coordinates are those of
-the pin centres along the edge, from the routed layout of run r08. The pins on
+the pin centres along the edge, from the routed layout of run r14. The pins on
 the outer edges are 0.024 x 0.084 um and touch the box edge. The tap link
 pins are 0.024 x 0.4 um and end on the notch edge. Bits of a bus are not
 placed in index order, so the abstract gives each bit's place.
@@ -199,10 +199,10 @@ again and reports the mean only.
 ============  ======  ===============  ==========  ======
 Clock         Corner  Range (ps)       Mean (ps)   Run
 ============  ======  ===============  ==========  ======
-``clk``       SS      283.0 to 308.4   301.0       r08
-``cfg_clk``   SS      336.2 to 338.1   337.1       r08
-``clk``       FF                       184.2       r11
-``cfg_clk``   FF                       187.8       r11
+``clk``       SS      282.9 to 308.6   301.2       r14
+``cfg_clk``   SS      336.3 to 338.3   337.3       r14
+``clk``       FF                       184.2       r14
+``cfg_clk``   FF                       187.8       r14
 ============  ======  ===============  ==========  ======
 
 The port registers lie close to their clock's mean, as given below, and the
@@ -212,11 +212,11 @@ port registers of ``clk`` together.
 ======================  ============  ======  ==========  ==================  ======
 Interface               Clock         Corner  Registers   Worst from mean     Run
 ======================  ============  ======  ==========  ==================  ======
-samples                 ``clk``       SS      139         -9.9 ps             r08
-tap link                ``clk``       SS      45          -8.4 ps             r08
-register port           ``cfg_clk``   SS      111         +1.0 ps             r08
-samples and tap link    ``clk``       FF      219         +7.2 ps             r11
-register port           ``cfg_clk``   FF      113         +0.8 ps             r11
+samples                 ``clk``       SS      139         -8.8 ps             r14
+tap link                ``clk``       SS      45          -8.6 ps             r14
+register port           ``cfg_clk``   SS      111         +1.0 ps             r14
+samples and tap link    ``clk``       FF      219         +7.8 ps             r14
+register port           ``cfg_clk``   FF      113         +0.8 ps             r14
 ======================  ============  ======  ==========  ==================  ======
 
 The Liberty views carry the insertion delay of ``clk`` and ``cfg_clk`` as
@@ -232,12 +232,12 @@ bounds the other inputs.
 ================================================  ==========  ===========  ======
 Path                                              Corner      Slack (ps)   Run
 ================================================  ==========  ===========  ======
-``tap_valid`` to the tap link register, setup     SS          +19.1        r11
-worst output, setup (``scan_out[7]``)             SS          +168.8       r11
-worst output, hold (``scan_out[13]``)             FF          +46.2        r11
-``sout_ready`` and ``sin_valid`` to the hold      FF          +58.8        r08
+``tap_valid`` to the tap link register, setup     SS          +20.5        r14
+worst output, setup (``scan_out[4]``)             SS          +163.5       r14
+worst output, hold (``scan_out[13]``)             FF          +45.6        r14
+``sout_ready`` and ``sin_valid`` to the hold      FF          +57.6        r14
 copies, hold
-any path of the block, hold                       FF          +7.8         r11
+any path of the block, hold                       FF          +9.3         r14
 ================================================  ==========  ===========  ======
 
 The setup path from ``tap_valid`` is the worst of the whole block, so the
@@ -327,14 +327,14 @@ lengths from the routed layout are given below (``make scan-shift``).
 ===============  ============  =====================================  ======
 Chains           Clock         Flip-flops                             Run
 ===============  ============  =====================================  ======
-0 to 22          ``clk``       706 each, 707 on chains 1, 4, 9, 14    r08
-23               ``cfg_clk``   191                                    r08
+0 to 22          ``clk``       706 each, 707 on chains 1, 4, 9, 14    r14
+23               ``cfg_clk``   191                                    r14
 ===============  ============  =====================================  ======
 
 In the shift mode both clocks come from the tester at 5 ns, and ``rst_n`` and
 ``cfg_rst_n`` are held inactive. Every port has the 1.5 ns budget of
 section 4.1, and ``scan_en`` is timed on both clocks. The shift mode has
-+591.2 ps of setup slack at SS and +7.8 ps of hold slack at FF (r11).
++593.1 ps of setup slack at SS and +9.3 ps of hold slack at FF (r14).
 ``scan_out`` has no defined value during a reset or in the function mode,
 because some chains end on data registers without reset.
 
@@ -378,13 +378,13 @@ sites adds to it.
 ======================================  =====================================  ========
 Figure                                  Value                                  Run
 ======================================  =====================================  ========
-Static drop, VDD                        2.42% (17.0 mV) at ``u_taps_a``,       r09, r11
+Static drop, VDD                        1.81% (12.7 mV) at ``u_taps_a``,       r14
                                         limit 2%
-Static drop, VSS                        2.33% (16.3 mV) at ``u_taps_a``,       r09, r11
+Static drop, VSS                        1.59% (11.1 mV) at ``u_taps_b``,       r14
                                         limit 2%
-Power at the workload, TT               102.6 mW                               r11
-Of which macros                         41.3 mW                                r11
-Of which clock network                  10.5 mW                                r11
+Power at the workload, TT               102.7 mW                               r14
+Of which macros                         41.3 mW                                r14
+Of which clock network                  10.5 mW                                r14
 ======================================  =====================================  ========
 
 The workload is the bench run ``workload`` (seed 1) in the function mode at
@@ -396,16 +396,16 @@ rest on the macros' typical views and are estimates.
 8 Open at release
 =================
 
-The items below stand in the sign-off's pending list. Their figures are those
-of section 7.
+Nothing stands in the sign-off's pending list at release 1.0. The items
+below are known and left as they are (design review, section 5).
 
-=============  ===============================================================
-Item           State
-=============  ===============================================================
-Drop, VDD      over the limit at ``u_taps_a``, where each tap store meets one
-               or two M5 straps a rail. A grid of M5 straps over each macro
-               gave 1.81% (r10) but moved the VSS peak
-Drop, VSS      over the limit at ``u_taps_a``. With the macro grid it was
-               2.77% (r10), on the rail along the notch's south edge between
-               the tap stores
-=============  ===============================================================
+=========================  ====================================================
+Item                       State
+=========================  ====================================================
+Drop margin                1.3 mV on VDD at ``u_taps_a`` (section 7), so a
+                           chip-level drop at the tap stores' bumps counts in
+                           full
+Hold margin                +9.3 ps at FF inside the block (section 4.3)
+Overlap layer              the chip's technology LEF must define ``OVERLAP``
+                           (section 2)
+=========================  ====================================================
