@@ -506,19 +506,19 @@ hold copy to the farthest clock-gate       up to 230       590 to 620
 hold copy to a bank's clock-gate enable    about 185       about 620
 =========================================  ==============  ============
 
-The routed report of run r08 (``make hold-net-report``) measured these
-paths at 197, 232, 171 and 137 ps with the slack below, all within their
-budgets. The clock gates lead their registers by 106 to 171 ps in that
+The routed report of run r14 (``make hold-net-report``) measured these
+paths at 186, 221, 170 and 142 ps with the slack below, all within their
+budgets. The clock gates lead their registers by 106 to 170 ps in that
 layout, more than the 40 to 70 ps assumed above, which the gate enables
-absorb with at least 456 ps of setup slack.
+absorb with at least 462 ps of setup slack.
 
 ===========================================  ===========  ============
-Path (r08)                                   Delay (ps)   Slack (ps)
+Path (r14)                                   Delay (ps)   Slack (ps)
 ===========================================  ===========  ============
-``sout_ready`` pin to the hold copies        197          +141.0
-``sin_valid`` pin to the hold copies         232          +185.9
-hold copy to the farthest clock-gate         171          +456.2
-hold copy to a bank's clock-gate enable      137          +534.3
+``sout_ready`` pin to the hold copies        186          +154.0
+``sin_valid`` pin to the hold copies         221          +199.1
+hold copy to the farthest clock-gate         170          +462.5
+hold copy to a bank's clock-gate enable      142          +527.8
 ===========================================  ===========  ============
 
 The other single-cycle loops are the lane accumulator, the tap delay to bank

@@ -84,6 +84,7 @@ VSS (10 mV), as the nearest VSS bumps lie 50 um in.
 4 Not checked in this run
 =========================
 
-Only the power and drop checks ran on r12's layout. DRC, LVS, routing and
-timing of the new grid are judged by the next whole sign-off run, on the
-flow with the ECO stage.
+Only the power and drop checks ran on r12's layout. The whole sign-off ran
+on the same grid in r14, on the flow with the ECO stage, and DRC, LVS,
+routing, timing and the port and clock figures passed there (runs r13 and
+r14).

@@ -13,3 +13,4 @@ r11-signoff,f061c8e,sign-off,19.1,0,7.8,0,0,12305,make-equivalent full run with 
 r12-ir,bf888f7,sign-off power and ir,10.4,0,7.8,0,,,macro M5 straps with a zero halo and the notch-edge rail via: VDD 1.81% and VSS 1.59% pass; slacks from the final stage
 r13-eco,782b752,eco,10.4,0,9.9,0,0,,ECO stage on the routed layout: 59 hold buffers inserted and 3 resized for FF hold of 7.8 ps against its 10 ps margin; slacks from the router's extraction
 r14-signoff,782b752,sign-off,20.5,0,9.3,0,0,12309,clean-checkout make signoff with --record: SIGNOFF PASS with 28 checks passed and every own check passing
+r15-release,782b752,release,20.5,0,9.3,0,0,12309,signoff --release on r14's layout: SIGNOFF PASS with 29 checks; make handoff built and read back every view

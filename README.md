@@ -9,58 +9,76 @@ remixed and summed into two receive antennas at 245.76 Msps. It is one flat
 ASAP7 block at 1.2288 GHz in an L-shaped outline of 291.2 x 182.0 um, with
 four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
 
-![Routed layout, run r08](doc/zconv_routed.png)
+![Routed layout, run r14](doc/zconv_routed.png)
 
-The block is **not signed off**. The full sign-off run ends in SIGNOFF OPEN:
-27 checks pass, and the static IR drop, 2.42% on VDD and 2.33% on VSS at the
-tap stores against a limit of 2%, stands in `signoff/pending` (runs r09 to
-r11; r11 wrote `runs/signoff.csv`).
+The block is signed off. `make signoff`, run from a clean checkout of commit
+`782b752` with an empty `build/`, gave SIGNOFF PASS with 28 checks passed
+and every own check passing (run r14), and the release run with the release
+bars gave SIGNOFF PASS with 29 checks passed (run r15). The hand-off views
+were built and read back from the same checkout (`make handoff`, run r15).
 
 The RTL is frozen. Its last change is commit `d6fd45f`, and later work
 changes the bench, the flow and the documents only.
 
 ## Targets and results
 
-The table gives each target of the requirements against the latest figure
-and the run that produced it. Sign-off figures are those of run r09, the
-full sign-off run on the routed layout of r08 (flow of commit `47505aa`,
-RTL of `d6fd45f`). Runs are recorded in `runs/`.
+The table gives each target of the requirements against the figure of the
+release and the run that produced it. Every figure comes from the
+clean-checkout sign-off r14 on the flow of commit `782b752` and RTL of
+`d6fd45f`, unless another run is named. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +19.1 ps, TNS 0 | r09 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +7.8 ps | r09 |
-| Shift mode at 200 MHz | met | setup +591 ps, hold +7.8 ps | r09 |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r09, bench `workload` |
-| Output bit-exact, latency constant | every beat | 10 of 10 bench runs, RTL and netlists | r09 bench, gatesim |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | r09 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r09 |
-| Equivalence, structure, crossings | pass | pass | r09 |
-| Clock skew, port skew | within 5% of the period or 30 ps | 21.8 ps, 15.4 ps | r09 |
-| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +141 ps | r08, `make hold-net-report` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r09 |
-| Static IR drop | at most 2% per rail | 2.42% VDD, 2.33% VSS (open) | r09, r10 |
-| Power at the workload | estimate | 102.6 mW | r09 |
-| Cells | ceiling 100,000 | 70,336 synthesized | r09 |
-| Utilization over the L | 53% at the start | 53.2% floorplan, 55.0% routed | r03, r08 |
-| SLVT share | at most 32% of cells | 9.2% | r03, `make vt-mix` |
-| Full scan | 24 chains | 24 chains of 706 or 707 flops, cfg_clk chain of 191 | r08, `make scan-shift` |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +20.5 ps, TNS 0 | r14 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +9.3 ps | r14 |
+| Shift mode at 200 MHz | met | setup +593.1 ps, hold +9.3 ps | r14 |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r14, bench `workload` |
+| Output bit-exact, latency constant | every beat | 14 of 14 bench items, RTL and netlist | r14 bench, gatesim |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | r14 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r14 |
+| Equivalence, structure, crossings | pass | pass | r14 |
+| Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r14 |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +154.0 ps, worst hold +13.5 ps | r14, `make hold-net-report` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r14 |
+| Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r14 |
+| Power at the workload | estimate | 102.7 mW | r14 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 70,336 synthesized, 76,983 placed | r14 |
+| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r14 |
+| Utilization over the L | 53% at the start | 53.2% floorplan, 55.0% routed | r14, `make floorplan-check` |
+| SLVT share | at most 32% of cells | 8.4% | r14, `make vt-mix` |
+| Full scan | 24 chains | 24 chains of 706 or 707 flops, cfg_clk chain of 191 | r14, `make scan-shift` |
+| Abstract | the L, notch free | notch free on every layer, 312 pins on their edges | r14, `make lef-check` |
 
 The macros have a typical Liberty view only, so the power, the drop and the
 slack of paths through them are estimates.
 
-## What is closed and what is open
+## Release 1.0
 
-Closed: the specification, the interface and the design review; the
-full-size RTL with its model and testbench; constraints of both modes; the
-flow from synthesis to GDS and the hand-off views; every sign-off check but
-the drop; the project's own checks (floorplan, scan shift, four-state reset,
-Vt mix, clock report, hold-net report), each seen to fail on its bad case.
+Release 1.0 is the commit that adds this section. Its layout, views and
+figures come from commit `782b752`, whose tree differs from the release only
+in documents and run records, none of which the sign-off or the flow reads.
+Runs r14 and r15 built and judged it from a clean checkout.
 
-Open: the static IR drop at the tap stores (`signoff/pending`, runs r09 and
-r10). A grid of M5 straps over each macro brought VDD to 1.81% but moved the
-VSS peak to 2.77% on the rail along the notch's south edge, so it was not
-kept.
+Closed: the specification, the interface, the design review and the
+integration notes (`doc/integration.rst`); the full-size RTL with its model
+and testbench; constraints of both modes; the flow from synthesis to GDS
+with the ECO stage and the hand-off views; every sign-off check; the
+project's own checks (floorplan, scan shift, four-state reset, Vt mix, clock
+report, hold-net report, abstract), each seen to fail on its bad case.
+
+Open: nothing stands in `signoff/pending`. The clock gates lead their
+registers by 106 to 170 ps, more than the 40 to 70 ps that the hold-net
+budgets assume, and the hold slack at FF is 9.3 ps. The weaknesses found
+and left as they are are listed in the design review, section 5.
+
+To rebuild the release from a clean checkout, run `make signoff THREADS=8`
+and then `make handoff THREADS=8`, which hands off the report of that
+sign-off. Run r15 added the release run,
+`signoff run signoff/zconv.toml --release -j 8 --out build/signoff_release`,
+and handed off its report with
+`make handoff THREADS=8 SIGNOFF_REPORT=build/signoff_release/report.json`.
+The hand-off folder is `build/zconv/handoff/`, and the integration notes
+(`doc/integration.rst`) describe its use.
 
 `zconv` is one flat level, so there is no hierarchy to time flat.
 
@@ -69,17 +87,20 @@ kept.
 The test command is `make ci`. It runs the sign-off command's design, bench,
 coverage and mutant checks on the RTL, the flow from synthesis through
 placement with its gates, equivalence of the placed netlist with the RTL,
-the early sign-off of the placed layout, and the floorplan check with its bad
-case. `.ci/run` calls it, and it passed on a clean checkout of `f061c8e` with
-an empty HOME in 10 minutes.
+the early sign-off of the placed layout, the floorplan check with its bad
+case, and the abstract check on its bad case. `.ci/run` calls it, and it
+passed on a clean checkout of `782b752` with no HOME in 13 minutes.
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`, `gds` | flow stages, each saved under `build/zconv/` |
+| `make eco` | repair of the routed layout on extracted parasitics, between `route` and `final` |
 | `make views` | hand-off views: LEF, SS and FF Liberty, netlist, SPEF, SDC by mode |
+| `make handoff` | the hand-off folder with its manifest, then the read-back of every view |
+| `make drop-map` | worst static drop per 20 um tile of a sign-off run, table and picture |
 | `make signoff THREADS=8` | the full sign-off from a clean checkout, then the own checks |
 | `make picture`, `make doc-picture` | layout pictures, and the reduced copies in `doc/` |
-| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `equiv` | the project's own checks; each has a `-case` target that must fail |
+| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `equiv` | the project's own checks; each has a `-case` target that must fail |
 | `make early` | sign-off of constraints and taps on the placed DEF |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
