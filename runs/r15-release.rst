@@ -26,7 +26,15 @@ and passed.
     figures: ... setup_slack_ns=0.020549 hold_slack_ns=0.009306 ... power_mw=102.65 ...
     SIGNOFF PASS zconv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal those of r14, which the README's targets table gives.
+Every figure of its report equals that of r14, which the README's targets
+table gives. The drop items read as in r14, and the drop map is r14's.
+
+.. code-block:: text
+
+    pass  drop/VDD: 1.811 % (at most 2), 12.7 mV at u_taps_a.u_regfile (139.396, 38.448)
+    pass  drop/VSS: 1.5889 % (at most 2), 11.1 mV at u_taps_b.u_regfile (159.808, 38.448)
+
+.. image:: r14-drop-map.png
 
 2 Hand-off
 ==========

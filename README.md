@@ -23,27 +23,28 @@ changes the bench, the flow and the documents only.
 ## Targets and results
 
 The table gives each target of the requirements against the figure of the
-release and the run that produced it. Every figure comes from the
-clean-checkout sign-off r14 on the flow of commit `782b752` and RTL of
-`d6fd45f`, unless another run is named. Runs are recorded in `runs/`.
+release and the run that produced it. The sign-off figures are those of the
+release run r15, which equal those of the clean-checkout sign-off r14 on the
+same layout (flow of commit `782b752`, RTL of `d6fd45f`). The own checks ran
+in r14. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +20.5 ps, TNS 0 | r14 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +9.3 ps | r14 |
-| Shift mode at 200 MHz | met | setup +593.1 ps, hold +9.3 ps | r14 |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r14, bench `workload` |
-| Output bit-exact, latency constant | every beat | 14 of 14 bench items, RTL and netlist | r14 bench, gatesim |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | r14 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r14 |
-| Equivalence, structure, crossings | pass | pass | r14 |
-| Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r14 |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +20.5 ps, TNS 0 | r15 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +9.3 ps | r15 |
+| Shift mode at 200 MHz | met | setup +593.1 ps, hold +9.3 ps | r15 |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r15, bench `workload` |
+| Output bit-exact, latency constant | every beat | 14 of 14 bench items, RTL and netlist | r15 bench, gatesim |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | r15 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r15 |
+| Equivalence, structure, crossings | pass | pass | r15 |
+| Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r15 |
 | Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +154.0 ps, worst hold +13.5 ps | r14, `make hold-net-report` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r14 |
-| Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r14 |
-| Power at the workload | estimate | 102.7 mW | r14 |
-| Cells | planned size 100,000, synthesis at most 1.5 times it | 70,336 synthesized, 76,983 placed | r14 |
-| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r14 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r15 |
+| Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r15 |
+| Power at the workload | estimate | 102.7 mW | r15 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 70,336 synthesized, 76,983 placed | r15 |
+| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r15 |
 | Utilization over the L | 53% at the start | 53.2% floorplan, 55.0% routed | r14, `make floorplan-check` |
 | SLVT share | at most 32% of cells | 8.4% | r14, `make vt-mix` |
 | Full scan | 24 chains | 24 chains of 706 or 707 flops, cfg_clk chain of 191 | r14, `make scan-shift` |
