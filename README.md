@@ -55,10 +55,11 @@ slack of paths through them are estimates.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its layout, views and
-figures come from commit `782b752`, whose tree differs from the release only
-in documents and run records, none of which the sign-off or the flow reads.
-Runs r14 and r15 built and judged it from a clean checkout.
+Release 1.0 (tag `zconv-1.0`) is the commit that records runs r14 and r15.
+Its layout, views and figures come from commit `782b752`, whose tree differs
+from the release only in documents and run records, none of which the
+sign-off or the flow reads. Runs r14 and r15 built and judged it from a
+clean checkout.
 
 Closed: the specification, the interface, the design review and the
 integration notes (`doc/integration.rst`); the full-size RTL with its model
