@@ -12,6 +12,9 @@ VIEW_CORNERS := SS FF
 
 RESULTS     := build/zconv
 STAMPS      := $(RESULTS)/stamps
+# The layout that the checks and the hand-off read: the release's by default
+LAYOUT      ?= $(RESULTS)
+DESIGN_FILE ?= design.json
 NETLIST     := $(RESULTS)/synth/$(TOP).v
 SYNTH_SDC   := $(RESULTS)/synth/$(TOP).sdc
 FLOW_DIR    := flow/zconv
@@ -108,7 +111,8 @@ $(RESULTS)/route.def: $(STAMPS)/route.sum
 
 # Repair on extracted parasitics, restartable from the routed database
 $(STAMPS)/eco.sum: $(RESULTS)/route.def FORCE
-	$(call stamp,eco,$(RESULTS)/route.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl,$(LAYOUT_VERSION))
+	$(call stamp,eco,$(RESULTS)/route.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/eco.tcl \
+		$(FLOW_DIR)/eco_lib.tcl,$(LAYOUT_VERSION))
 
 $(RESULTS)/eco.def: $(STAMPS)/eco.sum
 	$(call layout_run,$(FLOW_DIR)/eco.tcl,$(RESULTS)/eco.log)
@@ -132,12 +136,17 @@ STREAM_GDS      := $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7s
 STREAM_EMPTY    := fake.*
 KLAYOUT         ?= klayout
 
-$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW_LIB)/stream.py
-	$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$< -rd out=$@ \
+# stream_run DEF GDS LOG
+define stream_run
+	$(KLAYOUT) -zz -r $(FLOW_LIB)/stream.py -rd design=$(1) -rd out=$(2) \
 		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(STREAM_LEFS)" \
-		-rd gds="$(STREAM_GDS)" -rd empty='$(STREAM_EMPTY)' > $(RESULTS)/stream.log 2>&1 \
-		|| { grep -v "^Warning" $(RESULTS)/stream.log | tail -20; exit 1; }
-	@grep "^streamed" $(RESULTS)/stream.log
+		-rd gds="$(STREAM_GDS)" -rd empty='$(STREAM_EMPTY)' > $(3) 2>&1 \
+		|| { grep -v "^Warning" $(3) | tail -20; exit 1; }
+	@grep "^streamed" $(3)
+endef
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW_LIB)/stream.py
+	$(call stream_run,$<,$@,$(RESULTS)/stream.log)
 
 $(RESULTS)/views/$(TOP)_%.lib: $(RESULTS)/final.def $(FLOW_DIR)/views.tcl
 	VIEW_CORNER=$* $(call layout_run,$(FLOW_DIR)/views.tcl,$(RESULTS)/views_$*.log)
@@ -164,12 +173,14 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# The test command of the README: the bench, coverage and mutants on the RTL, the flow
+# The test command of the README: the bench, coverage and mutants on the RTL,
+# the design and bench checks of the patched release 1.1 design, the flow
 # through placement with its gates, equivalence of the placed netlist, the
 # early sign-off of the placed DEF, the floorplan check with its bad case, and
 # the abstract check on its bad case.
 ci:
 	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) eco1-ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -207,7 +218,7 @@ constraints-check-case: $(NETLIST)
 .PHONY: scan-shift scan-shift-case reset-xcheck reset-xcheck-case vt-mix vt-mix-case
 
 CHECK_DEF     ?= $(RESULTS)/place.def
-CHECK_DIR     ?= $(RESULTS)/checks
+CHECK_DIR     ?= $(LAYOUT)/checks
 CHECK_CPUS    ?= 0,1
 CHECK_THREADS := 2
 CHECK_RUN     := timeout 600 taskset -c $(CHECK_CPUS)
@@ -254,7 +265,7 @@ scan-shift-case: $(CHECK_DEF) $(CHECK_DIR)/cells/cells.f
 # xcheck_list LIST SWAPS: bench, RTL, macro and cell models
 define xcheck_list
 	@mkdir -p $(dir $(1))
-	@{ echo checks/reset_xcheck_tb.sv && python3 checks/design_files.py $(2) \
+	@{ echo checks/reset_xcheck_tb.sv && python3 checks/design_files.py --design $(DESIGN_FILE) $(2) \
 		&& printf '%s\n' $(MACRO_MODELS) && cat $(CHECK_DIR)/cells/cells.f; } > $(1)
 endef
 
@@ -289,7 +300,7 @@ vt-mix-case:
 # ------------------------------------------------------------------------------
 .PHONY: lef-check lef-check-case
 
-CHECK_LEF   ?= $(RESULTS)/views/$(TOP).lef
+CHECK_LEF   ?= $(LAYOUT)/views/$(TOP).lef
 LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
 	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | tclsh)
 
@@ -325,9 +336,9 @@ drop-map:
 # ------------------------------------------------------------------------------
 .PHONY: clock-report clock-report-case hold-net-report hold-net-report-case
 
-FINAL_DEF  := $(RESULTS)/final.def
-FINAL_SPEF := $(RESULTS)/final.spef
-REPORTS    := $(RESULTS)/reports
+FINAL_DEF  := $(LAYOUT)/final.def
+FINAL_SPEF := $(LAYOUT)/final.spef
+REPORTS    := $(LAYOUT)/reports
 
 # report_run SCRIPT LOG EDIT
 report_run = CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_EDIT=$(3) \
@@ -374,7 +385,7 @@ signoff: $(RESULTS)/final.gds views
 	$(MAKE) own-checks
 	@exit $$(cat $(RESULTS)/signoff.status)
 
-own-checks: $(RESULTS)/final.def
+own-checks: $(LAYOUT)/final.def
 	CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit checks/floorplan_check.tcl
 	$(MAKE) scan-shift vt-mix CHECK_DEF=$<
 	$(MAKE) lef-check
@@ -617,6 +628,82 @@ equiv-case: $(RESULTS)/place.def
 		> $(EQUIV_DIR)/case.log; status=$$?; cat $(EQUIV_DIR)/case.log; test $$status -eq 0
 	@grep -q "^equivalence: difference at sout_valid" $(EQUIV_DIR)/case.log \
 		|| { echo "no difference at sout_valid"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Release 1.1: functional ECO on the released layout
+# ------------------------------------------------------------------------------
+# rtl/, tb/ and model/ stay as released. The patches in eco/ are applied to a
+# copy, which is synthesized only as the reference of the equivalence proof.
+# The layout change is a script on the released final database.
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-ci signoff-eco1
+
+ECO_DIR      := build/eco1
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN   := eco/zconv_eco1.json
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST  := $(ECO_DIR)/synth/$(TOP).v
+ECO_SOURCES  := $(RTL_FILES) $(wildcard rtl/models/*.v model/* tb/*) $(ECO_PATCHES)
+
+eco1-src: $(ECO_SRC)/patched
+eco1-synth: $(ECO_NETLIST)
+eco1: $(ECO_DIR)/final.def
+eco1-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(TOP)_$(corner).lib)
+
+$(STAMPS)/eco1_src.sum: FORCE
+	$(call stamp,eco1_src,$(ECO_SOURCES),patch -p1)
+
+$(ECO_SRC)/patched: $(STAMPS)/eco1_src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do patch -p1 -s -N -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+$(ECO_RTL): $(ECO_SRC)/patched ;
+
+$(STAMPS)/eco1_synth.sum: $(ECO_SRC)/patched FORCE
+	$(call stamp,eco1_synth,$(ECO_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(STAMPS)/eco1_synth.sum
+	@mkdir -p $(@D)
+	$(call synth_run,$(@D),$(ECO_RTL),$(FLOW_SDC))
+
+# The change itself, on the released final database
+$(STAMPS)/eco1_layout.sum: $(RESULTS)/final.def $(ECO_NETLIST) FORCE
+	$(call stamp,eco1_layout,$(RESULTS)/final.odb $(ECO_NETLIST) $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
+		$(FLOW_DIR)/eco1.tcl $(FLOW_DIR)/eco_lib.tcl,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/eco.def: $(STAMPS)/eco1_layout.sum
+	@mkdir -p $(ECO_DIR)/reports
+	RELEASED_DIR=$(RESULTS) ECO_NETLIST=$(ECO_NETLIST) ECO_CROSSING_SDC=constraints/zconv_common.sdc RESULTS_DIR=$(ECO_DIR) \
+		$(call layout_run,$(FLOW_DIR)/eco1.tcl,$(ECO_DIR)/eco1.log)
+
+$(STAMPS)/eco1_final.sum: $(ECO_DIR)/eco.def FORCE
+	$(call stamp,eco1_final,$(ECO_DIR)/eco.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl \
+		$(FLOW_LIB)/abstract_l.py,$(LAYOUT_VERSION))
+
+$(ECO_DIR)/final.def: $(STAMPS)/eco1_final.sum
+	RESULTS_DIR=$(ECO_DIR) $(call layout_run,$(FLOW_DIR)/final.tcl,$(ECO_DIR)/final.log)
+
+$(addprefix $(ECO_DIR)/,final.spef final.odb views/$(TOP).lef views/$(TOP).v): $(ECO_DIR)/final.def ;
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(FLOW_LIB)/stream.py
+	$(call stream_run,$<,$@,$(ECO_DIR)/stream.log)
+
+$(ECO_DIR)/views/$(TOP)_%.lib: $(ECO_DIR)/final.def $(FLOW_DIR)/views.tcl
+	RESULTS_DIR=$(ECO_DIR) VIEW_CORNER=$* $(call layout_run,$(FLOW_DIR)/views.tcl,$(ECO_DIR)/views_$*.log)
+
+# The patched design's own checks in CI: the design file and the bench
+eco1-ci: $(ECO_SRC)/patched
+	$(SIGNOFF) run signoff/zconv_eco1.toml --only design,bench --out build/ci/eco1
+
+# The ECO's sign-off, then the own checks on the 1.1 layout and the patched
+# RTL, as for the release
+signoff-eco1: $(ECO_DIR)/final.gds eco1-views $(ECO_SRC)/patched
+	-$(SIGNOFF) run signoff/zconv_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_DIR)/signoff.status
+	$(MAKE) own-checks LAYOUT=$(ECO_DIR) DESIGN_FILE=$(ECO_DESIGN)
+	@exit $$(cat $(ECO_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
 # Clean
