@@ -128,7 +128,11 @@ by the third ``cfg_clk`` edge after ``reg_req`` rises. A write of ``CTRL``, ``NC
 acknowledged once the core holds the value as pending, which takes about
 three ``cfg_clk`` and three ``clk`` cycles each way. While the core is in
 reset or clearing memory, such a write is stored and acknowledged at once,
-because the core receives every register when the clear ends.
+because the core receives every register when the clear ends. A write of
+``STATUS`` that clears a flag goes to the core in the same way and is
+acknowledged once the core has cleared it. While the core is in reset or
+clearing memory it is acknowledged at once and has no effect, because the
+core reset clears the flags.
 
 3 Registers
 ===========
@@ -140,12 +144,12 @@ them have no effect.
 =======  ==========  ====  ============  ==========================================================
 Address  Name        Type  Reset value   Fields
 =======  ==========  ====  ============  ==========================================================
-0x00     ``ID``      RO    0x5A43_0001   block identifier
+0x00     ``ID``      RO    0x5A43_0002   block identifier
 0x04     ``CTRL``    RW    0x0000_0003   bit 0 ``EN_A``, bit 1 ``EN_B``: carrier enabled in the output
 0x08     ``NCO_A``   RW    0x0000_0000   carrier A frequency word, 2^32 is 245.76 MHz
 0x0C     ``NCO_B``   RW    0x0000_0000   carrier B frequency word
 0x10     ``TAPS``    RW    0x0000_0408   bits 3:0 ``TAPS_A``, bits 10:8 ``TAPS_B``
-0x20     ``STATUS``  RO    0x0000_0000   see below
+0x20     ``STATUS``  RO    0x0000_0000   see below, bits 4:3 are write-one-to-clear
 =======  ==========  ====  ============  ==========================================================
 
 ``TAPS_A`` values above 8 act as 8, and ``TAPS_B`` values above 4 act as 4. The
@@ -165,6 +169,8 @@ Bits     Field             Meaning
 0        ``RUN``           the datapath has left reset and the clear is over
 1        ``SET_A``         active tap set of carrier A
 2        ``SET_B``         active tap set of carrier B
+3        ``CLIP``          an output beat held the code 0x7FFF or 0x8000 in a word
+4        ``MISS``          an input beat missed its slot
 15:8     ``UPDATES``       number of frame boundaries at which a setting in use changed, modulo 256
 31:16    ``UPDATE_FRAME``  frame from which the latest change is in use, modulo 2^16
 =======  ================  ==============================================================
@@ -173,6 +179,31 @@ A setting in use changes only when its clamped value changes, so rewriting
 a value, or changing ``TAPS_A`` from 8 to 9, is not counted. Tap commits are
 not counted. A core reset clears ``UPDATES`` and ``UPDATE_FRAME``, and the
 settings resent after it are in use from frame 0 and are not counted.
+
+``CLIP`` and ``MISS`` are sticky flags kept in the core. ``CLIP`` is set by
+every beat loaded into the output register that holds the largest or
+smallest 16-bit code (0x7FFF or 0x8000) in the I or Q word of either receive
+antenna. ``MISS`` is set by every input slot that the datapath needs while
+``sin_ready`` is high and ``sin_valid`` is low, which is the input cause of a
+hold. ``sin_ready`` is low during a reset, the memory clear and the
+settings, so those cycles are never counted. A source that has beat 0
+waiting when ``sin_ready`` rises and keeps ``sin_valid`` high leaves ``MISS``
+at 0, while the slots of a late first beat are counted like any other.
+
+Both flags clear on a core reset, and a write of ``STATUS`` with 1 in bit 3
+clears ``CLIP`` and with 1 in bit 4 clears ``MISS``. The other bits of such a
+write are ignored, and a write with both bits 0 is acknowledged at once and
+changes nothing. The clear reaches the core through the register write
+crossing like a setting and takes effect in the cycle before the core
+acknowledges it, so the flag is clear in the core when ``reg_ack`` rises. An
+event in the cycle of the clear sets the flag again, so that no event is
+lost. ``STATUS`` shows a change of a flag after the next status refresh,
+within 80 ``cfg_clk`` cycles, so a read right after the acknowledge of a
+clear can still return the flag set. A register-file reset alone leaves the
+flags in the core, and ``STATUS`` shows them again after its first refresh.
+
+Release 1.0 reads ``ID`` as 0x5A43_0001, has neither flag, returns 0 in bits
+4:3 of ``STATUS`` and ignores writes to it.
 
 4 Resets
 ========
@@ -188,6 +219,8 @@ Port               ``rst_n`` low (core reset)                         ``cfg_rst_
 ``tap_ready``      low, and until the clear and settings are done     unaffected
 ``reg_ack``        writes of core registers are acknowledged at once  low from the third cycle, requests are not accepted
 ``STATUS.RUN``     0                                                  reads return 0 until the next status refresh
+``STATUS.CLIP``    cleared in the core                                kept in the core, reads return 0 until the next
+``STATUS.MISS``                                                       status refresh
 =================  =================================================  =================================================
 
 5 Meeting requests
@@ -207,6 +240,8 @@ A write that reaches the core in a boundary's cycle    the order is free. It tak
 Tap entry write at a commit                            cannot happen, because ``tap_ready`` is low from the commit until
                                                        the swap
 Commit during the memory clear                         cannot happen, because ``tap_ready`` is low during the clear
+A flag event in the cycle that clears the flag          the flag stays set
+Core reset during a write of ``STATUS``                the write is acknowledged, and the reset clears both flags
 Core reset during a register write                     the write is stored and acknowledged, and the core receives it
                                                        with every other register when it leaves reset
 Register-file reset during a register write            the write is abandoned without acknowledge. The order is free:

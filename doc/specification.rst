@@ -345,6 +345,17 @@ of input beats accepted before ``tap_ready`` returns high.
 A stored entry holds the coefficient I in bits 11 to 0, Q in bits 23 to 12,
 the delay offset in bits 26 to 24 and the word count in bits 34 to 27.
 
+From release 1.1 the core keeps two sticky flags, which ``STATUS`` reports
+as ``CLIP`` and ``MISS`` (interface, section 3). ``CLIP`` is set in the cycle
+after the output register loads a beat with a word at 0x7FFF or 0x8000.
+``MISS`` is set in the cycle after the hold decision sees a slot with the
+input register empty, ``sin_ready`` high and ``sin_valid`` low. A write of
+``STATUS`` crosses to the core as a transfer of index 5 to 7, whose bit 0
+clears ``CLIP`` and bit 1 ``MISS``. The index is taken in the cycle after
+the core captures the transfer, in which a new event wins over the clear. The
+status crossing carries both flags in bits 28:27 of its word. Release 1.0
+has neither flag.
+
 7 Clocks, resets and modes
 ==========================
 
