@@ -9,10 +9,19 @@ RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC    := constraints/zconv_func.sdc constraints/zconv_common.sdc
 SHIFT_SDC   := constraints/zconv_shift.sdc constraints/zconv_common.sdc
 VIEW_CORNERS := SS FF
+VIEW_MODES   := func shift
+
+# view_libs FOLDER, view_sdcs FOLDER: Liberty views and constraints of each
+# mode at each corner
+view_libs = $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(corner).lib $(1)/views/$(TOP)_shift_$(corner).lib)
+view_sdcs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(mode)_$(corner).sdc))
 
 RESULTS     := build/zconv
 STAMPS      := $(RESULTS)/stamps
-# The layout that the checks and the hand-off read: the release's by default
+# Release 1.1's layout, an ECO on the released one
+ECO_DIR     := build/eco1
+# The routed layout that the checks, reports and hand-off read, $(RESULTS) or
+# $(ECO_DIR), and the design file of its RTL
 LAYOUT      ?= $(RESULTS)
 DESIGN_FILE ?= design.json
 NETLIST     := $(RESULTS)/synth/$(TOP).v
@@ -72,8 +81,8 @@ groute: $(RESULTS)/groute.def
 route: $(RESULTS)/route.def
 eco: $(RESULTS)/eco.def
 final: $(RESULTS)/final.def
-gds: $(RESULTS)/final.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(TOP)_$(corner).lib)
+gds: $(LAYOUT)/final.gds
+views: $(call view_libs,$(LAYOUT)) $(call view_sdcs,$(LAYOUT))
 
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) $(SYNTH_SDC) $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl,$(LAYOUT_VERSION))
@@ -145,11 +154,34 @@ define stream_run
 	@grep "^streamed" $(3)
 endef
 
-$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW_LIB)/stream.py
-	$(call stream_run,$<,$@,$(RESULTS)/stream.log)
+# layout_views FOLDER: GDS, Liberty views and constraints of a routed layout.
+# Each view is written in a session of its own, one mode at one corner. The
+# shift rule matches with a shorter stem, so it wins for its views. The final
+# stage writes each mode's constraints with the input driver taken from the
+# SS library, and each corner gets a copy that names its own library, so that
+# a session at that corner alone can read it.
+define layout_views
+$(1)/final.gds: $(1)/final.def $(FLOW_LIB)/stream.py
+	$$(call stream_run,$$<,$$@,$(1)/stream.log)
 
-$(RESULTS)/views/$(TOP)_%.lib: $(RESULTS)/final.def $(FLOW_DIR)/views.tcl
-	VIEW_CORNER=$* $(call layout_run,$(FLOW_DIR)/views.tcl,$(RESULTS)/views_$*.log)
+$(1)/views/$(TOP)_%.lib: $(1)/final.def $(FLOW_DIR)/views.tcl
+	VIEW_CORNER=$$* RESULTS_DIR=$(1) $$(call layout_run,$(FLOW_DIR)/views.tcl,$(1)/views_$$*.log)
+
+$(1)/views/$(TOP)_shift_%.lib: $(1)/final.def $(FLOW_DIR)/views.tcl $(SHIFT_SDC)
+	VIEW_MODE=shift VIEW_CORNER=$$* RESULTS_DIR=$(1) \
+		$$(call layout_run,$(FLOW_DIR)/views.tcl,$(1)/views_shift_$$*.log)
+
+$(1)/views/$(TOP)_func_%.sdc: $(1)/views/$(TOP)_func.sdc $(FLOW_DIR)/corner_sdc.tcl
+	tclsh $(FLOW_DIR)/corner_sdc.tcl $$< $$* $$@
+
+$(1)/views/$(TOP)_shift_%.sdc: $(1)/views/$(TOP)_shift.sdc $(FLOW_DIR)/corner_sdc.tcl
+	tclsh $(FLOW_DIR)/corner_sdc.tcl $$< $$* $$@
+
+# The final stage writes these beside its DEF.
+$(addprefix $(1)/views/,$(TOP).v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc) $(1)/final.spef: $(1)/final.def ;
+endef
+
+$(foreach folder,$(RESULTS) $(ECO_DIR),$(eval $(call layout_views,$(folder))))
 
 # Synthesis through global placement; every stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open
@@ -177,14 +209,14 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # the design and bench checks of the patched release 1.1 design, the flow
 # through placement with its gates, equivalence of the placed netlist, the
 # early sign-off of the placed DEF, the floorplan check with its bad case, and
-# the abstract check on its bad case.
+# the abstract check on its bad cases.
 ci:
 	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) eco1-ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) floorplan-check floorplan-check-case constraints-check-case lef-check-case
+	$(MAKE) floorplan-check floorplan-check-case constraints-check-case lef-check-case lef-pin-case
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -298,24 +330,36 @@ vt-mix-case:
 # ------------------------------------------------------------------------------
 # Abstract outline check
 # ------------------------------------------------------------------------------
-.PHONY: lef-check lef-check-case
+.PHONY: lef-check lef-check-case lef-pin-case
 
 CHECK_LEF   ?= $(LAYOUT)/views/$(TOP).lef
+LEF_PORTS   ?= --def $(LAYOUT)/final.def
 LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
 	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | tclsh)
 
-# The abstract is written by the final stage.
-$(RESULTS)/views/$(TOP).lef: $(RESULTS)/final.def ;
 
 lef-check: $(CHECK_LEF)
-	@$(CHECK_RUN) python3 checks/lef_check.py $< $(LEF_OUTLINE)
+	@$(CHECK_RUN) python3 checks/lef_check.py $< $(LEF_OUTLINE) $(LEF_PORTS)
 
-# The check must fail on an abstract with an obstruction in the notch.
+# The check must fail on an abstract with an obstruction in the notch. That
+# abstract holds a few pins only, which stand for the ports.
 lef-check-case:
 	@mkdir -p $(CHECK_DIR)/cases
 	@if $(CHECK_RUN) python3 checks/lef_check.py tests/cases/notch_obstruction.lef $(LEF_OUTLINE) \
+		--ports clk sin_valid sout_valid tap_valid 'tap_data[24]' VDD \
 		> $(CHECK_DIR)/cases/notch_obstruction.log; then echo "LEF check passed an obstruction in the notch"; exit 1; fi
 	@grep "^FAIL  notch" $(CHECK_DIR)/cases/notch_obstruction.log || { cat $(CHECK_DIR)/cases/notch_obstruction.log; exit 1; }
+
+# The check must fail on an abstract without the pin of scan_in[23], with
+# the ports taken from the RTL.
+lef-pin-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(CHECK_RUN) python3 checks/lef_check.py tests/cases/missing_pin.lef $(LEF_OUTLINE) --verilog rtl/$(TOP).v \
+		> $(CHECK_DIR)/cases/missing_pin.log; then echo "LEF check passed an abstract without a pin"; exit 1; fi
+	@grep -q "^FAIL  ports: 1 port without a pin" $(CHECK_DIR)/cases/missing_pin.log \
+		&& grep -q "^ *scan_in\[23\]: no pin" $(CHECK_DIR)/cases/missing_pin.log \
+		|| { cat $(CHECK_DIR)/cases/missing_pin.log; echo "no failure at scan_in[23]"; exit 1; }
+	@grep -A 1 "^FAIL  ports" $(CHECK_DIR)/cases/missing_pin.log
 
 power-sources:
 	tclsh $(FLOW_DIR)/bumps.tcl > signoff/zconv_power.toml
@@ -380,7 +424,7 @@ hold-net-report-case: $(FINAL_DEF)
 # line that calls make, never starts the sign-off itself.
 SIGNOFF_FLAGS ?=
 
-signoff: $(RESULTS)/final.gds views
+signoff: $(RESULTS)/final.gds $(call view_libs,$(RESULTS)) $(call view_sdcs,$(RESULTS))
 	-$(SIGNOFF) run signoff/zconv.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(RESULTS)/signoff.status
 	$(MAKE) own-checks
 	@exit $$(cat $(RESULTS)/signoff.status)
@@ -396,10 +440,9 @@ own-checks: $(LAYOUT)/final.def
 # ------------------------------------------------------------------------------
 .PHONY: handoff handoff-readback handoff-readback-case
 
-HANDOFF_DIR    := $(RESULTS)/handoff
+HANDOFF_DIR    ?= $(LAYOUT)/handoff
 SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
-HANDOFF_VIEWS  := $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
-	$(TOP)_func.sdc $(TOP)_shift.sdc
+HANDOFF_VIEWS  := $(TOP).lef $(TOP).v $(notdir $(call view_libs,.) $(call view_sdcs,.))
 HANDOFF_FILES  := $(TOP).gds $(HANDOFF_VIEWS) $(TOP).spef hold_net_endpoints.rpt \
 	signoff_report.json signoff_summary.txt
 SIGNOFF_INPUTS := $(wildcard signoff/$(TOP)*.toml) signoff/pending design.json $(RTL_FILES) \
@@ -409,27 +452,23 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 	@cat $<
 	$(MAKE) handoff-readback handoff-readback-case
 
-# The final stage writes these beside its DEF, and the abstract has a rule
-# of its own.
-$(addprefix $(RESULTS)/views/,$(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc) $(RESULTS)/final.spef: $(RESULTS)/final.def
-
-$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(RESULTS)/views/%
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(LAYOUT)/views/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(RESULTS)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(RESULTS)/final.spef
+$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
 # A failing report stops the hand-off, and the rule deletes it.
-$(RESULTS)/reports/hold_net_endpoints.rpt: $(RESULTS)/final.def checks/hold_net_report.tcl $(FLOW_SDC) $(SHIFT_SDC)
+$(LAYOUT)/reports/hold_net_endpoints.rpt: $(LAYOUT)/final.def checks/hold_net_report.tcl $(FLOW_SDC) $(SHIFT_SDC)
 	$(MAKE) hold-net-report
 
-$(HANDOFF_DIR)/hold_net_endpoints.rpt: $(RESULTS)/reports/hold_net_endpoints.rpt
+$(HANDOFF_DIR)/hold_net_endpoints.rpt: $(LAYOUT)/reports/hold_net_endpoints.rpt
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -438,9 +477,11 @@ $(HANDOFF_DIR)/hold_net_endpoints.rpt: $(RESULTS)/reports/hold_net_endpoints.rpt
 # ------------------------------------------------------------------------------
 # The whole sign-off and the own checks. An OPEN verdict exits 0 and is
 # handed off with its pending items. A failed run loses its report.json, so
-# the next hand-off runs it again.
-$(SIGNOFF_REPORT): $(RESULTS)/final.gds $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/views/$(TOP)_$(corner).lib) \
-		$(SIGNOFF_INPUTS)
+# the next hand-off runs it again. The sign-off configuration reads the
+# layout of $(RESULTS) only, so another layout's report must be given.
+$(SIGNOFF_REPORT): $(LAYOUT)/final.gds $(call view_libs,$(LAYOUT)) $(SIGNOFF_INPUTS)
+	@test "$(LAYOUT)" = "$(RESULTS)" || { echo "$@ is missing or older than $(LAYOUT)."; \
+		echo "Sign off that layout and give its report as SIGNOFF_REPORT."; exit 1; }
 	$(MAKE) signoff
 	@test -f $@ || { echo "the sign-off wrote no $@"; exit 1; }
 
@@ -547,11 +588,10 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_DIR)/signoff_report.json $(addprefix $(HA
 # ------------------------------------------------------------------------------
 # Each view is read in a session of its own by OpenROAD, which reads no .odb
 # of the router. READBACK_DIR may name another folder of views, such as
-# $(RESULTS)/views, with READBACK_SPEF set to its SPEF.
+# $(LAYOUT)/views, with READBACK_SPEF set to its SPEF.
 READBACK_DIR   ?= $(HANDOFF_DIR)
 READBACK_SPEF  ?= $(READBACK_DIR)/$(TOP).spef
-READBACK_WORK  ?= $(RESULTS)/readback
-READBACK_MODES := func shift
+READBACK_WORK  ?= $(LAYOUT)/readback
 READBACK_NEEDS := $(if $(filter $(HANDOFF_DIR),$(READBACK_DIR)),$(HANDOFF_DIR)/manifest.txt)
 
 # readback_run SESSION LOG SETTINGS
@@ -561,34 +601,52 @@ readback_run = env READBACK_SESSION=$(1) READBACK_NETLIST=$(READBACK_DIR)/$(TOP)
 # readback_judge LOG: its lines, and a status of 1 without a PASS verdict
 readback_judge = grep "^PASS\|^FAIL\|^INFO\|^READBACK" $(1); grep -q "^READBACK .* PASS$$" $(1) || status=1
 
+# Views and constraints of each mode at each corner, with only that
+# corner's libraries loaded. The function views keep the names of release
+# 1.0.
 handoff-readback: $(READBACK_NEEDS)
 	@mkdir -p $(READBACK_WORK)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-		$(call readback_run,abstract,$(READBACK_WORK)/abstract_$$corner.log,READBACK_CORNER=$$corner \
-			READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$(TOP)_$$corner.lib \
-			READBACK_WORK=$(READBACK_WORK)); \
-		$(call readback_judge,$(READBACK_WORK)/abstract_$$corner.log); \
-	done; \
-	for mode in $(READBACK_MODES); do \
-		$(call readback_run,constraints,$(READBACK_WORK)/constraints_$$mode.log,READBACK_MODE=$$mode \
-			READBACK_SDC=$(READBACK_DIR)/$(TOP)_$$mode.sdc); \
-		$(call readback_judge,$(READBACK_WORK)/constraints_$$mode.log); \
+		for mode in $(VIEW_MODES); do \
+			lib=$(TOP)_$${mode}_$$corner.lib; test $$mode = func && lib=$(TOP)_$$corner.lib; \
+			$(call readback_run,abstract,$(READBACK_WORK)/abstract_$${mode}_$$corner.log,READBACK_CORNER=$$corner \
+				READBACK_MODE=$$mode READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$$lib \
+				READBACK_WORK=$(READBACK_WORK)); \
+			$(call readback_judge,$(READBACK_WORK)/abstract_$${mode}_$$corner.log); \
+			$(call readback_run,constraints,$(READBACK_WORK)/constraints_$${mode}_$$corner.log,READBACK_MODE=$$mode \
+				READBACK_CORNER=$$corner READBACK_SDC=$(READBACK_DIR)/$(TOP)_$${mode}_$$corner.sdc); \
+			$(call readback_judge,$(READBACK_WORK)/constraints_$${mode}_$$corner.log); \
+		done; \
 	done; \
 	$(call readback_run,parasitics,$(READBACK_WORK)/parasitics.log,READBACK_SPEF=$(READBACK_SPEF)); \
 	$(call readback_judge,$(READBACK_WORK)/parasitics.log); \
 	exit $$status
 
 # The read-back must fail on function constraints that name a port the
-# netlist lacks.
+# netlist lacks, on SS constraints read at FF, and on a function view read
+# as the shift view.
 handoff-readback-case: $(READBACK_NEEDS)
 	@mkdir -p $(READBACK_WORK)
 	@if $(call readback_run,constraints,$(READBACK_WORK)/unknown_port.log,READBACK_MODE=func \
-		READBACK_SDC="$(READBACK_DIR)/$(TOP)_func.sdc tests/cases/readback_unknown_port.sdc"); \
+		READBACK_CORNER=SS READBACK_SDC="$(READBACK_DIR)/$(TOP)_func_SS.sdc tests/cases/readback_unknown_port.sdc"); \
 		then echo "the read-back passed a constraint on a missing port"; exit 1; fi
 	@grep -q "^FAIL  sdc readback_unknown_port.sdc .*sin_parity" $(READBACK_WORK)/unknown_port.log \
 		|| { tail -5 $(READBACK_WORK)/unknown_port.log; echo "no failure at the missing port"; exit 1; }
 	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/unknown_port.log
+	@if $(call readback_run,constraints,$(READBACK_WORK)/slow_driver_at_ff.log,READBACK_MODE=func \
+		READBACK_CORNER=FF READBACK_SDC=$(READBACK_DIR)/$(TOP)_func_SS.sdc); \
+		then echo "the read-back passed SS constraints at FF"; exit 1; fi
+	@grep -q "^FAIL  driving cell .*not loaded at FF" $(READBACK_WORK)/slow_driver_at_ff.log \
+		|| { tail -5 $(READBACK_WORK)/slow_driver_at_ff.log; echo "no failure at the driving cell"; exit 1; }
+	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/slow_driver_at_ff.log
+	@if $(call readback_run,abstract,$(READBACK_WORK)/function_as_shift.log,READBACK_MODE=shift \
+		READBACK_CORNER=SS READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$(TOP)_SS.lib \
+		READBACK_WORK=$(READBACK_WORK)); \
+		then echo "the read-back passed a shift view without scan_en arcs"; exit 1; fi
+	@grep -q "^FAIL  scan arcs .*scan_en" $(READBACK_WORK)/function_as_shift.log \
+		|| { tail -5 $(READBACK_WORK)/function_as_shift.log; echo "no failure at the scan arcs"; exit 1; }
+	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/function_as_shift.log
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -637,7 +695,6 @@ equiv-case: $(RESULTS)/place.def
 # The layout change is a script on the released final database.
 .PHONY: eco1-src eco1-synth eco1 eco1-views eco1-ci signoff-eco1
 
-ECO_DIR      := build/eco1
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN   := eco/zconv_eco1.json
@@ -648,7 +705,7 @@ ECO_SOURCES  := $(RTL_FILES) $(wildcard rtl/models/*.v model/* tb/*) $(ECO_PATCH
 eco1-src: $(ECO_SRC)/patched
 eco1-synth: $(ECO_NETLIST)
 eco1: $(ECO_DIR)/final.def
-eco1-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/views/$(TOP)_$(corner).lib)
+eco1-views: $(call view_libs,$(ECO_DIR)) $(call view_sdcs,$(ECO_DIR))
 
 $(STAMPS)/eco1_src.sum: FORCE
 	$(call stamp,eco1_src,$(ECO_SOURCES),patch -p1)
@@ -686,13 +743,7 @@ $(STAMPS)/eco1_final.sum: $(ECO_DIR)/eco.def FORCE
 $(ECO_DIR)/final.def: $(STAMPS)/eco1_final.sum
 	RESULTS_DIR=$(ECO_DIR) $(call layout_run,$(FLOW_DIR)/final.tcl,$(ECO_DIR)/final.log)
 
-$(addprefix $(ECO_DIR)/,final.spef final.odb views/$(TOP).lef views/$(TOP).v): $(ECO_DIR)/final.def ;
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(FLOW_LIB)/stream.py
-	$(call stream_run,$<,$@,$(ECO_DIR)/stream.log)
-
-$(ECO_DIR)/views/$(TOP)_%.lib: $(ECO_DIR)/final.def $(FLOW_DIR)/views.tcl
-	RESULTS_DIR=$(ECO_DIR) VIEW_CORNER=$* $(call layout_run,$(FLOW_DIR)/views.tcl,$(ECO_DIR)/views_$*.log)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.def ;
 
 # The patched design's own checks in CI: the design file and the bench
 eco1-ci: $(ECO_SRC)/patched

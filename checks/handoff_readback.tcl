@@ -146,6 +146,7 @@ if {$session eq "abstract"} {
         set lef    [setting READBACK_LEF]
         set lib    [setting READBACK_LIB]
         set corner [setting READBACK_CORNER]
+        set mode   [setting READBACK_MODE]
         set work   [setting READBACK_WORK]
         foreach file [list $lef $lib] {
             if {![file readable $file]} { error "no view $file" }
@@ -156,7 +157,7 @@ if {$session eq "abstract"} {
         item FAIL inputs $message
         finish
     }
-    set label "abstract $corner"
+    set label "abstract $mode $corner"
     set bits [port_bits $ports]
     item INFO inputs "[file tail $lef], [file tail $lib], [expr {[llength $bits] / 2}] port bits of [file tail $netlist]"
 
@@ -278,6 +279,14 @@ if {$session eq "abstract"} {
     }
     set library [get_name [$cell liberty_library]]
     item INFO "liberty cell" "[get_full_name $cell], area [get_property $cell area] um2"
+
+    # Views of both modes stand side by side at the chip, so each library is
+    # named after its file.
+    if {$library ne [file rootname [file tail $lib]]} {
+        item FAIL "liberty name" "library $library in [file tail $lib]"
+    } else {
+        item PASS "liberty name" "library $library, as its file"
+    }
     set lib_pins {}
     foreach pin [get_lib_pins -of_objects $cell] {
         dict set lib_pins [get_name $pin] [get_property $pin direction]
@@ -298,7 +307,8 @@ if {$session eq "abstract"} {
     }
 
     # A pin without an arc is invisible to the chip's timing, which is
-    # expected only of pins that the function mode does not time.
+    # expected only of pins that the function mode does not time. The shift
+    # view must time every scan port.
     set timed {}
     foreach arc [concat {*}[get_timing_edges -of_objects $cell]] {
         foreach end [list [$arc from] [$arc to]] {
@@ -307,6 +317,22 @@ if {$session eq "abstract"} {
     }
     set untimed [lmap {name direction} $bits { expr {[dict exists $timed $name] ? [continue] : $name} }]
     item INFO "liberty arcs" "[llength $untimed] port bits without an arc: [join $untimed { }]"
+    if {$mode eq "shift"} {
+        set scan_bits {}
+        foreach {name direction} $bits {
+            foreach pattern $scan_pins {
+                if {[string match $pattern $name]} { lappend scan_bits $name; break }
+            }
+        }
+        set scan_untimed [lmap name $scan_bits { expr {[dict exists $timed $name] ? [continue] : $name} }]
+        if {![llength $scan_bits]} {
+            item FAIL "scan arcs" "no port matches $scan_pins"
+        } elseif {[llength $scan_untimed]} {
+            item FAIL "scan arcs" "[llength $scan_untimed] of [llength $scan_bits] scan port bits without an arc: [lrange $scan_untimed 0 7]"
+        } else {
+            item PASS "scan arcs" "every one of [llength $scan_bits] scan port bits has an arc"
+        }
+    }
 
     # Link
     set inst [[ord::get_db_block] findInst u_$top]
@@ -328,6 +354,7 @@ if {$session eq "abstract"} {
 if {$session eq "constraints"} {
     if {[catch {
         set mode [setting READBACK_MODE]
+        set corner [setting READBACK_CORNER]
         set sdc_list [setting READBACK_SDC]
         foreach sdc $sdc_list {
             if {![file readable $sdc]} { error "no constraints $sdc" }
@@ -336,9 +363,36 @@ if {$session eq "constraints"} {
         item FAIL inputs $message
         finish
     }
-    set label "constraints $mode"
-    item INFO inputs "[file tail $netlist] at $lib_corner, [join [lmap sdc $sdc_list { file tail $sdc }] {, }]"
-    if {![read_kit $lib_corner] || ![read_netlist $netlist $top]} { finish }
+    set label "constraints $mode $corner"
+    item INFO inputs "[file tail $netlist] at $corner, [join [lmap sdc $sdc_list { file tail $sdc }] {, }]"
+    if {![read_kit $corner] || ![read_netlist $netlist $top]} { finish }
+
+    # Only the corner's own libraries are loaded, so every library that the
+    # constraints name must be one of them.
+    set loaded [lmap library [get_libs *] { get_name $library }]
+    set strangers [lmap name $loaded {
+        expr {[string match "*_${corner}_*" $name] || $name in $macro_masters ? [continue] : $name}
+    }]
+    if {[llength $strangers]} {
+        item FAIL libraries "not of $corner: $strangers"
+    } else {
+        item PASS libraries "[llength $loaded] loaded, all of $corner or the macros' single views"
+    }
+    foreach sdc $sdc_list {
+        set in [open $sdc]
+        set named {}
+        foreach {match library} [regexp -all -inline -line {^\s*set_driving_cell\M.*\s-library\s+(\S+)} [read $in]] {
+            dict set named $library 1
+        }
+        close $in
+        foreach library [dict keys $named] {
+            if {$library in $loaded} {
+                item PASS "driving cell" "[file tail $sdc] names $library, loaded at $corner"
+            } else {
+                item FAIL "driving cell" "[file tail $sdc] names $library, not loaded at $corner"
+            }
+        }
+    }
 
     foreach sdc $sdc_list {
         if {[checked_read "sdc [file tail $sdc]" 1 [list read_sdc $sdc]]} {

@@ -221,6 +221,81 @@ def read_lef(path):
 
 
 # ------------------------------------------------------------------------------
+# Ports of the design
+# ------------------------------------------------------------------------------
+def expand(name, msb, lsb):
+    if msb is None:
+        return [name]
+    step = -1 if msb >= lsb else 1
+    return [f"{name}[{bit}]" for bit in range(msb, lsb + step, step)]
+
+
+def ports_from_list(words):
+    ports = []
+    for word in words:
+        found = re.fullmatch(r"(\w+)(?:\[(\d+):(\d+)\])?", word)
+        if not found:
+            ports.append(word)
+            continue
+        msb, lsb = found.group(2), found.group(3)
+        ports += expand(found.group(1), None if msb is None else int(msb), None if lsb is None else int(lsb))
+    return ports
+
+
+def ports_from_def(path):
+    """Pin names of the PINS section, checked against its count."""
+    declared = None
+    names = []
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if declared is None:
+                if words[:1] == ["PINS"]:
+                    declared = int(words[1])
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            if words[:1] == ["-"]:
+                names.append(words[1].replace("\\", ""))
+    if not declared:
+        raise LefError(f"{path}: no PINS section or no pins")
+    if len(names) != declared:
+        raise LefError(f"{path}: PINS gives {declared} pins, {len(names)} read")
+    return names
+
+
+def ports_from_verilog(path, module):
+    """Port bits of a module, declared in its header or its body."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path).read(), flags=re.S)
+    found = re.search(rf"\bmodule\s+{re.escape(module)}\b(.*?)\bendmodule\b", text, re.S)
+    if not found:
+        raise LefError(f"{path}: no module {module}")
+    tokens = re.findall(r"\\\S+|\[[^\]]*\]|\w+|[^\s\w]", found.group(1))
+    ports = []
+    direction = None
+    msb = lsb = None
+    for token in tokens:
+        if token in ("input", "output", "inout"):
+            direction, msb, lsb = token, None, None
+        elif direction is None:
+            continue
+        elif token in (";", ")"):
+            direction = None
+        elif token in ("wire", "reg", "logic", "signed", ","):
+            continue
+        elif token.startswith("["):
+            bounds = re.fullmatch(r"\[\s*(\d+)\s*:\s*(\d+)\s*\]", token)
+            if not bounds:
+                raise LefError(f"{path}: range {token} not understood")
+            msb, lsb = int(bounds.group(1)), int(bounds.group(2))
+        else:
+            ports += expand(token.lstrip("\\"), msb, lsb)
+    if not ports:
+        raise LefError(f"{path}: module {module} declares no ports")
+    return ports
+
+
+# ------------------------------------------------------------------------------
 # Geometry of the L
 # ------------------------------------------------------------------------------
 class Outline:
@@ -329,6 +404,18 @@ def check_pins(macro, outline):
     return True, f"{len(pins)} on their planned edges ({spread})", []
 
 
+def check_ports(macro, ports):
+    pins = macro["pins"]
+    expected = set(ports)
+    missing = [name for name in ports if name not in pins]
+    extra = [name for name in sorted(pins) if name not in expected and planned_edge(name) != "supply"]
+    details = [f"{name}: no pin" for name in missing] + [f"{name}: not a port of the design" for name in extra]
+    if details:
+        text = f"{count(len(missing), 'port')} without a pin, {count(len(extra), 'pin')} not a port"
+        return False, text, details
+    return True, f"every one of {len(ports)} ports has its pin", []
+
+
 def check_outline(macro, outline):
     shapes = [box for layer, box in macro["obstructions"] or [] if layer == OUTLINE_LAYER]
     if not shapes:
@@ -356,7 +443,26 @@ def main():
     parser.add_argument("--box", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--notch", nargs=2, type=float, required=True, metavar=("LEFT", "BOTTOM"))
     parser.add_argument("--macro", default="zconv")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--def", dest="def_file", metavar="DEF", help="ports from the PINS section")
+    source.add_argument("--verilog", metavar="FILE", help="ports of the module named by --macro")
+    source.add_argument("--ports", nargs="+", metavar="NAME", help="port names, buses as name[msb:lsb]")
     arguments = parser.parse_args()
+
+    try:
+        if arguments.def_file:
+            origin = arguments.def_file
+            ports = ports_from_def(origin)
+        elif arguments.verilog:
+            origin = arguments.verilog
+            ports = ports_from_verilog(origin, arguments.macro)
+        else:
+            origin = "the command line"
+            ports = ports_from_list(arguments.ports)
+    except (OSError, UnicodeDecodeError, ValueError, LefError) as error:
+        print(f"FAIL  ports: {error}")
+        print("LEF CHECK FAIL: no port list, nothing checked")
+        return 1
 
     try:
         units, macros = read_lef(arguments.lef)
@@ -367,7 +473,8 @@ def main():
         print("LEF CHECK FAIL: the file was not read, nothing else checked")
         return 1
     macro = macros[arguments.macro]
-    print(f"PASS  parse: {arguments.lef}, macro {macro['name']}, {len(macro['pins'])} pins")
+    print(f"PASS  parse: {arguments.lef}, macro {macro['name']}, {len(macro['pins'])} pins, "
+          f"{len(ports)} ports from {origin}")
 
     # Shapes are moved by ORIGIN, as a placer moves them, so the box starts at 0 0.
     origin_x, origin_y = macro["origin"]
@@ -377,9 +484,10 @@ def main():
 
     outline = Outline(*arguments.box, *arguments.notch, 0.5 / units)
     failed = []
-    for item, check in (("size", check_size), ("notch", check_notch), ("pins", check_pins),
-                        ("outline", check_outline)):
-        passed, text, details = check(macro, outline)
+    for item, check, against in (("size", check_size, outline), ("notch", check_notch, outline),
+                                 ("pins", check_pins, outline), ("ports", check_ports, ports),
+                                 ("outline", check_outline, outline)):
+        passed, text, details = check(macro, against)
         print(f"{'PASS' if passed else 'FAIL'}  {item}: {text}")
         for detail in details[:SHOWN]:
             print(f"      {detail}")
@@ -391,7 +499,7 @@ def main():
     if failed:
         print(f"LEF CHECK FAIL: {', '.join(failed)}")
         return 1
-    print(f"LEF CHECK PASS: {macro['name']} is the L with the notch free and every pin on its edge")
+    print(f"LEF CHECK PASS: {macro['name']} is the L with the notch free, every port with its pin on its edge")
     return 0
 
 

@@ -30,12 +30,18 @@ File                        Contents
                             after their masters, because the kit has no layout
                             of either fake memory
 ``zconv.lef``               abstract
-``zconv_SS.lib``            timing model at SS, for setup
-``zconv_FF.lib``            timing model at FF, for hold
+``zconv_SS.lib``            function mode timing model at SS, for setup
+``zconv_FF.lib``            function mode timing model at FF, for hold
+``zconv_shift_SS.lib``      scan shift timing model at SS, for setup
+``zconv_shift_FF.lib``      scan shift timing model at FF, for hold
 ``zconv.v``                 netlist without fill cells
 ``zconv.spef``              parasitics, one extraction for every corner
-``zconv_func.sdc``          function mode constraints as the layout was timed
-``zconv_shift.sdc``         shift mode constraints as the layout was timed
+``zconv_func_SS.sdc``       function mode constraints as the layout was timed,
+                            input driver from the SS library
+``zconv_func_FF.sdc``       the same, input driver from the FF library
+``zconv_shift_SS.sdc``      shift mode constraints as the layout was timed,
+                            input driver from the SS library
+``zconv_shift_FF.sdc``      the same, input driver from the FF library
 ``hold_net_endpoints.rpt``  slack at every endpoint of the hold and coefficient
                             nets, setup at SS and hold at FF in both modes
 ``signoff_report.json``     report of the sign-off run
@@ -44,9 +50,11 @@ File                        Contents
 ==========================  ======================================================
 
 ``make handoff-readback`` reads the LEF and each Liberty view under a
-one-instance top, each mode's constraints on the netlist, and the SPEF on
-the netlist, each in a session of its own, and fails on any pin, object or
-net that does not match.
+one-instance top, each constraints file on the netlist with only the
+libraries of its corner loaded, and the SPEF on the netlist, each in a
+session of its own. It fails on any pin, object or net that does not match,
+on a library named other than its file, on a scan port without an arc in a
+shift view, and on constraints that name a library of another corner.
 
 2 Outline
 =========
@@ -89,7 +97,7 @@ still read, with a warning, and the overlap shape is dropped. The routing
 obstructions are read either way, but a placer then sees only the box, and
 the generator must be placed in the notch by hand. ``make lef-check`` fails
 the abstract if an obstruction enters the notch, a pin lies off its planned
-edge, or the size differs from the box.
+edge, a port of the final DEF has no pin, or the size differs from the box.
 
 The block keeps the notch free as follows, so the generator can be placed and
 routed in it.
@@ -246,18 +254,42 @@ generator must keep to the tap link's budget.
 4.4 Liberty views
 -----------------
 
-``zconv_SS.lib`` (SS, 0.63 V, 100 C) is used for setup and ``zconv_FF.lib``
-(FF, 0.77 V, 0 C) for hold, one corner each, and never the two together in
-one corner. Each was written in a session of its own, because with both
-loaded the fast view would take the slow clock-to-output. Both model the
-function mode only. ``scan_en`` has no arc, and the shift mode is timed
-inside the block (section 6). The models leave out the input driver, so the
-chip's own driver counts at each input. The macros have typical views only
-and carry a 10% derate, so every figure through them is an estimate.
+The block has a Liberty view of each mode at each corner, as listed below.
+The SS views (0.63 V, 100 C) are used for setup and the FF views (0.77 V,
+0 C) for hold, one corner each, and never two together in one corner. Each
+view was written from the routed layout in a session of its own with one
+mode and one corner loaded, because with both corners loaded the fast view
+would take the slow clock-to-output. Each library is named after its file,
+so the views of both modes can be read side by side.
 
-The constraints of each mode name the kit's SS buffer library for the input
-driver, so a session that reads them with the netlist must load that library,
-at FF as well.
+======================  ==================  ======  ======  ==========================================
+File                    Library             Mode    Corner  Ports with arcs
+======================  ==================  ======  ======  ==========================================
+``zconv_SS.lib``        ``zconv_SS``        func    SS      every port but ``scan_en``, at the
+                                                            function clocks
+``zconv_FF.lib``        ``zconv_FF``        func    FF      as ``zconv_SS.lib``
+``zconv_shift_SS.lib``  ``zconv_shift_SS``  shift   SS      every port, with both clocks at 5 ns
+                                                            (200 MHz)
+``zconv_shift_FF.lib``  ``zconv_shift_FF``  shift   FF      as ``zconv_shift_SS.lib``
+======================  ==================  ======  ======  ==========================================
+
+The reserved ``tap_data`` bits 34 to 39 and 45 are read by nothing and have
+no arc in any view. The function views hold ``scan_en`` low, so it has no
+arc there. The shift views leave it free and give its setup and hold against
+both clocks, the setup and hold of each ``scan_in`` bit and the
+clock-to-output of each ``scan_out`` bit against the clock of its chain
+(``cfg_clk`` for chain 23). They serve the chip's shift mode only, because
+their arcs of the other ports follow the shift constraints and not the
+function budgets. The models leave out the input driver, so the chip's own
+driver counts at each input. The macros have typical views only and carry a
+10% derate, so every figure through them is an estimate.
+
+The constraints come in one file for each mode and corner. The two files of
+a mode differ only in ``set_driving_cell``, which names the
+``BUFx4_ASAP7_75t_R`` of that corner's library
+(``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120`` or
+``asap7sc7p5t_INVBUF_RVT_FF_nldm_211120``), so each can be read with only
+its own corner's libraries loaded.
 
 5 Clocks and resets
 ===================
@@ -334,7 +366,9 @@ Chains           Clock         Flip-flops                             Run
 In the shift mode both clocks come from the tester at 5 ns, and ``rst_n`` and
 ``cfg_rst_n`` are held inactive. Every port has the 1.5 ns budget of
 section 4.1, and ``scan_en`` is timed on both clocks. The shift mode has
-+593.1 ps of setup slack at SS and +9.3 ps of hold slack at FF (r14).
++593.1 ps of setup slack at SS and +9.3 ps of hold slack at FF (r14). The
+shift views of section 4.4 let the chip time the shift paths through its
+scan ports.
 ``scan_out`` has no defined value during a reset or in the function mode,
 because some chains end on data registers without reset.
 

@@ -8,6 +8,9 @@ source $::env(FLOW_DIR)/eco_lib.tcl
 set released_dir $::env(RELEASED_DIR)
 set eco_netlist  $::env(ECO_NETLIST)
 
+# Margin (%) on the slew and capacitance limits for the new nets
+set eco1_limit_margin 20
+
 # ------------------------------------------------------------------------------
 # Released layout
 # ------------------------------------------------------------------------------
@@ -56,10 +59,16 @@ proc register_qn {base} {
     pin_net [register $base] QN
 }
 
+# Inputs are read behind their port buffer, which every port has.
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     if {$bterm eq "NULL"} { flow_fail "eco1: no port $name" }
-    $bterm getNet
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            return [pin_net [$iterm getInst] Y]
+        }
+    }
+    flow_fail "eco1: port $name has no buffer"
 }
 
 # A net given by name is one of the change's own, made on first use.
@@ -430,8 +439,20 @@ report_scene_slacks
 
 # The settings of the repair stage, with the released cells held as they
 # are: the repair may add buffers, and size only the new cells.
+# The new nets that cross the die, from the register file to the flags at
+# the sample ports, are judged on placed estimates here. Their slew came out
+# 3% over the limit once extracted, so the limits are kept with a margin,
+# on the new nets alone.
 foreach name [dict keys $original_places] { [$block findInst $name] setDoNotTouch 1 }
-repair_design
+set held_nets {}
+dict for {name pins} $original_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+repair_design -slew_margin $eco1_limit_margin -cap_margin $eco1_limit_margin
+foreach net $held_nets { $net setDoNotTouch 0 }
 released_changes repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 released_changes repair_setup

@@ -82,6 +82,15 @@ and handed off its report with
 The hand-off folder is `build/zconv/handoff/`, and the integration notes
 (`doc/integration.rst`) describe its use.
 
+A layout in another folder, such as an ECO's, is handed off from that folder
+with `make handoff LAYOUT=build/eco1 HANDOFF_DIR=build/eco1/handoff
+SIGNOFF_REPORT=...`. The folder must hold `final.odb`, `final.def`,
+`final.spef` and the `views/` that the final stage writes, and the rules
+build its GDS, Liberty views, constraints by corner, hold-net report and
+read-back there. The sign-off configuration reads `build/zconv/` only, so
+such a layout's report must come from a sign-off run of its own, and the
+function views read the synthesis constraints of `build/zconv/synth/`.
+
 `zconv` is one flat level, so there is no hierarchy to time flat.
 
 ## Use
@@ -90,14 +99,14 @@ The test command is `make ci`. It runs the sign-off command's design, bench,
 coverage and mutant checks on the RTL, the flow from synthesis through
 placement with its gates, equivalence of the placed netlist with the RTL,
 the early sign-off of the placed layout, the floorplan check with its bad
-case, and the abstract check on its bad case. `.ci/run` calls it, and it
+case, and the abstract check on its two bad cases. `.ci/run` calls it, and it
 passed on a clean checkout of `782b752` with no HOME in 13 minutes.
 
 | Command | Result |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final`, `gds` | flow stages, each saved under `build/zconv/` |
 | `make eco` | repair of the routed layout on extracted parasitics, between `route` and `final` |
-| `make views` | hand-off views: LEF, SS and FF Liberty, netlist, SPEF, SDC by mode |
+| `make views` | hand-off views: LEF, function and shift Liberty at SS and FF, netlist, SPEF, SDC by mode and corner |
 | `make handoff` | the hand-off folder with its manifest, then the read-back of every view |
 | `make drop-map` | worst static drop per 20 um tile of a sign-off run, table and picture |
 | `make signoff THREADS=8` | the full sign-off from a clean checkout, then the own checks |
