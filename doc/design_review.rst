@@ -173,7 +173,56 @@ the runs, and are left as they are. None fails a check of the release.
    * - abstract
      - The overlap shape needs an ``OVERLAP`` layer that the kit's technology LEF lacks, so the chip must add one (integration notes, section 2)
      - the kit's files are not changed
-   * - hand-off constraints
-     - The written SDC of each mode names the kit's SS buffer library for the input driver, so a session at FF must load that library too
-     - noted in the integration notes, section 4.4
+   * - bench, release 1.1 flags
+     - A set and a clear of a flag in one core cycle must leave it set. The bench sweeps a missed slot across the cycle of the clear, but the ports do not show which cycle that is, so a design in which the clear wins would move the boundary by one cycle and still pass
+     - the bench may not reach inside the design. The equivalence proof ties the netlist to the RTL, which gives the set priority
+   * - bench, release 1.1 flags
+     - An empty slot in a cycle that the output holds anyway is counted as a miss by the RTL, but the bench marks it uncertain and no test pins it
+     - the interface counts a slot whenever ``sin_ready`` is high and no beat waits, which covers it
 
+
+6 Release 1.1 change
+====================
+
+The ECO of release 1.1 found the faults below. Each is fixed in the
+project, and the cover is the test or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - EC-1
+     - The crossing exceptions name register pins by pattern, so registers that a session creates are timed without them. The first ECO run read the new status copy as a 531 ps setup miss and repaired it
+     - The ECO stage reads the crossing constraints again once the new registers exist
+     - the stage's slack report after the change, +10.4 ps setup at SS as before it. Sign-off ``exceptions`` and ``slack``
+     - passes
+   * - EC-2
+     - Legalization leaves every net on placement estimates, so the repair after it judged the released nets without their extraction
+     - The stage reads the released extraction again after legalization, and only the changed nets take estimates
+     - the stage log, sign-off ``slack``
+     - passes
+   * - EC-3
+     - The new gates read 13 input ports ahead of their port buffers
+     - The stage connects inputs behind the port buffer, which every input has
+     - sign-off ``electrical`` (port buffers), which failed on the first ECO layout
+     - passes
+   * - EC-4
+     - A new net from the register file to the CLIP flag at the output port reached 331 ps of slew at sign-off, over the 320 ps limit, while the router's extraction passed it
+     - The flags sit with the status word that reads them, and the stage repairs the new nets alone, buffered beyond 100 um and with a 20% margin on slew and capacitance. A margin alone left the net at 321 ps, because the placed estimate of a long new net was too low
+     - sign-off ``electrical`` (slew), which failed on the first two ECO layouts
+     - passes
+   * - EC-5
+     - In the first ECO run, whose repair chased the false miss of EC-1, a released register was moved. The step that moved it was not found
+     - The repair holds every released cell and net as it is, and the stage stops if a released cell is moved, resized or removed
+     - the stage's change report, sign-off ``frozen`` (placement)
+     - passes
+   * - EC-6
+     - The first draft of the interface said that the empty slots before the first beat after a reset are not counted as misses, while the RTL counts every slot that finds ``sin_ready`` high and no beat
+     - The interface counts every such slot and says that a source with beat 0 waiting leaves ``MISS`` at 0
+     - bench ``flag_clears`` (a first beat 60 cycles and 1 cycle late after a power-up and a core reset)
+     - passes

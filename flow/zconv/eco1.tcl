@@ -8,8 +8,10 @@ source $::env(FLOW_DIR)/eco_lib.tcl
 set released_dir $::env(RELEASED_DIR)
 set eco_netlist  $::env(ECO_NETLIST)
 
-# Margin (%) on the slew and capacitance limits for the new nets
+# Margin (%) on the slew and capacitance limits, and the longest unbuffered
+# wire (um), for the new nets
 set eco1_limit_margin 20
+set eco1_max_wire     100
 
 # ------------------------------------------------------------------------------
 # Released layout
@@ -203,7 +205,9 @@ set index2_n [register_qn "u_regs.freq_index_q\[2\]"]
 gate flag_clear_clip NOR3x1 [list A $valid_n B $index2_n C [register_qn "u_regs.freq_index_q\[0\]"] Y flag_clear_clip]
 gate flag_clear_miss NOR3x1 [list A $valid_n B $index2_n C [register_qn "u_regs.freq_index_q\[1\]"] Y flag_clear_miss]
 
-foreach flag {clip miss} anchor {u_sout.sout_valid_q u_sin.sin_ready_q} {
+# The flags sit with the status word that reads them, and their events
+# cross the die to them on buffered wires.
+foreach flag {clip miss} anchor {"u_regs.st_hold_q\[24\]" "u_regs.st_hold_q\[25\]"} {
     gate flag_keep_$flag NOR2x1 [list A u_regs.${flag}_q B flag_clear_$flag Y flag_keep_$flag]
     gate flag_next_$flag OR2x2  [list A ${flag}_event B flag_keep_$flag Y flag_next_$flag]
     gate flag_d_$flag    AND2x2 [list A flag_next_$flag B [register_qn u_rstctl.core_rst_q] Y flag_d_$flag]
@@ -439,10 +443,10 @@ report_scene_slacks
 
 # The settings of the repair stage, with the released cells held as they
 # are: the repair may add buffers, and size only the new cells.
-# The new nets that cross the die, from the register file to the flags at
-# the sample ports, are judged on placed estimates here. Their slew came out
-# 3% over the limit once extracted, so the limits are kept with a margin,
-# on the new nets alone.
+# The new nets that cross the die, between the register file and the
+# sample ports, are judged on placed estimates here. One came out 3% over
+# its slew limit once extracted, so the new nets alone are buffered by
+# length and kept within the limits with a margin.
 foreach name [dict keys $original_places] { [$block findInst $name] setDoNotTouch 1 }
 set held_nets {}
 dict for {name pins} $original_pins {
@@ -451,7 +455,7 @@ dict for {name pins} $original_pins {
     $net setDoNotTouch 1
     lappend held_nets $net
 }
-repair_design -slew_margin $eco1_limit_margin -cap_margin $eco1_limit_margin
+repair_design -max_wire_length $eco1_max_wire -slew_margin $eco1_limit_margin -cap_margin $eco1_limit_margin
 foreach net $held_nets { $net setDoNotTouch 0 }
 released_changes repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
