@@ -745,6 +745,18 @@ $(ECO_DIR)/final.def: $(STAMPS)/eco1_final.sum
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.def ;
 
+# Picture of the 1.1 layout with the inserted cells ringed, for the README
+.PHONY: doc-picture-eco1
+DIE_AREA = $(shell echo 'source $(FLOW_DIR)/setup.tcl; puts "0 0 $$box_width $$box_height"' | tclsh)
+
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(DIE_AREA)" \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(ECO_DIR)/picture_final.log)
+
+doc-picture-eco1: $(ECO_DIR)/final.png $(FLOW_LIB)/mark_cells.py
+	python3 $(FLOW_LIB)/mark_cells.py $< $(ECO_DIR)/reports/eco1_changes.rpt doc/zconv_eco1_routed.png \
+		--area $(DIE_AREA) --width 720
+
 # The patched design's own checks in CI: the design file and the bench
 eco1-ci: $(ECO_SRC)/patched
 	$(SIGNOFF) run signoff/zconv_eco1.toml --only design,bench --out build/ci/eco1

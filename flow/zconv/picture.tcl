@@ -10,7 +10,8 @@ read_def $::env(PICTURE_DEF)
 
 # cells and macros over the upper supply straps
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -width $width \
+set area  [expr {[info exists ::env(PICTURE_AREA)] ? [list -area $::env(PICTURE_AREA)] : {}}]
+save_image -width $width {*}$area \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $::env(PICTURE)
