@@ -226,3 +226,8 @@ project, and the cover is the test or run that shows it.
      - The interface counts every such slot and says that a source with beat 0 waiting leaves ``MISS`` at 0
      - bench ``flag_clears`` (a first beat 60 cycles and 1 cycle late after a power-up and a core reset)
      - passes
+   * - EC-7
+     - The stage put the four new ``clk`` registers into one chain after their neighbour, which made it 710 flops long against 706 to 707 for the others, beyond the two-flop balance of the floorplan
+     - A ``clk`` register goes after the nearest flop of a shortest core chain, and only ``cfg_clk`` registers follow their neighbour in the one ``cfg_clk`` chain
+     - own check ``floorplan-check`` (scan chains), which failed in the first clean-checkout run of ``make signoff-eco1``, and ``scan-shift``
+     - passes

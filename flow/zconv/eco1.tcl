@@ -322,34 +322,80 @@ foreach bit {0 1} data_bit {3 4} {
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Each new register joins the chain of its neighbour, right after it, and a
-# second one after the first. The link out of the neighbour can run through
-# hold buffers, which stay on the far side.
+# A new register joins a chain after a released flop, and the link out of
+# that flop, which can run through buffers and inverters, goes on from the
+# new one.
+# The floorplan keeps the core chains within two flops of each other, so a
+# clk register goes after the nearest flop of a shortest core chain. A
+# cfg_clk register goes after its neighbour, in the one cfg_clk chain.
 proc chain_sink {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
     }
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} continue
+        if {![$iterm isInputSignal] || ![string match {[BI][UN][FV]*} [$master getName]]} continue
         set output [[$iterm getInst] findITerm Y]
         if {[$output getNet] ne "NULL" && [chain_sink [$output getNet]] ne "NULL"} { return $iterm }
     }
     return NULL
 }
 
-set chain_tail [dict create]
+# Flops of each chain in order, from its scan input
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {[set sink [chain_sink $net]] ne "NULL"} {
+        set inst [$sink getInst]
+        if {[[$sink getMTerm] getName] ne "SI"} {
+            set net [pin_net $inst Y]
+            continue
+        }
+        dict set chain_of $inst $chain
+        incr length
+        set net [pin_net $inst QN]
+    }
+    dict set chain_length $chain $length
+}
+
+proc distance {inst place} {
+    lassign [$inst getLocation] x y
+    expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}
+}
+
+set chain_tail  [dict create]
 set chain_links {}
 dict for {inst neighbour} $anchors {
-    set after [expr {[dict exists $chain_tail $neighbour] ? [dict get $chain_tail $neighbour] : $neighbour}]
+    set chain [dict get $chain_of $neighbour]
+    if {$chain == $cfg_chain} {
+        set after $neighbour
+        while {[dict exists $chain_tail $after]} { set after [dict get $chain_tail $after] }
+    } else {
+        set shortest [tcl::mathfunc::min {*}[lmap {index length} $chain_length {
+            expr {$index == $cfg_chain ? 1e9 : $length}
+        }]]
+        set after ""
+        dict for {flop index} $chain_of {
+            if {$index == $cfg_chain || [dict get $chain_length $index] != $shortest} continue
+            if {[string match $sync_first_stage [$flop getName]]} continue
+            if {$after eq "" || [distance $flop [$neighbour getLocation]] < [distance $after [$neighbour getLocation]]} {
+                set after $flop
+            }
+        }
+        set chain [dict get $chain_of $after]
+    }
     set link [pin_net $after QN]
     set sink [chain_sink $link]
     if {$sink eq "NULL"} { flow_fail "eco1: [$after getName] ends no chain link" }
     $sink disconnect
     $sink connect [pin_net $inst QN]
     [$inst findITerm SI] connect $link
-    dict set chain_tail $neighbour $inst
-    lappend chain_links [list [$after getName] [$inst getName] "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    dict set chain_tail $after $inst
+    dict set chain_of $inst $chain
+    dict incr chain_length $chain
+    lappend chain_links [list $chain [$after getName] [$inst getName] "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
 }
 
 # ------------------------------------------------------------------------------
@@ -500,7 +546,7 @@ dict for {name change} $changes {
     puts $file [format "%-48s %-9s %-28s %s" $name {*}$change $place]
 }
 puts $file ""
-puts $file "scan links: after, new, moved pin"
+puts $file "scan links: chain, after, new, moved pin"
 foreach link $chain_links { puts $file "  [join $link {  }]" }
 puts $file ""
 puts $file "nets rerouted: [llength $touched]"
