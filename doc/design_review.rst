@@ -137,7 +137,10 @@ project's four-state reset check, the runs records r01 to r03, and the
 routed report of the hold and coefficient nets on the layout of r08. The
 clean-checkout sign-off r14 ran the same bench (14 of 14 items, mutants 30
 of 30 and 20 of 20) and the same reports on its own layout, and every state
-holds.
+holds. The clean-checkout sign-off of release 1.1 (run r17) ran the patched
+bench of twelve runs (16 of 16 items, mutants 30 of 30 and 20 of 20) and
+the own checks on the 1.1 layout, and every state above and in section 6
+holds there too.
 
 5 Weaknesses left open
 ======================

@@ -16,9 +16,10 @@ register port on ``cfg_clk``. The chip places eight copies. Each copy has the
 fading-profile generator in its notch, the deframer to the west and the
 framer to the east. The ports work as the interface, section 2, describes.
 
-Every figure below names the run of the runs record that produced it. The
-figures are those of release 1.0, whose clean-checkout sign-off (run r14)
-gave SIGNOFF PASS with nothing pending.
+Every figure below names the run of the runs record that produced it.
+Sections 2 to 7 give release 1.0, whose clean-checkout sign-off (run r14)
+gave SIGNOFF PASS with nothing pending. Release 1.1 is an ECO on that
+layout, and section 8 gives all that it changes for the chip.
 
 The hand-off folder ``build/zconv/handoff/`` is written by ``make handoff``
 and holds the files below.
@@ -427,10 +428,89 @@ without cell delays, so glitch power is left out. The drop adds
 3 mW for each bank and 1 mW for each tap store. Both the power and the drop
 rest on the macros' typical views and are estimates.
 
-8 Open at release
+8 Release 1.1
+=============
+
+8.1 Registers
+-------------
+
+Release 1.1 adds two sticky flags to ``STATUS`` and a new ``ID`` value
+(interface, section 3). Software tells the releases apart by ``ID``.
+
+==========  ===============  ===============  ===========================================
+Register    1.0              1.1              Change
+==========  ===============  ===============  ===========================================
+``ID``      0x5A43_0001      0x5A43_0002      new value
+``STATUS``  bits 4:3 read 0  bit 3 ``CLIP``,  set by a full-scale output word and by a
+            writes ignored   bit 4 ``MISS``   missed input slot, cleared by a core reset
+                                              or a write of 1 (write-one-to-clear)
+==========  ===============  ===============  ===========================================
+
+A write of ``STATUS`` that clears a flag is acknowledged like a write of
+``CTRL``, once the core has cleared the flag, and a read shows the change
+within 80 ``cfg_clk`` cycles. The ports, their timing and the reset
+behaviour are otherwise those of 1.0.
+
+8.2 Layout
+----------
+
+The change was made on the released final database, so the outline, the
+pins, their order and every released cell's place are unchanged, and the
+sign-off's frozen check confirms it against the 1.0 layout (run r17). The
+power grid and the bump sites are the same, and the chip's power sources
+stay as in section 7. The cells added are listed below by group.
+
+==============================  =====  ==============================================
+Group                           Cells  Place (um, lower-left corner of the die)
+==============================  =====  ==============================================
+full-scale detect and load      52     by the output data registers at the east
+                                       edge (x 272 to 286, y 26 to 44), and the load
+                                       gate at x 153 to 257, y 47 to 54
+missed-slot detect              10     between the input port and the hold copies
+                                       (x 51 to 150, y 48 to 101)
+flags, clear decode, status     29     by the status word in the register file
+word and copy, six scan flops          (x 116 to 146, y 129 to 177)
+register port decode, read      35     by the register port at the north edge
+data, write of ``STATUS``              (x 126 to 137, y 169 to 181)
+buffers of the repair           9      one length buffer on the load gate's net
+                                       and eight hold buffers, on the new scan
+                                       links, the register port and ``sin_valid``
+==============================  =====  ==============================================
+
+The six new flip-flops are scan flip-flops on the existing clock leaves of
+the status word. The four of ``clk`` sit one each in chains 0, 10, 11 and
+12, which grow to 707 flops, and the two of ``cfg_clk`` in chain 23, which
+grows to 193 (``make scan-shift``, run r17). The core chains are 706 or 707
+flops long, as in 1.0.
+
+8.3 Figures
+-----------
+
+The figures of release 1.1 are given below against those of 1.0. The
+routed hold at FF, the drop and the power are those of 1.0 to within their
+last digit.
+
+=====================================  ============  ============  ======
+Figure                                 1.0 (r14)     1.1 (r18)     Unit
+=====================================  ============  ============  ======
+setup slack at SS                      +20.5         +21.0         ps
+hold slack at FF                       +9.3          +9.3          ps
+shift mode, setup at SS                +593.1        +588.5        ps
+clock skew, port skew                  22.6, 16.3    22.6, 16.3    ps
+static drop, VDD and VSS               1.81, 1.59    1.81, 1.59    %
+power at the workload                  102.7         102.7         mW
+placed cells                           76,983        77,118
+=====================================  ============  ============  ======
+
+The hand-off folder of release 1.1 is ``build/eco1/handoff/``, written by
+``make handoff LAYOUT=build/eco1 HANDOFF_DIR=build/eco1/handoff`` with the
+report of its release run. It holds the files of section 1, made from the
+1.1 layout.
+
+9 Open at release
 =================
 
-Nothing stands in the sign-off's pending list at release 1.0. The items
+Nothing stands in the sign-off's pending list at release 1.1. The items
 below are known and left as they are (design review, section 5).
 
 =========================  ====================================================
