@@ -14,3 +14,6 @@ r12-ir,bf888f7,sign-off power and ir,10.4,0,7.8,0,,,macro M5 straps with a zero 
 r13-eco,782b752,eco,10.4,0,9.9,0,0,,ECO stage on the routed layout: 59 hold buffers inserted and 3 resized for FF hold of 7.8 ps against its 10 ps margin; slacks from the router's extraction
 r14-signoff,782b752,sign-off,20.5,0,9.3,0,0,12309,clean-checkout make signoff with --record: SIGNOFF PASS with 28 checks passed and every own check passing
 r15-release,782b752,release,20.5,0,9.3,0,0,12309,signoff --release on r14's layout: SIGNOFF PASS with 29 checks; make handoff built and read back every view
+r16-eco1,e9d4799,sign-off,20.9,0,9.3,0,0,12323,release 1.1 ECO in a clean checkout: 132 cells added and none moved; SIGNOFF PASS with 29 checks but the own floorplan check failed on a core chain of 710 flops
+r17-eco1-signoff,37baab4,sign-off,21.0,0,9.3,0,0,12323,clean-checkout make signoff-eco1 with --record: 135 cells added; SIGNOFF PASS with 29 checks including frozen and every own check passing
+r18-eco1-release,37baab4,release,21.0,0,9.3,0,0,12323,signoff --release on r17's layout: SIGNOFF PASS with 30 checks; make handoff of 1.1 built and read back every view

@@ -13,3 +13,17 @@ zconv,setup_slack_ns,0.020549
 zconv,synth_cells,70336
 zconv,timed_endpoints,83576
 zconv,wire_length_um,391598
+zconv_eco1,bench_cycles_per_beat,5
+zconv_eco1,cell_area_um2,12323.2
+zconv_eco1,core_area_um2,51969.4
+zconv_eco1,die_area_um2,52998.4
+zconv_eco1,excepted_endpoints,292
+zconv_eco1,exceptions,21
+zconv_eco1,hold_slack_ns,0.009306
+zconv_eco1,max_delays_ns,0.8138
+zconv_eco1,period_ns,0.8138
+zconv_eco1,power_mw,102.693
+zconv_eco1,setup_slack_ns,0.020981
+zconv_eco1,synth_cells,70986
+zconv_eco1,timed_endpoints,83606
+zconv_eco1,wire_length_um,393548
