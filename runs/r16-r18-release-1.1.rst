@@ -201,8 +201,17 @@ the pins, outline and obstructions are unchanged. The manifest:
 4 Not checked
 =============
 
-The 1.0 sign-off was not run again. Its layout was rebuilt in r16 and r17
-with the SPEF, netlist and abstract equal to r15's hand-off, which is what
-``make signoff`` judges. The bench weaknesses of the design review, section
+The whole 1.0 sign-off was not run again. Its layout was rebuilt in r16 and
+r17 with the SPEF, netlist and abstract equal to r15's hand-off, which is
+what ``make signoff`` judges. In the same checkout, after the release run,
+``signoff run signoff/zconv.toml --only slack,electrical,record`` judged that
+layout with the refactored configuration:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 541 s
+    PASS  slack        36 of 36 items passed, 546 s
+    PASS  record       4 of 4 items passed, 0 s
+    figures: period_ns=0.8138 setup_slack_ns=0.020549 hold_slack_ns=0.009306 The bench weaknesses of the design review, section
 5, stand: a clear that won over a set in the same cycle would pass the
 bench, and no test pins an empty slot during an output hold.

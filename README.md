@@ -35,7 +35,11 @@ is updated after the release commit, so it names it.
 `make signoff` still builds and judges the 1.0 layout alone. In r17 the
 clean checkout rebuilt it with the SPEF, netlist and abstract equal byte for
 byte to those of the 1.0 hand-off (r15), so its sign-off figures are those
-recorded for r14. The 1.0 sign-off itself was not run again.
+recorded for r14. On that rebuilt layout, with the configuration of
+release 1.1's tree, `signoff run signoff/zconv.toml --only
+slack,electrical,record` gave setup +20.5 ps and hold +9.3 ps, and the
+record check passed against r14's figures (run r18). The whole 1.0
+sign-off was not run again.
 
 ## Targets and results
 
