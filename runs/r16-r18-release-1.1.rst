@@ -212,6 +212,7 @@ layout with the refactored configuration:
     PASS  electrical   13 of 13 items passed, 541 s
     PASS  slack        36 of 36 items passed, 546 s
     PASS  record       4 of 4 items passed, 0 s
-    figures: period_ns=0.8138 setup_slack_ns=0.020549 hold_slack_ns=0.009306 The bench weaknesses of the design review, section
-5, stand: a clear that won over a set in the same cycle would pass the
+    figures: period_ns=0.8138 setup_slack_ns=0.020549 hold_slack_ns=0.009306
+
+The bench weaknesses of the design review, section 5, stand: a clear that won over a set in the same cycle would pass the
 bench, and no test pins an empty slot during an output hold.
