@@ -18,8 +18,10 @@ view_sdcs = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/v
 
 RESULTS     := build/zconv
 STAMPS      := $(RESULTS)/stamps
-# Release 1.1's layout, an ECO on the released one
+# Release 1.1's layout, an ECO on the released one, and release 1.2's, an
+# ECO on that of 1.1
 ECO_DIR     := build/eco1
+ECO2_DIR    := build/eco2
 # The routed layout that the checks, reports and hand-off read, $(RESULTS) or
 # $(ECO_DIR), and the design file of its RTL
 LAYOUT      ?= $(RESULTS)
@@ -181,7 +183,7 @@ $(1)/views/$(TOP)_shift_%.sdc: $(1)/views/$(TOP)_shift.sdc $(FLOW_DIR)/corner_sd
 $(addprefix $(1)/views/,$(TOP).v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc) $(1)/final.spef: $(1)/final.def ;
 endef
 
-$(foreach folder,$(RESULTS) $(ECO_DIR),$(eval $(call layout_views,$(folder))))
+$(foreach folder,$(RESULTS) $(ECO_DIR) $(ECO2_DIR),$(eval $(call layout_views,$(folder))))
 
 # Synthesis through global placement; every stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open
@@ -212,7 +214,7 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # the abstract check on its bad cases.
 ci:
 	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) eco1-ci
+	$(MAKE) eco1-ci eco2-ci flag-rule-case
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -259,6 +261,7 @@ KIT_MODELS    := $(addprefix $(KIT_VERILOG)/,asap7sc7p5t_AO_RVT_TT_201020.v \
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 MACRO_MODELS  := $(wildcard rtl/models/*.v)
+SPARE_PREFIX   = $(shell echo 'source $(FLOW_DIR)/spares.tcl; puts $$spare_prefix' | tclsh)
 
 # The kit's models are RVT only, and a cell works alike in every Vt, so each
 # file is copied under the LVT and SLVT names as well.
@@ -276,7 +279,8 @@ define scan_prepare
 		-threads $(CHECK_THREADS) -no_init -no_splash -exit checks/def_netlist.tcl > $(3)/netlist.log 2>&1 \
 		|| { tail -5 $(3)/netlist.log; exit 1; }
 	@$(CHECK_RUN) python3 checks/scan_shift.py trace --netlist $(3)/netlist.v --dir $(3) \
-		--bench checks/scan_shift_tb.sv --cells $(CHECK_DIR)/cells/cells.f --models $(MACRO_MODELS)
+		--bench checks/scan_shift_tb.sv --cells $(CHECK_DIR)/cells/cells.f --models $(MACRO_MODELS) \
+		--spare-prefix '$(SPARE_PREFIX)'
 	@$(CHECK_RUN) $(call sim_run,$(3)/shift.f,scan_shift_tb,$(3)/shift.log,$(CHECK_THREADS)) \
 		|| { tail -5 $(3)/shift.log; exit 1; }
 endef
@@ -326,6 +330,40 @@ vt-mix-case:
 	@if $(CHECK_RUN) python3 checks/vt_mix.py tests/cases/vt_mix_slvt.def --macros $(MACROS) \
 		> $(CHECK_DIR)/cases/vt_mix.log; then echo "Vt check passed too many SLVT cells"; exit 1; fi
 	@grep "^FAIL  SLVT on" $(CHECK_DIR)/cases/vt_mix.log || { cat $(CHECK_DIR)/cases/vt_mix.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+.PHONY: spare-check spare-check-case
+
+# The spares go in after routing, so the check reads the final DEF unless
+# CHECK_DEF is given.
+SPARE_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(LAYOUT)/final.def,$(CHECK_DEF))
+
+# spare_run DEF EDIT LOG
+spare_run = CHECK_DEF=$(1) CHECK_EDIT=$(2) $(CHECK_RUN) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash \
+	-exit checks/spare_check.tcl > $(3) 2>&1
+
+spare-check: $(SPARE_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@$(call spare_run,$<,,$(CHECK_DIR)/spare_check.log) \
+		|| { grep "^PASS\|^FAIL\|^INFO\|^SPARE\|^Error" $(CHECK_DIR)/spare_check.log; exit 1; }
+	@grep "^PASS\|^FAIL\|^INFO\|^SPARE" $(CHECK_DIR)/spare_check.log
+
+# The check must fail on a layout without spare cluster 05, and on a spare
+# input tied to VSS.
+spare-check-case: $(SPARE_DEF)
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(call spare_run,$<,tests/cases/spare_missing_cluster.tcl,$(CHECK_DIR)/cases/spare_missing_cluster.log); \
+		then echo "spare check passed a missing cluster"; exit 1; fi
+	@grep -q "^FAIL  clusters .*missing c05" $(CHECK_DIR)/cases/spare_missing_cluster.log \
+		|| { tail -5 $(CHECK_DIR)/cases/spare_missing_cluster.log; echo "no failure at cluster 05"; exit 1; }
+	@grep "^edit:\|^FAIL\|^SPARE" $(CHECK_DIR)/cases/spare_missing_cluster.log
+	@if $(call spare_run,$<,tests/cases/spare_input_on_rail.tcl,$(CHECK_DIR)/cases/spare_input_on_rail.log); \
+		then echo "spare check passed a spare input on VSS"; exit 1; fi
+	@grep -q "^FAIL  ties .*spare_c00_and2_0/A is on supply net VSS" $(CHECK_DIR)/cases/spare_input_on_rail.log \
+		|| { tail -5 $(CHECK_DIR)/cases/spare_input_on_rail.log; echo "no tie failure at spare_c00_and2_0/A"; exit 1; }
+	@grep "^edit:\|^FAIL\|^SPARE" $(CHECK_DIR)/cases/spare_input_on_rail.log
 
 # ------------------------------------------------------------------------------
 # Abstract outline check
@@ -767,6 +805,112 @@ signoff-eco1: $(ECO_DIR)/final.gds eco1-views $(ECO_SRC)/patched
 	-$(SIGNOFF) run signoff/zconv_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO_DIR)/signoff.status
 	$(MAKE) own-checks LAYOUT=$(ECO_DIR) DESIGN_FILE=$(ECO_DESIGN)
 	@exit $$(cat $(ECO_DIR)/signoff.status)
+
+# ------------------------------------------------------------------------------
+# Release 1.2: bench corrections on the 1.1 sources
+# ------------------------------------------------------------------------------
+# The 1.1 patches stay as released. The patches in eco/eco2/ are applied to a
+# copy of the patched 1.1 sources.
+.PHONY: eco2-src eco2-ci flag-rule-case
+
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_DESIGN  := eco/zconv_eco2.json
+
+eco2-src: $(ECO2_SRC)/patched
+
+$(STAMPS)/eco2_src.sum: FORCE
+	$(call stamp,eco2_src,$(ECO_SOURCES) $(ECO2_PATCHES),patch -p1)
+
+$(ECO2_SRC)/patched: $(STAMPS)/eco2_src.sum $(ECO_SRC)/patched
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,rtl tb model) $(ECO2_SRC)/
+	set -e; for patch in $(ECO2_PATCHES); do patch -p1 -s -N -d $(ECO2_SRC) < $$patch; done
+	touch $@
+
+eco2-ci: $(ECO2_SRC)/patched
+	$(SIGNOFF) run signoff/zconv_eco2.toml --only design,bench --out build/ci/eco2
+
+# The bench must fail on flags whose clear wins over a set in the same cycle.
+# The case runs flag_clears, which races a set of each flag against its
+# clear. The simulator's error limit is raised so that the run goes on after
+# the first failed assertion and shows both flags.
+FLAG_CASE_DIR  := $(ECO2_DIR)/cases/flag_rule
+FLAG_CASE_RUNS := +test=flag_clears +seed=1 +verilator+error+limit+100
+
+define FLAG_CASE_DESIGN
+import json, sys
+
+design = json.load(open(sys.argv[1]))
+text = json.dumps(design, indent=2).replace(sys.argv[2] + "/", sys.argv[3] + "/")
+design = json.loads(text)
+design["bench"]["plusargs"] = [sys.argv[4]]
+print(json.dumps(design, indent=2))
+endef
+export FLAG_CASE_DESIGN
+
+flag-rule-case: $(ECO2_SRC)/patched
+	@rm -rf $(FLAG_CASE_DIR)
+	@mkdir -p $(FLAG_CASE_DIR)/src
+	@cp -r $(addprefix $(ECO2_SRC)/,rtl tb model) $(FLAG_CASE_DIR)/src/
+	@patch -p1 -s -N -d $(FLAG_CASE_DIR)/src < tests/cases/flag_clear_wins.patch
+	@python3 -c "$$FLAG_CASE_DESIGN" eco/zconv_eco2.json $(ECO2_SRC) $(FLAG_CASE_DIR)/src \
+		'$(FLAG_CASE_RUNS)' > $(FLAG_CASE_DIR)/design.json
+	@sed 's#^design *=.*#design  = "$(FLAG_CASE_DIR)/design.json"#' signoff/zconv_eco2.toml \
+		> $(FLAG_CASE_DIR)/flag_clear_wins.toml
+	@if $(SIGNOFF) run $(FLAG_CASE_DIR)/flag_clear_wins.toml --only design,bench --out $(FLAG_CASE_DIR)/ci \
+		> $(FLAG_CASE_DIR)/signoff.log 2>&1; then echo "the bench passed flags whose clear wins"; exit 1; fi
+	@grep -q "Assertion failed .*CLIP not set" $(FLAG_CASE_DIR)/ci/bench/run.*.log \
+		&& grep -q "Assertion failed .*MISS not set" $(FLAG_CASE_DIR)/ci/bench/run.*.log \
+		|| { tail -20 $(FLAG_CASE_DIR)/signoff.log; echo "no failed assertion of both flags"; exit 1; }
+	@grep -h "Assertion failed\|^race:\|^BENCH" $(FLAG_CASE_DIR)/ci/bench/run.*.log
+	@grep "FAIL\|fail run" $(FLAG_CASE_DIR)/signoff.log
+
+# ------------------------------------------------------------------------------
+# Release 1.2: spare cells on the 1.1 layout
+# ------------------------------------------------------------------------------
+# The spares carry no function, so the 1.1 synthesis stays the reference of
+# the equivalence proof. The script adds them to the 1.1 final database.
+.PHONY: eco2 eco2-views signoff-eco2 doc-picture-eco2
+
+eco2: $(ECO2_DIR)/final.def
+eco2-views: $(call view_libs,$(ECO2_DIR)) $(call view_sdcs,$(ECO2_DIR))
+
+$(STAMPS)/eco2_layout.sum: $(ECO_DIR)/final.def FORCE
+	$(call stamp,eco2_layout,$(ECO_DIR)/final.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
+		$(FLOW_DIR)/eco2.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/eco_lib.tcl,$(LAYOUT_VERSION))
+
+$(ECO2_DIR)/eco.def: $(STAMPS)/eco2_layout.sum
+	@mkdir -p $(ECO2_DIR)/reports
+	RELEASED_DIR=$(ECO_DIR) RESULTS_DIR=$(ECO2_DIR) \
+		$(call layout_run,$(FLOW_DIR)/eco2.tcl,$(ECO2_DIR)/eco2.log)
+
+$(STAMPS)/eco2_final.sum: $(ECO2_DIR)/eco.def FORCE
+	$(call stamp,eco2_final,$(ECO2_DIR)/eco.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl \
+		$(FLOW_LIB)/abstract_l.py,$(LAYOUT_VERSION))
+
+$(ECO2_DIR)/final.def: $(STAMPS)/eco2_final.sum
+	RESULTS_DIR=$(ECO2_DIR) $(call layout_run,$(FLOW_DIR)/final.tcl,$(ECO2_DIR)/final.log)
+
+$(ECO2_DIR)/final.odb: $(ECO2_DIR)/final.def ;
+
+# Picture of the 1.2 layout with the spare cells ringed, for the README
+$(ECO2_DIR)/final.png: $(ECO2_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(DIE_AREA)" \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(ECO2_DIR)/picture_final.log)
+
+doc-picture-eco2: $(ECO2_DIR)/final.png $(FLOW_LIB)/mark_cells.py
+	python3 $(FLOW_LIB)/mark_cells.py $< $(ECO2_DIR)/reports/eco2_changes.rpt doc/zconv_eco2_routed.png \
+		--area $(DIE_AREA) --width 720
+
+# The ECO's sign-off, then the own checks on the 1.2 layout, with the spare
+# check, as for the release
+signoff-eco2: $(ECO2_DIR)/final.gds eco2-views $(ECO2_SRC)/patched
+	-$(SIGNOFF) run signoff/zconv_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO2_DIR)/signoff.status
+	$(MAKE) own-checks LAYOUT=$(ECO2_DIR) DESIGN_FILE=$(ECO2_DESIGN)
+	$(MAKE) spare-check spare-check-case LAYOUT=$(ECO2_DIR)
+	@exit $$(cat $(ECO2_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
 # Clean

@@ -25,6 +25,7 @@ proc finish {} {
 # ------------------------------------------------------------------------------
 if {[catch {
     source $flow_dir/setup.tcl
+    source $flow_dir/spares.tcl
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
@@ -470,10 +471,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$chain != $cfg_chain} { lappend lengths $length }
     set length_of($chain) $length
 }
+# Spare flops are tied off and must stay out of every chain.
 set flops 0
+set spare_flops 0
+set spares_chained 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
     if {[string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $chained [$inst getName]]} {
+            incr spares_chained
+            lappend found "spare [$inst getName] in chain [dict get $chained [$inst getName]]"
+        }
+        continue
+    }
     incr flops
     if {![dict exists $chained [$inst getName]]} {
         if {[llength $found] < 8} { lappend found "[$inst getName] in no chain" }
@@ -482,7 +494,7 @@ foreach inst [$block getInsts] {
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
 if {$spread < 0 || $spread > 2} { lappend found "core chains differ by $spread flops" }
 item scan_chains [expr {![llength $found]}] \
-    "[dict size $chained] of $flops flops in $scan_chains chains, core chains [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}], cfg_clk chain [expr {[info exists length_of($cfg_chain)] ? $length_of($cfg_chain) : 0}] [lrange $found 0 3]"
+    "[expr {[dict size $chained] - $spares_chained}] of $flops flops in $scan_chains chains, core chains [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}], cfg_clk chain [expr {[info exists length_of($cfg_chain)] ? $length_of($cfg_chain) : 0}], [expr {$spare_flops - $spares_chained}] spare flops on no chain [lrange $found 0 3]"
 
 } message]} {
     item checks 0 "stopped: [lindex [split $message "\n"] 0]"

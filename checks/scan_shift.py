@@ -151,13 +151,17 @@ class Nets:
         return net
 
 
-def trace(instances, aliases):
+def trace(instances, aliases, spare_prefix=""):
     nets = Nets(aliases)
     loads = {}
     flops = set()
+    spares = set()
     for name, (master, pins) in instances.items():
         if FLOP.match(master):
-            flops.add(name)
+            if spare_prefix and name.startswith(spare_prefix):
+                spares.add(name)
+            else:
+                flops.add(name)
             if "SI" in pins:
                 loads.setdefault(nets.find(pins["SI"]), []).append(("flop", name))
         elif (BUFFER.match(master) or INVERTER.match(master)) and "A" in pins and "Y" in pins:
@@ -208,6 +212,8 @@ def trace(instances, aliases):
                 record["problems"].append(f"{name} is already on chain {visited[name]}")
                 break
             visited[name] = chain
+            if name in spares:
+                record["problems"].append(f"spare flop {name} is on the chain")
             record["length"] += 1
             record["first"] = record["first"] or name
             record["last"] = name
@@ -217,7 +223,7 @@ def trace(instances, aliases):
                 break
         record["length_known"] = not record["problems"]
         chains.append(record)
-    return chains, len(flops), len(flops) - len(visited)
+    return chains, len(flops), len(flops - visited.keys()), len(spares), len(spares & visited.keys())
 
 
 def command_trace(arguments):
@@ -227,16 +233,17 @@ def command_trace(arguments):
     except (OSError, NetlistError, IndexError) as error:
         print(f"SCAN SHIFT FAIL: cannot read {arguments.netlist}: {error}")
         return 1
-    chains, flop_count, unchained = trace(instances, aliases)
-    summary = {"netlist": arguments.netlist, "flops": flop_count,
-               "unchained": unchained, "chains": chains}
+    chains, flop_count, unchained, spare_count, spares_chained = trace(instances, aliases, arguments.spare_prefix)
+    summary = {"netlist": arguments.netlist, "flops": flop_count, "unchained": unchained,
+               "spares": spare_count, "spares_chained": spares_chained, "chains": chains}
     (out / "chains.json").write_text(json.dumps(summary, indent=1))
 
     files = [arguments.bench, arguments.netlist] + arguments.models
     files += Path(arguments.cells).read_text().split()
     files.append(f"+dump={out / 'shift.dump'}")
     (out / "shift.f").write_text("\n".join(files) + "\n")
-    print(f"traced {len(chains)} chains, {flop_count} flops, {unchained} on no chain")
+    print(f"traced {len(chains)} chains, {flop_count} flops, {unchained} on no chain, "
+          f"{spare_count} spare flops apart")
     return 0
 
 
@@ -316,7 +323,13 @@ def command_judge(arguments):
                 f"netlist holds {record['length']} flops, {record['inversions']} inverters")
         item(record["length_known"] and length == record["length"] and polarity == expected, name, text)
 
-    item(summary["unchained"] == 0, "flops", f"{summary['flops']} scan flops, {summary['unchained']} on no chain")
+    spares = summary.get("spares", 0)
+    spares_chained = summary.get("spares_chained", 0)
+    text = (f"{summary['flops']} scan flops, {summary['unchained']} on no chain, "
+            f"{spares - spares_chained} spare flops on no chain")
+    if spares_chained:
+        text += f", {spares_chained} spare flops on a chain"
+    item(summary["unchained"] == 0 and spares_chained == 0, "flops", text)
     item(measured_total == summary["flops"], "total",
          f"{measured_total} flops shifted through, {summary['flops']} in the netlist")
     lengths = " ".join(str(record["length"]) for record in chains)
@@ -337,6 +350,7 @@ def main():
     traced.add_argument("--bench", required=True)
     traced.add_argument("--cells", required=True, help="file list of the cell models")
     traced.add_argument("--models", nargs="*", default=[])
+    traced.add_argument("--spare-prefix", default="", help="name prefix of the spare flops, which no chain holds")
     judged = commands.add_parser("judge")
     judged.add_argument("--dir", required=True)
     arguments = parser.parse_args()

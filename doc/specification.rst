@@ -595,3 +595,104 @@ tick ``160f + 64r + 16w + 30`` on carrier A and ``160f + 136 + 8r + 14`` on
 carrier B. The synthesis therefore has at least 146 ticks for carrier A and 82
 for carrier B from a window to the load of the first output beat that needs
 it.
+
+13 Spare cells
+==============
+
+Release 1.2 adds spare cells to the 1.1 layout, so that a later fix can be
+made in the metal layers alone. A spare is a kit cell with every input on a
+tie cell and every output open. A metal change takes it by cutting an
+input's tie branch and wiring the input and output to the logic. The spares
+are added by an ECO on the 1.1 database that moves no released cell, and the
+change that later uses them is judged with the base layers frozen.
+
+13.1 Mix
+--------
+
+The mix follows the changes that this block is likely to need. The 1.1
+change is the only one so far. It added 120 gates, 6 scan flip-flops and 9
+repair buffers, mostly AND and OR gates of two to five inputs that decode
+register fields and compare words, with inverters on the flip-flops'
+inverted outputs. Written in two-input gates (an AND5 as four AND2), it
+takes 94 AND2, 69 OR2, 19 inverters, 8 NOR2, 4 XOR2, 4 AOI22, 2 AO22, one
+NAND2, 9 buffers and 6 flip-flops. AND2 and OR2 are therefore three of every
+sixteen gates in a cluster each. NAND2, NOR2 and the inverter make any other
+function, AOI22, OAI22 and AO22 make and-or terms and, with an inverter, a
+2:1 multiplexer, since the kit has no multiplexer cell. Each cluster holds
+the cells below.
+
+======  ===========  =====  ====================  ===================================================
+Kind    Cell         Count  Inputs tied to        Reason
+======  ===========  =====  ====================  ===================================================
+and2    ``AND2x2``   3      0                     field decodes and enables, the commonest 1.1 gate
+or2     ``OR2x2``    3      1                     wide ORs of the word compares, read-data merges
+nand2   ``NAND2x1``  2      0                     any function with the inverters
+nor2    ``NOR2x1``   2      1                     any function with the inverters
+inv     ``INVx1``    3      0                     polarity of the flip-flops' QN, enables
+aoi22   ``AOI22x1``  1      0                     and-or terms, a multiplexer with an inverter
+oai22   ``OAI22x1``  1      0                     or-and terms
+ao22    ``AO22x1``   1      1                     a non-inverting 2:1 multiplexer
+xor2    ``XOR2x1``   1      0                     sign and compare bits
+buf2    ``BUFx2``    1      1                     a long new net or a hold fix
+buf4    ``BUFx4``    1      1                     a net with many loads
+flop    ``SDFHx1``   2      0 (``CLK`` 1)         a new state bit of ``clk``, as in 1.1
+======  ===========  =====  ====================  ===================================================
+
+All are LVT, like the block's flip-flops and most of its logic. Each input
+is tied to the level at which the cell leaks least at SS, as the kit's
+state tables give it. Each cluster has two ``TIELOx1`` and two ``TIEHIx1``
+cells, and none drives more than 16 inputs, so a cluster has 29 inputs tied
+low and 18 tied high. Every spare and tie cell is named
+``spare_cNN_KIND_N`` (tie cells ``spare_cNN_tie0_N`` and ``spare_cNN_tie1_N``),
+with ``NN`` the cluster, so that a change finds them by name.
+
+13.2 Spare flip-flops
+---------------------
+
+The spare flip-flops have ``D``, ``SI`` and ``SE`` tied low and ``CLK`` tied
+high. They are on no scan chain, and the tree has no sink on them. A first
+layout hung each on the nearest leaf of ``clk`` that no clock gate drives.
+Those leaves hold only 510 registers, in the control units, so a spare
+flip-flop was up to 96 um from its leaf, one leaf took 14 of them, and hold
+at FF fell by 5.8 ps in the flow's timing. The leaf that a change needs
+follows from the logic that the flip-flop joins, and most registers are
+behind a clock gate, so no leaf chosen now would serve every change. The
+change connects ``CLK`` to its leaf and times that leaf again. The scan
+check and the floorplan check count the spare flip-flops apart, and fail if
+one of them is on a chain.
+
+13.3 Amount
+-----------
+
+The L holds 55 clusters of 25 cells, which is 1,375 cells (1,155 spares and
+220 tie cells), or 1.8% of the 77,118 placed cells of 1.1. They take
+147.5 um2 of cell area, 2.68 um2 a cluster and 0.44% of the L core.
+
+13.4 Placement
+--------------
+
+The greatest distance from a cell to its cluster follows from the wire that
+a spare can drive. The weakest spare output is the rising edge of
+``NAND2x1``. At SS, with four loads and the wire as a lump of 0.173 fF/um,
+its slew reaches 256 ps, the kit's 320 ps less the 20% margin that the ECO
+stages keep, at 108 um of wire. A change routes to its cluster and back,
+so a cell of the L must lie within 54 um of a cluster, measured along x and
+y. At that distance the spare's stage takes 86 to 94 ps at SS, about 12% of
+the 813.8 ps period, and the wire's resistance adds about 8 ps.
+
+The clusters lie on a grid of squares that splits the L into columns of
+36.13 um, eight over the lower leg and four over the upper arm, in two rows
+of 26.73 um in the leg and five of 25.28 um in the arm. Each square takes a
+cluster at its centre. A square that holds 50 registers or more of the
+control units (``u_regs``, ``u_seq``, ``u_hold``, ``u_sin``, ``u_sout`` and
+``u_rstctl``) takes four, one at the centre of each quarter. Seven squares
+are dense in this way: three over the register file, the hold and sequencer
+west of the inside corner, the tap link east of it, and the two sample
+ports. A centre that falls in the notch, within 2 um of the core's edge,
+within 3 um of a macro's halo or within 7 um of a clock gate moves to the
+nearest free point of its square or quarter. Two squares over the middle
+banks have none and take no cluster. The cluster's
+cells are placed in free sites within 12 um and 12 rows of its centre,
+widest first, with the clock gates' 5 um keep-outs and the macros' halos
+left clear. Fill is removed only under the spares and put back after the
+route.
