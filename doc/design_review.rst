@@ -140,7 +140,10 @@ of 30 and 20 of 20) and the same reports on its own layout, and every state
 holds. The clean-checkout sign-off of release 1.1 (run r17) ran the patched
 bench of twelve runs (16 of 16 items, mutants 30 of 30 and 20 of 20) and
 the own checks on the 1.1 layout, and every state above and in section 6
-holds there too.
+holds there too. The clean-checkout sign-off of release 1.2 (run r20) ran
+the 1.2 bench of twelve runs (16 of 16 items, mutants 30 of 30 and 20 of
+20) and the own checks and the spare check on the 1.2 layout, and every
+state above and in sections 6 and 7 holds there.
 
 5 Weaknesses left open
 ======================
@@ -176,12 +179,15 @@ the runs, and are left as they are. None fails a check of the release.
    * - abstract
      - The overlap shape needs an ``OVERLAP`` layer that the kit's technology LEF lacks, so the chip must add one (integration notes, section 2)
      - the kit's files are not changed
-   * - bench, release 1.1 flags
-     - A set and a clear of a flag in one core cycle must leave it set. The bench sweeps a missed slot across the cycle of the clear, but the ports do not show which cycle that is, so a design in which the clear wins would move the boundary by one cycle and still pass
-     - the bench may not reach inside the design. The equivalence proof ties the netlist to the RTL, which gives the set priority
-   * - bench, release 1.1 flags
-     - An empty slot in a cycle that the output holds anyway is counted as a miss by the RTL, but the bench marks it uncertain and no test pins it
-     - the interface counts a slot whenever ``sin_ready`` is high and no beat waits, which covers it
+   * - bench, release 1.2 flags
+     - The set-priority assertions of release 1.2 run in every RTL run, but the mutant runs read the RTL without assertions and the netlist runs have none, so a mutant that lets the clear win is caught only if the ports show it
+     - the equivalence and RTL proofs tie the netlist to the RTL, which gives the set priority
+   * - bench ``flag_clears``
+     - With the CLIP race the run simulates 145 us of the bench's own 200 us limit
+     - the sign-off's limit on all runs together (40 s) is far off at 3.7 s
+   * - spare check
+     - The distance to a cluster is measured along x and y to its centre, without the detours round the banks and the notch that a route takes
+     - the greatest distance, 34.2 um, is well inside the 54 um reach
 
 
 6 Release 1.1 change
@@ -233,4 +239,57 @@ project, and the cover is the test or run that shows it.
      - The stage put the four new ``clk`` registers into one chain after their neighbour, which made it 710 flops long against 706 to 707 for the others, beyond the two-flop balance of the floorplan
      - A ``clk`` register goes after the nearest flop of a shortest core chain, and only ``cfg_clk`` registers follow their neighbour in the one ``cfg_clk`` chain
      - own check ``floorplan-check`` (scan chains), which failed in the first clean-checkout run of ``make signoff-eco1``, and ``scan-shift``
+     - passes
+
+
+7 Release 1.2 change
+====================
+
+The spare cells and the bench corrections of release 1.2 found the faults
+below. The first two rows are the bench weaknesses that section 5 listed
+at release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - SP-1
+     - A design in which a clear of ``CLIP`` or ``MISS`` wins over a set in the same core cycle passed the 1.1 bench, because the ports do not show the cycle of the clear
+     - Concurrent assertions at the flag registers in the 1.2 RTL patch, which synthesis ignores (the netlist is that of 1.1)
+     - ``make flag-rule-case`` (in CI): with ``tests/cases/flag_clear_wins.patch`` applied, run ``flag_clears`` fails on both assertions (run r19)
+     - passes
+   * - SP-2
+     - The 1.1 bench never set ``CLIP`` in the cycle of its clear: a count in the RTL found 0 such cycles for ``CLIP`` and 2 for ``MISS``
+     - The ``clip_race`` part of ``flag_clears`` moves one full-scale load across the clear's cycle, in both clock-phase bands
+     - the same case, whose ``CLIP`` assertion fails at offsets 15 and 20
+     - passes
+   * - SP-3
+     - No test pinned that an empty slot in a cycle that the output holds anyway sets ``MISS``, and the interface did not say so in words
+     - The ``miss_held`` part of ``flag_events`` holds ``sout_ready`` low over the first slot and over a later slot, after power-up and after a core reset, and the interface now says that such a slot counts
+     - a temporary RTL edit that did not count held slots failed ``flag_events`` (run r19)
+     - passes
+   * - SP-4
+     - Spare flip-flops on the nearest clock leaf that no gate drives hung up to 96 um of wire and 14 sinks on one leaf. The clock slew reached 82 ps against 60, the skew 43.5 ps and hold at FF +0.4 ps
+     - Their ``CLK`` is tied high like their other inputs, and a later change clocks a flip-flop from the leaf of the logic that it joins
+     - sign-off ``clocks`` and ``slack``, which failed and passed on the first layout (run r19), own check ``spare-check`` (clocks)
+     - passes
+   * - SP-5
+     - The frozen logic and clock-tree checks count every spare flip-flop as an added register
+     - ``[frozen]`` excepts ``spare_*`` with its reason, and the spare check holds every spare's inputs, outputs and clock
+     - sign-off ``frozen``, own check ``spare-check``
+     - passes
+   * - SP-6
+     - The first cluster search (10 um and 6 rows) found no room for a second flip-flop by the tap stores
+     - The search reaches 12 um and 12 rows, and the stage stops rather than place a spare further away
+     - the ECO stage, whose clusters spread at most 5.2 um from their centres
+     - passes
+   * - SP-7
+     - ``tests/cases/missing_pin.lef`` did not say that it is a built abstract with one pin removed
+     - A comment under its banner names the commit, the target and the edit
+     - ``make lef-pin-case``
      - passes

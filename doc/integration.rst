@@ -19,7 +19,8 @@ framer to the east. The ports work as the interface, section 2, describes.
 Every figure below names the run of the runs record that produced it.
 Sections 2 to 7 give release 1.0, whose clean-checkout sign-off (run r14)
 gave SIGNOFF PASS with nothing pending. Release 1.1 is an ECO on that
-layout, and section 8 gives all that it changes for the chip.
+layout, and section 8 gives all that it changes for the chip. Release 1.2
+adds spare cells to the 1.1 layout, and section 9 gives them.
 
 The hand-off folder ``build/zconv/handoff/`` is written by ``make handoff``
 and holds the files below.
@@ -507,10 +508,96 @@ The hand-off folder of release 1.1 is ``build/eco1/handoff/``, written by
 report of its release run. It holds the files of section 1, made from the
 1.1 layout.
 
-9 Open at release
-=================
+9 Release 1.2
+=============
 
-Nothing stands in the sign-off's pending list at release 1.1. The items
+9.1 Spare cells
+---------------
+
+Release 1.2 adds spare cells to the 1.1 layout and changes nothing else in
+the function, the ports or the timing at the boundary. The cells wait for a
+fix that is made in the metal layers alone (specification, section 13).
+There are 55 clusters, each with the cells below, on a grid of 36.13 um
+columns over both legs of the L, with four clusters in each of the seven
+squares that hold the register file, the hold and sequencer, the tap link
+and the two sample ports. The table gives the cells over all clusters.
+
+=========  ===========  =====  =================================================
+Kind       Cell         Total  Inputs
+=========  ===========  =====  =================================================
+``and2``   ``AND2x2``   165    tied low
+``or2``    ``OR2x2``    165    tied high
+``nand2``  ``NAND2x1``  110    tied low
+``nor2``   ``NOR2x1``   110    tied high
+``inv``    ``INVx1``    165    tied low
+``aoi22``  ``AOI22x1``  55     tied low
+``oai22``  ``OAI22x1``  55     tied low
+``ao22``   ``AO22x1``   55     tied high
+``xor2``   ``XOR2x1``   55     tied low
+``buf2``   ``BUFx2``    55     tied high
+``buf4``   ``BUFx4``    55     tied high
+``flop``   ``SDFHx1``   110    ``D``, ``SI``, ``SE`` tied low, ``CLK`` tied high
+``tie0``   ``TIELOx1``  110    drives up to 16 spare inputs
+``tie1``   ``TIEHIx1``  110    drives up to 16 spare inputs
+Total                   1,375  147.5 um2 of cell area
+=========  ===========  =====  =================================================
+
+All are LVT, and every output is open. A cell is found by its name,
+``spare_cNN_KIND_N``, with ``NN`` the cluster from 00 to 54 and ``KIND`` one
+of ``and2``, ``or2``, ``nand2``, ``nor2``, ``inv``, ``aoi22``, ``oai22``,
+``ao22``, ``xor2``, ``buf2``, ``buf4``, ``flop``, ``tie0`` and ``tie1``. The
+tie nets are named after their tie cell with ``_out`` appended. The spare
+flip-flops are on no scan chain and carry no clock, so the chains, the
+clock tree and its arrival at the ports are those of 1.1. By the kit's state
+tables the spares leak 10.8 uW at SS (specification, section 13.5), and the
+power on the workload rose by 6 uW at TT (runs r18 and r20).
+
+9.2 Layout
+----------
+
+The spares were added on the 1.1 final database. The ports, the pins and
+their order, the outline and every released cell's place are unchanged,
+and so are the logic and the clock tree, which the sign-off's frozen check
+confirms against the 1.1 layout (run r20). The abstract is that of 1.0
+and 1.1 byte for byte. The power grid and the supply sources are those of
+1.1, so the chip's bump sites stay as in section 7. Fill was removed under
+the spares only (5,369 fill cells), and the router rerouted 332 nets, the
+220 tie nets and released nets beside the new cells.
+
+A fix in the metal layers takes a spare by cutting the branch of its tie
+net at the input and wiring the input and the output to the logic. A spare
+flip-flop also needs its ``CLK`` moved from the tie net to the clock leaf
+of the logic that it joins, and that leaf's hold and skew must be timed
+again. Such a change is judged with the base layers frozen.
+
+9.3 Figures
+-----------
+
+The figures of release 1.2 are given below against those of 1.1.
+
+=====================================  ============  ============  ======
+Figure                                 1.1 (r18)     1.2 (r21)     Unit
+=====================================  ============  ============  ======
+setup slack at SS                      +21.0         +19.6         ps
+hold slack at FF                       +9.3          +9.3          ps
+shift mode, setup at SS                +588.5        +588.4        ps
+clock skew, port skew                  22.6, 16.3    22.6, 16.3    ps
+static drop, VDD and VSS               1.81, 1.59    1.81, 1.59    %
+power at the workload                  102.693       102.699       mW
+placed cells                           77,118        78,493
+cell area                              12,323.2      12,470.8      um2
+=====================================  ============  ============  ======
+
+Setup at SS fell by 1.4 ps. The block's worst path in release 1.2 runs
+from ``tap_valid`` to the tap link register (section 4.3), so the
+generator's margin on that input is 19.6 ps. The hand-off folder of release 1.2 is
+``build/eco2/handoff/``, written by ``make handoff LAYOUT=build/eco2
+HANDOFF_DIR=build/eco2/handoff`` with the report of its release run.
+
+10 Open at release
+==================
+
+Nothing stands in the sign-off's pending list at release 1.2. The items
 below are known and left as they are (design review, section 5).
 
 =========================  ====================================================
@@ -522,4 +609,6 @@ Drop margin                1.3 mV on VDD at ``u_taps_a`` (section 7), so a
 Hold margin                +9.3 ps at FF inside the block (section 4.3)
 Overlap layer              the chip's technology LEF must define ``OVERLAP``
                            (section 2)
+Spare flip-flops           clock tied high, so a change that takes one must
+                           clock it and time its leaf again (section 9.2)
 =========================  ====================================================

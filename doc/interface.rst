@@ -185,7 +185,8 @@ every beat loaded into the output register that holds the largest or
 smallest 16-bit code (0x7FFF or 0x8000) in the I or Q word of either receive
 antenna. ``MISS`` is set by every input slot that the datapath needs while
 ``sin_ready`` is high and ``sin_valid`` is low, which is the input cause of a
-hold. ``sin_ready`` is low during a reset, the memory clear and the
+hold. Such a slot counts also in a cycle that the output holds anyway, with
+``sout_ready`` low. ``sin_ready`` is low during a reset, the memory clear and the
 settings, so those cycles are never counted. A source that has beat 0
 waiting when ``sin_ready`` rises and keeps ``sin_valid`` high leaves ``MISS``
 at 0, while the slots of a late first beat are counted like any other.

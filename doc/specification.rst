@@ -695,4 +695,16 @@ banks have none and take no cluster. The cluster's
 cells are placed in free sites within 12 um and 12 rows of its centre,
 widest first, with the clock gates' 5 um keep-outs and the macros' halos
 left clear. Fill is removed only under the spares and put back after the
-route.
+route. In the 1.2 layout every cell of the L lies within 34.2 um of a
+cluster, and a cluster's cells lie within 5.2 um of its centre (run r20).
+
+13.5 Power
+----------
+
+From the kit's state tables at SS, the spares leak 196.5 nW a cluster in
+the states that their ties set, and 10.8 uW over the 55 clusters. The
+flip-flops count at 18 nW each, the figure with ``CLK`` high and ``QN``
+high. The spares do not switch, so the sign-off's power on the workload
+(TT) rose from 102.693 to 102.699 mW (runs r18 and r20). The supply
+sources and the grid are those of 1.1, and the static drop stays at 1.81%
+on VDD and 1.59% on VSS, against 2% (run r20).

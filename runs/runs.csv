@@ -17,3 +17,6 @@ r15-release,782b752,release,20.5,0,9.3,0,0,12309,signoff --release on r14's layo
 r16-eco1,e9d4799,sign-off,20.9,0,9.3,0,0,12323,release 1.1 ECO in a clean checkout: 132 cells added and none moved; SIGNOFF PASS with 29 checks but the own floorplan check failed on a core chain of 710 flops
 r17-eco1-signoff,37baab4,sign-off,21.0,0,9.3,0,0,12323,clean-checkout make signoff-eco1 with --record: 135 cells added; SIGNOFF PASS with 29 checks including frozen and every own check passing
 r18-eco1-release,37baab4,release,21.0,0,9.3,0,0,12323,signoff --release on r17's layout: SIGNOFF PASS with 30 checks; make handoff of 1.1 built and read back every view
+r19-eco2-leaves,4c7c37e,sign-off,19.5,0,0.4,0,,,release 1.2 spares in the working tree with spare flops on clock leaves: clocks failed (82 ps of clock slew at a spare flop) and frozen logic counted 110 added registers; spare flop clocks tied after it
+r20-eco2-signoff,c15ab87,sign-off,19.6,0,9.3,0,0,12470.8,clean-checkout make signoff-eco2 with --record: 1375 spare cells added and none moved; SIGNOFF PASS with 29 checks including frozen and every own check and the spare check passing
+r21-eco2-release,c15ab87,release,19.6,0,9.3,0,0,12470.8,signoff --release on r20's layout: SIGNOFF PASS with 30 checks; make handoff of 1.2 built and read back every view

@@ -27,3 +27,17 @@ zconv_eco1,setup_slack_ns,0.020981
 zconv_eco1,synth_cells,70986
 zconv_eco1,timed_endpoints,83606
 zconv_eco1,wire_length_um,393548
+zconv_eco2,bench_cycles_per_beat,5
+zconv_eco2,cell_area_um2,12470.8
+zconv_eco2,core_area_um2,51969.4
+zconv_eco2,die_area_um2,52998.4
+zconv_eco2,excepted_endpoints,292
+zconv_eco2,exceptions,21
+zconv_eco2,hold_slack_ns,0.009306
+zconv_eco2,max_delays_ns,0.8138
+zconv_eco2,period_ns,0.8138
+zconv_eco2,power_mw,102.699
+zconv_eco2,setup_slack_ns,0.019638
+zconv_eco2,synth_cells,70986
+zconv_eco2,timed_endpoints,83606
+zconv_eco2,wire_length_um,394807
