@@ -9,16 +9,19 @@ remixed and summed into two receive antennas at 245.76 Msps. It is one flat
 ASAP7 block at 1.2288 GHz in an L-shaped outline of 291.2 x 182.0 um, with
 four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
 
-![Routed layout of release 1.1 with the cells of its ECO ringed, run r17](doc/zconv_eco1_routed.png)
+![Routed layout of release 1.2 with its spare cells ringed, run r20](doc/zconv_eco2_routed.png)
 
-Two releases are signed off. Release 1.1 adds the sticky status flags
-`CLIP` and `MISS` and `ID` 0x5A43_0002 (interface, section 3), made as an
-ECO on the released 1.0 layout. `make signoff-eco1`, run from a clean
-checkout of commit `37baab4` with an empty `build/`, rebuilt the 1.0
-layout, made the change and gave SIGNOFF PASS with 29 checks passed,
-the frozen check among them, and every own check passing (run r17). The
-release run gave SIGNOFF PASS with 30 checks passed, and the 1.1
-hand-off was built and read back (run r18).
+Three releases are signed off. Release 1.2 adds 55 clusters of spare cells
+to the 1.1 layout, so that a later fix can be made in the metal layers
+alone, and carries three bench corrections. `make signoff-eco2`, run from a
+clean checkout of commit `c15ab87` with an empty `build/`, rebuilt the 1.0
+layout, made the 1.1 change, added the spares and gave SIGNOFF PASS with
+29 checks passed, the frozen check among them, and every own check and the
+spare check passing (run r20). The release run gave SIGNOFF PASS with 30
+checks passed, and the 1.2 hand-off was built and read back (run r21).
+Release 1.1 adds the sticky status flags `CLIP` and `MISS` and `ID`
+0x5A43_0002 (interface, section 3), made as an ECO on the released 1.0
+layout.
 
 ## Releases
 
@@ -30,50 +33,89 @@ is updated after the release commit, so it names it.
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
 |---|---|---|---|---|
 | 1.0 | `db5c790` | `782b752` | r14, r15 | `make signoff THREADS=8`, then `make handoff THREADS=8` |
-| 1.1 | `06b98e6` | `37baab4` | r17, r18 | `make signoff-eco1 THREADS=8`, then the release run and `make handoff` as below |
+| 1.1 | `06b98e6` | `37baab4` | r17, r18 | `make signoff-eco1 THREADS=8`, then the release run and `make handoff` (section Release 1.1) |
+| 1.2 | `1277600` | `c15ab87` | r20, r21 | `make signoff-eco2 THREADS=8`, then the release run and `make handoff` (section Release 1.2) |
 
-`make signoff` still builds and judges the 1.0 layout alone. In r17 the
-clean checkout rebuilt it with the SPEF, netlist and abstract equal byte for
-byte to those of the 1.0 hand-off (r15), so its sign-off figures are those
-recorded for r14. On that rebuilt layout, with the configuration of
-release 1.1's tree, `signoff run signoff/zconv.toml --only
-slack,electrical,record` gave setup +20.5 ps and hold +9.3 ps, and the
-record check passed against r14's figures (run r18). The whole 1.0
-sign-off was not run again.
+`make signoff` and `make signoff-eco1` still build and judge the 1.0 and
+1.1 layouts alone. In r20 the clean checkout rebuilt them with the SPEF,
+netlist and abstract equal byte for byte to those of their hand-offs (r15
+and r18), so their sign-off figures are those recorded for r14 and r18.
+The whole sign-offs of 1.0 and 1.1 were not run again.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure of
-release 1.1 and the run that produced it. The sign-off figures are those of
-the release run r18, on the layout that the clean-checkout sign-off r17
-built from commit `37baab4`, where the own checks ran. The figures of 1.0
-are in the runs records r14 and r15. Runs are recorded in `runs/`.
+release 1.2 and the run that produced it. The sign-off figures are those of
+the release run r21, on the layout that the clean-checkout sign-off r20
+built from commit `c15ab87`, where the own checks ran. The figures of 1.0
+and 1.1 are in the runs records r14, r15 and r16 to r18. Runs are recorded
+in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +21.0 ps, TNS 0 | r18 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +9.3 ps | r18 |
-| Shift mode at 200 MHz | met | setup +588.5 ps, hold +9.3 ps | r18 |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r18, bench `workload` |
-| Output bit-exact, latency constant | every beat | 16 of 16 bench items, RTL and netlist | r18 bench, gatesim |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | r18 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20, one of them in the new logic | r18 |
-| Equivalence with a new synthesis of the patched RTL, structure, crossings | pass | pass | r18 |
-| Frozen against the 1.0 layout: ports, pins, pin order, outline, placement | unchanged | unchanged; 135 cells added, 0 removed, resized or moved, 281 nets rerouted | r18 |
-| Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r18 |
-| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +151.6 ps, worst hold +13.6 ps | r17, `make hold-net-report` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r18 |
-| Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r18 |
-| Power at the workload | estimate | 102.7 mW | r18 |
-| Cells | planned size 100,000, synthesis at most 1.5 times it | 70,986 synthesized (patched RTL), 77,118 placed | r18 |
-| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r18 |
-| Utilization over the L | 53% at the start | 55.1% routed | r17, `make floorplan-check` |
-| SLVT share | at most 32% of cells | 8.4% | r17, `make vt-mix` |
-| Full scan | 24 chains | 24 chains of 706 or 707 flops, cfg_clk chain of 193 | r17, `make scan-shift` |
-| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r17, `make lef-check` |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +19.6 ps, TNS 0 | r21 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +9.3 ps | r21 |
+| Shift mode at 200 MHz | met | setup +588.4 ps, hold +9.3 ps | r21 |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r21, bench `workload` |
+| Output bit-exact, latency constant | every beat | 16 of 16 bench items, RTL and netlist | r21 bench, gatesim |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | r21 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r21 |
+| Equivalence with the 1.1 synthesis, RTL proof, structure, crossings | pass | pass | r21 |
+| Frozen against the 1.1 layout: ports, pins, pin order, outline, placement, logic, clock tree | unchanged | unchanged; 1,375 cells added, 0 removed, resized or moved, 332 nets rerouted; the spares excepted from logic and clock tree | r21 |
+| Spare cells | about 1 to 2% of placed cells, every cell within reach of a cluster | 1,375 cells (1.8%) in 55 clusters, 147.5 um2; every cell within 34.2 um of a cluster, against 54 um | r20, `make spare-check` |
+| Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r21 |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +151.6 ps, worst hold +13.6 ps | r20, `make hold-net-report` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r21 |
+| Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r21 |
+| Power at the workload | estimate | 102.7 mW | r21 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 70,986 synthesized (1.1 RTL), 78,493 placed | r21 |
+| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r21 |
+| Utilization over the L | 53% at the start | 55.5% routed | r20, `make floorplan-check` |
+| SLVT share | at most 32% of cells | 8.3% | r20, `make vt-mix` |
+| Full scan | 24 chains | 24 chains of 706 or 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r20, `make scan-shift` |
+| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r20, `make lef-check` |
 
 The macros have a typical Liberty view only, so the power, the drop and the
 slack of paths through them are estimates.
+
+## Release 1.2
+
+The spares are an ECO on the 1.1 layout. The plan is in the specification,
+section 13, and in `flow/zconv/spares.tcl`: 55 clusters of 21 spare cells
+(AND2, OR2, NAND2, NOR2, inverters, AOI22, OAI22, AO22, XOR2, two buffers
+and two scan flip-flops) and four tie cells, on a grid over both legs of
+the L with four clusters a square where the control registers sit. Every
+input is tied through a tie cell, every output is open, and the spare
+flip-flops have their clock tied too. `flow/zconv/eco2.tcl` places them on
+the 1.1 final database with no released cell moved and fill removed only
+under them, and the final stage writes the 1.2 database, GDS and views in
+`build/eco2/`. The spares carry no function, so the equivalence reference
+is the 1.1 synthesis. `signoff/zconv_eco2.toml` adds a frozen check
+against the 1.1 DEF. `make spare-check` holds the layout to the plan and
+fails on its two bad cases. The bench corrections are patches in
+`eco/eco2/` on the 1.1 sources: assertions that a set of `CLIP` or `MISS`
+wins over a clear in the same cycle, with `make flag-rule-case` showing
+that a clear-wins design fails them, a `CLIP` race, and a test of a missed
+slot while the output is held. The integration notes, section 9, give what
+the spares mean for the chip.
+
+To rebuild and hand off release 1.2, run `make signoff-eco2 THREADS=8
+SIGNOFF_FLAGS=--record`, then the release run
+`signoff run signoff/zconv_eco2.toml --release -j 8 --out build/signoff_eco2_release`,
+and `make handoff LAYOUT=build/eco2 HANDOFF_DIR=build/eco2/handoff
+SIGNOFF_REPORT=build/signoff_eco2_release/report.json THREADS=8`.
+
+Closed: the spare plan in the specification and the integration notes, the
+ECO stage and its sign-off with the frozen check, the spare check, the scan
+and floorplan checks that count spare flip-flops apart, the three bench
+corrections of the 1.1 review, and the hand-off of 1.2.
+
+Open: nothing stands in `signoff/pending`. The set-priority assertions run
+in RTL runs only, so the mutant runs do not see them, and the spare check
+measures reach to a cluster's centre along x and y, without detours (design
+review, section 5). Setup at SS is 1.4 ps lower than in 1.1. The thin
+margins of 1.0 stand: +9.3 ps of hold at FF and 1.3 mV of VDD drop margin
+at the tap stores.
 
 ## Release 1.1
 
@@ -100,11 +142,10 @@ and the hand-off with the corrections of the 1.0 review: shift-mode Liberty
 views at SS and FF, constraints that each corner reads alone, and an
 abstract check that fails on a missing pin.
 
-Open: nothing stands in `signoff/pending`. The bench cannot show from the
-ports that a set wins over a clear in the same cycle, and an empty slot
-during an output hold is counted by the RTL but pinned by no test (design
-review, section 5). The thin margins of 1.0 stand: +9.3 ps of hold at FF
-and 1.3 mV of VDD drop margin at the tap stores.
+Open at its release: nothing in `signoff/pending`. The bench could not
+show from the ports that a set wins over a clear in the same cycle, and an
+empty slot during an output hold was counted by the RTL but pinned by no
+test. Release 1.2 closes both.
 
 ## Release 1.0
 
@@ -133,11 +174,12 @@ with `SIGNOFF_REPORT=build/signoff_release/report.json`.
 
 The test command is `make ci`. It runs the sign-off command's design, bench,
 coverage and mutant checks on the RTL, its design and bench checks on the
-patched release 1.1 design, the flow from synthesis through placement with
-its gates, equivalence of the placed netlist with the RTL, the early
-sign-off of the placed layout, the floorplan check with its bad case, and
-the abstract check on its two bad cases. `.ci/run` calls it, and it passed
-on a clean checkout of `37baab4` with no HOME in 20 minutes, beside a sign-off run.
+patched release 1.1 and 1.2 designs, the bench on a copy whose flag clears
+win (which must fail), the flow from synthesis through placement with its
+gates, equivalence of the placed netlist with the RTL, the early sign-off
+of the placed layout, the floorplan check with its bad case, and the
+abstract check on its two bad cases. `.ci/run` calls it, and it passed on a
+clean checkout of `1e0f5f9` with no HOME in 18 minutes, beside a sign-off run.
 
 | Command | Result |
 |---|---|
@@ -150,9 +192,13 @@ on a clean checkout of `37baab4` with no HOME in 20 minutes, beside a sign-off r
 | `make eco1` | release 1.1: the patched copy, its synthesis, the change on the released final database and the final stage, in `build/eco1/` |
 | `make signoff-eco1 THREADS=8` | the full sign-off of release 1.1 from a clean checkout, then the own checks on its layout |
 | `make handoff LAYOUT=build/eco1 ...` | the hand-off of release 1.1 (section Release 1.1) |
-| `make picture`, `make doc-picture`, `make doc-picture-eco1` | layout pictures, and the reduced copies in `doc/` |
-| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, and `lef-check` also `lef-pin-case` |
-| `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL |
+| `make eco2` | release 1.2: the spare cells on the 1.1 final database and the final stage, in `build/eco2/` |
+| `make signoff-eco2 THREADS=8` | the full sign-off of release 1.2 from a clean checkout, then the own checks and the spare check on its layout |
+| `make handoff LAYOUT=build/eco2 ...` | the hand-off of release 1.2 (section Release 1.2) |
+| `make eco2-ci`, `make flag-rule-case` | design and bench checks of the 1.2 sources, and the bench on flags whose clears win, which must fail |
+| `make picture`, `make doc-picture`, `make doc-picture-eco1`, `make doc-picture-eco2` | layout pictures, and the reduced copies in `doc/` |
+| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `spare-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, and `lef-check` also `lef-pin-case` |
+| `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2) |
 | `make early` | sign-off of constraints and taps on the placed DEF |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
@@ -167,7 +213,7 @@ be a link to a cache folder.
 | `doc/` | specification, interface, design review, pictures |
 | `rtl/` | RTL, one module per file, and the macros' simulation models |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `eco/` | release 1.1 patches of the RTL, model and bench, and the patched design's design file |
+| `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, and each patched design's design file |
 | `constraints/` | SDC by mode |
 | `flow/` | Tcl flow by stage |
 | `checks/` | the project's own checks |
