@@ -614,12 +614,14 @@ change is the only one so far. It added 120 gates, 6 scan flip-flops and 9
 repair buffers, mostly AND and OR gates of two to five inputs that decode
 register fields and compare words, with inverters on the flip-flops'
 inverted outputs. Written in two-input gates (an AND5 as four AND2), it
-takes 94 AND2, 69 OR2, 19 inverters, 8 NOR2, 4 XOR2, 4 AOI22, 2 AO22, one
-NAND2, 9 buffers and 6 flip-flops. AND2 and OR2 are therefore three of every
-sixteen gates in a cluster each. NAND2, NOR2 and the inverter make any other
-function, AOI22, OAI22 and AO22 make and-or terms and, with an inverter, a
-2:1 multiplexer, since the kit has no multiplexer cell. Each cluster holds
-the cells below.
+takes 94 AND2, 85 OR2, 19 inverters, 8 NOR2, 4 XOR2, 4 AOI22, 2 AO22, one
+NAND2, 9 buffers and 6 flip-flops. AND2 and OR2 therefore have the largest
+counts, three each of a cluster's 17 gates. They are 82% of the 1.1 change
+in two-input gates, but a cluster must also hold every kind that a fix of
+another shape needs. NAND2, NOR2 and the inverter make any other function,
+AOI22, OAI22 and AO22 make and-or terms and, with an inverter, a 2:1
+multiplexer, since the kit has no multiplexer cell. Each cluster holds the
+cells below.
 
 ======  ===========  =====  ====================  ===================================================
 Kind    Cell         Count  Inputs tied to        Reason
