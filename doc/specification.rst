@@ -642,9 +642,9 @@ flop    ``SDFHx1``   2      0 (``CLK`` 1)         a new state bit of ``clk``, as
 
 All are LVT, like the block's flip-flops and most of its logic. Each input
 is tied to the level at which the cell leaks least at SS, as the kit's
-state tables give it. Each cluster has two ``TIELOx1`` and two ``TIEHIx1``
-cells, and none drives more than 16 inputs, so a cluster has 29 inputs tied
-low and 18 tied high. Every spare and tie cell is named
+state tables give it. A cluster has 29 inputs tied low and 18 tied high,
+and a tie cell drives at most 16, so each cluster has two ``TIELOx1`` and
+two ``TIEHIx1`` cells. Every spare and tie cell is named
 ``spare_cNN_KIND_N`` (tie cells ``spare_cNN_tie0_N`` and ``spare_cNN_tie1_N``),
 with ``NN`` the cluster, so that a change finds them by name.
 
