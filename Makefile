@@ -22,6 +22,7 @@ STAMPS      := $(RESULTS)/stamps
 # ECO on that of 1.1
 ECO_DIR     := build/eco1
 ECO2_DIR    := build/eco2
+ECO3_DIR    := build/eco3
 # The routed layout that the checks, reports and hand-off read, $(RESULTS) or
 # $(ECO_DIR), and the design file of its RTL
 LAYOUT      ?= $(RESULTS)
@@ -183,7 +184,7 @@ $(1)/views/$(TOP)_shift_%.sdc: $(1)/views/$(TOP)_shift.sdc $(FLOW_DIR)/corner_sd
 $(addprefix $(1)/views/,$(TOP).v $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc) $(1)/final.spef: $(1)/final.def ;
 endef
 
-$(foreach folder,$(RESULTS) $(ECO_DIR) $(ECO2_DIR),$(eval $(call layout_views,$(folder))))
+$(foreach folder,$(RESULTS) $(ECO_DIR) $(ECO2_DIR) $(ECO3_DIR),$(eval $(call layout_views,$(folder))))
 
 # Synthesis through global placement; every stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an open
@@ -911,6 +912,45 @@ signoff-eco2: $(ECO2_DIR)/final.gds eco2-views $(ECO2_SRC)/patched
 	$(MAKE) own-checks LAYOUT=$(ECO2_DIR) DESIGN_FILE=$(ECO2_DESIGN)
 	$(MAKE) spare-check spare-check-case LAYOUT=$(ECO2_DIR)
 	@exit $$(cat $(ECO2_DIR)/signoff.status)
+
+# ------------------------------------------------------------------------------
+# Release 1.3: CLIP set by output saturation, on the 1.2 sources
+# ------------------------------------------------------------------------------
+# The 1.1 and 1.2 patches stay as released. The patches in eco/eco3/ are
+# applied to a copy of the 1.2 sources, which is synthesized as the reference
+# of the equivalence proof.
+.PHONY: eco3-src eco3-synth eco3-ci
+
+ECO3_SRC     := $(ECO3_DIR)/src
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+ECO3_DESIGN  := eco/zconv_eco3.json
+ECO3_RTL     := $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
+ECO3_NETLIST := $(ECO3_DIR)/synth/$(TOP).v
+
+eco3-src: $(ECO3_SRC)/patched
+eco3-synth: $(ECO3_NETLIST)
+
+$(STAMPS)/eco3_src.sum: FORCE
+	$(call stamp,eco3_src,$(ECO_SOURCES) $(ECO2_PATCHES) $(ECO3_PATCHES),patch -p1)
+
+$(ECO3_SRC)/patched: $(STAMPS)/eco3_src.sum $(ECO2_SRC)/patched
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r $(addprefix $(ECO2_SRC)/,rtl tb model) $(ECO3_SRC)/
+	set -e; for patch in $(ECO3_PATCHES); do patch -p1 -s -N -d $(ECO3_SRC) < $$patch; done
+	touch $@
+
+$(ECO3_RTL): $(ECO3_SRC)/patched ;
+
+$(STAMPS)/eco3_synth.sum: $(ECO3_SRC)/patched FORCE
+	$(call stamp,eco3_synth,$(ECO3_RTL) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO3_NETLIST): $(STAMPS)/eco3_synth.sum
+	@mkdir -p $(@D)
+	$(call synth_run,$(@D),$(ECO3_RTL),$(FLOW_SDC))
+
+eco3-ci: $(ECO3_SRC)/patched
+	$(SIGNOFF) run signoff/zconv_eco3.toml --only design,bench --out build/ci/eco3
 
 # ------------------------------------------------------------------------------
 # Clean
