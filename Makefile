@@ -477,7 +477,7 @@ own-checks: $(LAYOUT)/final.def
 # ------------------------------------------------------------------------------
 # Hand-off folder
 # ------------------------------------------------------------------------------
-.PHONY: handoff handoff-readback handoff-readback-case
+.PHONY: handoff handoff-readback handoff-readback-parasitics handoff-readback-case handoff-readback-loadless-case
 
 HANDOFF_DIR    ?= $(LAYOUT)/handoff
 SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
@@ -489,7 +489,7 @@ SIGNOFF_INPUTS := $(wildcard signoff/$(TOP)*.toml) signoff/pending design.json $
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 	@cat $<
-	$(MAKE) handoff-readback handoff-readback-case
+	$(MAKE) handoff-readback handoff-readback-case handoff-readback-loadless-case
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)): $(HANDOFF_DIR)/%: $(LAYOUT)/views/%
 	@mkdir -p $(@D)
@@ -640,6 +640,12 @@ readback_run = env READBACK_SESSION=$(1) READBACK_NETLIST=$(READBACK_DIR)/$(TOP)
 # readback_judge LOG: its lines, and a status of 1 without a PASS verdict
 readback_judge = grep "^PASS\|^FAIL\|^INFO\|^READBACK" $(1); grep -q "^READBACK .* PASS$$" $(1) || status=1
 
+# The SPEF on the netlist. Drivers without a load are reported by class, and
+# listed one by one in $(READBACK_WORK)/loadless_drivers.txt.
+readback_parasitics = $(call readback_run,parasitics,$(READBACK_WORK)/parasitics.log,READBACK_SPEF=$(READBACK_SPEF) \
+	READBACK_WORK=$(READBACK_WORK)); \
+	$(call readback_judge,$(READBACK_WORK)/parasitics.log)
+
 # Views and constraints of each mode at each corner, with only that
 # corner's libraries loaded. The function views keep the names of release
 # 1.0.
@@ -658,9 +664,14 @@ handoff-readback: $(READBACK_NEEDS)
 			$(call readback_judge,$(READBACK_WORK)/constraints_$${mode}_$$corner.log); \
 		done; \
 	done; \
-	$(call readback_run,parasitics,$(READBACK_WORK)/parasitics.log,READBACK_SPEF=$(READBACK_SPEF)); \
-	$(call readback_judge,$(READBACK_WORK)/parasitics.log); \
+	$(readback_parasitics); \
 	exit $$status
+
+# The parasitics session alone, for a folder that holds only the netlist and
+# the SPEF of a hand-off, such as an earlier release's layout views.
+handoff-readback-parasitics: $(READBACK_NEEDS)
+	@mkdir -p $(READBACK_WORK)
+	@status=0; $(readback_parasitics); exit $$status
 
 # The read-back must fail on function constraints that name a port the
 # netlist lacks, on SS constraints read at FF, and on a function view read
@@ -686,6 +697,19 @@ handoff-readback-case: $(READBACK_NEEDS)
 	@grep -q "^FAIL  scan arcs .*scan_en" $(READBACK_WORK)/function_as_shift.log \
 		|| { tail -5 $(READBACK_WORK)/function_as_shift.log; echo "no failure at the scan arcs"; exit 1; }
 	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/function_as_shift.log
+
+# The parasitics read-back must fail on a driver without a load that no class
+# explains: the case adds a gate of u_regs whose output drives nothing, and a
+# gate named as a spare whose inputs no tie cell drives.
+handoff-readback-loadless-case: $(READBACK_NEEDS)
+	@mkdir -p $(READBACK_WORK)/loadless_case
+	@if $(call readback_run,parasitics,$(READBACK_WORK)/loadless_case.log,READBACK_SPEF=$(READBACK_SPEF) \
+		READBACK_WORK=$(READBACK_WORK)/loadless_case READBACK_EDIT=tests/cases/readback_loadless_gate.tcl); \
+		then echo "the read-back passed a driver without a load of no class"; exit 1; fi
+	@grep -q "^FAIL  loadless .* 2 drivers without a load of no class: spare_c00_and2_9/Y .*u_regs.readback_case_nand/Y" \
+		$(READBACK_WORK)/loadless_case.log \
+		|| { tail -5 $(READBACK_WORK)/loadless_case.log; echo "no failure at the loadless drivers"; exit 1; }
+	@grep "^edit:\|^FAIL\|^READBACK" $(READBACK_WORK)/loadless_case.log
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -432,6 +432,150 @@ if {$session eq "constraints"} {
 # ------------------------------------------------------------------------------
 # Parasitics: the SPEF on the netlist
 # ------------------------------------------------------------------------------
+# A driver whose net has no load, or that has no net at all, has no wire, so
+# the SPEF leaves it out. Each such driver must fall in one of the classes
+# below, each a rule on the cell, its pins and its connections, never a list
+# of instances. A loadless driver of no class fails the read-back.
+#
+# spare: an output of a spare cell, left open until a fix in the metal
+#   layers takes the cell (integration notes, section 9). Rule: the instance
+#   is named spare_cNN_KIND_N with KIND a gate or flop kind, the pin has no
+#   net, and every input of the instance is on the net of a tie cell
+#   spare_cNN_tie0_N or spare_cNN_tie1_N of the same cluster.
+# unused output: an output of a standard cell with two or more outputs that
+#   synthesis left unused while another output of the same instance drives
+#   a load, as the carry of a full adder whose sum alone the logic uses.
+#   Rule: the cell is not a macro, it has two or more signal outputs, and
+#   another of them drives a load.
+# zero bits: a read data bit of a memory macro above the width that the RTL
+#   stores, whose write data bit is tied low, so it reads 0 and nothing reads
+#   it. Rule: the pin is bit k of a read bus of the table below and bit k of
+#   the paired write bus is driven by a TIELO cell.
+set loadless_classes {
+    spare          "spare cell output, open until a metal-only fix takes the cell"
+    {unused output} "second output of a multi-output cell that synthesis left unused, another output loaded"
+    {zero bits}    "memory read bit above the stored width, its write bit tied low"
+}
+set spare_kinds {and2 or2 nand2 nor2 inv aoi22 oai22 ao22 xor2 buf2 buf4 flop}
+set macro_buses {
+    fakeram_256x128   {rd_out wd_in}
+    fakeregfile_64x64 {rdata_out wdata_in}
+}
+
+# Unescaped name of an instance, net or pin
+proc plain {name} { string map {\\ ""} $name }
+
+# Loads of a net: the instance inputs and the output ports on it
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} { incr loads }
+    }
+    return $loads
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# Unit of an instance: its name less the last level. An instance named by
+# synthesis alone (no level) takes the unit that most of the first named
+# instances in its fan-out have, found level by level through the outputs.
+proc unit_of {inst} {
+    set name [plain [$inst getName]]
+    if {[string match spare_* $name]} { return top }
+    set cut [string last . $name]
+    if {$cut > 0} { return [string range $name 0 [expr {$cut - 1}]] }
+    set seen [dict create $name 1]
+    set frontier [list $inst]
+    for {set level 0} {$level < 24 && [llength $frontier]} {incr level} {
+        set units {}
+        set next {}
+        foreach from $frontier {
+            foreach iterm [$from getITerms] {
+                if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+                foreach sink [$net getITerms] {
+                    if {![$sink isInputSignal]} continue
+                    set to [$sink getInst]
+                    set to_name [plain [$to getName]]
+                    if {[dict exists $seen $to_name]} continue
+                    dict set seen $to_name 1
+                    set cut [string last . $to_name]
+                    if {$cut > 0} {
+                        dict incr units [string range $to_name 0 [expr {$cut - 1}]]
+                    } else {
+                        lappend next $to
+                    }
+                }
+            }
+        }
+        if {[dict size $units]} {
+            return [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $units]] 0]
+        }
+        set frontier $next
+    }
+    return top
+}
+
+# Class of a loadless driver (an odb ITerm), or "" when no rule holds
+proc loadless_class {iterm} {
+    global spare_kinds macro_buses macro_masters
+    set inst [$iterm getInst]
+    set name [plain [$inst getName]]
+    set master [$inst getMaster]
+    set pin [plain [[$iterm getMTerm] getName]]
+
+    if {[regexp "^spare_c(\\d\\d)_([join $spare_kinds |])_\\d+\$" $name -> cluster kind]} {
+        if {[$iterm getNet] ne "NULL"} { return "" }
+        set inputs 0
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal]} continue
+            incr inputs
+            set net [$input getNet]
+            if {$net eq "NULL"} { return "" }
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} { return "" }
+            set tie [$driver getInst]
+            if {![regexp "^spare_c${cluster}_tie\[01\]_\\d+\$" [plain [$tie getName]]] \
+                || ![regexp {^TIE(LO|HI)x} [[$tie getMaster] getName]]} { return "" }
+        }
+        return [expr {$inputs ? "spare" : ""}]
+    }
+
+    if {[$master getName] in $macro_masters} {
+        if {![dict exists $macro_buses [$master getName]]} { return "" }
+        lassign [dict get $macro_buses [$master getName]] read_bus write_bus
+        if {![regexp "^${read_bus}\\\[(\\d+)\\\]\$" $pin -> bit]} { return "" }
+        set write [$inst findITerm "$write_bus\[$bit\]"]
+        if {$write eq "NULL" || [set net [$write getNet]] eq "NULL"} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^TIELOx} [[[$driver getInst] getMaster] getName]]} { return "" }
+        return "zero bits"
+    }
+
+    set outputs 0
+    set loaded 0
+    foreach other [$inst getITerms] {
+        if {![$other isOutputSignal]} continue
+        incr outputs
+        if {$other ne $iterm && [set net [$other getNet]] ne "NULL" && [net_loads $net]} { incr loaded }
+    }
+    if {$outputs >= 2 && $loaded} { return "unused output" }
+    return ""
+}
+
+# name count ... as "name count, name count"
+proc tally {counts} {
+    join [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 $counts]] {
+        string cat $name " " $count
+    }] ", "
+}
+
 if {$session eq "parasitics"} {
     if {[catch {
         set spef [setting READBACK_SPEF]
@@ -442,6 +586,14 @@ if {$session eq "parasitics"} {
     }
     item INFO inputs "[file tail $netlist] at $lib_corner, [file tail $spef]"
     if {![read_kit $lib_corner] || ![read_netlist $netlist $top]} { finish }
+
+    # A bad case edits the linked netlist here, before the SPEF is read.
+    if {[info exists ::env(READBACK_EDIT)] && $::env(READBACK_EDIT) ne ""} {
+        if {[catch {source $::env(READBACK_EDIT)} message]} {
+            item FAIL edit "[file tail $::env(READBACK_EDIT)]: $message"
+            finish
+        }
+    }
 
     if {[checked_read spef 1 [list read_spef $spef]]} {
         item PASS spef "read without a warning, every net and pin matched"
@@ -460,28 +612,99 @@ if {$session eq "parasitics"} {
         item FAIL annotation "report not understood: [string range [string trim $text] 0 200]"
         finish
     }
-    # A driver whose net has no load has no wire, so the SPEF leaves it out.
     set names [lmap line [split $text "\n"] { expr {[regexp {^\s+(\S+)\s*$} $line -> name] ? $name : [continue]} }]
     set listed [expr {[dict get $counts unannotated] + [dict get $counts {partially unannotated}]}]
     if {[llength $names] != $listed} {
         item FAIL annotation "$listed drivers reported, [llength $names] names read: [lrange $names 0 7]"
         finish
     }
+
+    # Each driver as the database holds it: a pin of an instance or a port
+    set block [ord::get_db_block]
     set loaded {}
-    set idle 0
+    set unknown {}
+    set loadless {}
     foreach name $names {
         set pin [get_pins -quiet $name]
-        if {![llength $pin]} { set pin [get_ports -quiet $name] }
-        set net [get_nets -quiet -of_objects $pin]
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-        if {![llength $net] || $loads} { lappend loaded $name } else { incr idle }
+        if {[llength $pin] == 1} {
+            set term [sta::sta_to_db_pin $pin]
+            set net [$term getNet]
+        } elseif {[llength [set port [get_ports -quiet $name]]] == 1} {
+            set term [$block findBTerm [get_name $port]]
+            set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+        } else {
+            lappend unknown $name
+            continue
+        }
+        if {$term eq "NULL"} {
+            lappend unknown $name
+        } elseif {$net ne "NULL" && [net_loads $net]} {
+            lappend loaded $name
+        } else {
+            lappend loadless [list $name $term [expr {$net eq "NULL" ? "open" : "no load"}]]
+        }
+    }
+    if {[llength $unknown]} {
+        item FAIL annotation "[llength $unknown] drivers reported that the netlist does not hold: [lrange $unknown 0 7]"
     }
     if {[llength $loaded]} {
         item FAIL annotation "[llength $loaded] drivers of loaded nets without parasitics: [lrange $loaded 0 7]"
-    } else {
-        item PASS annotation "every loaded net annotated, $idle drivers without a load have no wire"
+    } elseif {![llength $unknown]} {
+        item PASS annotation "every loaded net annotated, [llength $loadless] drivers without a load have no wire"
     }
+
+    # Loadless drivers by class, each with its cells and units
+    set list_file ""
+    if {[info exists ::env(READBACK_WORK)] && $::env(READBACK_WORK) ne ""} {
+        file mkdir $::env(READBACK_WORK)
+        set list_file $::env(READBACK_WORK)/loadless_drivers.txt
+        set out [open $list_file w]
+        puts $out [format "%-16s %-8s %-34s %-28s %s" class net cell/pin unit driver]
+    }
+    set by_class {}
+    set by_class_cells {}
+    set by_class_units {}
+    set stray {}
+    foreach entry $loadless {
+        lassign $entry name term state
+        if {[string match *dbBTerm* $term]} {
+            set class ""
+            set cell "port/[plain [$term getIoType]]"
+            set unit top
+        } else {
+            set class [loadless_class $term]
+            set cell "[[[$term getInst] getMaster] getName]/[plain [[$term getMTerm] getName]]"
+            regsub {\[\d+\]$} $cell {[*]} cell
+            set unit [unit_of [$term getInst]]
+        }
+        set key [expr {$class eq "" ? "none" : $class}]
+        dict incr by_class $key
+        dict update by_class_cells $key cells { dict incr cells $cell }
+        dict update by_class_units $key units { dict incr units $unit }
+        if {$class eq ""} { lappend stray "[plain $name] ($cell, $unit, $state)" }
+        if {$list_file ne ""} {
+            puts $out [format "%-16s %-8s %-34s %-28s %s" $key [string map {" " _} $state] $cell $unit [plain $name]]
+        }
+    }
+    if {$list_file ne ""} { close $out }
+    foreach {class reason} $loadless_classes {
+        if {![dict exists $by_class $class]} {
+            item INFO "loadless $class" "none"
+            continue
+        }
+        item INFO "loadless $class" "[dict get $by_class $class] drivers: $reason"
+        item INFO "loadless $class" "by cell: [tally [dict get $by_class_cells $class]]"
+        item INFO "loadless $class" "by unit: [tally [dict get $by_class_units $class]]"
+    }
+    if {[llength $stray]} {
+        set stray [lsort $stray]
+        item FAIL loadless "[llength $stray] drivers without a load of no class: [join [lrange $stray 0 7] {; }]"
+        item INFO loadless "of no class by cell: [tally [dict get $by_class_cells none]]; by unit: [tally [dict get $by_class_units none]]"
+    } else {
+        set summary [lmap {class reason} $loadless_classes { expr {[dict exists $by_class $class] ? "$class [dict get $by_class $class]" : [continue]} }]
+        item PASS loadless "[llength $loadless] drivers without a load, each in a class: [join $summary {, }]"
+    }
+    if {$list_file ne ""} { item INFO loadless "listed one by one in [file tail $list_file]" }
 }
 
 finish

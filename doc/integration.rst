@@ -56,7 +56,49 @@ one-instance top, each constraints file on the netlist with only the
 libraries of its corner loaded, and the SPEF on the netlist, each in a
 session of its own. It fails on any pin, object or net that does not match,
 on a library named other than its file, on a scan port without an arc in a
-shift view, and on constraints that name a library of another corner.
+shift view, on constraints that name a library of another corner, and on a
+driver without a load that no class below explains.
+
+A driver whose net has no load, or that has no net, has no wire, so the
+SPEF leaves it out. The parasitics read-back reports such drivers by class,
+with their cells and units, and lists them one by one in
+``loadless_drivers.txt`` beside its log. Each class is a rule on the cell,
+its pins and its connections, not a list of instances. The unit of a cell
+is its instance name less the last level. A cell that synthesis named
+without a level takes the unit of the first named cells in its fan-out.
+The classes are given below with their counts in the read-back of the 1.1
+hand-off (r18 layout) and in that of the 1.2 hand-off (r21).
+
+=============  ==========================================================  =====  =====
+Class          Rule and reason                                             1.1    1.2
+=============  ==========================================================  =====  =====
+spare          Output of an instance named ``spare_cNN_KIND_N`` that has   0      1,155
+               no net, while every input of the instance is driven by a
+               tie cell ``spare_cNN_tie0_N`` or ``spare_cNN_tie1_N`` of
+               the same cluster. The output stays open until a metal-only
+               fix takes the spare (section 9). These are ``Y`` of the
+               1,045 gates and ``QN`` of the 110 flip-flops.
+unused output  Output of a standard cell with two or more outputs,         148    148
+               another of which drives a load. Synthesis used the cell
+               for one output only. All are ``CON`` of ``FAx1`` (141 RVT,
+               7 LVT) whose sum ``SN`` is used, 61 in the four MAC lanes,
+               55 in ``u_synth`` (28 of them in ``u_mix``), 31 in
+               ``u_chan`` and 1 in ``u_seq``.
+zero bits      Bit k of ``rd_out`` of ``fakeram_256x128`` or of            90     90
+               ``rdata_out`` of ``fakeregfile_64x64`` whose write bit k
+               is driven by a ``TIELO`` cell. The RTL stores 120 of a
+               bank word's 128 bits and 35 of a tap entry's 64, writes
+               the others as 0 and never reads them. These are bits 127
+               to 120 of each history bank and 63 to 35 of each tap
+               store.
+Total                                                                      238    1,393
+=============  ==========================================================  =====  =====
+
+The 1.2 hand-off has the 238 drivers of 1.1, instance for instance, and
+adds the 1,155 spare outputs. Neither read-back found a driver of no class.
+A gate whose output drives nothing, and a cell named as a spare whose
+inputs no tie cell drives, fail the read-back
+(``make handoff-readback-loadless-case``).
 
 2 Outline
 =========

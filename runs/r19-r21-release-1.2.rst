@@ -86,11 +86,13 @@ of 20 mutants caught, as in 1.1.
 3 Clean-checkout sign-off (r20)
 ===============================
 
-A clean checkout of ``c15ab87``, beside ``../shared``, with an empty
-``build/`` and HOME unset, ran ``make signoff-eco2 THREADS=8
-SIGNOFF_FLAGS=--record`` in 67 minutes. It rebuilt the 1.0 layout, made
-the 1.1 change, added the spares and ran the sign-off and every own check on
-the 1.2 layout:
+A clean checkout of ``c15ab87``, with an empty ``build/`` and HOME unset,
+ran ``make signoff-eco2 THREADS=8 SIGNOFF_FLAGS=--record`` in 67 minutes.
+Its lock check compared the project's copy of the locked limits with the
+locked originals and found them equal, as ``signoff lock`` reports it
+(0 of 1 locked files missing or changed). The run rebuilt the 1.0 layout,
+made the 1.1 change, added the spares and ran the sign-off and every own
+check on the 1.2 layout:
 
 .. code-block:: text
 

@@ -187,6 +187,7 @@ clean checkout of `1e0f5f9` with no HOME in 18 minutes, beside a sign-off run.
 | `make eco` | repair of the routed layout on extracted parasitics, between `route` and `final` |
 | `make views` | hand-off views: LEF, function and shift Liberty at SS and FF, netlist, SPEF, SDC by mode and corner |
 | `make handoff` | the hand-off folder with its manifest, then the read-back of every view |
+| `make handoff-readback-parasitics` | the SPEF read back on the netlist alone (`READBACK_DIR`, `READBACK_SPEF`), drivers without a load reported by class; `make handoff-readback-loadless-case` must fail on two of no class |
 | `make drop-map` | worst static drop per 20 um tile of a sign-off run, table and picture |
 | `make signoff THREADS=8` | the full sign-off of release 1.0 from a clean checkout, then the own checks |
 | `make eco1` | release 1.1: the patched copy, its synthesis, the change on the released final database and the final stage, in `build/eco1/` |
