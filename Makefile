@@ -335,15 +335,20 @@ vt-mix-case:
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
-.PHONY: spare-check spare-check-case
+.PHONY: spare-check spare-check-case spare-check-case-eco3
 
 # The spares go in after routing, so the check reads the final DEF unless
 # CHECK_DEF is given.
 SPARE_DEF = $(if $(filter file,$(origin CHECK_DEF)),$(LAYOUT)/final.def,$(CHECK_DEF))
 
+# A layout that uses spares names them in a list, such as
+# $(FLOW_DIR)/eco3_spares.tcl for release 1.3. Without it every spare must be
+# unused.
+SPARE_USED ?=
+
 # spare_run DEF EDIT LOG
-spare_run = CHECK_DEF=$(1) CHECK_EDIT=$(2) $(CHECK_RUN) $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash \
-	-exit checks/spare_check.tcl > $(3) 2>&1
+spare_run = CHECK_DEF=$(1) CHECK_EDIT=$(2) SPARE_USED=$(SPARE_USED) $(CHECK_RUN) $(OPENROAD) -threads $(CHECK_THREADS) \
+	-no_init -no_splash -exit checks/spare_check.tcl > $(3) 2>&1
 
 spare-check: $(SPARE_DEF)
 	@mkdir -p $(CHECK_DIR)
@@ -365,6 +370,20 @@ spare-check-case: $(SPARE_DEF)
 	@grep -q "^FAIL  ties .*spare_c00_and2_0/A is on supply net VSS" $(CHECK_DIR)/cases/spare_input_on_rail.log \
 		|| { tail -5 $(CHECK_DIR)/cases/spare_input_on_rail.log; echo "no tie failure at spare_c00_and2_0/A"; exit 1; }
 	@grep "^edit:\|^FAIL\|^SPARE" $(CHECK_DIR)/cases/spare_input_on_rail.log
+
+# With the list of used spares, the check must fail on a used spare that has
+# one input back on its tie. The case picks the spare from the list, so the
+# failure is looked for under the name that its edit line gives.
+spare-check-case-eco3: $(SPARE_DEF)
+	@test -n "$(SPARE_USED)" || { echo "SPARE_USED names no list of used spares"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/cases
+	@if $(call spare_run,$<,tests/cases/spare_used_on_tie.tcl,$(CHECK_DIR)/cases/spare_used_on_tie.log); \
+		then echo "spare check passed a used spare on its tie"; exit 1; fi
+	@moved=$$(sed -n 's/^edit: \(.*\) moved from .*/\1/p' $(CHECK_DIR)/cases/spare_used_on_tie.log); \
+		test -n "$$moved" && grep "^FAIL  used " $(CHECK_DIR)/cases/spare_used_on_tie.log \
+		| grep -qF "$$moved is on spare tie net" \
+		|| { tail -5 $(CHECK_DIR)/cases/spare_used_on_tie.log; echo "no tie failure at the used spare"; exit 1; }
+	@grep "^edit:\|^FAIL\|^SPARE" $(CHECK_DIR)/cases/spare_used_on_tie.log
 
 # ------------------------------------------------------------------------------
 # Abstract outline check
@@ -641,9 +660,12 @@ readback_run = env READBACK_SESSION=$(1) READBACK_NETLIST=$(READBACK_DIR)/$(TOP)
 readback_judge = grep "^PASS\|^FAIL\|^INFO\|^READBACK" $(1); grep -q "^READBACK .* PASS$$" $(1) || status=1
 
 # The SPEF on the netlist. Drivers without a load are reported by class, and
-# listed one by one in $(READBACK_WORK)/loadless_drivers.txt.
+# listed one by one in $(READBACK_WORK)/loadless_drivers.txt. A layout made
+# by a metal-only change names the cells that it cut in READBACK_CUT, such as
+# $(FLOW_DIR)/eco3_cut.tcl for release 1.3.
+READBACK_CUT ?=
 readback_parasitics = $(call readback_run,parasitics,$(READBACK_WORK)/parasitics.log,READBACK_SPEF=$(READBACK_SPEF) \
-	READBACK_WORK=$(READBACK_WORK)); \
+	READBACK_WORK=$(READBACK_WORK) READBACK_CUT=$(READBACK_CUT)); \
 	$(call readback_judge,$(READBACK_WORK)/parasitics.log)
 
 # Views and constraints of each mode at each corner, with only that
@@ -975,6 +997,65 @@ $(ECO3_NETLIST): $(STAMPS)/eco3_synth.sum
 
 eco3-ci: $(ECO3_SRC)/patched
 	$(SIGNOFF) run signoff/zconv_eco3.toml --only design,bench --out build/ci/eco3
+
+# ------------------------------------------------------------------------------
+# Release 1.3: the change in the metal layers of the 1.2 layout
+# ------------------------------------------------------------------------------
+# Spare cells of 1.2 are rewired, and only the nets that the change taps or
+# cuts are routed again. The route report compares every net's wiring with
+# 1.2, fails on a rerouted net that the change did not touch, and names the
+# layers that changed.
+.PHONY: eco3 eco3-views signoff-eco3 doc-picture-eco3 release-views
+
+ECO3_SPARES := $(FLOW_DIR)/eco3_spares.tcl
+
+eco3: $(ECO3_DIR)/final.def
+eco3-views: $(call view_libs,$(ECO3_DIR)) $(call view_sdcs,$(ECO3_DIR))
+
+$(STAMPS)/eco3_layout.sum: $(ECO2_DIR)/final.def FORCE
+	$(call stamp,eco3_layout,$(ECO2_DIR)/final.odb $(ECO2_DIR)/final.def $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
+		$(FLOW_DIR)/eco3.tcl $(ECO3_SPARES) $(FLOW_DIR)/eco3_cut.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_LIB)/route_diff.py,$(LAYOUT_VERSION))
+
+$(ECO3_DIR)/eco.def: $(STAMPS)/eco3_layout.sum
+	@mkdir -p $(ECO3_DIR)/reports
+	RELEASED_DIR=$(ECO2_DIR) RESULTS_DIR=$(ECO3_DIR) \
+		$(call layout_run,$(FLOW_DIR)/eco3.tcl,$(ECO3_DIR)/eco3.log)
+	python3 $(FLOW_LIB)/route_diff.py $(ECO2_DIR)/final.def $@ --touched $(ECO3_DIR)/reports/eco3_touched.txt \
+		--segments $(ECO3_DIR)/reports/eco3_wires.txt > $(ECO3_DIR)/reports/eco3_routes.rpt \
+		|| { tail -12 $(ECO3_DIR)/reports/eco3_routes.rpt; exit 1; }
+	@sed -n '/^layers/,$$p' $(ECO3_DIR)/reports/eco3_routes.rpt
+
+$(STAMPS)/eco3_final.sum: $(ECO3_DIR)/eco.def FORCE
+	$(call stamp,eco3_final,$(ECO3_DIR)/eco.odb $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(FLOW_DIR)/final.tcl \
+		$(FLOW_LIB)/abstract_l.py,$(LAYOUT_VERSION))
+
+$(ECO3_DIR)/final.def: $(STAMPS)/eco3_final.sum
+	RESULTS_DIR=$(ECO3_DIR) $(call layout_run,$(FLOW_DIR)/final.tcl,$(ECO3_DIR)/final.log)
+
+$(ECO3_DIR)/final.odb: $(ECO3_DIR)/final.def ;
+
+# Picture of the 1.3 layout with the used spare cells ringed, for the README
+$(ECO3_DIR)/final.png: $(ECO3_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(DIE_AREA)" \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(ECO3_DIR)/picture_final.log)
+
+doc-picture-eco3: $(ECO3_DIR)/final.png $(FLOW_LIB)/mark_cells.py
+	python3 $(FLOW_LIB)/mark_cells.py $< $(ECO3_DIR)/reports/eco3_changes.rpt doc/zconv_eco3_routed.png \
+		--area $(DIE_AREA) --width 720 --change used --wires $(ECO3_DIR)/reports/eco3_wires.txt
+
+# The views that the earlier releases handed off, byte for byte, as their
+# release runs recorded them
+release-views:
+	@grep -v '^#' tests/fixtures/release_views.sha256 | sha256sum -c
+
+# The ECO's sign-off, then the own checks on the 1.3 layout, with the spare
+# check knowing the used spares, and the earlier releases' views
+signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched
+	-$(SIGNOFF) run signoff/zconv_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO3_DIR)/signoff.status
+	$(MAKE) own-checks LAYOUT=$(ECO3_DIR) DESIGN_FILE=$(ECO3_DESIGN)
+	$(MAKE) spare-check spare-check-case spare-check-case-eco3 LAYOUT=$(ECO3_DIR) SPARE_USED=$(ECO3_SPARES)
+	$(MAKE) release-views
+	@exit $$(cat $(ECO3_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
 # Clean

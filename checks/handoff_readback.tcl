@@ -451,12 +451,25 @@ if {$session eq "constraints"} {
 #   stores, whose write data bit is tied low, so it reads 0 and nothing reads
 #   it. Rule: the pin is bit k of a read bus of the table below and bit k of
 #   the paired write bus is driven by a TIELO cell.
+# cut: the output of a released cell whose load a metal-only change moved
+#   to a spare, so that the cell and its cone no longer reach a register.
+#   Rule: the change's file (READBACK_CUT) names the instance in its dict
+#   eco3_cut, and the pin is the instance's only output.
 set loadless_classes {
     spare          "spare cell output, open until a metal-only fix takes the cell"
+    cut            "released cell whose load a metal-only change took, named by the change"
     {unused output} "second output of a multi-output cell that synthesis left unused, another output loaded"
     {zero bits}    "memory read bit above the stored width, its write bit tied low"
 }
 set spare_kinds {and2 or2 nand2 nor2 inv aoi22 oai22 ao22 xor2 buf2 buf4 flop}
+set cut_cells {}
+if {[info exists ::env(READBACK_CUT)] && $::env(READBACK_CUT) ne ""} {
+    set cut_file [interp create -safe]
+    $cut_file invokehidden source $::env(READBACK_CUT)
+    if {![$cut_file eval {info exists eco3_cut}]} { error "$::env(READBACK_CUT) sets no eco3_cut" }
+    set cut_cells [dict keys [$cut_file eval {set eco3_cut}]]
+    interp delete $cut_file
+}
 set macro_buses {
     fakeram_256x128   {rd_out wd_in}
     fakeregfile_64x64 {rdata_out wdata_in}
@@ -524,11 +537,16 @@ proc unit_of {inst} {
 
 # Class of a loadless driver (an odb ITerm), or "" when no rule holds
 proc loadless_class {iterm} {
-    global spare_kinds macro_buses macro_masters
+    global spare_kinds macro_buses macro_masters cut_cells
     set inst [$iterm getInst]
     set name [plain [$inst getName]]
     set master [$inst getMaster]
     set pin [plain [[$iterm getMTerm] getName]]
+
+    if {$name in $cut_cells} {
+        set outputs [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+        return [expr {[llength $outputs] == 1 ? "cut" : ""}]
+    }
 
     if {[regexp "^spare_c(\\d\\d)_([join $spare_kinds |])_\\d+\$" $name -> cluster kind]} {
         if {[$iterm getNet] ne "NULL"} { return "" }

@@ -26,6 +26,24 @@ proc finish {} {
 if {[catch {
     source $flow_dir/setup.tcl
     source $flow_dir/spares.tcl
+
+    # Used spares of a later release, by their 1.2 name. The file sets one
+    # dict under a name of its release, so it is sourced in an interpreter of
+    # its own and the one variable that it adds is taken.
+    set spare_used [dict create]
+    set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+    if {$used_file ne ""} {
+        set reader [interp create]
+        set known [$reader eval {info globals}]
+        $reader eval [list source $used_file]
+        set names [lmap name [$reader eval {info globals}] { expr {$name in $known ? [continue] : $name} }]
+        if {[llength $names] != 1} { error "$used_file sets [llength $names] variables, not one dict" }
+        set spare_used [$reader eval [list set [lindex $names 0]]]
+        interp delete $reader
+        if {[catch {dict size $spare_used} size] || !$size} { error "$used_file lists no used spare" }
+        if {2 * $size != [llength $spare_used]} { error "$used_file lists a spare twice" }
+    }
+
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
@@ -36,7 +54,7 @@ if {[catch {
         source $::env(CHECK_EDIT)
     }
 } message]} {
-    item inputs 0 "cannot read the settings or the layout: $message"
+    item inputs 0 "cannot read the settings, the used spares or the layout: $message"
     finish
 }
 
@@ -46,7 +64,8 @@ proc um {value} { expr {double($value) / $::unit} }
 proc dbu {value} { expr {round($value * $::unit)} }
 
 set instance_count [llength [$block getInsts]]
-item inputs [expr {$instance_count > 0}] "$::env(CHECK_DEF): $instance_count instances"
+set listed [expr {[dict size $spare_used] ? ", [dict size $spare_used] used spares in $used_file" : ""}]
+item inputs [expr {$instance_count > 0}] "$::env(CHECK_DEF): $instance_count instances$listed"
 
 # Any error inside the checks fails the run with its message.
 if {[catch {
@@ -75,22 +94,67 @@ proc drivers {net} {
 }
 
 # ------------------------------------------------------------------------------
+# Used spares: names
+# ------------------------------------------------------------------------------
+# A used spare is found by its name in this layout, with the brackets of a
+# register name escaped as the DEF writes them. A renamed one is counted
+# under its 1.2 name, so the clusters, mix and placement judge it as before.
+set pattern "^[string map {. \\.} $spare_prefix]c(\[0-9\]{2})_(\[a-z0-9\]+)_(\[0-9\]+)\$"
+set used_as  [dict create]
+set renamed  [dict create]
+set used_faults {}
+dict for {spare name} $spare_used {
+    if {![regexp $pattern $spare -> cluster kind number] || ![dict exists $plan $kind]} {
+        lappend used_faults "$spare is no spare gate or flop of the plan"
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} {
+        lappend used_faults "no instance $name for $spare"
+        continue
+    }
+    set found [$inst getName]
+    if {$found ne $spare} {
+        if {[string match ${spare_prefix}* $found]} {
+            lappend used_faults "$spare renamed to the spare name $found"
+            continue
+        }
+        if {[$block findInst $spare] ne "NULL"} { lappend used_faults "$spare remains beside $found" }
+        if {[dict exists $renamed $found]} {
+            lappend used_faults "$found given for [dict get $renamed $found] and $spare"
+            continue
+        }
+        dict set renamed $found $spare
+    }
+    set wanted [lindex [dict get $plan $kind] 0]
+    set master [[$inst getMaster] getName]
+    if {$master ne $wanted} { lappend used_faults "$found is $master, not $wanted of $spare" }
+    dict set used_as $spare $found
+}
+
+# ------------------------------------------------------------------------------
 # Clusters
 # ------------------------------------------------------------------------------
-set pattern "^[string map {. \\.} $spare_prefix]c(\[0-9\]{2})_(\[a-z0-9\]+)_(\[0-9\]+)\$"
 set spares {}
 set strays {}
+set spare_of   [dict create]
 set kind_of    [dict create]
 set cluster_of [dict create]
 set clusters   [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match ${spare_prefix}* $name]} continue
+    if {[dict exists $renamed $name]} {
+        set name [dict get $renamed $name]
+    } elseif {![string match ${spare_prefix}* $name]} {
+        continue
+    }
     if {![regexp $pattern $name -> cluster kind number]} {
         lappend strays $name
         continue
     }
     lappend spares $inst
+    dict set spare_of [$inst getName] $name
     dict set kind_of $name $kind
     dict set cluster_of $name $cluster
     dict lappend clusters $cluster $inst
@@ -115,7 +179,7 @@ set wrong [expr {[dict size $clusters] ? {} : {{no cluster to judge}}}]
 dict for {cluster insts} $clusters {
     set counts [dict create]
     foreach inst $insts {
-        set name [$inst getName]
+        set name [dict get $spare_of [$inst getName]]
         set kind [dict get $kind_of $name]
         if {[regexp {^tie([0-9])$} $kind -> level] && [dict exists $tie_plan $level]} {
             set wanted [lindex [dict get $tie_plan $level] 0]
@@ -145,8 +209,9 @@ item mix [expr {[dict size $clusters] && ![llength $wrong]}] \
 # ------------------------------------------------------------------------------
 # Ties
 # ------------------------------------------------------------------------------
-# A spare input must be on a net whose one driver is a tie cell of its own
-# cluster at the planned level. A flop's CLK is judged with the clocks.
+# An unused spare input must be on a net whose one driver is a tie cell of
+# its own cluster at the planned level. A flop's CLK is judged with the
+# clocks, and used spares apart.
 proc tie_fault {iterm level cluster} {
     global tie_plan spare_prefix
     set net [$iterm getNet]
@@ -167,12 +232,13 @@ proc tie_fault {iterm level cluster} {
     return ""
 }
 
+set scope [expr {[dict size $spare_used] ? "unused spare" : "spare"}]
 set inputs 0
 set wrong {}
 foreach inst $spares {
-    set name [$inst getName]
+    set name [dict get $spare_of [$inst getName]]
     set kind [dict get $kind_of $name]
-    if {![dict exists $plan $kind]} continue
+    if {![dict exists $plan $kind] || [dict exists $used_as $name]} continue
     set levels [lindex [dict get $plan $kind] 2]
     foreach {pin level} $levels {
         if {[$inst findITerm $pin] eq "NULL"} { lappend wrong "$name has no pin $pin" }
@@ -195,7 +261,7 @@ set ties 0
 set unused 0
 set most 0
 foreach inst $spares {
-    set name [$inst getName]
+    set name [dict get $spare_of [$inst getName]]
     if {![regexp {^tie([0-9])$} [dict get $kind_of $name] -> level] || ![dict exists $tie_plan $level]} continue
     incr ties
     set iterm [$inst findITerm [lindex [dict get $tie_plan $level] 1]]
@@ -210,7 +276,8 @@ foreach inst $spares {
         if {$other eq $iterm} continue
         set load [[$other getInst] getName]
         set pin [[$other getMTerm] getName]
-        if {![dict exists $kind_of $load] || ![dict exists $plan [dict get $kind_of $load]] || ![input_pin $other]} {
+        set spare [expr {[dict exists $spare_of $load] ? [dict get $spare_of $load] : ""}]
+        if {$spare eq "" || ![dict exists $plan [dict get $kind_of $spare]] || ![input_pin $other]} {
             lappend wrong "[$net getName] reaches $load/$pin"
             continue
         }
@@ -221,7 +288,7 @@ foreach inst $spares {
     set most [expr {max($most, $loads)}]
 }
 item ties [expr {$inputs && $ties && ![llength $wrong]}] \
-    "$inputs spare inputs on $ties tie cells, up to $most loads each of $spare_tie_fanout allowed, $unused ties unused,\
+    "$inputs $scope inputs on $ties tie cells, up to $most loads each of $spare_tie_fanout allowed, $unused ties unused,\
     [llength $wrong] faults [join [lrange $wrong 0 2] {; }]"
 
 # ------------------------------------------------------------------------------
@@ -230,8 +297,8 @@ item ties [expr {$inputs && $ties && ![llength $wrong]}] \
 set outputs 0
 set wrong {}
 foreach inst $spares {
-    set name [$inst getName]
-    if {![dict exists $plan [dict get $kind_of $name]]} continue
+    set name [dict get $spare_of [$inst getName]]
+    if {![dict exists $plan [dict get $kind_of $name]] || [dict exists $used_as $name]} continue
     foreach iterm [$inst getITerms] {
         if {![output_pin $iterm]} continue
         incr outputs
@@ -241,7 +308,7 @@ foreach inst $spares {
         if {$others} { lappend wrong "$name/[[$iterm getMTerm] getName] drives [$net getName]" }
     }
 }
-item outputs [expr {$outputs && ![llength $wrong]}] "$outputs spare outputs, [llength $wrong] not open [join [lrange $wrong 0 2] {; }]"
+item outputs [expr {$outputs && ![llength $wrong]}] "$outputs $scope outputs, [llength $wrong] not open [join [lrange $wrong 0 2] {; }]"
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -253,8 +320,8 @@ set flop_levels [expr {[dict exists $plan flop] ? [lindex [dict get $plan flop] 
 set clock_level [expr {[dict exists $flop_levels CLK] ? [dict get $flop_levels CLK] : ""}]
 if {$clock_level eq ""} { lappend wrong "the plan gives CLK no level" }
 foreach inst $spares {
-    set name [$inst getName]
-    if {[dict get $kind_of $name] ne "flop"} continue
+    set name [dict get $spare_of [$inst getName]]
+    if {[dict get $kind_of $name] ne "flop" || [dict exists $used_as $name]} continue
     incr spare_flops
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -266,7 +333,69 @@ foreach inst $spares {
     if {$fault ne ""} { lappend wrong "$name/CLK $fault" }
 }
 item clocks [expr {$spare_flops && ![llength $wrong]}] \
-    "$spare_flops spare flops with CLK tied to level $clock_level, [llength $wrong] faults [join [lrange $wrong 0 2] {; }]"
+    "$spare_flops $scope flops with CLK tied to level $clock_level, [llength $wrong] faults [join [lrange $wrong 0 2] {; }]"
+
+# ------------------------------------------------------------------------------
+# Used spares: wiring
+# ------------------------------------------------------------------------------
+# Every input of a used spare must be off the spare ties and the rails and on
+# a driven net, and its output must drive a load on a net of one driver.
+proc spare_tie {net} {
+    foreach source [drivers $net] {
+        set name [[$source getInst] getName]
+        if {[dict exists $::spare_of $name] && [string match tie* [dict get $::kind_of [dict get $::spare_of $name]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc wiring_faults {inst} {
+    set name [$inst getName]
+    set faults {}
+    foreach iterm [$inst getITerms] {
+        if {![input_pin $iterm]} continue
+        set pin  $name/[[$iterm getMTerm] getName]
+        set net  [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend faults "$pin is open"
+            continue
+        }
+        set sources [llength [drivers $net]]
+        foreach port [$net getBTerms] { if {[$port getIoType] eq "INPUT"} { incr sources } }
+        if {[$net getSigType] in {POWER GROUND} || [$net getName] in {VDD VSS}} {
+            lappend faults "$pin is on supply net [$net getName]"
+        } elseif {[spare_tie $net]} {
+            lappend faults "$pin is on spare tie net [$net getName]"
+        } elseif {!$sources} {
+            lappend faults "$pin is on [$net getName], which nothing drives"
+        }
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![output_pin $iterm]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set sources [llength [drivers $net]]
+        if {$sources > 1} { lappend faults "$name/[[$iterm getMTerm] getName] shares [$net getName] with [expr {$sources - 1}] drivers" }
+        foreach other [$net getITerms] { if {[input_pin $other]} { incr loads } }
+        foreach port [$net getBTerms] { if {[$port getIoType] eq "OUTPUT"} { incr loads } }
+    }
+    if {!$loads} { lappend faults "$name drives nothing" }
+    return $faults
+}
+
+if {[dict size $spare_used]} {
+    set wrong $used_faults
+    set used_kinds [dict create]
+    dict for {spare name} $used_as {
+        lappend wrong {*}[wiring_faults [$block findInst $name]]
+        dict lappend used_kinds [dict get $kind_of $spare] [expr {$name eq $spare ? $spare : "$spare as $name"}]
+    }
+    item used [expr {[dict size $used_as] == [dict size $spare_used] && ![llength $wrong]}] \
+        "[dict size $used_as] of [dict size $spare_used] listed spares found with their cell, [dict size $renamed] renamed,\
+        inputs off the spare ties and rails, outputs driving, [llength $wrong] faults [join [lrange $wrong 0 2] {; }]"
+}
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -367,33 +496,81 @@ dict for {cluster insts} $clusters {
     if {$placed} { lappend centres $cluster [expr {0.5 * $sum_x / $placed}] [expr {0.5 * $sum_y / $placed}] }
 }
 
-set judged 0
-set worst {}
-if {[llength $centres]} {
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-        if {[string match TAPCELL* [$master getName]] || [string match ${spare_prefix}* [$inst getName]]} continue
-        if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
-        set box [$inst getBBox]
-        set x [expr {0.5 * ([$box xMin] + [$box xMax])}]
-        set y [expr {0.5 * ([$box yMin] + [$box yMax])}]
+# Cells, with every spare left out, renamed ones too
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    if {[string match TAPCELL* [$master getName]] || [string match ${spare_prefix}* $name]} continue
+    if {[dict exists $spare_of $name] || [$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+    set box [$inst getBBox]
+    lappend cells $name [expr {0.5 * ([$box xMin] + [$box xMax])}] [expr {0.5 * ([$box yMin] + [$box yMax])}]
+}
+set judged [expr {[llength $cells] / 3}]
+
+# Greatest distance from a cell to its nearest centre: distance, cluster,
+# centre, cell and cell centre
+proc reach {centres} {
+    set worst {}
+    foreach {cell x y} $::cells {
         set nearest {}
         foreach {cluster cx cy} $centres {
             set distance [expr {abs($x - $cx) + abs($y - $cy)}]
             if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $cluster $cx $cy] }
         }
-        incr judged
-        if {$worst eq "" || [lindex $nearest 0] > [lindex $worst 0]} { set worst [list {*}$nearest [$inst getName] $x $y] }
+        if {$worst eq "" || [lindex $nearest 0] > [lindex $worst 0]} { set worst [list {*}$nearest $cell $x $y] }
     }
+    return $worst
 }
-if {$judged} {
+
+# Remaining clusters
+# A cluster counts while it keeps one unused spare gate or flop, so one that
+# has lost some kinds still counts as a whole cluster for the reach of a
+# cell, with the centre of all its cells. The reach of each kind counts only
+# the clusters that keep that kind. It is reported against the same distance
+# but does not fail, because the plan sets that distance to a cluster, not
+# to each kind.
+set keeps [dict create]
+foreach inst $spares {
+    set name [dict get $spare_of [$inst getName]]
+    set kind [dict get $kind_of $name]
+    if {![dict exists $plan $kind] || [dict exists $used_as $name]} continue
+    dict set keeps [dict get $cluster_of $name] $kind 1
+}
+proc keeping {kind} {
+    concat {*}[lmap {cluster cx cy} $::centres {
+        expr {[dict exists $::keeps $cluster {*}$kind] ? [list $cluster $cx $cy] : [continue]}
+    }]
+}
+set remaining [keeping {}]
+
+set worst [expr {$judged && [llength $remaining] ? [reach $remaining] : {}}]
+if {[llength $worst]} {
     lassign $worst distance cluster cx cy cell x y
+    set kept [expr {[dict size $spare_used] ? " from [expr {[llength $remaining] / 3}] clusters that keep spares" : ""}]
     item distance [expr {[um $distance] <= $spare_max_distance}] \
-        [format "%.1f um at most (%.1f allowed), from %s at (%.1f, %.1f) to c%s at (%.1f, %.1f), over %d cells" \
-            [um $distance] $spare_max_distance $cell [um $x] [um $y] $cluster [um $cx] [um $cy] $judged]
+        [format "%.1f um at most (%.1f allowed)%s, from %s at (%.1f, %.1f) to c%s at (%.1f, %.1f), over %d cells" \
+            [um $distance] $spare_max_distance $kept $cell [um $x] [um $y] $cluster [um $cx] [um $cy] $judged]
 } else {
-    item distance 0 "[expr {[llength $centres] / 3}] cluster centres, $judged cells judged"
+    item distance 0 "[expr {[llength $remaining] / 3}] cluster centres, $judged cells judged"
+}
+
+# Reach of each kind
+if {[dict size $spare_used] && [llength $worst]} {
+    set found [dict create $remaining $worst]
+    dict for {kind entry} $plan {
+        set kept [keeping $kind]
+        if {![llength $kept]} {
+            puts [format "%-5s %-10s %-6s none left" INFO reach $kind]
+            continue
+        }
+        if {![dict exists $found $kept]} { dict set found $kept [reach $kept] }
+        lassign [dict get $found $kept] distance cluster cx cy cell x y
+        puts [format "%-5s %-10s %-6s %.1f um at most%s from %d clusters, from %s to c%s" INFO reach $kind [um $distance] \
+            [expr {[um $distance] > $spare_max_distance ? " (over $spare_max_distance)" : ""}] [expr {[llength $kept] / 3}] \
+            $cell $cluster]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -402,7 +579,7 @@ if {$judged} {
 set counts [dict create]
 set area 0.0
 foreach inst $spares {
-    dict incr counts [dict get $kind_of [$inst getName]]
+    dict incr counts [dict get $kind_of [dict get $spare_of [$inst getName]]]
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -412,6 +589,46 @@ foreach kind $kinds {
     lappend line [format "%s %d" $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]]
 }
 puts [format "%-5s %-10s %s; %d cells, %.1f um2" INFO cells [join $line {, }] [llength $spares] $area]
+
+# Used and unused spares by kind, and the clusters that lost some
+if {[dict size $spare_used]} {
+    dict for {kind names} $used_kinds {
+        puts [format "%-5s %-10s %-6s %d: %s" INFO used $kind [llength $names] [join $names {, }]]
+    }
+
+    set left [dict create]
+    set left_in [dict create]
+    set taken [dict create]
+    foreach inst $spares {
+        set name [dict get $spare_of [$inst getName]]
+        set kind [dict get $kind_of $name]
+        set cluster [dict get $cluster_of $name]
+        if {![dict exists $plan $kind]} continue
+        if {[dict exists $used_as $name]} {
+            dict set taken $cluster $kind 1
+            continue
+        }
+        dict incr left $kind
+        set count [expr {[dict exists $left_in $cluster $kind] ? [dict get $left_in $cluster $kind] : 0}]
+        dict set left_in $cluster $kind [incr count]
+    }
+    set line [lmap kind [dict keys $plan] { format "%s %d" $kind [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}] }]
+    puts [format "%-5s %-10s %s; %d unused spares" INFO unused [join $line {, }] [tcl::mathop::+ 0 {*}[dict values $left]]]
+
+    set per_cluster [tcl::mathop::+ {*}[lmap {kind entry} $plan { lindex $entry 1 }]]
+    foreach cluster [lsort [dict keys $taken]] {
+        set kept 0
+        set line {}
+        dict for {kind entry} $plan {
+            set count [expr {[dict exists $left_in $cluster $kind] ? [dict get $left_in $cluster $kind] : 0}]
+            incr kept $count
+            if {[dict exists $taken $cluster $kind]} { lappend line "$kind $count of [lindex $entry 1]" }
+        }
+        puts [format "%-5s %-10s c%s keeps %d of %d: %s" INFO cluster $cluster $kept $per_cluster [join $line {, }]]
+    }
+    puts [format "%-5s %-10s %d of %d clusters keep all %d spares" INFO cluster \
+        [expr {[dict size $clusters] - [dict size $taken]}] [dict size $clusters] $per_cluster]
+}
 
 } message]} {
     item checks 0 "stopped: [lindex [split $message "\n"] 0]"
