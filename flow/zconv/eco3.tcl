@@ -202,7 +202,7 @@ puts "eco3: [llength $used_spares] spare cells used, [llength $touched] nets tou
 # is routed anew, so the clock leaves, which reach M5 and M6, are not held.
 # Each used flip-flop lies within 1 um of a sink of its leaf.
 set signal_nets [lmap name $touched { expr {[string match clknet_* $name] ? [continue] : [get_nets $name]} }]
-set_net_routing -layers $eco3_layers $signal_nets
+route_within_layers $eco3_layers $signal_nets
 global_route -end_incremental
 set route_report $results_dir/reports/eco3_drc.rpt
 route_touched $route_report
