@@ -28,12 +28,3 @@ set passed_second_sdc_messages {{*STA-9738*first at scan_en.}}
 # of the margin as well: 1,511 buffers on the routed layout, against 52 for
 # the 51 endpoints below it.
 set eco_hold_options {-hold_missed_only}
-
-# ------------------------------------------------------------------------------
-# Metal-only change
-# ------------------------------------------------------------------------------
-# The router keeps the nets given to the layer range given, as far as it can.
-# It routes a net anew where the net has wire outside the range.
-proc route_within_layers {layers nets} {
-    set_net_routing -layers $layers $nets
-}
