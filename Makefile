@@ -1008,17 +1008,18 @@ eco3-ci: $(ECO3_SRC)/patched
 .PHONY: eco3 eco3-views signoff-eco3 doc-picture-eco3 release-views
 
 ECO3_SPARES := $(FLOW_DIR)/eco3_spares.tcl
+ECO3_HOOKS  := tools/eco3_hooks.tcl
 
 eco3: $(ECO3_DIR)/final.def
 eco3-views: $(call view_libs,$(ECO3_DIR)) $(call view_sdcs,$(ECO3_DIR))
 
 $(STAMPS)/eco3_layout.sum: $(ECO2_DIR)/final.def FORCE
 	$(call stamp,eco3_layout,$(ECO2_DIR)/final.odb $(ECO2_DIR)/final.def $(SYNTH_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
-		$(FLOW_DIR)/eco3.tcl $(ECO3_SPARES) $(FLOW_DIR)/eco3_cut.tcl $(FLOW_DIR)/eco_lib.tcl $(FLOW_LIB)/route_diff.py,$(LAYOUT_VERSION))
+		$(FLOW_DIR)/eco3.tcl $(ECO3_SPARES) $(FLOW_DIR)/eco3_cut.tcl $(ECO3_HOOKS) $(FLOW_DIR)/eco_lib.tcl $(FLOW_LIB)/route_diff.py,$(LAYOUT_VERSION))
 
 $(ECO3_DIR)/eco.def: $(STAMPS)/eco3_layout.sum
 	@mkdir -p $(ECO3_DIR)/reports
-	RELEASED_DIR=$(ECO2_DIR) RESULTS_DIR=$(ECO3_DIR) \
+	RELEASED_DIR=$(ECO2_DIR) RESULTS_DIR=$(ECO3_DIR) ECO3_HOOKS=$(ECO3_HOOKS) \
 		$(call layout_run,$(FLOW_DIR)/eco3.tcl,$(ECO3_DIR)/eco3.log)
 	python3 $(FLOW_LIB)/route_diff.py $(ECO2_DIR)/final.def $@ --touched $(ECO3_DIR)/reports/eco3_touched.txt \
 		--segments $(ECO3_DIR)/reports/eco3_wires.txt > $(ECO3_DIR)/reports/eco3_routes.rpt \

@@ -6,6 +6,7 @@ source $::env(FLOW_LIB)/flow.tcl
 source $::env(FLOW_DIR)/eco_lib.tcl
 source $::env(FLOW_DIR)/eco3_spares.tcl
 source $::env(FLOW_DIR)/eco3_cut.tcl
+source $::env(ECO3_HOOKS)
 
 set released_dir $::env(RELEASED_DIR)
 set eco3_layers M2-M4
