@@ -20,11 +20,12 @@ def read_nets(path):
     return nets
 
 
-def via_cut(name):
+# A via's cut and the pads that it draws on the metals below and above
+def via_layers(name):
     match = re.match(r"VIA(\d)(\d)", name)
     if not match:
         raise ValueError(f"via {name} names no layers")
-    return f"V{match.group(1)}"
+    return [f"M{match.group(1)}", f"V{match.group(1)}", f"M{match.group(2)}"]
 
 
 # Shapes of a net's wiring as (layer, item) pairs, segments and vias alike
@@ -56,7 +57,8 @@ def shapes(body):
                     result.add((layer, ("wire", min(point, (x, y)), max(point, (x, y)))))
                 point = (x, y)
             elif token.startswith("VIA"):
-                result.add((via_cut(token), ("via", token, point)))
+                for via_layer in via_layers(token):
+                    result.add((via_layer, ("via", token, point)))
             elif token == "RECT":
                 patch = True
             elif re.match(r"^M\d$", token):

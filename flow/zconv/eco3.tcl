@@ -198,8 +198,8 @@ puts "eco3: [llength $used_spares] spare cells used, [llength $touched] nets tou
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
-# The change is routed on M2 to M4 and reaches its pins on M1, so the masks
-# of M5 and above stay as released. A net held below wire that it has above
+# The change is routed on M2 to M4 and reaches its pins through V1 vias,
+# whose pads lie on M1, so the masks of V4, M5 and above stay as released. A net held below wire that it has above
 # is routed anew, so the clock leaves, which reach M5 and M6, are not held.
 # Each used flip-flop lies within 1 um of a sink of its leaf.
 set signal_nets [lmap name $touched { expr {[string match clknet_* $name] ? [continue] : [get_nets $name]} }]
