@@ -209,13 +209,14 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The test command of the README: the bench, coverage and mutants on the RTL,
-# the design and bench checks of the patched release 1.1 design, the flow
-# through placement with its gates, equivalence of the placed netlist, the
-# early sign-off of the placed DEF, the floorplan check with its bad case, and
-# the abstract check on its bad cases.
+# the design and bench checks of the patched release 1.1, 1.2 and 1.3
+# designs with the bench's two bad flag designs, the flow through placement
+# with its gates, equivalence of the placed netlist, the early sign-off of the
+# placed DEF, the floorplan check with its bad case, and the abstract check on
+# its bad cases.
 ci:
 	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) eco1-ci eco2-ci flag-rule-case
+	$(MAKE) eco1-ci eco2-ci flag-rule-case clip-rule-case eco3-ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -965,7 +966,7 @@ signoff-eco2: $(ECO2_DIR)/final.gds eco2-views $(ECO2_SRC)/patched
 # The 1.1 and 1.2 patches stay as released. The patches in eco/eco3/ are
 # applied to a copy of the 1.2 sources, which is synthesized as the reference
 # of the equivalence proof.
-.PHONY: eco3-src eco3-synth eco3-ci
+.PHONY: eco3-src eco3-synth eco3-ci clip-rule-case
 
 ECO3_SRC     := $(ECO3_DIR)/src
 ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
@@ -997,6 +998,42 @@ $(ECO3_NETLIST): $(STAMPS)/eco3_synth.sum
 
 eco3-ci: $(ECO3_SRC)/patched
 	$(SIGNOFF) run signoff/zconv_eco3.toml --only design,bench --out build/ci/eco3
+
+# The bench must fail on a CLIP set by the output codes 0x7FFF and 0x8000,
+# the rule of releases 1.1 and 1.2, in a design that reads ID 0x5A43_0003.
+# The case runs the rounding parts of each carrier set alone, whose beats at
+# exactly full scale must leave CLIP at 0.
+CLIP_CASE_DIR  := $(ECO3_DIR)/cases/clip_rule
+CLIP_CASE_RUNS := clip_round_a clip_round_b clip_round_ab
+
+define CLIP_CASE_DESIGN
+import json, sys
+
+design = json.load(open(sys.argv[1]))
+text = json.dumps(design, indent=2).replace(sys.argv[2] + "/", sys.argv[3] + "/")
+design = json.loads(text)
+design["bench"]["plusargs"] = ["+test=%s +seed=1" % test for test in sys.argv[4:]]
+print(json.dumps(design, indent=2))
+endef
+export CLIP_CASE_DESIGN
+
+clip-rule-case: $(ECO3_SRC)/patched
+	@rm -rf $(CLIP_CASE_DIR)
+	@mkdir -p $(CLIP_CASE_DIR)/src
+	@cp -r $(addprefix $(ECO3_SRC)/,rtl tb model) $(CLIP_CASE_DIR)/src/
+	@patch -p1 -s -N -d $(CLIP_CASE_DIR)/src < tests/cases/clip_code_compare.patch
+	@python3 -c "$$CLIP_CASE_DESIGN" $(ECO3_DESIGN) $(ECO3_SRC) $(CLIP_CASE_DIR)/src \
+		$(CLIP_CASE_RUNS) > $(CLIP_CASE_DIR)/design.json
+	@sed 's#^design *=.*#design  = "$(CLIP_CASE_DIR)/design.json"#' signoff/zconv_eco3.toml \
+		> $(CLIP_CASE_DIR)/clip_code_compare.toml
+	@if $(SIGNOFF) run $(CLIP_CASE_DIR)/clip_code_compare.toml --only design,bench --out $(CLIP_CASE_DIR)/ci \
+		> $(CLIP_CASE_DIR)/signoff.log 2>&1; then echo "the bench passed a CLIP set by the output codes"; exit 1; fi
+	@for test in $(CLIP_CASE_RUNS); do \
+		grep -q "shows CLIP = 1, expected 0 .*; beats at exactly" $(CLIP_CASE_DIR)/ci/bench/run.test=$$test,seed=1.log \
+			|| { tail -20 $(CLIP_CASE_DIR)/signoff.log; echo "$$test: no CLIP failure at exactly full scale"; exit 1; }; \
+	done
+	@grep -h "BENCH FAIL" $(CLIP_CASE_DIR)/ci/bench/run.*.log
+	@grep "FAIL\|fail run" $(CLIP_CASE_DIR)/signoff.log
 
 # ------------------------------------------------------------------------------
 # Release 1.3: the change in the metal layers of the 1.2 layout

@@ -144,7 +144,7 @@ them have no effect.
 =======  ==========  ====  ============  ==========================================================
 Address  Name        Type  Reset value   Fields
 =======  ==========  ====  ============  ==========================================================
-0x00     ``ID``      RO    0x5A43_0002   block identifier
+0x00     ``ID``      RO    0x5A43_0003   block identifier
 0x04     ``CTRL``    RW    0x0000_0003   bit 0 ``EN_A``, bit 1 ``EN_B``: carrier enabled in the output
 0x08     ``NCO_A``   RW    0x0000_0000   carrier A frequency word, 2^32 is 245.76 MHz
 0x0C     ``NCO_B``   RW    0x0000_0000   carrier B frequency word
@@ -169,7 +169,7 @@ Bits     Field             Meaning
 0        ``RUN``           the datapath has left reset and the clear is over
 1        ``SET_A``         active tap set of carrier A
 2        ``SET_B``         active tap set of carrier B
-3        ``CLIP``          an output beat held the code 0x7FFF or 0x8000 in a word
+3        ``CLIP``          the output narrowing of a beat saturated in a word
 4        ``MISS``          an input beat missed its slot
 15:8     ``UPDATES``       number of frame boundaries at which a setting in use changed, modulo 256
 31:16    ``UPDATE_FRAME``  frame from which the latest change is in use, modulo 2^16
@@ -181,11 +181,16 @@ not counted. A core reset clears ``UPDATES`` and ``UPDATE_FRAME``, and the
 settings resent after it are in use from frame 0 and are not counted.
 
 ``CLIP`` and ``MISS`` are sticky flags kept in the core. ``CLIP`` is set by
-every beat loaded into the output register that holds the largest or
-smallest 16-bit code (0x7FFF or 0x8000) in the I or Q word of either receive
-antenna. ``MISS`` is set by every input slot that the datapath needs while
-``sin_ready`` is high and ``sin_valid`` is low, which is the input cause of a
-hold. Such a slot counts also in a cycle that the output holds anyway, with
+every beat loaded into the output register in which the output narrowing
+(specification, section 5.7) saturated in the I or Q word of either receive
+antenna, that is, where the rounded sum of the carriers was above 32767 or
+below -32768. A word that rounds to exactly 32767 or -32768 leaves the flag
+alone, although it shows the same code (0x7FFF or 0x8000) as a saturated
+one. The narrowings before the carrier sum (mix, decimation, lanes and
+interpolation) do not count, even where they saturate. ``MISS`` is set by
+every input slot that the datapath needs while ``sin_ready`` is high and
+``sin_valid`` is low, which is the input cause of a hold. Such a slot
+counts also in a cycle that the output holds anyway, with
 ``sout_ready`` low. ``sin_ready`` is low during a reset, the memory clear and the
 settings, so those cycles are never counted. A source that has beat 0
 waiting when ``sin_ready`` rises and keeps ``sin_valid`` high leaves ``MISS``
@@ -203,8 +208,12 @@ within 80 ``cfg_clk`` cycles, so a read right after the acknowledge of a
 clear can still return the flag set. A register-file reset alone leaves the
 flags in the core, and ``STATUS`` shows them again after its first refresh.
 
-Release 1.0 reads ``ID`` as 0x5A43_0001, has neither flag, returns 0 in bits
-4:3 of ``STATUS`` and ignores writes to it.
+Releases 1.1 and 1.2 read ``ID`` as 0x5A43_0002. In them ``CLIP`` is set by
+every beat loaded into the output register that holds the code 0x7FFF or
+0x8000 in a word, so a word that rounds to exactly full scale sets it as
+well. Its other rules are those of release 1.3 given above. Release 1.0
+reads ``ID`` as 0x5A43_0001, has neither flag, returns 0 in bits 4:3 of
+``STATUS`` and ignores writes to it.
 
 4 Resets
 ========

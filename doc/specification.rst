@@ -346,15 +346,33 @@ A stored entry holds the coefficient I in bits 11 to 0, Q in bits 23 to 12,
 the delay offset in bits 26 to 24 and the word count in bits 34 to 27.
 
 From release 1.1 the core keeps two sticky flags, which ``STATUS`` reports
-as ``CLIP`` and ``MISS`` (interface, section 3). ``CLIP`` is set in the cycle
-after the output register loads a beat with a word at 0x7FFF or 0x8000.
-``MISS`` is set in the cycle after the hold decision sees a slot with the
-input register empty, ``sin_ready`` high and ``sin_valid`` low. A write of
-``STATUS`` crosses to the core as a transfer of index 5 to 7, whose bit 0
-clears ``CLIP`` and bit 1 ``MISS``. The index is taken in the cycle after
-the core captures the transfer, in which a new event wins over the clear. The
-status crossing carries both flags in bits 28:27 of its word. Release 1.0
-has neither flag.
+as ``CLIP`` and ``MISS`` (interface, section 3). From release 1.3 ``CLIP``
+is set in the cycle after the output register loads a beat whose output
+narrowing (section 5.7) saturated in a word, and the synthesis registers the
+four saturation bits with the beat. In releases 1.1 and 1.2 a word at 0x7FFF
+or 0x8000 set it. ``MISS`` is set in the cycle after the hold decision sees
+a slot with the input register empty, ``sin_ready`` high and ``sin_valid``
+low. A write of ``STATUS`` crosses to the core as a transfer of index 5 to
+7, whose bit 0 clears ``CLIP`` and bit 1 ``MISS``. The index is taken in the
+cycle after the core captures the transfer, in which a new event wins over
+the clear. The status crossing carries both flags in bits 28:27 of its word.
+Release 1.0 has neither flag.
+
+The testbench run ``flag_events`` checks the rule of release 1.3 at the ends
+of the range, once with carrier A alone, once with carrier B alone and once
+with both summed. The NCO words run at 2^27 and are then set to 0, which
+leaves the mix at phase 0 and the remix at 17 x 2^27 (cosine -32137, sine
+-6393). Each carrier has one tap from the transmit antenna of the same
+index, 2009 - 400j, and one of 128 from the other antenna. Summed, each
+carrier has 1005 - 200j and only carrier A the tap of 128. The first antenna
+carries 0x8000 or 0x7FFF in the I or Q word, a history sample of -2048 or
+2047. The word of the other antenna, a multiple of 16, moves the receive
+sample in steps of one (with carrier A alone in rx0 I, 7 steps give 32767
+and 6 give 32768). In each of the four words the bench holds beats that
+round to exactly 32767, clears ``CLIP`` and reads it as 0 after a refresh,
+then moves one step to 32768 and reads it as 1, and does the same with
+-32768 and -32769. The model gives the rounded words of every beat, from
+which the bench predicts the flag and checks that no other word saturates.
 
 7 Clocks, resets and modes
 ==========================

@@ -11,6 +11,18 @@ synth = "build/eco3/synth/zconv.v"
 def   = "build/eco3/final.def"
 gds   = "build/eco3/final.gds"
 
+# The mutant draw misses the saturation flags of 1.3, so two faults in them
+# must fail the run that holds the rounding cases
+[[fault]]
+patch = "tests/cases/clip_exact_high.patch"
+build = "make eco3-src"
+fails = "bench:run/test=flag_events,seed=1"
+
+[[fault]]
+patch = "tests/cases/clip_word_lost.patch"
+build = "make eco3-src"
+fails = "bench:run/test=flag_events,seed=1"
+
 # ------------------------------------------------------------------------------
 # Frozen
 # ------------------------------------------------------------------------------
