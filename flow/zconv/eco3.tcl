@@ -188,10 +188,11 @@ foreach name [dict keys $eco3_cut] {
 set touched [touched_nets $original_places $original_pins]
 foreach name $touched { [$block findNet $name] setDoNotTouch 0 }
 
+# The database keeps a register's brackets escaped, as the DEF writes them.
 dict for {spare name} $eco3_spares {
     set inst [$block findInst $spare]
     $inst setDoNotTouch 1
-    if {$spare ne $name} { $inst rename $name }
+    if {$spare ne $name} { $inst rename [string map {[ \\[ ] \\]} $name] }
 }
 puts "eco3: [llength $used_spares] spare cells used, [llength $touched] nets touched"
 
@@ -224,7 +225,7 @@ save_stage eco
 set places [dict create]
 dict for {name place} [cell_places] {
     dict for {spare renamed} $eco3_spares {
-        if {$renamed eq $name} { set name $spare }
+        if {[string map {[ \\[ ] \\]} $renamed] eq $name} { set name $spare }
     }
     dict set places $name $place
 }
@@ -245,7 +246,7 @@ proc path_slack {pin side scene} {
 
 set new_pins {}
 dict for {spare name} $eco3_spares {
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
@@ -259,7 +260,7 @@ lappend new_pins {max_length8427/A} {u_synth.u_mix.imag_part[1]$_DFF_P_/SI} \
 set file [open $results_dir/reports/eco3_changes.rpt w]
 puts $file [format "%-20s %-6s %-24s %10s %10s" spare change cell x_um y_um]
 dict for {spare name} $eco3_spares {
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     lassign [lmap dbu [$inst getLocation] { microns $dbu }] x y
     puts $file [format "%-20s %-6s %-24s %10.3f %10.3f" $spare used [[$inst getMaster] getName] $x $y]
 }
