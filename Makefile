@@ -1088,7 +1088,7 @@ release-views:
 
 # The ECO's sign-off, then the own checks on the 1.3 layout, with the spare
 # check knowing the used spares, and the earlier releases' views
-signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched
+signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIST)
 	-$(SIGNOFF) run signoff/zconv_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO3_DIR)/signoff.status
 	$(MAKE) own-checks LAYOUT=$(ECO3_DIR) DESIGN_FILE=$(ECO3_DESIGN)
 	$(MAKE) spare-check spare-check-case spare-check-case-eco3 LAYOUT=$(ECO3_DIR) SPARE_USED=$(ECO3_SPARES)
