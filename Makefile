@@ -387,6 +387,43 @@ spare-check-case-eco3: $(SPARE_DEF)
 	@grep "^edit:\|^FAIL\|^SPARE" $(CHECK_DIR)/cases/spare_used_on_tie.log
 
 # ------------------------------------------------------------------------------
+# Rerouted released nets
+# ------------------------------------------------------------------------------
+.PHONY: reroute-report reroute-report-case
+
+# Layouts before and after a change, each a folder with final.def and
+# final.spef. PARASITICS=signoff extracts both DEFs as the sign-off does.
+BEFORE        ?= $(ECO_DIR)
+AFTER         ?= $(ECO2_DIR)
+PARASITICS    ?= layout
+REROUTE_MODES ?= func,shift
+REROUTE_DIR   ?= build/reroute/$(PARASITICS)
+
+# reroute_run BEFORE AFTER OUT LOG FLAGS
+reroute_run = python3 checks/reroute_report.py --before $(1) --after $(2) --out $(3) --parasitics $(PARASITICS) \
+	--modes $(REROUTE_MODES) --threads $(THREADS) --openroad $(OPENROAD) $(5) > $(4) 2>&1
+
+reroute-report:
+	@mkdir -p $(REROUTE_DIR)
+	@$(call reroute_run,$(BEFORE),$(AFTER),$(REROUTE_DIR),$(REROUTE_DIR)/report.txt,); \
+		status=$$?; cat $(REROUTE_DIR)/report.txt; exit $$status
+
+# The report must fail on a DEF whose nets are cut off, and on a layout
+# folder that does not exist.
+reroute-report-case:
+	@mkdir -p $(REROUTE_DIR)/cases
+	@if $(call reroute_run,$(BEFORE),$(AFTER),$(REROUTE_DIR)/cases,$(REROUTE_DIR)/cases/cut_nets.log,\
+		--after-def tests/cases/reroute_cut_nets.def); then echo "the reroute report read a cut DEF"; exit 1; fi
+	@grep -q "^FAIL  inputs .*reroute_cut_nets.def: no NETS section" $(REROUTE_DIR)/cases/cut_nets.log \
+		|| { tail -5 $(REROUTE_DIR)/cases/cut_nets.log; echo "no failure at the cut NETS section"; exit 1; }
+	@grep "^FAIL\|^REROUTE" $(REROUTE_DIR)/cases/cut_nets.log
+	@if $(call reroute_run,$(BEFORE),build/no_layout,$(REROUTE_DIR)/cases,$(REROUTE_DIR)/cases/no_layout.log,); \
+		then echo "the reroute report ran without a layout"; exit 1; fi
+	@grep -q "^FAIL  inputs .*no layout folder build/no_layout" $(REROUTE_DIR)/cases/no_layout.log \
+		|| { tail -5 $(REROUTE_DIR)/cases/no_layout.log; echo "no failure at the missing layout"; exit 1; }
+	@grep "^FAIL\|^REROUTE" $(REROUTE_DIR)/cases/no_layout.log
+
+# ------------------------------------------------------------------------------
 # Abstract outline check
 # ------------------------------------------------------------------------------
 .PHONY: lef-check lef-check-case lef-pin-case

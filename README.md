@@ -199,6 +199,7 @@ clean checkout of `1e0f5f9` with no HOME in 18 minutes, beside a sign-off run.
 | `make eco2-ci`, `make flag-rule-case` | design and bench checks of the 1.2 sources, and the bench on flags whose clears win, which must fail |
 | `make picture`, `make doc-picture`, `make doc-picture-eco1`, `make doc-picture-eco2` | layout pictures, and the reduced copies in `doc/` |
 | `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `spare-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, and `lef-check` also `lef-pin-case` |
+| `make reroute-report BEFORE=build/eco1 AFTER=build/eco2` | released nets that the later layout rerouted, with the slack through them at SS and FF; `reroute-report-case` must fail |
 | `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2) |
 | `make early` | sign-off of constraints and taps on the placed DEF |
 
