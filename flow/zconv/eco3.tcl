@@ -72,8 +72,9 @@ global_route -start_incremental
 #   word 1 (sum0_im)  pos _025918_      not neg _025919_
 #   word 2 (sum1_re)  pos _026858_      neg _026861_
 #   word 3 (sum1_im)  pos _025957_      neg _025958_
-# The flag registers join the scan chains in pairs, between sum0_re[14] and
-# sum0_re[15], and between common[3] and imag_part[1].
+# The flag registers join two chains of 706 flops in pairs, chain 22 between
+# sum0_re[14] and sum0_re[15], and chain 2 between imag_part[0] and
+# imag_part[29], so that the chains stay within two flops of each other.
 set edits {
     spare_c21_and2_0   A   _026819_
     spare_c21_and2_0   B   _026820_
@@ -86,7 +87,7 @@ set edits {
     spare_c21_flop_0   D   eco3_n_sat_d0
     spare_c21_flop_0   CLK clknet_leaf_151__017075_
     spare_c21_flop_0   SE  net5035
-    spare_c21_flop_0   SI  _000469_
+    spare_c21_flop_0   SI  _000534_
     spare_c21_flop_0   QN  eco3_n_sat_qn0
 
     spare_c22_nor2_0   A   _025918_
@@ -131,7 +132,7 @@ set edits {
     spare_c22_flop_1   SI  eco3_n_sat_qn1
     spare_c22_flop_1   QN  eco3_n_sat_qn3
 
-    {u_synth.u_mix.imag_part[1]$_DFF_P_}   SI  eco3_n_sat_qn2
+    {u_synth.u_mix.imag_part[29]$_DFF_P_}  SI  eco3_n_sat_qn2
     {u_synth.u_mix.sum0_re[15]$_DFFE_PP_}  SI  eco3_n_sat_qn3
 
     spare_c21_nand2_0  A   eco3_n_sat_qn0
@@ -254,7 +255,7 @@ dict for {spare name} $eco3_spares {
         }
     }
 }
-lappend new_pins {max_length8427/A} {u_synth.u_mix.imag_part[1]$_DFF_P_/SI} \
+lappend new_pins {max_length8427/A} {u_synth.u_mix.imag_part[29]$_DFF_P_/SI} \
     {u_synth.u_mix.sum0_re[15]$_DFFE_PP_/SI} {u_regs.reg_rdata_q[0]$_SDFFE_PP0P_/D}
 
 set file [open $results_dir/reports/eco3_changes.rpt w]
