@@ -417,8 +417,16 @@ def main():
     status("INFO", "timing", f"{len(tasks)} sessions, one layout, corner and mode each, "
                              f"{time.time() - started:.0f} s so far")
 
+    # A net left with its driver alone has no wire, so no parasitics.
     try:
-        caps = {label: spef_figures(spefs[label, "SS"], {row["net"] for row in rows}) for label in ("before", "after")}
+        caps = {}
+        for label in ("before", "after"):
+            nets = layouts[label].nets
+            wired = {row["net"] for row in rows if row["net"] in nets and len(nets[row["net"]][0]) > 1}
+            caps[label] = spef_figures(spefs[label, "SS"], wired)
+            for row in rows:
+                if row["net"] not in wired:
+                    caps[label][row["net"]] = [0.0, 0.0]
     except ReportError as error:
         status("FAIL", "parasitics", str(error))
         print("REROUTE REPORT FAIL: an input cannot be read")

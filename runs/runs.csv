@@ -20,3 +20,4 @@ r18-eco1-release,37baab4,release,21.0,0,9.3,0,0,12323,signoff --release on r17's
 r19-eco2-leaves,4c7c37e,sign-off,19.5,0,0.4,0,,,release 1.2 spares in the working tree with spare flops on clock leaves: clocks failed (82 ps of clock slew at a spare flop) and frozen logic counted 110 added registers; spare flop clocks tied after it
 r20-eco2-signoff,c15ab87,sign-off,19.6,0,9.3,0,0,12470.8,clean-checkout make signoff-eco2 with --record: 1375 spare cells added and none moved; SIGNOFF PASS with 29 checks including frozen and every own check and the spare check passing
 r21-eco2-release,c15ab87,release,19.6,0,9.3,0,0,12470.8,signoff --release on r20's layout: SIGNOFF PASS with 30 checks; make handoff of 1.2 built and read back every view
+r22-reroute-trace,1e5fa3a,analysis,19.6,0,9.3,,,,make reroute-report in the working tree on the 1.1 (r18) and 1.2 (r20) final layouts: 112 released nets rerouted beside 220 tie nets; tap_valid to link_coef[16] lost 2.91 ps (1.82 from the port budget register and 1.13 from net3749); margin 3.5 ps of setup at SS and 1.0 ps of hold at FF
