@@ -188,6 +188,18 @@ the runs, and are left as they are. None fails a check of the release.
    * - spare check
      - The distance to a cluster is measured along x and y to its centre, without the detours round the banks and the notch that a route takes
      - the greatest distance, 34.2 um, is well inside the 54 um reach
+   * - 1.1 full-scale compare
+     - After release 1.3 the compare gates of 1.1 and the gate that set ``CLIP`` still switch on every beat but drive nothing
+     - cutting them off their inputs would route 64 ``out_data`` nets again, some on M5 and M6, for a few microwatts
+   * - reroute margin
+     - The margin of 3.5 ps setup and 1.0 ps hold rests on the one spare stage of 1.2, whose new wires were short tie nets, and the reroute report prints the losses without failing on them
+     - the 1.3 stage holds every net it does not touch, and its tapped nets keep over 17 ps
+   * - hold-net report
+     - A session that loaded both modes and read the constraints again for each was seen to leave the function mode with ideal clocks, which is the sequence of ``checks/hold_net_report.tcl``; the report itself was not checked for it
+     - the sign-off's ``slack`` check times every mode with propagated clocks
+   * - frozen check, release 1.3
+     - The four spare flip-flops that take register names are excepted from the frozen placement check under their spare names
+     - the 1.3 stage compares every cell's master, place and orientation with 1.2, renamed ones by their spare names, and fails on any change
 
 
 6 Release 1.1 change
@@ -292,4 +304,60 @@ at release 1.1.
      - ``tests/cases/missing_pin.lef`` did not say that it is a built abstract with one pin removed
      - A comment under its banner names the commit, the target and the edit
      - ``make lef-pin-case``
+     - passes
+
+8 Release 1.3 change
+====================
+
+The metal-only change of release 1.3, its bench and the corrections that
+came with it found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - MC-1
+     - Routed as in release 1.2, a change lets the router move released wires to make way, as 1.2 rerouted released nets beside its new cells
+     - The 1.3 stage marks every net ``dont_touch`` and frees only the nets whose pins change, so those 44 nets alone are routed
+     - the stage's route report, which fails on any other net whose wires differ from 1.2 (``make eco3``), and the sign-off's ``frozen`` layers check
+     - passes
+   * - MC-2
+     - A flag flip-flop in cluster 24, 7 um from the nearest sink of its leaf, drew the leaf's new branch on M5. Held to M2 to M4, the leaf lost its M5 wire and was routed anew
+     - Words 0 and 2 take cluster 21, whose flip-flops lie within 1 um of a sink of ``clknet_leaf_151__017075_``, and the clock leaves keep their own range
+     - route report and ``frozen`` (V4 and M5 to M9 unchanged)
+     - passes
+   * - MC-3
+     - With M1 listed as kept, the frozen check found 37 new shapes on it: the pads of the change's V1 vias at the cells' pins
+     - M1 counts as a changed mask, and the route report counts a via's pads on both metals
+     - sign-off ``frozen``, which failed on the first configuration
+     - passes
+   * - MC-4
+     - The flip-flops renamed without escaped brackets left 14 nets without parasitics in the sign-off's extraction
+     - The stage escapes the brackets, as the database keeps every register name
+     - sign-off ``parasitics``, which failed on the first layout
+     - passes
+   * - MC-5
+     - The mutant draw of the sign-off puts no mutant on the saturation flags, so a wrong flag could pass the mutant check
+     - Two faults in the sign-off configuration: exact 32767 counted as saturated, and one word's flag lost
+     - sign-off ``faults``, both caught in ``flag_events``
+     - passes
+   * - MC-6
+     - The hand-off read-back of 1.2 passed 1,393 drivers without a load and listed none of them
+     - The read-back sorts such drivers into classes with a rule and a reason each (spare output, unused adder carry, zero memory bits, cells that a metal change cut) and fails on any other
+     - ``make handoff-readback-loadless-case``
+     - passes
+   * - MC-7
+     - The record of release 1.2 named a folder outside the repository to say where the lock check looked
+     - The record says what the lock check compared
+     - reading of the record
+     - passes
+   * - MC-8
+     - Both flag pairs went into chain 22, which grew to 710 flip-flops while the others keep 706 or 707
+     - The pair of words 0 and 2 joins chain 2 instead, so chains 2 and 22 have 708
+     - own check ``floorplan-check`` (scan chains), which failed in the first clean-checkout run (r24)
      - passes

@@ -20,7 +20,9 @@ Every figure below names the run of the runs record that produced it.
 Sections 2 to 7 give release 1.0, whose clean-checkout sign-off (run r14)
 gave SIGNOFF PASS with nothing pending. Release 1.1 is an ECO on that
 layout, and section 8 gives all that it changes for the chip. Release 1.2
-adds spare cells to the 1.1 layout, and section 9 gives them.
+adds spare cells to the 1.1 layout, and section 9 gives them. Release 1.3
+changes the rule of ``CLIP`` in the metal layers of the 1.2 layout, and
+section 10 gives the change.
 
 The hand-off folder ``build/zconv/handoff/`` is written by ``make handoff``
 and holds the files below.
@@ -67,37 +69,44 @@ its pins and its connections, not a list of instances. The unit of a cell
 is its instance name less the last level. A cell that synthesis named
 without a level takes the unit of the first named cells in its fan-out.
 The classes are given below with their counts in the read-back of the 1.1
-hand-off (r18 layout) and in that of the 1.2 hand-off (r21).
+hand-off (r18 layout), in that of the 1.2 hand-off (r21) and in that of the
+1.3 hand-off (r26).
 
-=============  ==========================================================  =====  =====
-Class          Rule and reason                                             1.1    1.2
-=============  ==========================================================  =====  =====
-spare          Output of an instance named ``spare_cNN_KIND_N`` that has   0      1,155
+=============  ==========================================================  =====  =====  =====
+Class          Rule and reason                                             1.1    1.2    1.3
+=============  ==========================================================  =====  =====  =====
+spare          Output of an instance named ``spare_cNN_KIND_N`` that has   0      1,155  1,139
                no net, while every input of the instance is driven by a
                tie cell ``spare_cNN_tie0_N`` or ``spare_cNN_tie1_N`` of
                the same cluster. The output stays open until a metal-only
-               fix takes the spare (section 9). These are ``Y`` of the
-               1,045 gates and ``QN`` of the 110 flip-flops.
-unused output  Output of a standard cell with two or more outputs,         148    148
+               fix takes the spare (section 9). In 1.2 these are ``Y`` of
+               the 1,045 gates and ``QN`` of the 110 flip-flops.
+cut            Output of a released cell that the change file of a         0      0      2
+               metal-only release (``flow/zconv/eco3_cut.tcl``) names,
+               because the change moved its only load. In 1.3 these are
+               the 1.1 gates that set ``CLIP`` and forced ``ID`` bit 0
+               (section 10.3).
+unused output  Output of a standard cell with two or more outputs,         148    148    148
                another of which drives a load. Synthesis used the cell
                for one output only. All are ``CON`` of ``FAx1`` (141 RVT,
                7 LVT) whose sum ``SN`` is used, 61 in the four MAC lanes,
                55 in ``u_synth`` (28 of them in ``u_mix``), 31 in
                ``u_chan`` and 1 in ``u_seq``.
-zero bits      Bit k of ``rd_out`` of ``fakeram_256x128`` or of            90     90
+zero bits      Bit k of ``rd_out`` of ``fakeram_256x128`` or of            90     90     90
                ``rdata_out`` of ``fakeregfile_64x64`` whose write bit k
                is driven by a ``TIELO`` cell. The RTL stores 120 of a
                bank word's 128 bits and 35 of a tap entry's 64, writes
                the others as 0 and never reads them. These are bits 127
                to 120 of each history bank and 63 to 35 of each tap
                store.
-Total                                                                      238    1,393
-=============  ==========================================================  =====  =====
+Total                                                                      238    1,393  1,379
+=============  ==========================================================  =====  =====  =====
 
 The 1.2 hand-off has the 238 drivers of 1.1, instance for instance, and
-adds the 1,155 spare outputs. Neither read-back found a driver of no class.
-A gate whose output drives nothing, and a cell named as a spare whose
-inputs no tie cell drives, fail the read-back
+adds the 1,155 spare outputs. The 1.3 hand-off has 16 spare outputs fewer,
+the spares that the change uses, and the two cut gates. No read-back found
+a driver of no class. A gate whose output drives nothing, and a cell named
+as a spare whose inputs no tie cell drives, fail the read-back
 (``make handoff-readback-loadless-case``).
 
 2 Outline
@@ -636,10 +645,83 @@ generator's margin on that input is 19.6 ps. The hand-off folder of release 1.2 
 ``build/eco2/handoff/``, written by ``make handoff LAYOUT=build/eco2
 HANDOFF_DIR=build/eco2/handoff`` with the report of its release run.
 
-10 Open at release
+10 Release 1.3
+==============
+
+10.1 Change at the ports and registers
+--------------------------------------
+
+Release 1.3 changes one rule and one constant, and no port. ``STATUS.CLIP``
+is set by a beat loaded into the output register whose output narrowing
+saturated in any of its four words, that is whose rounded value lay above
+32767 or below -32768. A beat that rounds to exactly 32767 or -32768 leaves
+it alone, and the narrowings upstream of the carrier sum do not count
+(interface, section 3). ``ID`` reads 0x5A43_0003. Every other rule of
+``CLIP`` is that of 1.2. The core gains four registers, one saturation flag
+for each word, which load with the beat and hold with it:
+
+=========================================  ==========================  ===========
+Register                                   Clock                       Scan chain
+=========================================  ==========================  ===========
+``u_synth.u_mix.out_sat[0]``, ``[2]``      ``clknet_leaf_151__017075_``  2
+``u_synth.u_mix.out_sat[1]``, ``[3]``      ``clknet_leaf_155__017075_``  22
+=========================================  ==========================  ===========
+
+Both leaves belong to the gated clock of ``u_synth``, which also clocks
+``out_data``. Chains 2 and 22 grow from 706 to 708 flip-flops, so a scan
+load takes 708 shifts, one more than in 1.2. The other chains are unchanged.
+
+10.2 Spares used and left
+-------------------------
+
+The change is made from spare cells of clusters 19, 21 and 22, which lie
+in the east half of the lower leg (x 198 to 283 um, y 33 to 42 um). The
+table gives the spares used and left by kind (``make spare-check``, run r25).
+
+=========  ====  =====
+Kind       Used  Left
+=========  ====  =====
+``and2``   2     163
+``or2``    1     164
+``nand2``  2     108
+``nor2``   3     107
+``inv``    0     165
+``aoi22``  2     53
+``oai22``  2     53
+``ao22``   0     55
+``xor2``   0     55
+``buf2``   0     55
+``buf4``   0     55
+``flop``   4     106
+Total      16    1,139
+=========  ====  =====
+
+Used flip-flops take the names of their registers, and used gates keep
+their spare names. Every cell of the L lies within 34.2 um of a cluster
+that keeps each kind.
+
+10.3 Masks
+----------
+
+The change is made in the metal layers alone. The base layers, every cell
+place and the fill are those of 1.2, and so are the ports, the pins, their
+order and the outline, which the sign-off's frozen check confirms against
+the 1.2 DEF (run r25). The change remakes seven masks: M1 (the pads of the
+new V1 vias), V1, M2, V2, M3, V3 and M4. V4, M5 to M9 and the vias between
+them keep every shape, so the power grid and the chip's bump sites stay as
+in section 7. The abstract is that of 1.0 to 1.2 byte for byte.
+
+No cell can be removed in the metal layers, so the cells of 1.1 that
+decided ``CLIP`` from the output codes stay. The full-scale compare still
+switches with ``out_data``, and the gate that set the flag from it
+(``eco1_clip_event``) and the gate that forced ``ID`` bit 0 low
+(``eco1_read0_d``) now drive nothing. The hand-off read-back reports these
+two outputs as cut by the change (section 1).
+
+11 Open at release
 ==================
 
-Nothing stands in the sign-off's pending list at release 1.2. The items
+Nothing stands in the sign-off's pending list at release 1.3. The items
 below are known and left as they are (design review, section 5).
 
 =========================  ====================================================
@@ -652,5 +734,8 @@ Hold margin                +9.3 ps at FF inside the block (section 4.3)
 Overlap layer              the chip's technology LEF must define ``OVERLAP``
                            (section 2)
 Spare flip-flops           clock tied high, so a change that takes one must
-                           clock it and time its leaf again (section 9.2)
+                           clock it and time its leaf again (section 9.2), as
+                           release 1.3 did for four (section 10.1)
+Dead compare               the 1.1 full-scale compare switches on every beat
+                           and drives nothing after release 1.3 (section 10.3)
 =========================  ====================================================

@@ -728,3 +728,214 @@ high. The spares do not switch, so the sign-off's power on the workload
 (TT) rose from 102.693 to 102.699 mW (runs r18 and r20). The supply
 sources and the grid are those of 1.1, and the static drop stays at 1.81%
 on VDD and 1.59% on VSS, against 2% (run r20).
+
+14 Saturation flag in the metal layers
+======================================
+
+Release 1.3 sets ``STATUS.CLIP`` on a beat whose output narrowing saturated
+(interface, section on ``STATUS``), and reads ``ID`` as 0x5A43_0003. The
+change is made in the metal layers of the 1.2 layout alone. Spare cells of
+section 13 are wired to released nets, no cell is added, removed, moved or
+resized, the fill stays, and M1 and M5 to M9 keep every wire and via.
+
+14.1 Released decisions
+-----------------------
+
+The output narrowing of ``u_synth.u_mix`` rounds each 34-bit carrier sum and
+clamps it to 16 bits. Its netlist already decides, for each word, whether
+the rounded value lies above 32767 (``pos``) or below -32768 (``neg``), since
+the output register's input gates select the clamped codes with these
+decisions. Bit 0 of word 0, for example, is loaded through
+``AO332x1 _118213_`` as (present and ``pos``) or (present and not ``neg``
+and the rounded bit) or (not present and the register's own value), with
+present on ``net3470`` and its complement on ``net2430``. The nets were found
+by simulating the cone of each word's 16 register inputs on 4,096 sums drawn
+around the clamp points, each net compared with ``pos``, ``neg`` and their
+complements, and the sign-off's equivalence proof of the 1.3 layout against
+the 1.3 synthesis confirms them. The table below lists the nets that the
+change taps.
+
+======  ===========  ====================================  ====================================
+Word    Sum          Above 32767                           Below -32768
+======  ===========  ====================================  ====================================
+0       ``sum0_re``  ``_026819_`` (not pos, ``INVx1``)       ``_026820_`` (not neg, ``AO21x2``)
+1       ``sum0_im``  ``_025918_`` (pos, ``OA21x2``)          ``_025919_`` (not neg, ``AO32x2``)
+2       ``sum1_re``  ``_026858_`` (pos, ``OA21x2``)          ``_026861_`` (neg, ``INVx1``)
+3       ``sum1_im``  ``_025957_`` (pos, ``INVx1``)           ``_025958_`` (neg, ``OA33x2``)
+======  ===========  ====================================  ====================================
+
+14.2 Flag registers
+-------------------
+
+Each word's decision is registered in a spare flip-flop, which the change
+renames ``u_synth.u_mix.out_sat[w]``, the name that the 1.3 synthesis gives
+the register. The register loads the decision with the beat, when present
+is high, and holds it otherwise, as ``out_data`` does. ``SDFHx1`` has no
+enable and gives only ``QN``, so an and-or gate forms the hold from present,
+its complement and ``QN``, and a two-input gate forms the inverted decision
+(clear, not pos and not neg). Words 0 and 2 take cluster 21, words 1 and 3
+cluster 22, and both clusters lie within 26 um of the nets they tap.
+
+====  ============================  =====================================  =========================================
+Word  Flip-flop                     Decision gate                          Hold gate
+====  ============================  =====================================  =========================================
+0     ``spare_c21_flop_0``          ``spare_c21_and2_0`` (not pos, not     ``spare_c21_aoi22_0``: not (present and
+                                    neg)                                   clear, or not present and ``QN``)
+1     ``spare_c22_flop_0``          ``spare_c22_nor2_0`` (pos, not         ``spare_c22_aoi22_0``: not (present and
+                                    present), so present and not pos       not pos and not neg, or not present and
+                                                                           ``QN``)
+2     ``spare_c21_flop_1``          ``spare_c21_nor2_0`` (pos, neg)        ``spare_c21_oai22_0``: not ((not present
+                                                                           or clear) and (present or ``QN``))
+3     ``spare_c22_flop_1``          ``spare_c22_nor2_1`` (pos, neg)        ``spare_c22_oai22_0``, as word 2
+====  ============================  =====================================  =========================================
+
+The flip-flops take their clock from leaves of the gated clock of
+``u_synth``, the clock of ``out_data``, because the flag must stop with the
+beat when the hold gates that clock, and because the equivalence proof
+pairs each register with its clock. Words 1 and 3 join
+``clknet_leaf_155__017075_``, which clocks 29 ``out_data`` bits, and words 0
+and 2 join ``clknet_leaf_151__017075_``. Each flip-flop lies within 1 um of
+a sink of its leaf, so the leaf's new branch stays on M2 and M3. A flip-flop
+in cluster 24, 7 um from the nearest sink, drew a branch on M5 in a trial
+stage and was given up.
+
+``SI`` and ``SE`` are rewired in metal so that the flip-flops join the scan
+chains in pairs, each pair in a chain of 706 flip-flops: words 1 and 3 in
+chain 22 between ``sum0_re[14]`` and ``sum0_re[15]``, words 0 and 2 in chain
+2 between ``imag_part[0]`` and ``imag_part[29]``. Both chains grow to 708,
+the others keep 706 or 707, and a shift takes 708 cycles instead of 707. The
+pairs first went into chain 22 alone, which grew to 710 and broke the
+floorplan check's rule that the core chains differ by two flip-flops at
+most (run r24). ``SE`` comes from the scan enable net of the next
+flip-flop on the chain.
+
+14.3 CLIP
+---------
+
+A NAND2 in each cluster combines its two flags (inverted outputs, so the
+NAND2 gives flag or flag), ``spare_c21_or2_0`` combines both, and
+``spare_c19_and2_0``, 62 um west, ands the result with the released load
+condition (``eco1_n_clip_load``). Its output takes the input of the
+length buffer ``max_length8427``, which drives the flag's set term in
+``u_regs``. The released gate that drove that buffer, ``eco1_clip_event``,
+then drives nothing, and the 1.1 full-scale compare behind it (the word
+compares ``eco1_clipN_full`` and their OR) drives only that gate. These
+cells are left as they are. Putting their inputs back on ties would cut
+branches of 64 ``out_data`` nets and route them again, some on M5 and M6,
+for a gain in switching power of a few microwatts on the workload
+(section 14.6).
+
+14.4 ID
+-------
+
+The 1.1 change forced bit 0 of the read data to 0 for ``ID`` through
+``eco1_read0_d``. The change moves the read data register's ``D`` back to
+``_067306_``, the 1.0 read data net, in which ``ID`` bit 0 is 1, so ``ID``
+reads 0x5A43_0003. ``eco1_read0_d`` then drives nothing.
+
+14.5 Routing and masks
+----------------------
+
+The stage starts from the 1.2 final database and marks every net
+``dont_touch``, so that the router can route the changed nets only and may
+not move a released wire to make way for them. The nets whose pins change
+are freed and routed again: the 16 new nets, the 20 released nets that the
+change taps or cuts (decisions, present and its complement, the two clock
+leaves, two scan enables, two scan links, the load condition, the old CLIP
+set and both ID bit 0 nets) and 8 tie nets of the three clusters, 44
+in all. The change's signal nets are held to M2 to M4. A clock leaf keeps
+its own range, because a net held below wire that it already has is routed
+anew, and its new branch stays on M2 and M3 since each flip-flop lies beside
+a sink.
+
+The route report (``build/eco3/reports/eco3_routes.rpt``) compares every
+net's wires and vias with 1.2 and fails the stage if a net that the change
+did not touch differs. In the 1.3 layout exactly the 44 nets differ (run
+r25). The
+change draws and removes shapes on these layers, so these masks are made
+again:
+
+=====  =======  =====  ===================================================
+Layer  Removed  Added  Shapes
+=====  =======  =====  ===================================================
+M1     57       70     pads of V1 vias at the cells' pins
+V1     57       70     vias from the pins to M2
+M2     226      324    wires, and pads of V1 and V2 vias
+V2     74       126    vias
+M3     158      362    wires and via pads
+V3     15       98     vias
+M4     24       151    wires, and pads of V3 vias
+=====  =======  =====  ===================================================
+
+V4, M5 to M9 and the vias between them keep every shape, which the
+sign-off's frozen check confirms against the 1.2 DEF along with the base
+layers, the cell places, the ports, the pins and the outline.
+
+14.6 Timing
+-----------
+
+The stage times every new path with its own extraction, in both modes at SS
+and FF with the locked uncertainties. The table below gives the worst slack
+through the new pins of each path (``build/eco3/reports/eco3_changes.rpt``
+of the 1.3 stage, run r25). Shift mode gives the same hold figures.
+
+==========================================  =========  ========
+Path                                        Setup, SS  Hold, FF
+==========================================  =========  ========
+decision to the flag of word 0              146.7 ps   31.0 ps
+decision to the flag of word 1              232.7 ps   29.8 ps
+decision to the flag of word 2              117.0 ps   28.5 ps
+decision to the flag of word 3              150.3 ps   28.5 ps
+flags to the ``CLIP`` set                   315.1 ps   137.4 ps
+scan into the flags, worst of four          681.8 ps   17.0 ps
+scan out of the flag pairs, worst of two    671.1 ps   19.6 ps
+``ID`` bit 0 read data (``cfg_clk``)        4722.4 ps  22.0 ps
+==========================================  =========  ========
+
+The decisions are late, since they follow the rounding adder, but the flag
+path adds only a two-input gate and the hold gate to a decision that the
+output register already waits for, so the slack of 117 ps leaves room, and
+no decision needed a register earlier than the flag itself. The block's
+worst setup and hold in the stage's timing are those of 1.2 (+9.1 ps and
++10.1 ps in the flow's extraction). The reroute report of 1.2 against 1.3
+(section 14.8) gives the slack of every path through a released net that
+the change rerouted.
+
+14.7 Spares left
+----------------
+
+The change uses 16 of the 1,155 spares: four flip-flops, three NOR2, two
+each of AND2, AOI22, OAI22 and NAND2, and one OR2. Clusters 21, 22 and 19
+keep 13, 14 and 20 of their 21 spares, and the other 52 clusters keep all
+of them. The 1,139 spares left are 163 AND2, 164 OR2, 108 NAND2, 107 NOR2,
+165 inverters, 53 AOI22, 53 OAI22, 55 AO22, 55 XOR2, 55 BUFx2, 55 BUFx4 and
+106 flip-flops. Clusters 21 and 22 have spent their AOI22, OAI22 and
+flip-flops and cluster 22 its NOR2, so these kinds remain in 53 or 54
+clusters. Every cell of the L still lies within 34.2 um of a cluster that
+keeps each kind, against the reach of 54 um (``make spare-check``, run r25).
+
+14.8 Margin on rerouted nets
+----------------------------
+
+Release 1.2 lost 1.4 ps of setup at SS. The spare stage rerouted 112
+released nets beside the new tie nets, and the worst path, from
+``tap_valid`` to ``u_seq.link_coef[16]``, lost 2.91 ps in the sign-off's
+extraction: 1.13 ps on ``net3749``, whose M2 track a tie net took, and
+1.82 ps because the reference register of the ``clk`` port budgets changed
+(run r22). Over every path through a rerouted net, in both modes and both
+extractions, the largest loss was 3.34 ps of setup at SS and 0.86 ps of
+hold at FF. A change may therefore route a released net only where every
+path through it keeps 3.5 ps of setup at SS and 1.0 ps of hold at FF.
+
+The 1.3 stage holds every net that its change does not tap or cut, so the
+router moves no released wire to make way, and it taps only nets whose
+paths keep far more than that margin. The reroute report of 1.2 against
+1.3 (``make reroute-report BEFORE=build/eco2 AFTER=build/eco3``, on the
+layout of run r25) finds the 20 released nets that the change taps or cuts
+and the 8 tie nets, and no other. The decision nets now reach clusters 21
+and 22, up to 28 um further, and their paths lost up to 47.1 ps of setup,
+while the read data of ``ID`` bit 0, which no longer passes the forcing
+gate, lost 9.5 ps of hold. After the change the paths through these nets
+keep at least 64.3 ps of setup at SS and 17.0 ps of hold at FF. Endpoints
+that no rerouted net reaches moved by 1.0 ps of setup and 0.2 ps of hold
+at most, through coupling to the new wires.

@@ -174,12 +174,13 @@ with `SIGNOFF_REPORT=build/signoff_release/report.json`.
 
 The test command is `make ci`. It runs the sign-off command's design, bench,
 coverage and mutant checks on the RTL, its design and bench checks on the
-patched release 1.1 and 1.2 designs, the bench on a copy whose flag clears
-win (which must fail), the flow from synthesis through placement with its
-gates, equivalence of the placed netlist with the RTL, the early sign-off
-of the placed layout, the floorplan check with its bad case, and the
-abstract check on its two bad cases. `.ci/run` calls it, and it passed on a
-clean checkout of `1e0f5f9` with no HOME in 18 minutes, beside a sign-off run.
+patched release 1.1, 1.2 and 1.3 designs, the bench on a copy whose flag
+clears win and on a copy that sets `CLIP` by the 1.2 code compare (both
+must fail), the flow from synthesis through placement with its gates,
+equivalence of the placed netlist with the RTL, the early sign-off of the
+placed layout, the floorplan check with its bad case, and the abstract
+check on its two bad cases. `.ci/run` calls it, and it passed on a clean
+checkout of `9fce779` with no HOME in 26 minutes, beside a sign-off run.
 
 | Command | Result |
 |---|---|
@@ -197,10 +198,15 @@ clean checkout of `1e0f5f9` with no HOME in 18 minutes, beside a sign-off run.
 | `make signoff-eco2 THREADS=8` | the full sign-off of release 1.2 from a clean checkout, then the own checks and the spare check on its layout |
 | `make handoff LAYOUT=build/eco2 ...` | the hand-off of release 1.2 (section Release 1.2) |
 | `make eco2-ci`, `make flag-rule-case` | design and bench checks of the 1.2 sources, and the bench on flags whose clears win, which must fail |
-| `make picture`, `make doc-picture`, `make doc-picture-eco1`, `make doc-picture-eco2` | layout pictures, and the reduced copies in `doc/` |
+| `make eco3` | release 1.3: the change in the metal layers of the 1.2 final database, its route report against 1.2 and the final stage, in `build/eco3/` |
+| `make signoff-eco3 THREADS=8` | the full sign-off of release 1.3 from a clean checkout, then the own checks, the spare check with the used spares and the earlier releases' views |
+| `make handoff LAYOUT=build/eco3 ...` | the hand-off of release 1.3 (section Release 1.3) |
+| `make eco3-ci`, `make clip-rule-case` | design and bench checks of the 1.3 sources, and the bench on a copy with the 1.2 code compare, which must fail |
+| `make spare-check-case-eco3 SPARE_USED=flow/zconv/eco3_spares.tcl`, `make release-views` | the spare check's bad case of a used spare on its tie; the views of 1.0 to 1.2 against their hand-off sums |
+| `make picture`, `make doc-picture`, `make doc-picture-eco1`, `make doc-picture-eco2`, `make doc-picture-eco3` | layout pictures, and the reduced copies in `doc/` |
 | `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `spare-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, and `lef-check` also `lef-pin-case` |
 | `make reroute-report BEFORE=build/eco1 AFTER=build/eco2` | released nets that the later layout rerouted, with the slack through them at SS and FF; `reroute-report-case` must fail |
-| `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2) |
+| `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2, `build/eco3`, `eco/zconv_eco3.json` for 1.3) |
 | `make early` | sign-off of constraints and taps on the placed DEF |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
@@ -215,11 +221,12 @@ be a link to a cache folder.
 | `doc/` | specification, interface, design review, pictures |
 | `rtl/` | RTL, one module per file, and the macros' simulation models |
 | `model/`, `tb/` | reference model and self-checking testbench |
-| `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, and each patched design's design file |
+| `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, the release 1.3 RTL, model and bench patches in `eco/eco3/`, and each patched design's design file |
 | `constraints/` | SDC by mode |
 | `flow/` | Tcl flow by stage |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and tool notes |
-| `tests/cases/` | bad inputs of the own checks |
+| `tests/cases/` | bad inputs of the own checks, and the bench's bad designs and faults |
+| `tests/fixtures/` | the hand-off sums of the earlier releases' views |
