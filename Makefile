@@ -1119,8 +1119,9 @@ doc-picture-eco3: $(ECO3_DIR)/final.png $(FLOW_LIB)/mark_cells.py
 		--area $(DIE_AREA) --width 720 --change used --wires $(ECO3_DIR)/reports/eco3_wires.txt
 
 # The views that the earlier releases handed off, byte for byte, as their
-# release runs recorded them
-release-views:
+# release runs recorded them. The 1.2 GDS and Liberty views are built here,
+# since the 1.3 stage needs only the 1.2 database.
+release-views: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views
 	@grep -v '^#' tests/fixtures/release_views.sha256 | sha256sum -c
 
 # The ECO's sign-off, then the own checks on the 1.3 layout, with the spare

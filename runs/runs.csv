@@ -21,3 +21,5 @@ r19-eco2-leaves,4c7c37e,sign-off,19.5,0,0.4,0,,,release 1.2 spares in the workin
 r20-eco2-signoff,c15ab87,sign-off,19.6,0,9.3,0,0,12470.8,clean-checkout make signoff-eco2 with --record: 1375 spare cells added and none moved; SIGNOFF PASS with 29 checks including frozen and every own check and the spare check passing
 r21-eco2-release,c15ab87,release,19.6,0,9.3,0,0,12470.8,signoff --release on r20's layout: SIGNOFF PASS with 30 checks; make handoff of 1.2 built and read back every view
 r22-reroute-trace,1e5fa3a,analysis,19.6,0,9.3,,,,make reroute-report in the working tree on the 1.1 (r18) and 1.2 (r20) final layouts: 112 released nets rerouted beside 220 tie nets; tap_valid to link_coef[16] lost 2.91 ps (1.82 from the port budget register and 1.13 from net3749); margin 3.5 ps of setup at SS and 1.0 ps of hold at FF
+r23-eco3-trials,7d9f95d,sign-off parts,19.8,0,9.3,0,,12471,release 1.3 metal change in the working tree: clock leaf branches on M5 moved words 0 and 2 to cluster 21; frozen failed on V1 via pads on M1 and parasitics on 14 nets of the unescaped register names; equivalence and RTL proof passed
+r24-eco3-signoff,bcd4fe7,sign-off,19.7,0,9.3,0,0,12471,clean-checkout make signoff-eco3 with --record: SIGNOFF PASS with 30 checks but the floorplan check failed with both flag pairs in chain 22 (706 to 710 flops); recorded figures not kept
