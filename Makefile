@@ -1079,7 +1079,7 @@ clip-rule-case: $(ECO3_SRC)/patched
 # cuts are routed again. The route report compares every net's wiring with
 # 1.2, fails on a rerouted net that the change did not touch, and names the
 # layers that changed.
-.PHONY: eco3 eco3-views signoff-eco3 doc-picture-eco3 release-views
+.PHONY: eco3 eco3-views signoff-eco3 doc-picture-eco3 release-views release-views-case
 
 ECO3_SPARES := $(FLOW_DIR)/eco3_spares.tcl
 ECO3_HOOKS  := tools/eco3_hooks.tcl
@@ -1122,7 +1122,15 @@ doc-picture-eco3: $(ECO3_DIR)/final.png $(FLOW_LIB)/mark_cells.py
 # release runs recorded them. The 1.2 GDS and Liberty views are built here,
 # since the 1.3 stage needs only the 1.2 database.
 release-views: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views
-	@grep -v '^#' tests/fixtures/release_views.sha256 | sha256sum -c
+	@python3 checks/release_views.py tests/fixtures/release_views.sha256
+
+# The check must fail on a sum that differs in one digit.
+release-views-case: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views
+	@if python3 checks/release_views.py tests/cases/release_views_wrong_sum.sha256 > build/release_views_case.log; \
+		then echo "the release views check passed a wrong sum"; exit 1; fi
+	@grep -q "^build/eco2/final.spef: FAILED" build/release_views_case.log \
+		|| { cat build/release_views_case.log; echo "no failure at the 1.2 SPEF"; exit 1; }
+	@grep "FAILED\|^RELEASE" build/release_views_case.log
 
 # The ECO's sign-off, then the own checks on the 1.3 layout, with the spare
 # check knowing the used spares, and the earlier releases' views
@@ -1130,7 +1138,7 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 	-$(SIGNOFF) run signoff/zconv_eco3.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(ECO3_DIR)/signoff.status
 	$(MAKE) own-checks LAYOUT=$(ECO3_DIR) DESIGN_FILE=$(ECO3_DESIGN)
 	$(MAKE) spare-check spare-check-case spare-check-case-eco3 LAYOUT=$(ECO3_DIR) SPARE_USED=$(ECO3_SPARES)
-	$(MAKE) release-views
+	$(MAKE) release-views release-views-case
 	@exit $$(cat $(ECO3_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
