@@ -1118,6 +1118,19 @@ doc-picture-eco3: $(ECO3_DIR)/final.png $(FLOW_LIB)/mark_cells.py
 	python3 $(FLOW_LIB)/mark_cells.py $< $(ECO3_DIR)/reports/eco3_changes.rpt doc/zconv_eco3_routed.png \
 		--area $(DIE_AREA) --width 720 --change used --wires $(ECO3_DIR)/reports/eco3_wires.txt
 
+# The released nets that decide the clamp of each output word, found by
+# simulating the cone of its register inputs on sums around the clamp points
+.PHONY: eco3-decisions eco3-decisions-case
+
+eco3-decisions: $(ECO2_DIR)/final.def
+	python3 checks/saturation_nets.py $(ECO2_DIR)/views/$(TOP).v --liberty $(PLATFORM_DIR)/lib/NLDM
+
+# The search must fail where it finds no cell functions.
+eco3-decisions-case: $(ECO2_DIR)/final.def
+	@if python3 checks/saturation_nets.py $(ECO2_DIR)/views/$(TOP).v --liberty build/no_liberty \
+		> build/saturation_nets_case.log; then echo "the search ran without Liberty"; exit 1; fi
+	@grep "^FAIL" build/saturation_nets_case.log
+
 # The views that the earlier releases handed off, byte for byte, as their
 # release runs recorded them. The 1.2 GDS and Liberty views are built here,
 # since the 1.3 stage needs only the 1.2 database.

@@ -733,10 +733,11 @@ on VDD and 1.59% on VSS, against 2% (run r20).
 ======================================
 
 Release 1.3 sets ``STATUS.CLIP`` on a beat whose output narrowing saturated
-(interface, section on ``STATUS``), and reads ``ID`` as 0x5A43_0003. The
-change is made in the metal layers of the 1.2 layout alone. Spare cells of
-section 13 are wired to released nets, no cell is added, removed, moved or
-resized, the fill stays, and M1 and M5 to M9 keep every wire and via.
+(interface, section 3), and reads ``ID`` as 0x5A43_0003. The change is
+made in the metal layers of the 1.2 layout alone. Spare cells of section 13
+are wired to released nets, no cell is added, removed, moved or resized,
+the fill stays, and V4 and M5 to M9 with the vias between them keep every
+shape.
 
 14.1 Released decisions
 -----------------------
@@ -751,7 +752,8 @@ and the rounded bit) or (not present and the register's own value), with
 present on ``net3470`` and its complement on ``net2430``. The nets were found
 by simulating the cone of each word's 16 register inputs on 4,096 sums drawn
 around the clamp points, each net compared with ``pos``, ``neg`` and their
-complements, and the sign-off's equivalence proof of the 1.3 layout against
+complements (``make eco3-decisions``, which prints each cone's size and
+the nets that match), and the sign-off's equivalence proof of the 1.3 layout against
 the 1.3 synthesis confirms them. The table below lists the nets that the
 change taps.
 
@@ -822,8 +824,8 @@ then drives nothing, and the 1.1 full-scale compare behind it (the word
 compares ``eco1_clipN_full`` and their OR) drives only that gate. These
 cells are left as they are. Putting their inputs back on ties would cut
 branches of 64 ``out_data`` nets and route them again, some on M5 and M6,
-for a gain in switching power of a few microwatts on the workload
-(section 14.6).
+for a gain of a few microwatts. The whole change raised the power on the
+workload from 102.699 to 102.710 mW (runs r21 and r25).
 
 14.4 ID
 -------
