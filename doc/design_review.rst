@@ -143,7 +143,12 @@ the own checks on the 1.1 layout, and every state above and in section 6
 holds there too. The clean-checkout sign-off of release 1.2 (run r20) ran
 the 1.2 bench of twelve runs (16 of 16 items, mutants 30 of 30 and 20 of
 20) and the own checks and the spare check on the 1.2 layout, and every
-state above and in sections 6 and 7 holds there.
+state above and in sections 6 and 7 holds there. The clean-checkout
+sign-off of release 1.3 (run r25) ran the 1.3 bench of twelve runs (16 of
+16 items, mutants 30 of 30 and 20 of 20, both faults on the saturation
+flags caught) and the own checks and the spare check with the used spares
+on the 1.3 layout, and every state above and in sections 6 to 8 holds
+there.
 
 5 Weaknesses left open
 ======================

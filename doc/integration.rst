@@ -660,12 +660,12 @@ it alone, and the narrowings upstream of the carrier sum do not count
 ``CLIP`` is that of 1.2. The core gains four registers, one saturation flag
 for each word, which load with the beat and hold with it:
 
-=========================================  ==========================  ===========
-Register                                   Clock                       Scan chain
-=========================================  ==========================  ===========
+=========================================  ============================  ===========
+Register                                   Clock                         Scan chain
+=========================================  ============================  ===========
 ``u_synth.u_mix.out_sat[0]``, ``[2]``      ``clknet_leaf_151__017075_``  2
 ``u_synth.u_mix.out_sat[1]``, ``[3]``      ``clknet_leaf_155__017075_``  22
-=========================================  ==========================  ===========
+=========================================  ============================  ===========
 
 Both leaves belong to the gated clock of ``u_synth``, which also clocks
 ``out_data``. Chains 2 and 22 grow from 706 to 708 flip-flops, so a scan
@@ -717,6 +717,28 @@ switches with ``out_data``, and the gate that set the flag from it
 (``eco1_clip_event``) and the gate that forced ``ID`` bit 0 low
 (``eco1_read0_d``) now drive nothing. The hand-off read-back reports these
 two outputs as cut by the change (section 1).
+
+10.4 Figures
+------------
+
+The figures of release 1.3 are given below against those of 1.2.
+
+=====================================  ============  ============  ======
+Figure                                 1.2 (r21)     1.3 (r26)     Unit
+=====================================  ============  ============  ======
+setup slack at SS                      +19.6         +19.5         ps
+hold slack at FF                       +9.3          +9.3          ps
+shift mode, setup at SS                +588.4        +588.4        ps
+clock skew, port skew                  22.6, 16.3    22.6, 16.3    ps
+static drop, VDD and VSS               1.81, 1.59    1.81, 1.59    %
+power at the workload                  102.699       102.710       mW
+placed cells                           78,493        78,493
+cell area                              12,470.8      12,470.8      um2
+=====================================  ============  ============  ======
+
+The hand-off folder of release 1.3 is ``build/eco3/handoff/``, written by
+``make handoff LAYOUT=build/eco3 HANDOFF_DIR=build/eco3/handoff
+READBACK_CUT=flow/zconv/eco3_cut.tcl`` with the report of its release run.
 
 11 Open at release
 ==================

@@ -23,3 +23,5 @@ r21-eco2-release,c15ab87,release,19.6,0,9.3,0,0,12470.8,signoff --release on r20
 r22-reroute-trace,1e5fa3a,analysis,19.6,0,9.3,,,,make reroute-report in the working tree on the 1.1 (r18) and 1.2 (r20) final layouts: 112 released nets rerouted beside 220 tie nets; tap_valid to link_coef[16] lost 2.91 ps (1.82 from the port budget register and 1.13 from net3749); margin 3.5 ps of setup at SS and 1.0 ps of hold at FF
 r23-eco3-trials,7d9f95d,sign-off parts,19.8,0,9.3,0,,12471,release 1.3 metal change in the working tree: clock leaf branches on M5 moved words 0 and 2 to cluster 21; frozen failed on V1 via pads on M1 and parasitics on 14 nets of the unescaped register names; equivalence and RTL proof passed
 r24-eco3-signoff,bcd4fe7,sign-off,19.7,0,9.3,0,0,12471,clean-checkout make signoff-eco3 with --record: SIGNOFF PASS with 30 checks but the floorplan check failed with both flag pairs in chain 22 (706 to 710 flops); recorded figures not kept
+r25-eco3-signoff,aaec9c2,sign-off,19.5,0,9.3,0,0,12470.8,clean-checkout make signoff-eco3 with --record: 16 spares rewired in metal; SIGNOFF PASS with 30 checks including frozen with base layers and V4 to V8 and M5 to M9; every own check and the spare check passing; release-views passed 18 of 18 after two make-file corrections (3a753fe and 8ac07ab) in the same checkout
+r26-eco3-release,aaec9c2,release,19.5,0,9.3,0,0,12470.8,signoff --release on r25's layout: SIGNOFF PASS with 31 checks; make handoff of 1.3 built and read back every view with 1379 loadless drivers each in a class

@@ -41,3 +41,17 @@ zconv_eco2,setup_slack_ns,0.019638
 zconv_eco2,synth_cells,70986
 zconv_eco2,timed_endpoints,83606
 zconv_eco2,wire_length_um,394807
+zconv_eco3,bench_cycles_per_beat,5
+zconv_eco3,cell_area_um2,12470.8
+zconv_eco3,core_area_um2,51969.4
+zconv_eco3,die_area_um2,52998.4
+zconv_eco3,excepted_endpoints,292
+zconv_eco3,exceptions,21
+zconv_eco3,hold_slack_ns,0.009306
+zconv_eco3,max_delays_ns,0.8138
+zconv_eco3,period_ns,0.8138
+zconv_eco3,power_mw,102.71
+zconv_eco3,setup_slack_ns,0.019509
+zconv_eco3,synth_cells,70243
+zconv_eco3,timed_endpoints,83626
+zconv_eco3,wire_length_um,395121
