@@ -776,7 +776,7 @@ is high, and holds it otherwise, as ``out_data`` does. ``SDFHx1`` has no
 enable and gives only ``QN``, so an and-or gate forms the hold from present,
 its complement and ``QN``, and a two-input gate forms the inverted decision
 (clear, not pos and not neg). Words 0 and 2 take cluster 21, words 1 and 3
-cluster 22, and both clusters lie within 26 um of the nets they tap.
+cluster 22, and both clusters lie within 28 um of the nets they tap.
 
 ====  ============================  =====================================  =========================================
 Word  Flip-flop                     Decision gate                          Hold gate
@@ -816,7 +816,7 @@ flip-flop on the chain.
 
 A NAND2 in each cluster combines its two flags (inverted outputs, so the
 NAND2 gives flag or flag), ``spare_c21_or2_0`` combines both, and
-``spare_c19_and2_0``, 62 um west, ands the result with the released load
+``spare_c19_and2_0``, 63 um west, ands the result with the released load
 condition (``eco1_n_clip_load``). Its output takes the input of the
 length buffer ``max_length8427``, which drives the flag's set term in
 ``u_regs``. The released gate that drove that buffer, ``eco1_clip_event``,
