@@ -233,7 +233,7 @@ must fail), the flow from synthesis through placement with its gates,
 equivalence of the placed netlist with the RTL, the early sign-off of the
 placed layout, the floorplan check with its bad case, and the abstract
 check on its two bad cases. `.ci/run` calls it, and it passed on a clean
-checkout of `63f338d` with no HOME in 25 minutes, beside a sign-off run.
+checkout of `e574364` with no HOME in 22 minutes.
 
 | Command | Result |
 |---|---|
