@@ -217,6 +217,8 @@ module zconv (
     wire [119:0] b_data;
     wire [7:0]   bank_addr_even;
     wire [7:0]   bank_addr_odd;
+    wire         read_bank_a;
+    wire         read_bank_b;
     wire [119:0] a_even_word;
     wire [119:0] a_odd_word;
     wire [119:0] b_even_word;
@@ -247,6 +249,7 @@ module zconv (
         .clk     (clk),
         .scan_en (scan_en),
         .hold    (hold[2]),
+        .read    (read_bank_a),
         .we      (a_we_even),
         .waddr   (a_addr),
         .wdata   (a_data),
@@ -258,6 +261,7 @@ module zconv (
         .clk     (clk),
         .scan_en (scan_en),
         .hold    (hold[2]),
+        .read    (read_bank_a),
         .we      (a_we_odd),
         .waddr   (a_addr),
         .wdata   (a_data),
@@ -269,6 +273,7 @@ module zconv (
         .clk     (clk),
         .scan_en (scan_en),
         .hold    (hold[3]),
+        .read    (read_bank_b),
         .we      (b_we_even),
         .waddr   (b_addr),
         .wdata   (b_data),
@@ -280,6 +285,7 @@ module zconv (
         .clk     (clk),
         .scan_en (scan_en),
         .hold    (hold[3]),
+        .read    (read_bank_b),
         .we      (b_we_odd),
         .waddr   (b_addr),
         .wdata   (b_data),
@@ -414,6 +420,8 @@ module zconv (
         .taps_b         (taps_b),
         .bank_addr_even (bank_addr_even),
         .bank_addr_odd  (bank_addr_odd),
+        .read_bank_a    (read_bank_a),
+        .read_bank_b    (read_bank_b),
         .rot_odd_first  (rot_odd_first),
         .rot_offset     (rot_offset),
         .coef           (coef),

@@ -5,6 +5,7 @@ module zconv_hist_bank (
     input          clk,
     input          scan_en,
     input          hold,
+    input          read,
     input          we,
     input  [7:0]   waddr,
     input  [119:0] wdata,
@@ -15,9 +16,11 @@ module zconv_hist_bank (
 wire         bank_clk;
 wire [127:0] word;
 
+// The bank is clocked only on ticks that read or write it. Its output keeps
+// the last word in between, which no consumer takes.
 zconv_icg u_icg (
     .clk  (clk),
-    .en   (~hold),
+    .en   (~hold & (read | we)),
     .te   (scan_en),
     .gclk (bank_clk)
 );

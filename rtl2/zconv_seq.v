@@ -30,6 +30,8 @@ module zconv_seq (
     input      [2:0]  taps_b,
     output     [7:0]  bank_addr_even,
     output     [7:0]  bank_addr_odd,
+    output            read_bank_a,
+    output            read_bank_b,
     output reg        rot_odd_first,
     output reg [2:0]  rot_offset,
     output reg [23:0] coef,
@@ -303,6 +305,8 @@ wire [7:0] read_word   = addr_start_word - addr_delay_words - read_borrow;
 
 assign bank_addr_odd  = {addr_ant, read_word[7:1]};
 assign bank_addr_even = {addr_ant, read_word[7:1] + read_word[0]};
+assign read_bank_a    = addr_is_a;
+assign read_bank_b    = addr_is_b;
 
 // taps at or beyond the tap count add nothing
 wire tap_used = addr_is_a ? ({1'b0, addr_tap} < taps_a) : (addr_is_b & (addr_tap < taps_b));

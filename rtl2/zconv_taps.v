@@ -38,19 +38,28 @@ end
 // Register file
 // ----------------------------------------------------------------------------
 wire        read_clk;
+wire        write_clk;
+wire        write = clear_active | link_write;
 wire [63:0] read_data;
 
 zconv_icg u_icg (
     .clk  (clk),
-    .en   (~hold),
+    .en   (~hold & read),
     .te   (scan_en),
     .gclk (read_clk)
 );
 
 // Link writes go to the shadow set and are never held.
+zconv_icg u_gate_write (
+    .clk  (clk),
+    .en   (write),
+    .te   (scan_en),
+    .gclk (write_clk)
+);
+
 fakeregfile_64x64 u_regfile (
-    .wclk      (clk),
-    .wen_in    (clear_active | link_write),
+    .wclk      (write_clk),
+    .wen_in    (write),
     .waddr_in  (clear_active ? clear_addr : {~active_set, link_entry}),
     .wdata_in  (clear_active ? 64'd0 : {29'd0, link_word}),
     .wmask_in  ({64{1'b1}}),
