@@ -148,6 +148,7 @@ module zconv (
         .reg_rdata    (reg_rdata),
         .clk          (clk),
         .gclk_seq     (gclk_seq),
+        .scan_en      (scan_en),
         .core_rst     (core_rst),
         .clear_active (clear_active),
         .dp_rst       (dp_rst[4]),
@@ -177,6 +178,7 @@ module zconv (
 
     zconv_sin u_sin (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst       (dp_rst[0]),
         .run_next  (run_next),
         .hold      (hold[0]),
@@ -193,6 +195,7 @@ module zconv (
         .gclk_b   (gclk_chb),
         .rst_a    (dp_rst[0]),
         .rst_b    (dp_rst[1]),
+        .scan_en  (scan_en),
         .in_data  (in_data),
         .nco_a    (nco_a),
         .nco_b    (nco_b),
@@ -219,6 +222,7 @@ module zconv (
     wire [7:0]   bank_addr_odd;
     wire         read_bank_a;
     wire         read_bank_b;
+    wire         rot_b_load;
     wire [119:0] a_even_word;
     wire [119:0] a_odd_word;
     wire [119:0] b_even_word;
@@ -227,6 +231,7 @@ module zconv (
     zconv_hist_wr u_hist_wr (
         .gclk         (gclk_hist),
         .rst          (dp_rst[2]),
+        .scan_en      (scan_en),
         .clear_active (clear_active),
         .clear_addr   (clear_addr),
         .a_strobe     (a_strobe),
@@ -301,8 +306,12 @@ module zconv (
     wire [24*LANES-1:0]   window_a;
     wire [24*LANES-1:0]   window_b;
 
-    zconv_rotator u_rot_a (
+    zconv_rotator #(
+        .GATED (0)
+    ) u_rot_a (
         .gclk      (gclk_rot),
+        .scan_en   (scan_en),
+        .load      (1'b1),
         .even_word (a_even_word),
         .odd_word  (a_odd_word),
         .odd_first (rot_odd_first),
@@ -310,8 +319,13 @@ module zconv (
         .window    (window_a)
     );
 
-    zconv_rotator u_rot_b (
+    // Carrier B banks are read in ticks 128 to 143 alone.
+    zconv_rotator #(
+        .GATED (1)
+    ) u_rot_b (
         .gclk      (gclk_rot),
+        .scan_en   (scan_en),
+        .load      (rot_b_load),
         .even_word (b_even_word),
         .odd_word  (b_odd_word),
         .odd_first (rot_odd_first),
@@ -396,6 +410,7 @@ module zconv (
         .gclk           (gclk_seq),
         .rst            (dp_rst[4]),
         .core_rst       (core_rst),
+        .scan_en        (scan_en),
         .run_next       (run_next),
         .hold           (hold[4]),
         .tap_valid      (tap_valid),
@@ -422,6 +437,7 @@ module zconv (
         .bank_addr_odd  (bank_addr_odd),
         .read_bank_a    (read_bank_a),
         .read_bank_b    (read_bank_b),
+        .rot_b_load     (rot_b_load),
         .rot_odd_first  (rot_odd_first),
         .rot_offset     (rot_offset),
         .coef           (coef),
@@ -444,6 +460,7 @@ module zconv (
 
     zconv_mac_lane u_lane0 (
         .gclk        (gclk_mac),
+        .scan_en     (scan_en),
         .sample_a    (window_a[23:0]),
         .sample_b    (window_b[23:0]),
         .sel_b       (lane_sel_b),
@@ -455,6 +472,7 @@ module zconv (
 
     zconv_mac_lane u_lane1 (
         .gclk        (gclk_mac),
+        .scan_en     (scan_en),
         .sample_a    (window_a[47:24]),
         .sample_b    (window_b[47:24]),
         .sel_b       (lane_sel_b),
@@ -466,6 +484,7 @@ module zconv (
 
     zconv_mac_lane u_lane2 (
         .gclk        (gclk_mac),
+        .scan_en     (scan_en),
         .sample_a    (window_a[71:48]),
         .sample_b    (window_b[71:48]),
         .sel_b       (lane_sel_b),
@@ -477,6 +496,7 @@ module zconv (
 
     zconv_mac_lane u_lane3 (
         .gclk        (gclk_mac),
+        .scan_en     (scan_en),
         .sample_a    (window_a[95:72]),
         .sample_b    (window_b[95:72]),
         .sel_b       (lane_sel_b),
@@ -496,6 +516,7 @@ module zconv (
     zconv_synth u_synth (
         .gclk       (gclk_syn),
         .rst        (dp_rst[6]),
+        .scan_en    (scan_en),
         .y_valid    (y_valid),
         .y_carrier  (y_carrier),
         .y_rx       (y_rx),
@@ -515,6 +536,7 @@ module zconv (
 
     zconv_sout u_sout (
         .clk        (clk),
+        .scan_en    (scan_en),
         .rst        (dp_rst[7]),
         .hold       (hold[7]),
         .out_strobe (out_strobe),

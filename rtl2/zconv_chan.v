@@ -7,6 +7,7 @@ module zconv_chan (
     input         gclk_b,
     input         rst_a,
     input         rst_b,
+    input         scan_en,
     input  [63:0] in_data,
     input  [31:0] nco_a,
     input  [31:0] nco_b,
@@ -41,11 +42,20 @@ end
 reg [31:0] phase_a;
 reg [31:0] phase_b;
 
-always @(posedge gclk_a) begin
+wire phase_clk;
+
+zconv_icg u_gate_phase (
+    .clk  (gclk_a),
+    .en   (rst_a | (beat == 3'd3)),
+    .te   (scan_en),
+    .gclk (phase_clk)
+);
+
+always @(posedge phase_clk) begin
     if (rst_a) begin
         phase_a <= 32'd0;
         phase_b <= 32'd0;
-    end else if (beat == 3'd3) begin
+    end else begin
         phase_a <= phase_a + nco_a;
         phase_b <= phase_b + nco_b;
     end
@@ -155,21 +165,23 @@ end
 zconv_chan_ha #(
     .START (4'd0)
 ) u_ha0 (
-    .clk    (gclk_a),
-    .rst    (rst_a),
-    .mixed  (mixed),
-    .sample (a_s0),
-    .done   ()
+    .clk     (gclk_a),
+    .rst     (rst_a),
+    .scan_en (scan_en),
+    .mixed   (mixed),
+    .sample  (a_s0),
+    .done    ()
 );
 
 zconv_chan_ha #(
     .START (4'd9)
 ) u_ha1 (
-    .clk    (gclk_a),
-    .rst    (rst_a),
-    .mixed  (mixed),
-    .sample (a_s1),
-    .done   (a_strobe)
+    .clk     (gclk_a),
+    .rst     (rst_a),
+    .scan_en (scan_en),
+    .mixed   (mixed),
+    .sample  (a_s1),
+    .done    (a_strobe)
 );
 
 // -----------------------------------------------------------------------------
@@ -178,21 +190,23 @@ zconv_chan_ha #(
 zconv_chan_hb #(
     .START (6'd34)
 ) u_hb0 (
-    .clk    (gclk_b),
-    .rst    (rst_b),
-    .mixed  (mixed),
-    .sample (b_s0),
-    .done   ()
+    .clk     (gclk_b),
+    .rst     (rst_b),
+    .scan_en (scan_en),
+    .mixed   (mixed),
+    .sample  (b_s0),
+    .done    ()
 );
 
 zconv_chan_hb #(
     .START (6'd33)
 ) u_hb1 (
-    .clk    (gclk_b),
-    .rst    (rst_b),
-    .mixed  (mixed),
-    .sample (b_s1),
-    .done   (b_strobe)
+    .clk     (gclk_b),
+    .rst     (rst_b),
+    .scan_en (scan_en),
+    .mixed   (mixed),
+    .sample  (b_s1),
+    .done    (b_strobe)
 );
 
 endmodule

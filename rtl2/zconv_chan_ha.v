@@ -7,6 +7,7 @@ module zconv_chan_ha #(
 ) (
     input             clk,
     input             rst,
+    input             scan_en,
     input      [31:0] mixed,
     output reg [23:0] sample,
     output reg        done
@@ -108,11 +109,20 @@ always @(posedge clk) begin
         even_ring[0] <= ~even_ring[10];
 end
 
-always @(posedge clk) begin
+wire age_clk;
+
+zconv_icg u_gate_age (
+    .clk  (clk),
+    .en   (clear | last_slot),
+    .te   (scan_en),
+    .gclk (age_clk)
+);
+
+always @(posedge age_clk) begin
     if (clear) begin
         odd_age20 <= 32'd0;
         odd_age21 <= 32'd0;
-    end else if (last_slot) begin
+    end else begin
         odd_age20 <= ~odd_old[8];
         odd_age21 <= odd_age20;
     end
@@ -211,9 +221,17 @@ wire sat_q = (sum_q[33] != sum_q[32]);
 wire [11:0] narrow_i = sat_i ? {sum_i[33], {11{~sum_i[33]}}} : sum_i[32:21];
 wire [11:0] narrow_q = sat_q ? {sum_q[33], {11{~sum_q[33]}}} : sum_q[32:21];
 
-always @(posedge clk) begin
-    if (load_slot)
-        sample <= {narrow_q, narrow_i};
+wire sample_clk;
+
+zconv_icg u_gate_sample (
+    .clk  (clk),
+    .en   (load_slot),
+    .te   (scan_en),
+    .gclk (sample_clk)
+);
+
+always @(posedge sample_clk) begin
+    sample <= {narrow_q, narrow_i};
 end
 
 // The first two loads after reset fall before sample 0.

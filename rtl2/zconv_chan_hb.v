@@ -7,8 +7,9 @@ module zconv_chan_hb #(
 ) (
     input             clk,
     input             rst,
+    input             scan_en,
     input      [31:0] mixed,
-    output reg [23:0] sample,
+    output     [23:0] sample,
     output reg        done
 );
 
@@ -89,64 +90,147 @@ wire clear = rst | (fresh != 3'd7);
 wire [31:0] in_value = rst ? 32'd0 : mixed;
 wire [15:0] w1_value = clear ? 16'd0 : narrow_main;
 
+// Line clock gates
+wire in_odd_clk;
+wire in_even_clk;
+wire w1i_odd_clk;
+wire w1i_even_clk;
+wire w1q_odd_clk;
+wire w1q_even_clk;
+wire w2i_odd_clk;
+wire w2i_even_clk;
+wire w2q_odd_clk;
+wire w2q_even_clk;
+
+zconv_icg u_gate_in_odd (
+    .clk  (clk),
+    .en   (rst | in_odd),
+    .te   (scan_en),
+    .gclk (in_odd_clk)
+);
+
+zconv_icg u_gate_in_even (
+    .clk  (clk),
+    .en   (rst | in_even),
+    .te   (scan_en),
+    .gclk (in_even_clk)
+);
+
+zconv_icg u_gate_w1i_odd (
+    .clk  (clk),
+    .en   (rst | w1i_odd),
+    .te   (scan_en),
+    .gclk (w1i_odd_clk)
+);
+
+zconv_icg u_gate_w1i_even (
+    .clk  (clk),
+    .en   (rst | w1i_even),
+    .te   (scan_en),
+    .gclk (w1i_even_clk)
+);
+
+zconv_icg u_gate_w1q_odd (
+    .clk  (clk),
+    .en   (rst | w1q_odd),
+    .te   (scan_en),
+    .gclk (w1q_odd_clk)
+);
+
+zconv_icg u_gate_w1q_even (
+    .clk  (clk),
+    .en   (rst | w1q_even),
+    .te   (scan_en),
+    .gclk (w1q_even_clk)
+);
+
+zconv_icg u_gate_w2i_odd (
+    .clk  (clk),
+    .en   (rst | w2i_odd),
+    .te   (scan_en),
+    .gclk (w2i_odd_clk)
+);
+
+zconv_icg u_gate_w2i_even (
+    .clk  (clk),
+    .en   (rst | w2i_even),
+    .te   (scan_en),
+    .gclk (w2i_even_clk)
+);
+
+zconv_icg u_gate_w2q_odd (
+    .clk  (clk),
+    .en   (rst | w2q_odd),
+    .te   (scan_en),
+    .gclk (w2q_odd_clk)
+);
+
+zconv_icg u_gate_w2q_even (
+    .clk  (clk),
+    .en   (rst | w2q_even),
+    .te   (scan_en),
+    .gclk (w2q_even_clk)
+);
+
 integer i;
 
-always @(posedge clk) begin
-    if (rst | in_odd) begin
-        in_odd_line[0] <= in_value;
-        for (i = 1; i <= 3; i = i + 1)
-            in_odd_line[i] <= in_odd_line[i - 1];
-    end
-    if (rst | in_even) begin
-        in_even_line[0] <= in_value;
-        in_even_line[1] <= in_even_line[0];
-    end
+always @(posedge in_odd_clk) begin
+    in_odd_line[0] <= in_value;
+    for (i = 1; i <= 3; i = i + 1)
+        in_odd_line[i] <= in_odd_line[i - 1];
 end
 
-always @(posedge clk) begin
-    if (rst | w1i_odd) begin
-        w1i_odd_line[0] <= w1_value;
-        for (i = 1; i <= 5; i = i + 1)
-            w1i_odd_line[i] <= w1i_odd_line[i - 1];
-    end
-    if (rst | w1i_even) begin
-        w1i_even_line[0] <= w1_value;
-        for (i = 1; i <= 2; i = i + 1)
-            w1i_even_line[i] <= w1i_even_line[i - 1];
-    end
-    if (rst | w1q_odd) begin
-        w1q_odd_line[0] <= w1_value;
-        for (i = 1; i <= 5; i = i + 1)
-            w1q_odd_line[i] <= w1q_odd_line[i - 1];
-    end
-    if (rst | w1q_even) begin
-        w1q_even_line[0] <= w1_value;
-        for (i = 1; i <= 2; i = i + 1)
-            w1q_even_line[i] <= w1q_even_line[i - 1];
-    end
+always @(posedge in_even_clk) begin
+    in_even_line[0] <= in_value;
+    in_even_line[1] <= in_even_line[0];
 end
 
-always @(posedge clk) begin
-    if (rst | w2i_odd) begin
-        w2i_odd_line[0] <= w1_value;
-        for (i = 1; i <= 9; i = i + 1)
-            w2i_odd_line[i] <= w2i_odd_line[i - 1];
-    end
-    if (rst | w2i_even) begin
-        w2i_even_line[0] <= w1_value;
-        for (i = 1; i <= 4; i = i + 1)
-            w2i_even_line[i] <= w2i_even_line[i - 1];
-    end
-    if (rst | w2q_odd) begin
-        w2q_odd_line[0] <= w1_value;
-        for (i = 1; i <= 9; i = i + 1)
-            w2q_odd_line[i] <= w2q_odd_line[i - 1];
-    end
-    if (rst | w2q_even) begin
-        w2q_even_line[0] <= w1_value;
-        for (i = 1; i <= 4; i = i + 1)
-            w2q_even_line[i] <= w2q_even_line[i - 1];
-    end
+always @(posedge w1i_odd_clk) begin
+    w1i_odd_line[0] <= w1_value;
+    for (i = 1; i <= 5; i = i + 1)
+        w1i_odd_line[i] <= w1i_odd_line[i - 1];
+end
+
+always @(posedge w1i_even_clk) begin
+    w1i_even_line[0] <= w1_value;
+    for (i = 1; i <= 2; i = i + 1)
+        w1i_even_line[i] <= w1i_even_line[i - 1];
+end
+
+always @(posedge w1q_odd_clk) begin
+    w1q_odd_line[0] <= w1_value;
+    for (i = 1; i <= 5; i = i + 1)
+        w1q_odd_line[i] <= w1q_odd_line[i - 1];
+end
+
+always @(posedge w1q_even_clk) begin
+    w1q_even_line[0] <= w1_value;
+    for (i = 1; i <= 2; i = i + 1)
+        w1q_even_line[i] <= w1q_even_line[i - 1];
+end
+
+always @(posedge w2i_odd_clk) begin
+    w2i_odd_line[0] <= w1_value;
+    for (i = 1; i <= 9; i = i + 1)
+        w2i_odd_line[i] <= w2i_odd_line[i - 1];
+end
+
+always @(posedge w2i_even_clk) begin
+    w2i_even_line[0] <= w1_value;
+    for (i = 1; i <= 4; i = i + 1)
+        w2i_even_line[i] <= w2i_even_line[i - 1];
+end
+
+always @(posedge w2q_odd_clk) begin
+    w2q_odd_line[0] <= w1_value;
+    for (i = 1; i <= 9; i = i + 1)
+        w2q_odd_line[i] <= w2q_odd_line[i - 1];
+end
+
+always @(posedge w2q_even_clk) begin
+    w2q_even_line[0] <= w1_value;
+    for (i = 1; i <= 4; i = i + 1)
+        w2q_even_line[i] <= w2q_even_line[i - 1];
 end
 
 // -----------------------------------------------------------------------------
@@ -318,23 +402,51 @@ always @(posedge clk) begin
         sum_main <= next_sum;
 end
 
-always @(posedge clk) begin
-    if (product_stage == HB3)
-        sum_last <= next_sum;
+wire last_clk;
+
+zconv_icg u_gate_sum_last (
+    .clk  (clk),
+    .en   (product_stage == HB3),
+    .te   (scan_en),
+    .gclk (last_clk)
+);
+
+always @(posedge last_clk) begin
+    sum_last <= next_sum;
 end
 
 // -----------------------------------------------------------------------------
 // Output
 // -----------------------------------------------------------------------------
-always @(posedge clk) begin
-    if (out_i)
-        sample[11:0] <= narrow_last;
+wire out_i_clk;
+wire out_q_clk;
+
+zconv_icg u_gate_out_i (
+    .clk  (clk),
+    .en   (out_i),
+    .te   (scan_en),
+    .gclk (out_i_clk)
+);
+
+zconv_icg u_gate_out_q (
+    .clk  (clk),
+    .en   (out_q),
+    .te   (scan_en),
+    .gclk (out_q_clk)
+);
+
+reg [11:0] sample_i;
+reg [11:0] sample_q;
+
+always @(posedge out_i_clk) begin
+    sample_i <= narrow_last;
 end
 
-always @(posedge clk) begin
-    if (out_q)
-        sample[23:12] <= narrow_last;
+always @(posedge out_q_clk) begin
+    sample_q <= narrow_last;
 end
+
+assign sample = {sample_q, sample_i};
 
 // The first two outputs after reset fall before sample 0.
 reg [1:0] warm;

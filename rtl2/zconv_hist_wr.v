@@ -4,6 +4,7 @@
 module zconv_hist_wr (
     input          gclk,
     input          rst,
+    input          scan_en,
     input          clear_active,
     input  [7:0]   clear_addr,
     input          a_strobe,
@@ -50,14 +51,23 @@ reg [2:0]   a_sample;
 reg [7:0]   a_word;
 reg [7:0]   a_write_word;
 reg         a_write_ant;
-reg [479:0] a_ring0;
-reg [479:0] a_ring1;
+wire [479:0] a_ring0;
+wire [479:0] a_ring1;
 
-always @(posedge gclk) begin
+wire a_count_clk;
+
+zconv_icg u_gate_a_count (
+    .clk  (gclk),
+    .en   (rst | a_strobe),
+    .te   (scan_en),
+    .gclk (a_count_clk)
+);
+
+always @(posedge a_count_clk) begin
     if (rst) begin
         a_sample <= 3'd0;
         a_word   <= 8'd0;
-    end else if (a_strobe) begin
+    end else begin
         if (a_sample == 3'd4) begin
             a_sample <= 3'd0;
             a_word   <= a_word + 8'd1;
@@ -73,12 +83,25 @@ generate
         localparam [1:0] RING_WORD  = slot / 5;
         localparam [2:0] WORD_PLACE = slot % 5;
 
-        always @(posedge gclk) begin
-            if (a_strobe & (a_word[1:0] == RING_WORD) & (a_sample == WORD_PLACE)) begin
-                a_ring0[24 * slot +: 24] <= a_s0;
-                a_ring1[24 * slot +: 24] <= a_s1;
-            end
+        wire slot_clk;
+
+        zconv_icg u_gate_slot (
+            .clk  (gclk),
+            .en   (a_strobe & (a_word[1:0] == RING_WORD) & (a_sample == WORD_PLACE)),
+            .te   (scan_en),
+            .gclk (slot_clk)
+        );
+
+        reg [23:0] ring0_sample;
+        reg [23:0] ring1_sample;
+
+        always @(posedge slot_clk) begin
+            ring0_sample <= a_s0;
+            ring1_sample <= a_s1;
         end
+
+        assign a_ring0[24 * slot +: 24] = ring0_sample;
+        assign a_ring1[24 * slot +: 24] = ring1_sample;
     end
 endgenerate
 
@@ -89,11 +112,20 @@ wire         a_write = a_free & (a_write_word != a_word);
 wire [479:0] a_ring  = a_write_ant ? a_ring1 : a_ring0;
 wire [119:0] a_next  = a_ring[120 * a_write_word[1:0] +: 120];
 
-always @(posedge gclk) begin
+wire a_write_clk;
+
+zconv_icg u_gate_a_write (
+    .clk  (gclk),
+    .en   (rst | a_write),
+    .te   (scan_en),
+    .gclk (a_write_clk)
+);
+
+always @(posedge a_write_clk) begin
     if (rst) begin
         a_write_word <= 8'd0;
         a_write_ant  <= 1'b0;
-    end else if (a_write) begin
+    end else begin
         a_write_ant <= ~a_write_ant;
         if (a_write_ant) begin
             a_write_word <= a_write_word + 8'd1;
@@ -110,14 +142,23 @@ reg [2:0]   b_sample;
 reg [7:0]   b_word;
 reg [7:0]   b_write_word;
 reg         b_write_ant;
-reg [119:0] b_ring0;
-reg [119:0] b_ring1;
+wire [119:0] b_ring0;
+wire [119:0] b_ring1;
 
-always @(posedge gclk) begin
+wire b_count_clk;
+
+zconv_icg u_gate_b_count (
+    .clk  (gclk),
+    .en   (rst | b_strobe),
+    .te   (scan_en),
+    .gclk (b_count_clk)
+);
+
+always @(posedge b_count_clk) begin
     if (rst) begin
         b_sample <= 3'd0;
         b_word   <= 8'd0;
-    end else if (b_strobe) begin
+    end else begin
         if (b_sample == 3'd4) begin
             b_sample <= 3'd0;
             b_word   <= b_word + 8'd1;
@@ -132,12 +173,25 @@ end
 // simulator gets wrong.
 generate
     for (slot = 0; slot < 5; slot = slot + 1) begin : g_b_ring
-        always @(posedge gclk) begin
-            if (b_strobe & (b_sample == slot)) begin
-                b_ring0[24 * slot +: 24] <= b_s0;
-                b_ring1[24 * slot +: 24] <= b_s1;
-            end
+        wire slot_clk;
+
+        zconv_icg u_gate_slot (
+            .clk  (gclk),
+            .en   (b_strobe & (b_sample == slot)),
+            .te   (scan_en),
+            .gclk (slot_clk)
+        );
+
+        reg [23:0] ring0_sample;
+        reg [23:0] ring1_sample;
+
+        always @(posedge slot_clk) begin
+            ring0_sample <= b_s0;
+            ring1_sample <= b_s1;
         end
+
+        assign b_ring0[24 * slot +: 24] = ring0_sample;
+        assign b_ring1[24 * slot +: 24] = ring1_sample;
     end
 endgenerate
 
@@ -146,11 +200,20 @@ endgenerate
 // ----------------------------------------------------------------------------
 wire b_write = b_free & (b_write_word != b_word);
 
-always @(posedge gclk) begin
+wire b_write_clk;
+
+zconv_icg u_gate_b_write (
+    .clk  (gclk),
+    .en   (rst | b_write),
+    .te   (scan_en),
+    .gclk (b_write_clk)
+);
+
+always @(posedge b_write_clk) begin
     if (rst) begin
         b_write_word <= 8'd0;
         b_write_ant  <= 1'b0;
-    end else if (b_write) begin
+    end else begin
         b_write_ant <= ~b_write_ant;
         if (b_write_ant) begin
             b_write_word <= b_write_word + 8'd1;

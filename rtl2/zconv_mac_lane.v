@@ -3,6 +3,7 @@
 // ============================================================================
 module zconv_mac_lane (
     input             gclk,
+    input             scan_en,
     input      [23:0] sample_a,
     input      [23:0] sample_b,
     input             sel_b,
@@ -74,10 +75,17 @@ wire               clip_q   = (shift_q[22:15] != {8{shift_q[22]}});
 wire        [15:0] narrow_i = clip_i ? {shift_i[22], {15{~shift_i[22]}}} : shift_i[15:0];
 wire        [15:0] narrow_q = clip_q ? {shift_q[22], {15{~shift_q[22]}}} : shift_q[15:0];
 
-always @(posedge gclk) begin
-    if (acc_capture) begin
-        y <= {narrow_q, narrow_i};
-    end
+wire y_clk;
+
+zconv_icg u_gate_y (
+    .clk  (gclk),
+    .en   (acc_capture),
+    .te   (scan_en),
+    .gclk (y_clk)
+);
+
+always @(posedge y_clk) begin
+    y <= {narrow_q, narrow_i};
 end
 
 endmodule

@@ -13,6 +13,7 @@ module zconv_regs (
     output wire [31:0] reg_rdata,
     input  wire        clk,
     input  wire        gclk_seq,
+    input  wire        scan_en,
     input  wire        core_rst,
     input  wire        clear_active,
     input  wire        dp_rst,
@@ -433,27 +434,70 @@ module zconv_regs (
     wire [3:0] taps_a_new  = taps_a_over ? 4'd8 : freq_value_q[3:0];
     wire [2:0] taps_b_new  = taps_b_over ? 3'd4 : freq_value_q[10:8];
 
-    always @(posedge clk) begin
+    wire pending_en_clk;
+    wire pending_nco_a_clk;
+    wire pending_nco_b_clk;
+    wire pending_taps_clk;
+
+    zconv_icg u_gate_pending_en (
+        .clk  (clk),
+        .en   (core_rst | (freq_valid_q & (freq_index_q == INDEX_CTRL))),
+        .te   (scan_en),
+        .gclk (pending_en_clk)
+    );
+
+    zconv_icg u_gate_pending_nco_a (
+        .clk  (clk),
+        .en   (core_rst | (freq_valid_q & (freq_index_q == INDEX_NCO_A))),
+        .te   (scan_en),
+        .gclk (pending_nco_a_clk)
+    );
+
+    zconv_icg u_gate_pending_nco_b (
+        .clk  (clk),
+        .en   (core_rst | (freq_valid_q & (freq_index_q == INDEX_NCO_B))),
+        .te   (scan_en),
+        .gclk (pending_nco_b_clk)
+    );
+
+    zconv_icg u_gate_pending_taps (
+        .clk  (clk),
+        .en   (core_rst | (freq_valid_q & (freq_index_q == INDEX_TAPS))),
+        .te   (scan_en),
+        .gclk (pending_taps_clk)
+    );
+
+    always @(posedge pending_en_clk) begin
         if (core_rst) begin
-            pending_en_q     <= CTRL_RESET;
-            pending_nco_a_q  <= 32'd0;
-            pending_nco_b_q  <= 32'd0;
+            pending_en_q <= CTRL_RESET;
+        end else begin
+            pending_en_q <= freq_value_q[1:0];
+        end
+    end
+
+    always @(posedge pending_nco_a_clk) begin
+        if (core_rst) begin
+            pending_nco_a_q <= 32'd0;
+        end else begin
+            pending_nco_a_q <= freq_value_q;
+        end
+    end
+
+    always @(posedge pending_nco_b_clk) begin
+        if (core_rst) begin
+            pending_nco_b_q <= 32'd0;
+        end else begin
+            pending_nco_b_q <= freq_value_q;
+        end
+    end
+
+    always @(posedge pending_taps_clk) begin
+        if (core_rst) begin
             pending_taps_a_q <= TAPS_A_RESET;
             pending_taps_b_q <= TAPS_B_RESET;
-        end else if (freq_valid_q) begin
-            if (freq_index_q == INDEX_CTRL) begin
-                pending_en_q <= freq_value_q[1:0];
-            end
-            if (freq_index_q == INDEX_NCO_A) begin
-                pending_nco_a_q <= freq_value_q;
-            end
-            if (freq_index_q == INDEX_NCO_B) begin
-                pending_nco_b_q <= freq_value_q;
-            end
-            if (freq_index_q == INDEX_TAPS) begin
-                pending_taps_a_q <= taps_a_new;
-                pending_taps_b_q <= taps_b_new;
-            end
+        end else begin
+            pending_taps_a_q <= taps_a_new;
+            pending_taps_b_q <= taps_b_new;
         end
     end
 
@@ -477,40 +521,64 @@ module zconv_regs (
                    | (pending_taps_a_q != active_taps_a_q)
                    | (pending_taps_b_q != active_taps_b_q);
 
-    always @(posedge gclk_seq) begin
-        if (dp_rst | frame_end) begin
-            active_en_q     <= pending_en_q;
-            active_nco_a_q  <= pending_nco_a_q;
-            active_nco_b_q  <= pending_nco_b_q;
-            active_taps_a_q <= pending_taps_a_q;
-            active_taps_b_q <= pending_taps_b_q;
+    // The comparison is registered at the boundary and counted in the next
+    // tick, which keeps the wide compare and the counters in separate cycles.
+    reg  changed_q;
+    wire frame_clk;
+    wire update_clk;
+
+    zconv_icg u_gate_frame (
+        .clk  (gclk_seq),
+        .en   (dp_rst | frame_end),
+        .te   (scan_en),
+        .gclk (frame_clk)
+    );
+
+    zconv_icg u_gate_update (
+        .clk  (gclk_seq),
+        .en   (dp_rst | changed_q),
+        .te   (scan_en),
+        .gclk (update_clk)
+    );
+
+    always @(posedge frame_clk) begin
+        active_en_q     <= pending_en_q;
+        active_nco_a_q  <= pending_nco_a_q;
+        active_nco_b_q  <= pending_nco_b_q;
+        active_taps_a_q <= pending_taps_a_q;
+        active_taps_b_q <= pending_taps_b_q;
+    end
+
+    always @(posedge frame_clk) begin
+        if (dp_rst) begin
+            frame_q <= 16'd0;
+        end else begin
+            frame_q <= frame_q + 16'd1;
         end
     end
 
-    // The comparison is registered at the boundary and counted in the next
-    // tick, which keeps the wide compare and the counters in separate cycles.
-    reg changed_q;
+    always @(posedge update_clk) begin
+        if (dp_rst) begin
+            updates_q      <= 8'd0;
+            update_frame_q <= 16'd0;
+        end else begin
+            updates_q      <= updates_q + 8'd1;
+            update_frame_q <= frame_q;
+        end
+    end
 
     always @(posedge gclk_seq) begin
         if (dp_rst) begin
             started_q      <= 1'b0;
             changed_q      <= 1'b0;
             frame_pos_q    <= 8'd0;
-            frame_q        <= 16'd0;
-            updates_q      <= 8'd0;
-            update_frame_q <= 16'd0;
         end else begin
             started_q <= 1'b1;
             changed_q <= frame_end & changed;
             if (frame_end) begin
                 frame_pos_q <= 8'd0;
-                frame_q     <= frame_q + 16'd1;
             end else begin
                 frame_pos_q <= frame_pos_q + 8'd1;
-            end
-            if (changed_q) begin
-                updates_q      <= updates_q + 8'd1;
-                update_frame_q <= frame_q;
             end
         end
     end

@@ -6,6 +6,7 @@ module zconv_seq (
     input             gclk,
     input             rst,
     input             core_rst,
+    input             scan_en,
     input             run_next,
     input             hold,
     input             tap_valid,
@@ -32,6 +33,7 @@ module zconv_seq (
     output     [7:0]  bank_addr_odd,
     output            read_bank_a,
     output            read_bank_b,
+    output            rot_b_load,
     output reg        rot_odd_first,
     output reg [2:0]  rot_offset,
     output reg [23:0] coef,
@@ -98,13 +100,20 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (tap_accept) begin
-        link_carrier <= tap_data[46];
-        link_entry_q <= tap_data[44:40];
-        link_delay   <= tap_data[33:24];
-        link_coef    <= tap_data[23:0];
-    end
+wire link_clk;
+
+zconv_icg u_gate_link (
+    .clk  (clk),
+    .en   (tap_accept),
+    .te   (scan_en),
+    .gclk (link_clk)
+);
+
+always @(posedge link_clk) begin
+    link_carrier <= tap_data[46];
+    link_entry_q <= tap_data[44:40];
+    link_delay   <= tap_data[33:24];
+    link_coef    <= tap_data[23:0];
 end
 
 // Delay split. d div 5 is (d * 1639) >> 13, which is exact up to 1023.
@@ -189,13 +198,22 @@ reg [2:0] base_a_offset;
 reg [7:0] base_b_word;
 reg [2:0] base_b_offset;
 
-always @(posedge gclk) begin
+wire base_clk;
+
+zconv_icg u_gate_base (
+    .clk  (gclk),
+    .en   (rst | (read_pos == 8'd150)),
+    .te   (scan_en),
+    .gclk (base_clk)
+);
+
+always @(posedge base_clk) begin
     if (rst) begin
         base_a_word   <= 8'd244;
         base_a_offset <= 3'd3;
         base_b_word   <= 8'd254;
         base_b_offset <= 3'd2;
-    end else if (read_pos == 8'd150) begin
+    end else begin
         if (base_a_offset == 3'd4) begin
             base_a_word   <= base_a_word + 8'd4;
             base_a_offset <= 3'd0;
@@ -341,6 +359,7 @@ always @(posedge gclk) begin
     end
 end
 
+assign rot_b_load  = sel_b_early;
 assign acc_first   = first_pipe[4];
 assign acc_capture = last_pipe[5];
 

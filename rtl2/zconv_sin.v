@@ -4,6 +4,7 @@
 
 module zconv_sin (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst,
     input  wire        run_next,
     input  wire        hold,
@@ -39,10 +40,17 @@ module zconv_sin (
     // ------------------------------------------------------------------------
     // Beat
     // ------------------------------------------------------------------------
-    always @(posedge clk) begin
-        if (accept) begin
-            in_data_q <= sin_data;
-        end
+    wire data_clk;
+
+    zconv_icg u_gate_data (
+        .clk  (clk),
+        .en   (accept),
+        .te   (scan_en),
+        .gclk (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        in_data_q <= sin_data;
     end
 
     assign sin_ready = sin_ready_q;

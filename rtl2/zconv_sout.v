@@ -4,6 +4,7 @@
 
 module zconv_sout (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst,
     input  wire        hold,
     input  wire        out_strobe,
@@ -31,10 +32,19 @@ module zconv_sout (
         end
     end
 
-    always @(posedge clk) begin
+    wire data_clk;
+
+    zconv_icg u_gate_data (
+        .clk  (clk),
+        .en   (rst | load),
+        .te   (scan_en),
+        .gclk (data_clk)
+    );
+
+    always @(posedge data_clk) begin
         if (rst) begin
             sout_data_q <= 64'd0;
-        end else if (load) begin
+        end else begin
             sout_data_q <= out_data;
         end
     end

@@ -5,6 +5,7 @@
 module zconv_synth (
     input         gclk,
     input         rst,
+    input         scan_en,
     input         y_valid,
     input         y_carrier,
     input         y_rx,
@@ -86,12 +87,22 @@ module zconv_synth (
     reg          staged_full;
     wire         release_a = staged_full & (nine == staged_slot);
 
+    wire         staged_clk;
+
+    zconv_icg u_gate_staged (
+        .clk  (gclk),
+        .en   (arrive_a),
+        .te   (scan_en),
+        .gclk (staged_clk)
+    );
+
+    always @(posedge staged_clk) begin
+        staged      <= window;
+        staged_rx   <= y_rx;
+        staged_slot <= modulo9[3:0];
+    end
+
     always @(posedge gclk) begin
-        if (arrive_a) begin
-            staged      <= window;
-            staged_rx   <= y_rx;
-            staged_slot <= modulo9[3:0];
-        end
         if (rst)
             staged_full <= 1'b0;
         else if (arrive_a)
@@ -109,45 +120,49 @@ module zconv_synth (
     wire [31:0] zb1;
 
     zconv_synth_ha u_ha0 (
-        .gclk   (gclk),
-        .rst    (rst),
-        .phase  (period),
-        .lane   (lane),
-        .load   (release_a & ~staged_rx),
-        .window (staged),
-        .z      (za0)
+        .gclk    (gclk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .phase   (period),
+        .lane    (lane),
+        .load    (release_a & ~staged_rx),
+        .window  (staged),
+        .z       (za0)
     );
 
     zconv_synth_ha u_ha1 (
-        .gclk   (gclk),
-        .rst    (rst),
-        .phase  (period),
-        .lane   (lane),
-        .load   (release_a & staged_rx),
-        .window (staged),
-        .z      (za1)
+        .gclk    (gclk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .phase   (period),
+        .lane    (lane),
+        .load    (release_a & staged_rx),
+        .window  (staged),
+        .z       (za1)
     );
 
     zconv_synth_hb u_hb0 (
-        .gclk   (gclk),
-        .rst    (rst),
-        .slot   (slot),
-        .cycle  (cycle),
-        .load   (arrive_b & ~y_rx),
-        .base   (frame4),
-        .window (window),
-        .z      (zb0)
+        .gclk    (gclk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .slot    (slot),
+        .cycle   (cycle),
+        .load    (arrive_b & ~y_rx),
+        .base    (frame4),
+        .window  (window),
+        .z       (zb0)
     );
 
     zconv_synth_hb u_hb1 (
-        .gclk   (gclk),
-        .rst    (rst),
-        .slot   (slot),
-        .cycle  (cycle),
-        .load   (arrive_b & y_rx),
-        .base   (frame4),
-        .window (window),
-        .z      (zb1)
+        .gclk    (gclk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .slot    (slot),
+        .cycle   (cycle),
+        .load    (arrive_b & y_rx),
+        .base    (frame4),
+        .window  (window),
+        .z       (zb1)
     );
 
     // ------------------------------------------------------------------------
@@ -160,6 +175,7 @@ module zconv_synth (
     zconv_synth_mix u_mix (
         .gclk       (gclk),
         .rst        (rst),
+        .scan_en    (scan_en),
         .beat       (beat),
         .advance    (advance),
         .present    (present),

@@ -5,6 +5,7 @@
 module zconv_synth_ha (
     input             gclk,
     input             rst,
+    input             scan_en,
     input      [3:0]  phase,
     input      [1:0]  lane,
     input             load,
@@ -74,6 +75,19 @@ module zconv_synth_ha (
     reg  [31:0] old11;
     wire        insert = last | rst;
     wire [31:0] fresh  = rst ? 32'd0 : incoming;
+    wire        insert_clk;
+
+    zconv_icg u_gate_insert (
+        .clk  (gclk),
+        .en   (insert),
+        .te   (scan_en),
+        .gclk (insert_clk)
+    );
+
+    always @(posedge insert_clk) begin
+        old10 <= older[0];
+        old11 <= old10;
+    end
 
     always @(posedge gclk) begin
         newer[0] <= newer[10];
@@ -85,10 +99,6 @@ module zconv_synth_ha (
         older[1] <= insert ? newer[1] : older[0];
         for (i = 2; i < 9; i = i + 1)
             older[i] <= older[i - 1];
-        if (insert) begin
-            old10 <= older[0];
-            old11 <= old10;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -114,6 +124,15 @@ module zconv_synth_ha (
     // ------------------------------------------------------------------------
     // Multiply-accumulate, I and Q rails
     // ------------------------------------------------------------------------
+    wire half_clk;
+
+    zconv_icg u_gate_half (
+        .clk  (gclk),
+        .en   (even_beat | odd_beat),
+        .te   (scan_en),
+        .gclk (half_clk)
+    );
+
     genvar rail;
 
     generate
@@ -156,10 +175,10 @@ module zconv_synth_ha (
                              (rounded < -34'sd32768) ? 16'sh8000 : rounded[15:0];
 
             // Even beats from the sum, odd beats from the centre tap
-            always @(posedge gclk) begin
+            always @(posedge half_clk) begin
                 if (even_beat)
                     z_half <= narrow;
-                else if (odd_beat)
+                else
                     z_half <= odd_tap;
             end
         end

@@ -5,6 +5,7 @@
 module zconv_synth_hb (
     input          gclk,
     input          rst,
+    input          scan_en,
     input  [5:0]   slot,
     input  [3:0]   cycle,
     input          load,
@@ -240,20 +241,52 @@ module zconv_synth_hb (
     wire [15:0]  result = rst ? 16'd0 : narrow;
     wire         to_v   = rst | (done == DV);
     wire         to_w   = rst | (done == DW0) | (done == DW1);
+    wire         ystore_clk;
+    wire         vstore_clk;
+    wire         wstore_clk;
 
-    always @(posedge gclk) begin
+    zconv_icg u_gate_ystore (
+        .clk  (gclk),
+        .en   (rst | load),
+        .te   (scan_en),
+        .gclk (ystore_clk)
+    );
+
+    zconv_icg u_gate_vstore (
+        .clk  (gclk),
+        .en   (to_v),
+        .te   (scan_en),
+        .gclk (vstore_clk)
+    );
+
+    zconv_icg u_gate_wstore (
+        .clk  (gclk),
+        .en   (to_w),
+        .te   (scan_en),
+        .gclk (wstore_clk)
+    );
+
+    always @(posedge ystore_clk) begin
         for (i = 0; i < 16; i = i + 1) begin
-            if (rst | (load & (base == i[3:2])))
+            if (rst | (base == i[3:2]))
                 ystore[i] <= fill[32 * (i % 4) +: 32];
         end
+    end
+
+    always @(posedge vstore_clk) begin
         for (i = 0; i < 4; i = i + 1) begin
-            if (to_v & (rst | (index_acc == i[1:0])) & (rst | done_rail))
+            if ((rst | (index_acc == i[1:0])) & (rst | done_rail))
                 vstore[i][31:16] <= result;
-            if (to_v & (rst | (index_acc == i[1:0])) & (rst | ~done_rail))
+            if ((rst | (index_acc == i[1:0])) & (rst | ~done_rail))
                 vstore[i][15:0] <= result;
-            if (to_w & (rst | (index_acc == i[1:0])) & (rst | done_rail))
+        end
+    end
+
+    always @(posedge wstore_clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if ((rst | (index_acc == i[1:0])) & (rst | done_rail))
                 wstore[i][31:16] <= result;
-            if (to_w & (rst | (index_acc == i[1:0])) & (rst | ~done_rail))
+            if ((rst | (index_acc == i[1:0])) & (rst | ~done_rail))
                 wstore[i][15:0] <= result;
         end
     end
@@ -268,7 +301,16 @@ module zconv_synth_hb (
     wire [31:0] odd_word = (odd_kind == KY) ? ystore[odd_index] :
                            (odd_kind == KV) ? vstore[odd_index[1:0]] : wstore[odd_index[1:0]];
 
-    always @(posedge gclk) begin
+    wire z_clk;
+
+    zconv_icg u_gate_z (
+        .clk  (gclk),
+        .en   ((done == DZ) | odd_load),
+        .te   (scan_en),
+        .gclk (z_clk)
+    );
+
+    always @(posedge z_clk) begin
         if ((done == DZ) & ~done_rail)
             z_i <= narrow;
         else if (odd_load)

@@ -5,6 +5,7 @@
 module zconv_synth_mix (
     input             gclk,
     input             rst,
+    input             scan_en,
     input      [2:0]  beat,
     input             advance,
     input             present,
@@ -30,11 +31,20 @@ module zconv_synth_mix (
     reg  [31:0] remix_a;
     reg  [31:0] remix_b;
 
-    always @(posedge gclk) begin
+    wire        remix_clk;
+
+    zconv_icg u_gate_remix (
+        .clk  (gclk),
+        .en   (rst | advance),
+        .te   (scan_en),
+        .gclk (remix_clk)
+    );
+
+    always @(posedge remix_clk) begin
         if (rst) begin
             remix_a <= 32'd0;
             remix_b <= 32'd0;
-        end else if (advance) begin
+        end else begin
             remix_a <= remix_a + nco_a;
             remix_b <= remix_b + nco_b;
         end
@@ -118,26 +128,41 @@ module zconv_synth_mix (
     wire signed [33:0] add_re   = en_b ? re : 34'sd0;
     wire signed [33:0] add_im   = en_b ? im : 34'sd0;
 
-    always @(posedge gclk) begin
-        case (beat)
-            3'd0: begin
-                sum0_re <= re;
-                sum0_im <= im;
-            end
-            3'd1: begin
-                sum1_re <= re;
-                sum1_im <= im;
-            end
-            3'd2: begin
-                sum0_re <= keep0_re + add_re;
-                sum0_im <= keep0_im + add_im;
-            end
-            3'd3: begin
-                sum1_re <= keep1_re + add_re;
-                sum1_im <= keep1_im + add_im;
-            end
-            default: ;
-        endcase
+    wire               sum0_clk;
+    wire               sum1_clk;
+
+    zconv_icg u_gate_sum0 (
+        .clk  (gclk),
+        .en   ((beat == 3'd0) | (beat == 3'd2)),
+        .te   (scan_en),
+        .gclk (sum0_clk)
+    );
+
+    zconv_icg u_gate_sum1 (
+        .clk  (gclk),
+        .en   ((beat == 3'd1) | (beat == 3'd3)),
+        .te   (scan_en),
+        .gclk (sum1_clk)
+    );
+
+    always @(posedge sum0_clk) begin
+        if (beat == 3'd0) begin
+            sum0_re <= re;
+            sum0_im <= im;
+        end else begin
+            sum0_re <= keep0_re + add_re;
+            sum0_im <= keep0_im + add_im;
+        end
+    end
+
+    always @(posedge sum1_clk) begin
+        if (beat == 3'd1) begin
+            sum1_re <= re;
+            sum1_im <= im;
+        end else begin
+            sum1_re <= keep1_re + add_re;
+            sum1_im <= keep1_im + add_im;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -168,12 +193,22 @@ module zconv_synth_mix (
         end
     endfunction
 
+    wire out_clk;
+
+    zconv_icg u_gate_out (
+        .clk  (gclk),
+        .en   (present),
+        .te   (scan_en),
+        .gclk (out_clk)
+    );
+
     always @(posedge gclk) begin
         out_strobe <= ~rst & present;
-        if (present) begin
-            out_data <= {narrow15(sum1_im), narrow15(sum1_re), narrow15(sum0_im), narrow15(sum0_re)};
-            out_sat  <= {saturates15(sum1_im), saturates15(sum1_re), saturates15(sum0_im), saturates15(sum0_re)};
-        end
+    end
+
+    always @(posedge out_clk) begin
+        out_data <= {narrow15(sum1_im), narrow15(sum1_re), narrow15(sum0_im), narrow15(sum0_re)};
+        out_sat  <= {saturates15(sum1_im), saturates15(sum1_re), saturates15(sum0_im), saturates15(sum0_re)};
     end
 
 endmodule

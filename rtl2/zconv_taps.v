@@ -85,26 +85,60 @@ generate
         wire copy_write = link_write & (link_entry[4:1] == 4'd0);
         wire next_set   = active_set ^ swap_pending;
 
-        always @(posedge clk) begin
-            if (rst) begin
-                copy_set0_entry0 <= 35'd0;
-                copy_set0_entry1 <= 35'd0;
-                copy_set1_entry0 <= 35'd0;
-                copy_set1_entry1 <= 35'd0;
-            end else if (copy_write) begin
-                if (active_set & ~link_entry[0]) begin
-                    copy_set0_entry0 <= link_word;
-                end
-                if (active_set & link_entry[0]) begin
-                    copy_set0_entry1 <= link_word;
-                end
-                if (~active_set & ~link_entry[0]) begin
-                    copy_set1_entry0 <= link_word;
-                end
-                if (~active_set & link_entry[0]) begin
-                    copy_set1_entry1 <= link_word;
-                end
-            end
+        wire load_set0_entry0 = rst | (copy_write & active_set & ~link_entry[0]);
+        wire load_set0_entry1 = rst | (copy_write & active_set & link_entry[0]);
+        wire load_set1_entry0 = rst | (copy_write & ~active_set & ~link_entry[0]);
+        wire load_set1_entry1 = rst | (copy_write & ~active_set & link_entry[0]);
+
+        wire clk_set0_entry0;
+        wire clk_set0_entry1;
+        wire clk_set1_entry0;
+        wire clk_set1_entry1;
+
+        zconv_icg u_gate_set0_entry0 (
+            .clk  (clk),
+            .en   (load_set0_entry0),
+            .te   (scan_en),
+            .gclk (clk_set0_entry0)
+        );
+
+        zconv_icg u_gate_set0_entry1 (
+            .clk  (clk),
+            .en   (load_set0_entry1),
+            .te   (scan_en),
+            .gclk (clk_set0_entry1)
+        );
+
+        zconv_icg u_gate_set1_entry0 (
+            .clk  (clk),
+            .en   (load_set1_entry0),
+            .te   (scan_en),
+            .gclk (clk_set1_entry0)
+        );
+
+        zconv_icg u_gate_set1_entry1 (
+            .clk  (clk),
+            .en   (load_set1_entry1),
+            .te   (scan_en),
+            .gclk (clk_set1_entry1)
+        );
+
+        wire [34:0] copy_word = rst ? 35'd0 : link_word;
+
+        always @(posedge clk_set0_entry0) begin
+            copy_set0_entry0 <= copy_word;
+        end
+
+        always @(posedge clk_set0_entry1) begin
+            copy_set0_entry1 <= copy_word;
+        end
+
+        always @(posedge clk_set1_entry0) begin
+            copy_set1_entry0 <= copy_word;
+        end
+
+        always @(posedge clk_set1_entry1) begin
+            copy_set1_entry1 <= copy_word;
         end
 
         wire [34:0] first_word  = next_set ? copy_set1_entry0 : copy_set0_entry0;
