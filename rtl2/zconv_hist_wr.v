@@ -47,10 +47,10 @@ wire b_free = ~frame_pos[7] | frame_pos[4];
 // Four words of each antenna are kept. A word that completes while the banks
 // are read waits up to 130 ticks for its write, and its slot is refilled 160
 // ticks after it completes.
-reg [2:0]   a_sample;
-reg [7:0]   a_word;
-reg [7:0]   a_write_word;
-reg         a_write_ant;
+reg  [2:0]   a_sample;
+reg  [7:0]   a_word;
+reg  [7:0]   a_write_word;
+reg          a_write_ant;
 wire [479:0] a_ring0;
 wire [479:0] a_ring1;
 
@@ -138,10 +138,10 @@ end
 // ----------------------------------------------------------------------------
 // One word of each antenna is enough. A completed word waits at most 18
 // ticks, and the next sample arrives 40 ticks later.
-reg [2:0]   b_sample;
-reg [7:0]   b_word;
-reg [7:0]   b_write_word;
-reg         b_write_ant;
+reg  [2:0]   b_sample;
+reg  [7:0]   b_word;
+reg  [7:0]   b_write_word;
+reg          b_write_ant;
 wire [119:0] b_ring0;
 wire [119:0] b_ring1;
 
