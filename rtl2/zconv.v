@@ -178,7 +178,6 @@ module zconv (
 
     zconv_sin u_sin (
         .clk       (clk),
-        .scan_en   (scan_en),
         .rst       (dp_rst[0]),
         .run_next  (run_next),
         .hold      (hold[0]),
@@ -536,7 +535,6 @@ module zconv (
 
     zconv_sout u_sout (
         .clk        (clk),
-        .scan_en    (scan_en),
         .rst        (dp_rst[7]),
         .hold       (hold[7]),
         .out_strobe (out_strobe),

@@ -100,20 +100,13 @@ always @(posedge clk) begin
     end
 end
 
-wire link_clk;
-
-zconv_icg u_gate_link (
-    .clk  (clk),
-    .en   (tap_accept),
-    .te   (scan_en),
-    .gclk (link_clk)
-);
-
-always @(posedge link_clk) begin
-    link_carrier <= tap_data[46];
-    link_entry_q <= tap_data[44:40];
-    link_delay   <= tap_data[33:24];
-    link_coef    <= tap_data[23:0];
+always @(posedge clk) begin
+    if (tap_accept) begin
+        link_carrier <= tap_data[46];
+        link_entry_q <= tap_data[44:40];
+        link_delay   <= tap_data[33:24];
+        link_coef    <= tap_data[23:0];
+    end
 end
 
 // Delay split. d div 5 is (d * 1639) >> 13, which is exact up to 1023.

@@ -4,7 +4,6 @@
 
 module zconv_sin (
     input  wire        clk,
-    input  wire        scan_en,
     input  wire        rst,
     input  wire        run_next,
     input  wire        hold,
@@ -40,17 +39,10 @@ module zconv_sin (
     // ------------------------------------------------------------------------
     // Beat
     // ------------------------------------------------------------------------
-    wire data_clk;
-
-    zconv_icg u_gate_data (
-        .clk  (clk),
-        .en   (accept),
-        .te   (scan_en),
-        .gclk (data_clk)
-    );
-
-    always @(posedge data_clk) begin
-        in_data_q <= sin_data;
+    always @(posedge clk) begin
+        if (accept) begin
+            in_data_q <= sin_data;
+        end
     end
 
     assign sin_ready = sin_ready_q;

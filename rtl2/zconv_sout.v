@@ -4,7 +4,6 @@
 
 module zconv_sout (
     input  wire        clk,
-    input  wire        scan_en,
     input  wire        rst,
     input  wire        hold,
     input  wire        out_strobe,
@@ -32,19 +31,10 @@ module zconv_sout (
         end
     end
 
-    wire data_clk;
-
-    zconv_icg u_gate_data (
-        .clk  (clk),
-        .en   (rst | load),
-        .te   (scan_en),
-        .gclk (data_clk)
-    );
-
-    always @(posedge data_clk) begin
+    always @(posedge clk) begin
         if (rst) begin
             sout_data_q <= 64'd0;
-        end else begin
+        end else if (load) begin
             sout_data_q <= out_data;
         end
     end
