@@ -1155,6 +1155,49 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 	@exit $$(cat $(ECO3_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
+# Power analysis
+# ------------------------------------------------------------------------------
+.PHONY: power-groups power-groups-case enable-census enable-census-case
+
+POWER_DIR      ?= build/signoff_eco3_release/power
+POWER_LIMITS   := signoff/zconv.limits.toml
+CENSUS_DESIGN  ?= $(ECO3_DESIGN)
+CENSUS_GROUPS  ?= checks/census/zconv_eco3.groups
+CENSUS_DIR     ?= build/census/$(basename $(notdir $(CENSUS_GROUPS)))
+CENSUS_CPUS    ?= 0-2
+CENSUS_THREADS := 3
+CENSUS_SOURCES := $(if $(filter $(ECO3_DESIGN),$(CENSUS_DESIGN)),$(ECO3_SRC)/patched)
+
+power-groups:
+	@python3 checks/power_groups.py $(POWER_DIR) --limits $(POWER_LIMITS) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
+
+# The check must fail on a cell that no Liberty of the run holds.
+power-groups-case:
+	@mkdir -p build/power
+	@if python3 checks/power_groups.py tests/cases/power_unknown_cell/power --limits $(POWER_LIMITS) \
+		> build/power/unknown_cell.log; then echo "power groups passed an unknown cell"; exit 1; fi
+	@grep "^FAIL power groups: cannot classify _000102_" build/power/unknown_cell.log \
+		|| { cat build/power/unknown_cell.log; echo "no failure on the unknown cell"; exit 1; }
+
+# CENSUS_POWER names a sign-off power folder of the same design, whose
+# netlist gives each group its flops, clock-pin power and hold multiplexers.
+enable-census: $(CENSUS_SOURCES)
+	@timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(CENSUS_DESIGN) \
+		--groups $(CENSUS_GROUPS) --dir $(CENSUS_DIR) --threads $(CENSUS_THREADS) \
+		$(if $(CENSUS_POWER),--power-dir $(CENSUS_POWER) --output $(CENSUS_DIR)/table.txt)
+
+# The census must fail on a group whose load names a signal that the 1.3 RTL
+# does not have.
+enable-census-case: $(ECO3_SRC)/patched
+	@mkdir -p build/census
+	@if timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(ECO3_DESIGN) \
+		--groups tests/cases/census_missing_signal.groups --dir build/census/missing_signal \
+		--threads $(CENSUS_THREADS) > build/census/missing_signal.log; \
+		then echo "the census passed a missing signal"; exit 1; fi
+	@grep "^FAIL enable census: group 'u_chan.u_ha0, output sample'" build/census/missing_signal.log \
+		|| { cat build/census/missing_signal.log; echo "no failure on the missing signal"; exit 1; }
+
+# ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
