@@ -18,6 +18,7 @@ import power_groups  # noqa: E402
 
 CHECKS = Path(__file__).resolve().parent
 CLOCKS = ("clk", "cfg_clk")
+loads_of = {}
 
 
 class Group:
@@ -221,8 +222,6 @@ def feedback_cells(name, netlist, libs, drivers, groups_of):
             frontier.extend((net, step) for net in inputs)
     return found
 
-
-loads_of = {}
 
 
 def attach_power(arguments, groups, cycles):

@@ -262,6 +262,7 @@ checkout of `e574364` with no HOME in 22 minutes.
 | `make reroute-report BEFORE=build/eco1 AFTER=build/eco2` | released nets that the later layout rerouted, with the slack through them at SS and FF; `reroute-report-case` must fail |
 | `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2, `build/eco3`, `eco/zconv_eco3.json` for 1.3) |
 | `make early` | sign-off of constraints and taps on the placed DEF |
+| `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
 Verilator, ImageMagick for the reduced pictures, and the synthesis, layout,
