@@ -31,7 +31,12 @@ NETLIST     := $(RESULTS)/synth/$(TOP).v
 SYNTH_SDC   := $(RESULTS)/synth/$(TOP).sdc
 FLOW_DIR    := flow/zconv
 FLOW_LIB    := flow/lib
-FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl) tools/tools.mk $(LAYOUT_HOOKS)
+# A later release names its settings over setup.tcl and the scripts that
+# only it reads. Releases 1.0 to 1.3 name none.
+FLOW_SETTINGS ?=
+FLOW_EXTRA    ?=
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl) tools/tools.mk $(LAYOUT_HOOKS) \
+	$(FLOW_SETTINGS) $(FLOW_EXTRA)
 
 export RESULTS_DIR  := $(RESULTS)
 export NETLIST
@@ -40,6 +45,7 @@ export SHIFT_SDC_FILES := $(SHIFT_SDC)
 export PLATFORM_DIR
 export FLOW_DIR
 export FLOW_LIB
+export FLOW_SETTINGS
 export THREADS
 
 .PHONY: all ci own-checks synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
@@ -784,7 +790,7 @@ EQUIV_CLOCKS  := clk cfg_clk
 EQUIV_HELD    := scan_en=0
 EQUIV_REMOVED := scan_out
 EQUIV_BUDGET  := 480
-DESIGN_FILES   = $(shell python3 checks/design_files.py)
+DESIGN_FILES   = $(shell python3 checks/design_files.py --design $(DESIGN_FILE))
 
 # equiv_netlist DEF EDIT NETLIST LOG
 define equiv_netlist
@@ -1153,6 +1159,74 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 	$(MAKE) spare-check spare-check-case spare-check-case-eco3 LAYOUT=$(ECO3_DIR) SPARE_USED=$(ECO3_SPARES)
 	$(MAKE) release-views release-views-case
 	@exit $$(cat $(ECO3_DIR)/signoff.status)
+
+# ------------------------------------------------------------------------------
+# Release 2.0: a new layout of the clock-gated RTL
+# ------------------------------------------------------------------------------
+# The RTL of rtl2/ runs through the stages of release 1.0 in a make of its
+# own, whose results, stamps and views are in build/r2. The 2.0 settings turn
+# on the steps that only this release takes, such as the spare cells at
+# placement. Its bench is that of 1.3, so the 1.3 sources are made first.
+.PHONY: r2-synth r2-floorplan r2-place r2-cts r2-groute r2-route r2-eco r2 r2-views r2-picture \
+	r2-picture-routed ci-2.0 signoff-2.0
+
+R2_DIR      := build/r2
+R2_RTL      := $(sort $(wildcard rtl2/*.v))
+R2_DESIGN   := design_2.json
+R2_SETTINGS := $(FLOW_DIR)/setup_2.tcl
+R2_SCRIPTS  := $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_spares.tcl
+R2_MAKE      = $(MAKE) RESULTS=$(R2_DIR) LAYOUT=$(R2_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) \
+	FLOW_SETTINGS=$(R2_SETTINGS) FLOW_EXTRA="$(R2_SCRIPTS)"
+
+r2-synth:
+	$(R2_MAKE) synth
+
+r2-floorplan:
+	$(R2_MAKE) floorplan
+
+r2-place:
+	$(R2_MAKE) place
+
+r2-cts:
+	$(R2_MAKE) cts
+
+r2-groute:
+	$(R2_MAKE) groute
+
+r2-route:
+	$(R2_MAKE) route
+
+r2-eco:
+	$(R2_MAKE) eco
+
+r2:
+	$(R2_MAKE) final
+
+r2-views:
+	$(R2_MAKE) gds views
+
+r2-picture:
+	$(R2_MAKE) picture
+
+r2-picture-routed:
+	$(R2_MAKE) $(R2_DIR)/final.png
+
+# Design and bench of 2.0, its flow through placement, equivalence of the
+# placed netlist with rtl2/ and the early sign-off of the placed DEF
+ci-2.0: $(ECO3_SRC)/patched
+	$(SIGNOFF) run signoff/zconv_2.toml --only design,bench --out build/ci/r2
+	$(R2_MAKE) ci-flow
+	$(R2_MAKE) equiv
+	$(SIGNOFF) run signoff/zconv_2.toml --early $(R2_DIR)/place.def --out build/ci/r2_early
+
+# The whole sign-off of 2.0, then the own checks and the spare check on its
+# layout, as for release 1.3
+signoff-2.0: $(ECO3_SRC)/patched
+	$(R2_MAKE) final gds views
+	-$(SIGNOFF) run signoff/zconv_2.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R2_DIR)/signoff.status
+	$(R2_MAKE) own-checks
+	$(R2_MAKE) spare-check spare-check-case
+	@exit $$(cat $(R2_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
 # Clean

@@ -192,6 +192,12 @@ lappend lengths [stitch $cfg_chain $cfg_order]
 puts "scan chains: [llength $lengths], flops [join $lengths { }]"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# They go in after the chains are stitched, so no spare flop joins a chain.
+if {$place_spares} { source $::env(FLOW_DIR)/place_spares.tcl }
+
+# ------------------------------------------------------------------------------
 # Repair and legal placement
 # ------------------------------------------------------------------------------
 global_connect

@@ -173,6 +173,9 @@ set place_setup_margin 10
 set place_max_utilization 70
 set port_buffer      BUFx4_ASAP7_75t_R
 
+# Spare cells of the 1.2 plan, placed between global and legal placement
+set place_spares     0
+
 # repair may not use these: the cells barred in synthesis, the gates, and
 # scan flops other than LVT
 set layout_dont_use {*DFFHQx4_* *DFFLQx4_* DFFHQN* SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFASR* DHLx* DLLx*
@@ -243,3 +246,11 @@ set eco_hold_margin  10
 # Hold padding uses slow RVT buffers. The kit's HB cells are barred by the
 # layout_dont_use list like every other xp67 cell.
 set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# ------------------------------------------------------------------------------
+# Release settings
+# ------------------------------------------------------------------------------
+# A release that make names by FLOW_SETTINGS overrides the settings above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
