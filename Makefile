@@ -1168,13 +1168,14 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 # on the steps that only this release takes, such as the spare cells at
 # placement. Its bench is that of 1.3, so the 1.3 sources are made first.
 .PHONY: r2-synth r2-floorplan r2-place r2-cts r2-groute r2-route r2-eco r2 r2-views r2-picture \
-	r2-picture-routed ci-2.0 signoff-2.0
+	r2-picture-routed pins-1.3 ci-2.0 signoff-2.0
 
 R2_DIR      := build/r2
 R2_RTL      := $(sort $(wildcard rtl2/*.v))
 R2_DESIGN   := design_2.json
 R2_SETTINGS := $(FLOW_DIR)/setup_2.tcl
-R2_SCRIPTS  := $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_spares.tcl
+R2_PINS     := $(FLOW_DIR)/zconv_1.3_pins.def
+R2_SCRIPTS  := $(R2_PINS) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_spares.tcl
 R2_MAKE      = $(MAKE) RESULTS=$(R2_DIR) LAYOUT=$(R2_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) \
 	FLOW_SETTINGS=$(R2_SETTINGS) FLOW_EXTRA="$(R2_SCRIPTS)"
 
@@ -1210,6 +1211,12 @@ r2-picture:
 
 r2-picture-routed:
 	$(R2_MAKE) $(R2_DIR)/final.png
+
+# The outline, rows, macros and pins of release 1.3, which the 2.0 floorplan
+# copies and the 2.0 sign-off holds. It is made once from the 1.3 final DEF
+# and committed, so that 2.0 needs no 1.3 layout.
+pins-1.3: $(ECO3_DIR)/final.def $(FLOW_LIB)/pins_def.py
+	python3 $(FLOW_LIB)/pins_def.py $< --source "the release 1.3 final DEF" --masters $(MACROS) > $(R2_PINS)
 
 # Design and bench of 2.0, its flow through placement, equivalence of the
 # placed netlist with rtl2/ and the early sign-off of the placed DEF

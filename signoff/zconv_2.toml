@@ -8,3 +8,14 @@ design  = "design_2.json"
 synth = "build/r2/synth/zconv.v"
 def   = "build/r2/final.def"
 gds   = "build/r2/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen
+# ------------------------------------------------------------------------------
+# A new layout of the whole block, so only its boundary is held. The start
+# is the outline, rows, macros and pins of the 1.3 final DEF, committed with
+# its generator, so no 1.3 layout needs to be built beside 2.0.
+[frozen]
+start  = "flow/zconv/zconv_1.3_pins.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new layout of the clock-gated RTL, with new synthesis, placement, clock tree and routing on every mask; its ports, pins, pin order and outline must be those of release 1.3"

@@ -131,6 +131,37 @@ set_io_pin_constraint -pin_names [edge_pins $east_pins]  -region right:2-[expr {
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 2 \
     -exclude top:$notch_left-$box_width -exclude right:$notch_bottom-$box_height
 
+# place_pins orders the pins by the netlist, so a release with a new netlist
+# takes every signal pin's shape and place from the pin plan instead.
+if {$pin_plan ne ""} {
+    set file [open $pin_plan]
+    set text [read $file]
+    close $file
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> plan_units] \
+        || $plan_units != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        flow_fail "$pin_plan is not in the database's units"
+    }
+    set pin_pattern {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+}
+    append pin_pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set copied 0
+    foreach {- name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- $pin_pattern $text] {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL"} { flow_fail "pin $name of $pin_plan is no port of the netlist" }
+        foreach pin [$port getBPins] { odb::dbBPin_destroy $pin }
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+        incr copied
+    }
+    set signal_ports 0
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] ni {POWER GROUND}} { incr signal_ports }
+    }
+    if {$copied != $signal_ports} { flow_fail "$pin_plan places $copied pins, the netlist has $signal_ports ports" }
+    puts "pins copied from $pin_plan: $copied"
+}
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

@@ -108,31 +108,53 @@ proc cluster_point {x y half_x half_y} {
     return {}
 }
 
-set clusters {}
-set dense_squares 0
+# Squares with the most control registers take four clusters, one a
+# quarter, and the others one. The plan's threshold of registers gave 55
+# clusters on the 1.2 layout, but a new placement moves squares across it,
+# so here the squares are taken by their count, most first, until the
+# clusters number the plan's 55.
+set choices {}
 foreach square $squares {
     lassign $square left bottom width height
     set registers 0
     foreach {x y} $control_points {
         if {$x >= $left && $x < $left + $width && $y >= $bottom && $y < $bottom + $height} { incr registers }
     }
-    if {$registers >= $spare_dense_registers} {
-        incr dense_squares
-        set centres [list 0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75]
-        set half_x [expr {$width / 4}]
-        set half_y [expr {$height / 4}]
-    } else {
-        set centres [list 0.5 0.5]
-        set half_x [expr {$width / 2}]
-        set half_y [expr {$height / 2}]
+    set single [cluster_point [expr {$left + 0.5 * $width}] [expr {$bottom + 0.5 * $height}] \
+        [expr {$width / 2}] [expr {$height / 2}]]
+    set quad {}
+    foreach {fx fy} {0.25 0.25 0.75 0.25 0.25 0.75 0.75 0.75} {
+        set point [cluster_point [expr {$left + $fx * $width}] [expr {$bottom + $fy * $height}] \
+            [expr {$width / 4}] [expr {$height / 4}]]
+        if {[llength $point]} { lappend quad $point }
     }
-    foreach {fx fy} $centres {
-        set point [cluster_point [expr {$left + $fx * $width}] [expr {$bottom + $fy * $height}] $half_x $half_y]
-        if {[llength $point]} { lappend clusters [list {*}$point $registers] }
-    }
+    lappend choices [list $registers [expr {[llength $single] ? [list $single] : {}}] $quad]
 }
-puts "spares: [llength $squares] squares, $dense_squares with $spare_dense_registers control registers or more,\
-    [llength $clusters] clusters"
+
+set count 0
+foreach choice $choices { incr count [llength [lindex $choice 1]] }
+set dense {}
+foreach index [lsort -integer -decreasing -indices -index 0 $choices] {
+    if {$count >= $spare_cluster_count} break
+    lassign [lindex $choices $index] registers single quad
+    set gain [expr {[llength $quad] - [llength $single]}]
+    if {$gain <= 0 || $count + $gain > $spare_cluster_count} continue
+    lappend dense $index
+    incr count $gain
+}
+
+set clusters {}
+set index 0
+foreach choice $choices {
+    lassign $choice registers single quad
+    foreach point [expr {$index in $dense ? $quad : $single}] {
+        lappend clusters [list {*}$point $registers]
+    }
+    incr index
+}
+set counts [lmap index $dense { lindex $choices $index 0 }]
+puts "spares: [llength $squares] squares, [llength $dense] with four clusters or as many as fit (control registers\
+    [join $counts {, }]), [llength $clusters] clusters"
 if {[llength $clusters] != $spare_cluster_count} {
     flow_fail "spares: [llength $clusters] clusters, the plan has $spare_cluster_count"
 }

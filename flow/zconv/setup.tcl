@@ -109,6 +109,10 @@ for {set bit 0} {$bit < 24} {incr bit} {
 }
 lappend notch_south_pins tap_ready
 
+# A release that keeps the pins of an earlier one names that release's pin
+# DEF here, and its signal pins are copied from it.
+set pin_plan ""
+
 # ------------------------------------------------------------------------------
 # Floorplan: power grid
 # ------------------------------------------------------------------------------
