@@ -1217,7 +1217,7 @@ R2_RTL      := $(sort $(wildcard rtl2/*.v))
 R2_DESIGN   := design_2.json
 R2_SETTINGS := $(FLOW_DIR)/setup_2.tcl
 R2_PINS     := $(FLOW_DIR)/zconv_1.3_pins.def
-R2_SCRIPTS  := $(R2_PINS) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_spares.tcl
+R2_SCRIPTS  := $(R2_PINS) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_spares.tcl $(FLOW_DIR)/gate_clearance.tcl
 R2_MAKE      = $(MAKE) RESULTS=$(R2_DIR) LAYOUT=$(R2_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) \
 	FLOW_SETTINGS=$(R2_SETTINGS) FLOW_EXTRA="$(R2_SCRIPTS)"
 

@@ -17,6 +17,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -balance_levels {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# The tree builder moves clock gates, so they are moved again clear of the
+# spares that placement fixed.
+if {$place_spares} { source $::env(FLOW_DIR)/gate_clearance.tcl }
+
 # ------------------------------------------------------------------------------
 # cfg_clk latency
 # ------------------------------------------------------------------------------
