@@ -262,6 +262,9 @@ checkout of `e574364` with no HOME in 22 minutes.
 | `make reroute-report BEFORE=build/eco1 AFTER=build/eco2` | released nets that the later layout rerouted, with the slack through them at SS and FF; `reroute-report-case` must fail |
 | `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2, `build/eco3`, `eco/zconv_eco3.json` for 1.3) |
 | `make early` | sign-off of constraints and taps on the placed DEF |
+| `make r2`, `make r2-views`, `make r2-picture`, `make r2-picture-routed` | release 2.0: synthesis of `rtl2/` and the layout stages with the 2.0 settings (the 1.3 pins, spare cells at placement) in `build/r2`, its GDS, views and pictures; `make r2-place` and the like stop after one stage |
+| `make ci-2.0`, `make signoff-2.0 THREADS=8` | design and bench of 2.0, its flow through placement, equivalence and the early sign-off; the full sign-off of 2.0 from a clean checkout, then the own checks and the spare check |
+| `make pins-1.3` | the outline, rows, macros and pins of the 1.3 final DEF, which the 2.0 floorplan copies and its sign-off holds |
 | `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
