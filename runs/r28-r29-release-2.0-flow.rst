@@ -143,10 +143,46 @@ nearly all of them on scan links: the buffers that load an SI pin rose from
 gate enable. The chains are stitched by place, so neighbouring flip-flops of
 a chain now often hang behind different gates.
 
-8 Not checked
+8 Sign-off parts and own checks
+===============================
+
+``signoff run signoff/zconv_2.toml --only slack,clocks,electrical,frozen
+-j 4 --out build/so_r2`` ran on the r29 layout, and the same checks on the
+r28 layout with a copy of the configuration that named it.
+
+.. code-block:: text
+
+    PASS  frozen       4 of 4 items passed, 275 s
+    PASS  electrical   13 of 13 items passed, 1126 s
+    PASS  slack        36 of 36 items passed, 1129 s
+    PASS  clocks       16 of 16 items passed, 2178 s
+    figures: period_ns=0.8138 setup_slack_ns=0.027344 hold_slack_ns=0.009539
+
+Their figures against those of release 1.3 (run r26) are given below.
+
+==========================================  ==========  ============  ==========
+Figure                                      1.3 (r26)   r28 stand-in  r29
+==========================================  ==========  ============  ==========
+Setup slack, func SS (ps)                   +19.5       +33.2         +27.3
+Hold slack, FF, both modes (ps)             +9.3        +9.5          +9.5
+Setup slack, shift SS (ps)                  +588.4      +595.4        +549.9
+Clock skew (ps)                             22.6        18.8          24.0
+Port skew (ps)                              16.3        13.2          16.6
+==========================================  ==========  ============  ==========
+
+On the r29 layout the own checks passed: floorplan, Vt mix, abstract, clock
+report, scan shift (24 chains and 16,443 flip-flops shifted through), the
+four-state reset of ``rtl2/`` with ``design_2.json``, the hold-net report
+(every group within budget, worst hold +13.8 ps at ``u_sout.sout_data_q[5]``
+in shift mode) and the spare check with both bad cases failing as they must.
+``make ci-2.0`` passed in 10.6 minutes: design and bench of 2.0, the flow
+through placement, equivalence of the placed netlist with ``rtl2/`` (proved
+in 136 s) and the early sign-off.
+
+9 Not checked
 =============
 
-The whole sign-off was not run. The own checks reset, scan shift and hold
-net and the sign-off's slack, clocks and electrical checks of the gated
-layout are given in section 9 where they ended. Power, drop, DRC and LVS of
-the 2.0 layout were not run.
+The whole sign-off and ``make signoff-2.0`` were not run, so power, drop,
+DRC, LVS, equivalence of the final netlist and the gate-level bench of the
+2.0 layout are not known. The clocks check of r28 was not waited on for its
+shift figure.

@@ -27,4 +27,4 @@ r25-eco3-signoff,aaec9c2,sign-off,19.5,0,9.3,0,0,12470.8,clean-checkout make sig
 r26-eco3-release,aaec9c2,release,19.5,0,9.3,0,0,12470.8,signoff --release on r25's layout: SIGNOFF PASS with 31 checks; make handoff of 1.3 built and read back every view with 1379 loadless drivers each in a class
 r27-power-analysis,c6ada42,analysis,,,,,,,make power-groups and make enable-census on the sign-off power of the 1.3 release run r26 (layout of aaec9c2): 102.71 mW of which flops 34.22 (23.3 on clock pins) clock tree 10.50 macros 27.33 plus 14.00 fixed and combinational 16.62; 64 of 137 register groups load on under half of 13223 workload cycles; release 2.0 predicted at 74.4 mW with gates on those groups and on every macro clock pin
 r28-r2-standin,acecd6f,extracted,26.0,0,10.1,0,0,12656,release 2.0 flow on the 1.3 sources as stand-in: pins copied from the 1.3 pins DEF after the pin placer moved 245; 55 spare clusters at placement ranked by control registers; sign-off slack clocks electrical and frozen pass with setup +33.2 ps and hold +9.5 ps
-r29-r2-gated,53680a2,extracted,21.0,0,10.1,0,0,12270,release 2.0 flow on the gated RTL of cb65ac3 (108 gates): the tree builder moved gates beside 497 spare cells; 33 gates moved clear after the tree and the spare check passes; clk skew 24.3 ps; 1100 more hold buffers than the stand-in on scan links
+r29-r2-gated,53680a2,sign-off parts,27.3,0,9.5,0,0,12270,release 2.0 flow on the gated RTL of cb65ac3 (108 gates): the tree builder moved gates beside 497 spare cells so 33 gates are moved clear after the tree; spare check and own checks pass; sign-off slack clocks electrical and frozen pass with clock skew 24.0 ps; 1100 more hold buffers than the stand-in on scan links
