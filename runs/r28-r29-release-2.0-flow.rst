@@ -184,5 +184,4 @@ in 136 s) and the early sign-off.
 
 The whole sign-off and ``make signoff-2.0`` were not run, so power, drop,
 DRC, LVS, equivalence of the final netlist and the gate-level bench of the
-2.0 layout are not known. The clocks check of r28 was not waited on for its
-shift figure.
+2.0 layout are not known.
