@@ -3,8 +3,8 @@
 # ==============================================================================
 # Sourced by the clock tree stage after the trees are built, when the spares
 # went in at placement. The tree builder moves clock gates towards their
-# registers, up to 180 um in run r29, and put 30 of them inside the keep-out
-# of a fixed spare cell. Each such gate goes to the nearest place whose
+# registers, up to 183 um in run r29, where it left 497 spare cells inside
+# the keep-out of a gate. Each such gate goes to the nearest place whose
 # keep-out holds no spare, and the stage's legal placement follows.
 source $::env(FLOW_DIR)/spares.tcl
 
