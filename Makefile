@@ -1203,6 +1203,7 @@ enable-census-case: $(ECO3_SRC)/patched
 	@grep "^FAIL enable census: group 'u_chan.u_ha0, output sample'" build/census/missing_signal.log \
 		|| { cat build/census/missing_signal.log; echo "no failure on the missing signal"; exit 1; }
 
+# ------------------------------------------------------------------------------
 # Release 2.0: a new layout of the clock-gated RTL
 # ------------------------------------------------------------------------------
 # The RTL of rtl2/ runs through the stages of release 1.0 in a make of its
@@ -1276,6 +1277,40 @@ signoff-2.0: $(ECO3_SRC)/patched
 	$(R2_MAKE) own-checks
 	$(R2_MAKE) spare-check spare-check-case
 	@exit $$(cat $(R2_DIR)/signoff.status)
+
+# Port timing of the 2.0 Liberty views against those of another release,
+# 1.3 by default, by interface and arc
+.PHONY: liberty-ports liberty-ports-case doc-picture-2.0
+BEFORE_VIEWS ?= $(ECO3_DIR)/views
+LIBERTY_VIEWS := $(TOP)_SS.lib $(TOP)_FF.lib $(TOP)_shift_SS.lib $(TOP)_shift_FF.lib
+
+liberty-ports:
+	@python3 checks/liberty_ports.py --before $(BEFORE_VIEWS) --after $(R2_DIR)/views --views $(LIBERTY_VIEWS)
+
+# The comparison must fail on a folder that lacks the views.
+liberty-ports-case:
+	@mkdir -p build/liberty_ports
+	@if python3 checks/liberty_ports.py --before $(BEFORE_VIEWS) --after build/no_views --views $(LIBERTY_VIEWS) \
+		> build/liberty_ports/no_views.log; then echo "the port timing compare passed without views"; exit 1; fi
+	@grep "^FAIL  build/no_views/$(TOP)_SS.lib: no such view" build/liberty_ports/no_views.log \
+		|| { cat build/liberty_ports/no_views.log; echo "no failure at the missing view"; exit 1; }
+
+# Picture of the 2.0 layout with every clock gate ringed, for the README
+$(R2_DIR)/reports/clock_gates.rpt: $(R2_DIR)/final.def
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+		inside && $$3 ~ /^ICG/ && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { \
+		split(substr($$0, RSTART + 2, RLENGTH - 4), place, " "); \
+		printf "%-48s gate %-22s %10.3f %10.3f\n", $$2, $$3, place[1] / 1000, place[2] / 1000 }' $< > $@
+	@test -s $@ || { echo "no clock gate in $<"; exit 1; }
+
+$(R2_DIR)/final_die.png: $(R2_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(DIE_AREA)" \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(R2_DIR)/picture_die.log)
+
+doc-picture-2.0: $(R2_DIR)/final_die.png $(R2_DIR)/reports/clock_gates.rpt $(FLOW_LIB)/mark_cells.py
+	python3 $(FLOW_LIB)/mark_cells.py $< $(R2_DIR)/reports/clock_gates.rpt doc/zconv_2_routed.png \
+		--area $(DIE_AREA) --width 720 --change gate
 
 # ------------------------------------------------------------------------------
 # Clean
