@@ -474,7 +474,7 @@ drop-map:
 # ------------------------------------------------------------------------------
 # Clock and hold net reports on the routed layout
 # ------------------------------------------------------------------------------
-.PHONY: clock-report clock-report-case hold-net-report hold-net-report-case
+.PHONY: clock-report clock-report-case hold-net-report hold-net-report-case hold-net-report-ideal-case
 
 FINAL_DEF  := $(LAYOUT)/final.def
 FINAL_SPEF := $(LAYOUT)/final.spef
@@ -498,17 +498,28 @@ clock-report-case: $(FINAL_DEF)
 	@grep "^FAIL\|^CLOCK" $(REPORTS)/late_port_clock.log
 
 hold-net-report: $(FINAL_DEF)
+	@mkdir -p $(REPORTS)
 	@CHECK_REPORT=$(REPORTS)/hold_net_endpoints.rpt $(call report_run,checks/hold_net_report.tcl,$(REPORTS)/hold_net_report.log,) \
 		|| { grep "^FAIL\|^HOLD\|^Error" $(REPORTS)/hold_net_report.log; exit 1; }
 	@grep "^PASS\|^FAIL\|^INFO\|^HOLD" $(REPORTS)/hold_net_report.log
 
 # The report must fail on a hold copy whose way to a region gate is slowed.
 hold-net-report-case: $(FINAL_DEF)
+	@mkdir -p $(REPORTS)
 	@if $(call report_run,checks/hold_net_report.tcl,$(REPORTS)/slow_hold_net.log,tests/cases/slow_hold_net.tcl); \
 		then echo "the hold net report passed a slowed gate enable"; exit 1; fi
 	@grep -q "^FAIL  region_gates setup func SS" $(REPORTS)/slow_hold_net.log \
 		|| { tail -5 $(REPORTS)/slow_hold_net.log; echo "no setup failure at a region gate"; exit 1; }
 	@grep "^FAIL\|^HOLD" $(REPORTS)/slow_hold_net.log
+
+# The report must fail when the function mode is timed with ideal clocks.
+hold-net-report-ideal-case: $(FINAL_DEF)
+	@mkdir -p $(REPORTS)
+	@if $(call report_run,checks/hold_net_report.tcl,$(REPORTS)/ideal_func_clocks.log,tests/cases/ideal_func_clocks.tcl); \
+		then echo "the hold net report passed ideal function mode clocks"; exit 1; fi
+	@grep -q "^FAIL  clocks func SS .*clk ideal" $(REPORTS)/ideal_func_clocks.log \
+		|| { tail -5 $(REPORTS)/ideal_func_clocks.log; echo "no failure on ideal clocks"; exit 1; }
+	@grep "^FAIL\|^HOLD" $(REPORTS)/ideal_func_clocks.log
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -61,27 +61,140 @@ if {[catch {
         source $::env(CHECK_EDIT)
     }
 
-    # Each mode takes its scenes and constraints at once, since set_mode
-    # does not return to a mode made earlier. The constraints are read again
-    # after the parasitics, so that the port budgets count from the mean
-    # register arrival on the extracted wires.
+    # Each mode is made and its constraints read once, in turn, on the
+    # extracted parasitics. Read again once the shift mode exists, the
+    # function mode constraints land in the shift mode and leave the function
+    # mode with ideal clocks. The clock tree counts as built, so the port
+    # budgets count from the mean register arrival on the extracted wires.
+    read_spef -name extracted $::env(CHECK_SPEF)
+    set ::clock_tree_built 1
     foreach {mode files} $modes {
         set_mode $mode
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [library_files $corner]
+            define_scene ${mode}_$corner -mode $mode -liberty [library_files $corner] -spef extracted
         }
         foreach sdc $files { read_sdc -mode $mode $sdc }
-    }
-    read_spef $::env(CHECK_SPEF)
-    set ::clock_tree_built 1
-    foreach {mode files} $modes {
-        foreach sdc $files { read_sdc -mode $mode $sdc }
+
+        # The constraints helper keeps one record of the ports whose input
+        # delay has a reference pin for the whole session, and refuses a
+        # second such delay on a port. Each mode sets its own delays, so the
+        # record is cleared for the next mode.
+        set ::clock_arrival::referenced {}
     }
 } message]} {
     item FAIL inputs "cannot read the layout, its parasitics or constraints: $message"
     finish
 }
 item INFO inputs "[file tail $::env(CHECK_DEF)], [file tail $::env(CHECK_SPEF)], modes func and shift"
+
+# ------------------------------------------------------------------------------
+# Propagated clocks
+# ------------------------------------------------------------------------------
+# Register and macro clock pins behind a clock port, through the buffers and
+# gates of its tree
+proc clock_sinks {port} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set registers {}
+    set macros {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$master isBlock]} {
+                    lappend macros $pin
+                } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                } elseif {[$master isSequential]} {
+                    lappend registers $pin
+                }
+            }
+        }
+        set nets $next
+    }
+    list $registers $macros
+}
+
+# Every n-th of a list, for about count members
+proc spread {items count} {
+    set step [expr {max(1, [llength $items] / $count)}]
+    set picked {}
+    for {set index 0} {$index < [llength $items]} {incr index $step} { lappend picked [lindex $items $index] }
+    return $picked
+}
+
+# Arrival of the rising edge at a clock pin in the paths of each scene and
+# clock, and whether the clock was propagated there: {scene {clock {kind ps}}}
+proc clock_pin_paths {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> scene clock kind]} continue
+        dict set found $scene $clock [list $kind [sta::time_sta_ui [$path arrival]]]
+    }
+    $paths finish
+    return $found
+}
+
+# A clock is timed as propagated where its flag is set and its paths at a
+# sample of its register and macro clock pins are tagged so and carry the
+# tree's delay. The paths of an ideal clock carry that delay too, but are
+# tagged ideal, and its checks take the edge.
+set sample_size 16
+set least_insertion 1.0
+sta::worst_slack_cmd max
+foreach {mode files} $modes {
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        set clocks [sta::get_scene_clocks [sta::find_scenes $scene]]
+        if {![llength $clocks]} {
+            item FAIL "clocks $mode $corner" "no clock in the scene"
+            continue
+        }
+        foreach clock $clocks {
+            if {[$clock is_virtual]} continue
+            set name [get_name $clock]
+            set edge [sta::time_sta_ui [$clock time rise]]
+            set flag [expr {[$clock is_propagated] ? "propagated" : "ideal"}]
+            set pins {}
+            foreach source [$clock sources] {
+                lassign [clock_sinks [get_full_name $source]] registers macros
+                lappend pins {*}[spread $registers $sample_size] {*}$macros
+            }
+            set kinds {}
+            set offsets {}
+            foreach pin $pins {
+                set found [clock_pin_paths [get_pins $pin]]
+                if {![dict exists $found $scene $name]} continue
+                lassign [dict get $found $scene $name] kind arrival
+                lappend kinds $kind
+                lappend offsets [expr {$arrival - $edge}]
+            }
+            if {![llength $offsets]} {
+                item FAIL "clocks $mode $corner" "$name $flag, no path at its [llength $pins] sample clock pins"
+                continue
+            }
+            set ideal [llength [lsearch -all -exact $kinds ideal]]
+            set low [tcl::mathfunc::min {*}$offsets]
+            set high [tcl::mathfunc::max {*}$offsets]
+            if {$ideal} {
+                set timing "$ideal of them timed at the edge"
+            } else {
+                set timing [format "tree delay %.1f to %.1f ps" $low $high]
+            }
+            set status [expr {$flag eq "propagated" && !$ideal && $low >= $least_insertion ? "PASS" : "FAIL"}]
+            item $status "clocks $mode $corner" [format "%s %s, period %.1f ps, %d sample clock pins, %s" \
+                $name $flag [sta::time_sta_ui [$clock period]] [llength $offsets] $timing]
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Endpoints
