@@ -474,7 +474,8 @@ drop-map:
 # ------------------------------------------------------------------------------
 # Clock and hold net reports on the routed layout
 # ------------------------------------------------------------------------------
-.PHONY: clock-report clock-report-case hold-net-report hold-net-report-case hold-net-report-ideal-case
+.PHONY: clock-report clock-report-case hold-net-report hold-net-report-case hold-net-report-ideal-case \
+	hold-net-report-load-case
 
 FINAL_DEF  := $(LAYOUT)/final.def
 FINAL_SPEF := $(LAYOUT)/final.spef
@@ -499,7 +500,8 @@ clock-report-case: $(FINAL_DEF)
 
 hold-net-report: $(FINAL_DEF)
 	@mkdir -p $(REPORTS)
-	@CHECK_REPORT=$(REPORTS)/hold_net_endpoints.rpt $(call report_run,checks/hold_net_report.tcl,$(REPORTS)/hold_net_report.log,) \
+	@CHECK_REPORT=$(REPORTS)/hold_net_endpoints.rpt CHECK_GATES=$(REPORTS)/hold_net_gates.rpt \
+		$(call report_run,checks/hold_net_report.tcl,$(REPORTS)/hold_net_report.log,) \
 		|| { grep "^FAIL\|^HOLD\|^Error" $(REPORTS)/hold_net_report.log; exit 1; }
 	@grep "^PASS\|^FAIL\|^INFO\|^HOLD" $(REPORTS)/hold_net_report.log
 
@@ -510,6 +512,8 @@ hold-net-report-case: $(FINAL_DEF)
 		then echo "the hold net report passed a slowed gate enable"; exit 1; fi
 	@grep -q "^FAIL  region_gates setup func SS" $(REPORTS)/slow_hold_net.log \
 		|| { tail -5 $(REPORTS)/slow_hold_net.log; echo "no setup failure at a region gate"; exit 1; }
+	@grep -q "^FAIL  budget .*farthest clock gate" $(REPORTS)/slow_hold_net.log \
+		|| { tail -5 $(REPORTS)/slow_hold_net.log; echo "no budget failure at a region gate"; exit 1; }
 	@grep "^FAIL\|^HOLD" $(REPORTS)/slow_hold_net.log
 
 # The report must fail when the function mode is timed with ideal clocks.
@@ -520,6 +524,19 @@ hold-net-report-ideal-case: $(FINAL_DEF)
 	@grep -q "^FAIL  clocks func SS .*clk ideal" $(REPORTS)/ideal_func_clocks.log \
 		|| { tail -5 $(REPORTS)/ideal_func_clocks.log; echo "no failure on ideal clocks"; exit 1; }
 	@grep "^FAIL\|^HOLD" $(REPORTS)/ideal_func_clocks.log
+
+# The report must find a gate added behind a region gate, group it as a load
+# gate of its region and unit, and fail on its slow enable.
+hold-net-report-load-case: $(FINAL_DEF)
+	@mkdir -p $(REPORTS)
+	@if CHECK_GATES=$(REPORTS)/slow_load_gate_gates.rpt \
+		$(call report_run,checks/hold_net_report.tcl,$(REPORTS)/slow_load_gate.log,tests/cases/slow_load_gate.tcl); \
+		then echo "the hold net report passed a slow load gate enable"; exit 1; fi
+	@grep -q "^INFO  gates load .*u_synth in u_icg_syn, gates 1," $(REPORTS)/slow_load_gate.log \
+		|| { tail -5 $(REPORTS)/slow_load_gate.log; echo "the added gate is not a load gate of u_icg_syn"; exit 1; }
+	@grep -q "^FAIL  load_gates setup func SS" $(REPORTS)/slow_load_gate.log \
+		|| { tail -5 $(REPORTS)/slow_load_gate.log; echo "no setup failure at the load gate"; exit 1; }
+	@grep "^FAIL\|^INFO  gates load\|^HOLD" $(REPORTS)/slow_load_gate.log
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -1,5 +1,5 @@
 # ==============================================================================
-# hold_net_report.tcl : zconv hold and coefficient nets, routed slack
+# hold_net_report.tcl : zconv hold nets and clock gates, routed slack
 # ==============================================================================
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow/zconv"}]
 set flow_lib [expr {[info exists ::env(FLOW_LIB)] ? $::env(FLOW_LIB) : "flow/lib"}]
@@ -29,13 +29,13 @@ set modes   {func {constraints/zconv_func.sdc constraints/zconv_common.sdc}
 set checks {setup max SS hold min FF}
 
 # Budgets of the specification (section 10): path, start, end group,
-# distance (um) and budget (ps), as expected values. The hold copies are
-# the start of the last two.
+# distance (um), budget (ps) as written, and the limit (ps) that the data
+# delay of the worst path must keep. A range is held to its lower end.
 set budgets {
-    "sout_ready pin to the hold copies"       port:sout_ready copies        160  325
-    "sin_valid pin to the hold copies"        port:sin_valid  copies        130  410
-    "hold copy to the farthest clock gate"    copies          region_gates  230  {590 to 620}
-    "hold copy to a bank's clock-gate enable" copies          bank_gates    185  620
+    "sout_ready pin to the hold copies"       port:sout_ready copies        160  325          325
+    "sin_valid pin to the hold copies"        port:sin_valid  copies        130  410          410
+    "hold copy to the farthest clock gate"    copies          region_gates  230  {590 to 620} 590
+    "hold copy to a bank's clock-gate enable" copies          macro_gates   185  620          620
 }
 
 # ------------------------------------------------------------------------------
@@ -90,12 +90,11 @@ item INFO inputs "[file tail $::env(CHECK_DEF)], [file tail $::env(CHECK_SPEF)],
 # ------------------------------------------------------------------------------
 # Propagated clocks
 # ------------------------------------------------------------------------------
-# Register and macro clock pins behind a clock port, through the buffers and
-# gates of its tree
-proc clock_sinks {port} {
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    set registers {}
-    set macros {}
+# Register, macro and gate clock pins that a clock net reaches through
+# buffers and inverters, and through gates where asked: {registers macros gates}
+proc tree_sinks {net through_gates} {
+    set nets [list $net]
+    set found {registers {} macros {} gates {}}
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
@@ -104,20 +103,24 @@ proc clock_sinks {port} {
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
                 set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-                if {[$master isBlock]} {
-                    lappend macros $pin
-                } elseif {[regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+                set buffer [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
+                set gate [string match ICG* [$master getName]]
+                if {$gate && !$through_gates} {
+                    dict lappend found gates $pin
+                } elseif {$buffer || $gate} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                     }
+                } elseif {[$master isBlock]} {
+                    dict lappend found macros $pin
                 } elseif {[$master isSequential]} {
-                    lappend registers $pin
+                    dict lappend found registers $pin
                 }
             }
         }
         set nets $next
     }
-    list $registers $macros
+    list [dict get $found registers] [dict get $found macros] [dict get $found gates]
 }
 
 # Every n-th of a list, for about count members
@@ -165,7 +168,8 @@ foreach {mode files} $modes {
             set flag [expr {[$clock is_propagated] ? "propagated" : "ideal"}]
             set pins {}
             foreach source [$clock sources] {
-                lassign [clock_sinks [get_full_name $source]] registers macros
+                set net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+                lassign [tree_sinks $net 1] registers macros
                 lappend pins {*}[spread $registers $sample_size] {*}$macros
             }
             set kinds {}
@@ -211,21 +215,111 @@ proc outputs {cells} {
     get_pins -of_objects $cells -filter "direction == output"
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# The gate or clock port that drives a clock pin through buffers and
+# inverters: {gate INST}, {port NAME}, or {cell INST} for any other driver
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms]} { return [list port [[lindex $bterms 0] getName]] }
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return [list gate $inst] }
+        if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return [list cell $inst] }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return {none {}}
+}
+
+# Name of a gate without its cell, as the timer writes it (the database
+# escapes brackets)
+proc gate_name {inst} {
+    regsub {\.u_cell$} [string map {\\ {}} [$inst getName]] {}
+}
+
+# A gate that clocks a macro is a macro gate. A gate on the clock root whose
+# enable the hold copies reach is a region gate. Every other gate is a load
+# gate, and belongs to the region gate or clock port at the top of its tree.
+set copy_fanout [get_fanout -from [outputs $copies] -flat -endpoints_only]
+set hold_enables [lmap pin $copy_fanout { get_full_name $pin }]
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [gate_name $inst]
+    lassign [clock_driver [$inst findITerm CLK]] kind driver
+    if {$kind eq "gate"} {
+        set driver [gate_name $driver]
+    } elseif {$kind ne "port"} {
+        item FAIL "gate $name" "clock not traced to a gate or a clock port ($kind [expr {$driver eq {} ? {} : [$driver getName]}])"
+        continue
+    }
+    set enable [get_full_name [get_pins "[$inst getName]/ENA"]]
+    lassign [tree_sinks [[$inst findITerm GCLK] getNet] 0] registers macros behind
+    if {[llength $macros]} {
+        set class macro
+    } elseif {$kind eq "port" && $enable in $hold_enables} {
+        set class region
+    } else {
+        set class load
+    }
+    dict set gates $name [dict create inst $inst enable $enable class $class driver $driver \
+        registers $registers macros $macros behind $behind]
+}
+if {![llength [dict keys $gates]]} {
+    item FAIL gates "no clock gate found"
+    finish
+}
+
+# Region and clock root of each gate, up its chain of gates
+dict for {name gate} $gates {
+    set region ""
+    set top $name
+    set seen {}
+    while {[dict exists $gates $top] && $top ni $seen} {
+        lappend seen $top
+        if {$region eq "" && [dict get $gates $top class] eq "region"} { set region $top }
+        set top [dict get $gates $top driver]
+    }
+    if {[dict exists $gates $top]} {
+        item FAIL "gate $name" "its clock runs in a loop of gates"
+        set top ""
+    }
+    if {$region eq ""} { set region $top }
+    dict set gates $name region $region
+    dict set gates $name root $top
+    dict set gates $name unit [expr {[string first . $name] < 0 ? "top" : [lindex [split $name .] 0]}]
+}
+set counts {}
+dict for {name gate} $gates { dict incr counts [dict get $gate class] }
+item INFO gates [join [lmap class {region macro load} {
+    format "%d %s" [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}] $class
+}] ", "]
+if {![dict exists $counts region]} { item FAIL gates "no region gate found" }
+
+# ------------------------------------------------------------------------------
+# Endpoints by group
+# ------------------------------------------------------------------------------
 # endpoint pin name -> group
 set groups {}
-foreach pin [get_fanout -from [outputs $copies] -flat -endpoints_only] {
-    set name [get_full_name $pin]
-    set cell [get_full_name [$pin instance]]
-    set port [get_name [$pin port]]
-    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
-        if {$port ne "ENA"} continue
-        set group [expr {[regexp {^u_(hist|taps)_} $cell] ? "bank_gates" : "region_gates"}]
-    } elseif {$port eq "SI"} {
-        set group scan_links
-    } else {
-        set group register_enables
-    }
-    dict set groups $name $group
+dict for {name gate} $gates {
+    dict set groups [dict get $gate enable] "[dict get $gate class]_gates"
+}
+foreach pin $copy_fanout {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    dict set groups [get_full_name $pin] [expr {[get_name [$pin port]] eq "SI" ? "scan_links" : "register_enables"}]
 }
 foreach pin [get_fanout -from [outputs $coefficients] -flat -endpoints_only] {
     if {[get_name [$pin port]] eq "SI"} continue
@@ -294,10 +388,10 @@ if {[info exists ::env(CHECK_REPORT)]} {
 
 # Worst slack of each group, by check and mode; an endpoint without a path
 # in a mode is untimed there (case analysis) and left out.
-foreach group {copies region_gates bank_gates register_enables scan_links coefficients} {
+foreach group {copies region_gates macro_gates load_gates register_enables scan_links coefficients} {
     set members [lmap {name member} $groups { expr {$member eq $group ? $name : [continue]} }]
     if {![llength $members]} {
-        if {$group ne "scan_links"} { item FAIL $group "no endpoint found" }
+        if {$group ni {scan_links load_gates}} { item FAIL $group "no endpoint found" }
         continue
     }
     foreach {check side corner} $checks {
@@ -319,7 +413,7 @@ foreach group {copies region_gates bank_gates register_enables scan_links coeffi
 }
 
 # Budgets: the worst routed path of each kind at SS in func mode
-foreach {title start end_group distance budget} $budgets {
+foreach {title start end_group distance budget limit} $budgets {
     set from [expr {[string match port:* $start] ? [get_ports [string range $start 5 end]] : $copies}]
     set to [get_pins [lmap {name group} $groups { expr {$group eq $end_group ? $name : [continue]} }]]
     set path_end [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes func_SS] 0]
@@ -328,8 +422,133 @@ foreach {title start end_group distance budget} $budgets {
         continue
     }
     lassign [path_figures $path_end] delay length margin
-    item INFO budget [format "%s: %.0f ps over %.0f um (expected about %s ps over %s um), slack %+.1f" \
-        $title $delay $length $budget $distance $margin]
+    item [expr {$delay <= $limit ? "PASS" : "FAIL"}] budget \
+        [format "%s: %.0f ps over %.0f um (budget %s ps over %s um), slack %+.1f" \
+            $title $delay $length $budget $distance $margin]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates: enables and leads
+# ------------------------------------------------------------------------------
+# Worst setup slack at SS from the hold copies to each gate enable that
+# they reach, in func mode
+set enables [get_pins [lmap {name gate} $gates { dict get $gate enable }]]
+foreach path_end [find_timing_paths -from $copies -to $enables -path_delay max -scenes func_SS \
+                      -group_path_count [llength $enables] -endpoint_path_count 1] {
+    set name [get_full_name [$path_end pin]]
+    set value [sta::time_sta_ui [$path_end slack]]
+    if {[info exists from_copies($name)] && $from_copies($name) <= $value} continue
+    set from_copies($name) $value
+}
+
+# Clock of each port, in func mode
+set port_clocks {}
+foreach clock [sta::get_scene_clocks [sta::find_scenes func_SS]] {
+    foreach source [$clock sources] { dict set port_clocks [get_full_name $source] [get_name $clock] }
+}
+
+# A gate's lead is the mean clock arrival at SS of the registers and macro
+# pins that it drives, less the arrival at its own clock pin. A gate that
+# drives only other gates has none.
+dict for {name gate} $gates {
+    set root [dict get $gate root]
+    set lead ""
+    if {[dict exists $port_clocks $root]} {
+        set clock [dict get $port_clocks $root]
+        set own [clock_arrival func_SS $clock [get_pins "[[dict get $gate inst] getName]/CLK"]]
+        set times {}
+        foreach pin [concat [dict get $gate registers] [dict get $gate macros]] {
+            set time [clock_arrival func_SS $clock [get_pins $pin]]
+            if {$time ne ""} { lappend times $time }
+        }
+        if {$own ne "" && [llength $times]} { set lead [expr {[mean $times] - $own}] }
+    } else {
+        item FAIL "gate $name" "no clock at its root $root"
+    }
+    dict set gates $name lead $lead
+}
+
+proc slack_text {value} {
+    if {$value eq ""} { return - }
+    format %+.1f $value
+}
+
+proc lead_text {values} {
+    if {![llength $values]} { return - }
+    set low [format %.1f [tcl::mathfunc::min {*}$values]]
+    set high [format %.1f [tcl::mathfunc::max {*}$values]]
+    expr {$low eq $high ? $low : "$low to $high"}
+}
+
+# Least of the known values, or empty
+proc least {values} {
+    set known [lsearch -all -inline -not -exact $values ""]
+    expr {[llength $known] ? [tcl::mathfunc::min {*}$known] : ""}
+}
+
+# Figures of each gate, then of each group of gates by class, region and unit
+set rows {}
+dict for {name gate} $gates {
+    set pin [dict get $gate enable]
+    set copy_slack [expr {[info exists from_copies($pin)] ? $from_copies($pin) : ""}]
+    set setup [expr {[info exists slack(setup,func,$pin)] ? $slack(setup,func,$pin) : ""}]
+    set hold [expr {[info exists slack(hold,func,$pin)] ? $slack(hold,func,$pin) : ""}]
+    dict set gates $name figures [list $copy_slack $setup $hold]
+    dict lappend rows [list [dict get $gate class] [dict get $gate region] [dict get $gate unit]] $name
+}
+
+set table {}
+lappend table "Clock gates by group, func mode: setup slack at SS, hold slack at FF, lead at SS (ps)"
+lappend table [format "%-7s %-22s %-18s %5s %9s %13s %10s %10s %14s" \
+    class region unit gates registers copies_setup setup hold lead]
+set keys {}
+foreach class {region macro load} {
+    lappend keys {*}[lsort [lsearch -all -inline -index 0 -exact [dict keys $rows] $class]]
+}
+foreach key $keys {
+    lassign $key class region unit
+    set members [dict get $rows $key]
+    set registers 0
+    set copy_slacks {}
+    set setups {}
+    set holds {}
+    set leads {}
+    foreach name $members {
+        incr registers [llength [dict get $gates $name registers]]
+        lassign [dict get $gates $name figures] copy_slack setup hold
+        lappend copy_slacks $copy_slack
+        lappend setups $setup
+        lappend holds $hold
+        if {[dict get $gates $name lead] ne ""} { lappend leads [dict get $gates $name lead] }
+    }
+    lappend table [format "%-7s %-22s %-18s %5d %9d %13s %10s %10s %14s" $class $region $unit [llength $members] \
+        $registers [slack_text [least $copy_slacks]] [slack_text [least $setups]] [slack_text [least $holds]] \
+        [lead_text $leads]]
+    item INFO "gates $class" [format "%s in %s, gates %d, registers %d, from the hold copies %s, setup %s, hold %s, lead %s" \
+        $unit $region [llength $members] $registers [slack_text [least $copy_slacks]] \
+        [slack_text [least $setups]] [slack_text [least $holds]] [lead_text $leads]]
+}
+
+lappend table ""
+lappend table "Clock gates, func mode: setup slack at SS, hold slack at FF, lead at SS (ps)"
+lappend table [format "%-44s %-7s %-22s %9s %6s %6s %13s %10s %10s %8s" \
+    gate class region registers macros gates copies_setup setup hold lead]
+set names {}
+foreach class {region macro load} {
+    lappend names {*}[lsort [lmap {name gate} $gates { expr {[dict get $gate class] eq $class ? $name : [continue]} }]]
+}
+foreach name $names {
+    set gate [dict get $gates $name]
+    lassign [dict get $gate figures] copy_slack setup hold
+    lappend table [format "%-44s %-7s %-22s %9d %6d %6d %13s %10s %10s %8s" $name [dict get $gate class] \
+        [dict get $gate region] [llength [dict get $gate registers]] [llength [dict get $gate macros]] \
+        [llength [dict get $gate behind]] [slack_text $copy_slack] [slack_text $setup] [slack_text $hold] \
+        [lead_text [dict get $gate lead]]]
+}
+if {[info exists ::env(CHECK_GATES)]} {
+    set out [open $::env(CHECK_GATES) w]
+    puts $out [join $table "\n"]
+    close $out
 }
 
 finish
