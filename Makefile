@@ -210,13 +210,14 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # ------------------------------------------------------------------------------
 # The test command of the README: the bench, coverage and mutants on the RTL,
 # the design and bench checks of the patched release 1.1, 1.2 and 1.3
-# designs with the bench's two bad flag designs, the flow through placement
+# designs with the bench's two bad flag designs, the release 2.0 faults on
+# the clock gates, the flow through placement
 # with its gates, equivalence of the placed netlist, the early sign-off of the
 # placed DEF, the floorplan check with its bad case, and the abstract check on
 # its bad cases.
 ci:
 	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) eco1-ci eco2-ci flag-rule-case clip-rule-case eco3-ci
+	$(MAKE) eco1-ci eco2-ci flag-rule-case clip-rule-case eco3-ci fault-cases-2.0
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) early
@@ -1153,6 +1154,56 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 	$(MAKE) spare-check spare-check-case spare-check-case-eco3 LAYOUT=$(ECO3_DIR) SPARE_USED=$(ECO3_SPARES)
 	$(MAKE) release-views release-views-case
 	@exit $$(cat $(ECO3_DIR)/signoff.status)
+
+# ------------------------------------------------------------------------------
+# Release 2.0: faults on the clock gates
+# ------------------------------------------------------------------------------
+# Each [[fault]] of the verification configuration is planted in a copy of
+# rtl2/, and the bench run that the entry names must fail on it. Only that
+# run is made, which keeps the case to one build of the bench.
+.PHONY: fault-cases-2.0
+
+VERIFY_2      := signoff/zconv_2_verify.toml
+GATE_CASE_DIR := build/rel2/cases
+
+define GATE_CASE_LIST
+import sys, tomllib
+
+for fault in tomllib.load(open(sys.argv[1], "rb"))["fault"]:
+    check, item = fault["fails"].split(":", 1)
+    if check != "bench" or not item.startswith("run/test="):
+        sys.exit("%s: not a run of the locked bench: %s" % (fault["patch"], fault["fails"]))
+    print(fault["patch"], item.removeprefix("run/"))
+endef
+export GATE_CASE_LIST
+
+define GATE_CASE_DESIGN
+import json, sys
+
+design = json.load(open(sys.argv[1]))
+design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl2/") else name for name in design["files"]]
+design["bench"]["plusargs"] = [" ".join("+" + field for field in sys.argv[3].split(","))]
+print(json.dumps(design, indent=2))
+endef
+export GATE_CASE_DESIGN
+
+fault-cases-2.0: $(ECO3_SRC)/patched
+	@mkdir -p $(GATE_CASE_DIR)
+	@python3 -c "$$GATE_CASE_LIST" $(VERIFY_2) > $(GATE_CASE_DIR).list || { rm -f $(GATE_CASE_DIR).list; exit 1; }
+	@test -s $(GATE_CASE_DIR).list || { echo "no faults in $(VERIFY_2)"; exit 1; }
+	@while read patch run; do \
+		case=$(GATE_CASE_DIR)/$$(basename $$patch .patch); \
+		rm -rf $$case && mkdir -p $$case && cp -r rtl2 $$case/ || exit 1; \
+		patch -p1 -s -N -d $$case < $$patch || exit 1; \
+		python3 -c "$$GATE_CASE_DESIGN" design_2.json $$case "$$run" > $$case/design.json || exit 1; \
+		printf 'include = ["%s", "%s", "%s"]\ndesign  = "%s"\n' signoff/zconv.limits.toml \
+			signoff/zconv_power.toml signoff/zconv_block.toml $$case/design.json > $$case/case.toml; \
+		if $(SIGNOFF) run $$case/case.toml --only design,bench -j $(THREADS) --out $$case/ci \
+			> $$case/signoff.log 2>&1; then echo "$$patch: the bench passed it"; exit 1; fi; \
+		grep -q "^FAIL  bench" $$case/signoff.log && grep -q "^BENCH FAIL" $$case/ci/bench/run.$$run.log \
+			|| { tail -20 $$case/signoff.log; echo "$$patch: run $$run did not fail"; exit 1; }; \
+		echo "$$patch: $$run"; grep -m 1 "^BENCH FAIL" $$case/ci/bench/run.$$run.log; \
+	done < $(GATE_CASE_DIR).list
 
 # ------------------------------------------------------------------------------
 # Clean
