@@ -1156,24 +1156,59 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 	@exit $$(cat $(ECO3_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
-# Release 2.0: faults on the clock gates
+# Release 2.0: restart bench and faults on the clock gates
 # ------------------------------------------------------------------------------
+# The sign-off runs the restart bench of the verification configuration for
+# coverage and mutants only. gate-bench-2.0 runs it as the design's bench on
+# GATE_RTL, a copy of rtl2/, so that a fault it catches fails a check.
+.PHONY: gate-bench-2.0 fault-cases-2.0
+
+VERIFY_2       := signoff/zconv_2_verify.toml
+GATE_RTL       ?= rtl2
+GATE_BENCH_DIR ?= build/rel2/gate_bench
+GATE_CASE_DIR  := build/rel2/cases
+
+# gate_config DESIGN_JSON TOML: a sign-off configuration of the 2.0 limits
+gate_config = printf 'include = ["%s", "%s", "%s"]\ndesign  = "%s"\n' signoff/zconv.limits.toml \
+	signoff/zconv_power.toml signoff/zconv_block.toml $(1) > $(2)
+
+define GATE_BENCH_DESIGN
+import json, sys, tomllib
+
+design = json.load(open(sys.argv[1]))
+bench = tomllib.load(open(sys.argv[2], "rb"))["extra_bench"][0]
+design["files"] = [sys.argv[3] + name[4:] if name.startswith("rtl2/") else name for name in design["files"]]
+design["bench"].update(top=bench["top"], files=bench["files"], plusargs=bench["plusargs"])
+print(json.dumps(design, indent=2))
+endef
+export GATE_BENCH_DESIGN
+
+gate-bench-2.0: $(ECO3_SRC)/patched
+	@mkdir -p $(GATE_BENCH_DIR)
+	@python3 -c "$$GATE_BENCH_DESIGN" design_2.json $(VERIFY_2) $(GATE_RTL) > $(GATE_BENCH_DIR)/design.json
+	@$(call gate_config,$(GATE_BENCH_DIR)/design.json,$(GATE_BENCH_DIR)/gate_bench.toml)
+	@$(SIGNOFF) run $(GATE_BENCH_DIR)/gate_bench.toml --only design,bench -j $(THREADS) --out $(GATE_BENCH_DIR)/ci \
+		> $(GATE_BENCH_DIR)/signoff.log 2>&1 \
+		|| { grep -h "^BENCH FAIL" $(GATE_BENCH_DIR)/ci/bench/run.*.log; grep "FAIL" $(GATE_BENCH_DIR)/signoff.log; exit 1; }
+	@grep "^PASS\|^SIGNOFF" $(GATE_BENCH_DIR)/signoff.log
+
 # Each [[fault]] of the verification configuration is planted in a copy of
-# rtl2/, and the bench run that the entry names must fail on it. Only that
-# run is made, which keeps the case to one build of the bench.
-.PHONY: fault-cases-2.0
-
-VERIFY_2      := signoff/zconv_2_verify.toml
-GATE_CASE_DIR := build/rel2/cases
-
+# rtl2/. A fault that names a run of the locked bench must fail that run,
+# which is the only one made. One that names a command must fail the restart
+# bench and print what the entry says.
 define GATE_CASE_LIST
 import sys, tomllib
 
 for fault in tomllib.load(open(sys.argv[1], "rb"))["fault"]:
+    if "command" in fault:
+        if fault["command"] != "make gate-bench-2.0":
+            sys.exit("%s: unknown command %s" % (fault["patch"], fault["command"]))
+        print(fault["patch"], "gate", fault["says"].replace(" ", "_"))
+        continue
     check, item = fault["fails"].split(":", 1)
     if check != "bench" or not item.startswith("run/test="):
         sys.exit("%s: not a run of the locked bench: %s" % (fault["patch"], fault["fails"]))
-    print(fault["patch"], item.removeprefix("run/"))
+    print(fault["patch"], "locked", item.removeprefix("run/"))
 endef
 export GATE_CASE_LIST
 
@@ -1191,18 +1226,26 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 	@mkdir -p $(GATE_CASE_DIR)
 	@python3 -c "$$GATE_CASE_LIST" $(VERIFY_2) > $(GATE_CASE_DIR).list || { rm -f $(GATE_CASE_DIR).list; exit 1; }
 	@test -s $(GATE_CASE_DIR).list || { echo "no faults in $(VERIFY_2)"; exit 1; }
-	@while read patch run; do \
+	@while read patch bench expect; do \
 		case=$(GATE_CASE_DIR)/$$(basename $$patch .patch); \
 		rm -rf $$case && mkdir -p $$case && cp -r rtl2 $$case/ || exit 1; \
 		patch -p1 -s -N -d $$case < $$patch || exit 1; \
-		python3 -c "$$GATE_CASE_DESIGN" design_2.json $$case "$$run" > $$case/design.json || exit 1; \
-		printf 'include = ["%s", "%s", "%s"]\ndesign  = "%s"\n' signoff/zconv.limits.toml \
-			signoff/zconv_power.toml signoff/zconv_block.toml $$case/design.json > $$case/case.toml; \
+		if [ $$bench = gate ]; then \
+			says=$$(echo "$$expect" | tr _ ' '); \
+			if $(MAKE) -s gate-bench-2.0 GATE_RTL=$$case/rtl2 GATE_BENCH_DIR=$$case > $$case/gate_bench.log 2>&1; \
+				then echo "$$patch: the restart bench passed it"; exit 1; fi; \
+			grep -q -F "$$says" $$case/gate_bench.log \
+				|| { tail -20 $$case/gate_bench.log; echo "$$patch: no failure saying $$says"; exit 1; }; \
+			echo "$$patch: restart bench"; grep -m 1 -F "$$says" $$case/gate_bench.log; \
+			continue; \
+		fi; \
+		python3 -c "$$GATE_CASE_DESIGN" design_2.json $$case "$$expect" > $$case/design.json || exit 1; \
+		$(call gate_config,$$case/design.json,$$case/case.toml); \
 		if $(SIGNOFF) run $$case/case.toml --only design,bench -j $(THREADS) --out $$case/ci \
 			> $$case/signoff.log 2>&1; then echo "$$patch: the bench passed it"; exit 1; fi; \
-		grep -q "^FAIL  bench" $$case/signoff.log && grep -q "^BENCH FAIL" $$case/ci/bench/run.$$run.log \
-			|| { tail -20 $$case/signoff.log; echo "$$patch: run $$run did not fail"; exit 1; }; \
-		echo "$$patch: $$run"; grep -m 1 "^BENCH FAIL" $$case/ci/bench/run.$$run.log; \
+		grep -q "^FAIL  bench" $$case/signoff.log && grep -q "^BENCH FAIL" $$case/ci/bench/run.$$expect.log \
+			|| { tail -20 $$case/signoff.log; echo "$$patch: run $$expect did not fail"; exit 1; }; \
+		echo "$$patch: $$expect"; grep -m 1 "^BENCH FAIL" $$case/ci/bench/run.$$expect.log; \
 	done < $(GATE_CASE_DIR).list
 
 # ------------------------------------------------------------------------------
