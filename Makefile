@@ -31,7 +31,12 @@ NETLIST     := $(RESULTS)/synth/$(TOP).v
 SYNTH_SDC   := $(RESULTS)/synth/$(TOP).sdc
 FLOW_DIR    := flow/zconv
 FLOW_LIB    := flow/lib
-FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl) tools/tools.mk $(LAYOUT_HOOKS)
+# A later release names its settings over setup.tcl and the scripts that
+# only it reads. Releases 1.0 to 1.3 name none.
+FLOW_SETTINGS ?=
+FLOW_EXTRA    ?=
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl) tools/tools.mk $(LAYOUT_HOOKS) \
+	$(FLOW_SETTINGS) $(FLOW_EXTRA)
 
 export RESULTS_DIR  := $(RESULTS)
 export NETLIST
@@ -40,6 +45,7 @@ export SHIFT_SDC_FILES := $(SHIFT_SDC)
 export PLATFORM_DIR
 export FLOW_DIR
 export FLOW_LIB
+export FLOW_SETTINGS
 export THREADS
 
 .PHONY: all ci own-checks synth floorplan place picture doc-picture ci-flow early floorplan-check floorplan-check-case \
@@ -785,7 +791,7 @@ EQUIV_CLOCKS  := clk cfg_clk
 EQUIV_HELD    := scan_en=0
 EQUIV_REMOVED := scan_out
 EQUIV_BUDGET  := 480
-DESIGN_FILES   = $(shell python3 checks/design_files.py)
+DESIGN_FILES   = $(shell python3 checks/design_files.py --design $(DESIGN_FILE))
 
 # equiv_netlist DEF EDIT NETLIST LOG
 define equiv_netlist
@@ -1154,6 +1160,123 @@ signoff-eco3: $(ECO3_DIR)/final.gds eco3-views $(ECO3_SRC)/patched $(ECO3_NETLIS
 	$(MAKE) spare-check spare-check-case spare-check-case-eco3 LAYOUT=$(ECO3_DIR) SPARE_USED=$(ECO3_SPARES)
 	$(MAKE) release-views release-views-case
 	@exit $$(cat $(ECO3_DIR)/signoff.status)
+
+# ------------------------------------------------------------------------------
+# Power analysis
+# ------------------------------------------------------------------------------
+.PHONY: power-groups power-groups-case enable-census enable-census-case
+
+POWER_DIR      ?= build/signoff_eco3_release/power
+POWER_LIMITS   := signoff/zconv.limits.toml
+CENSUS_DESIGN  ?= $(ECO3_DESIGN)
+CENSUS_GROUPS  ?= checks/census/zconv_eco3.groups
+CENSUS_DIR     ?= build/census/$(basename $(notdir $(CENSUS_GROUPS)))
+CENSUS_CPUS    ?= 0-2
+CENSUS_THREADS := 3
+CENSUS_SOURCES := $(if $(filter $(ECO3_DESIGN),$(CENSUS_DESIGN)),$(ECO3_SRC)/patched)
+
+power-groups:
+	@python3 checks/power_groups.py $(POWER_DIR) --limits $(POWER_LIMITS) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
+
+# The check must fail on a cell that no Liberty of the run holds.
+power-groups-case:
+	@mkdir -p build/power
+	@if python3 checks/power_groups.py tests/cases/power_unknown_cell/power --limits $(POWER_LIMITS) \
+		> build/power/unknown_cell.log; then echo "power groups passed an unknown cell"; exit 1; fi
+	@grep "^FAIL power groups: cannot classify _000102_" build/power/unknown_cell.log \
+		|| { cat build/power/unknown_cell.log; echo "no failure on the unknown cell"; exit 1; }
+
+# CENSUS_POWER names a sign-off power folder of the same design, whose
+# netlist gives each group its flops, clock-pin power and hold multiplexers.
+enable-census: $(CENSUS_SOURCES)
+	@timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(CENSUS_DESIGN) \
+		--groups $(CENSUS_GROUPS) --dir $(CENSUS_DIR) --threads $(CENSUS_THREADS) \
+		$(if $(CENSUS_POWER),--power-dir $(CENSUS_POWER) --output $(CENSUS_DIR)/table.txt)
+
+# The census must fail on a group whose load names a signal that the 1.3 RTL
+# does not have.
+enable-census-case: $(ECO3_SRC)/patched
+	@mkdir -p build/census
+	@if timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(ECO3_DESIGN) \
+		--groups tests/cases/census_missing_signal.groups --dir build/census/missing_signal \
+		--threads $(CENSUS_THREADS) > build/census/missing_signal.log; \
+		then echo "the census passed a missing signal"; exit 1; fi
+	@grep "^FAIL enable census: group 'u_chan.u_ha0, output sample'" build/census/missing_signal.log \
+		|| { cat build/census/missing_signal.log; echo "no failure on the missing signal"; exit 1; }
+
+# Release 2.0: a new layout of the clock-gated RTL
+# ------------------------------------------------------------------------------
+# The RTL of rtl2/ runs through the stages of release 1.0 in a make of its
+# own, whose results, stamps and views are in build/r2. The 2.0 settings turn
+# on the steps that only this release takes, such as the spare cells at
+# placement. Its bench is that of 1.3, so the 1.3 sources are made first.
+.PHONY: r2-synth r2-floorplan r2-place r2-cts r2-groute r2-route r2-eco r2 r2-views r2-picture \
+	r2-picture-routed pins-1.3 ci-2.0 signoff-2.0
+
+R2_DIR      := build/r2
+R2_RTL      := $(sort $(wildcard rtl2/*.v))
+R2_DESIGN   := design_2.json
+R2_SETTINGS := $(FLOW_DIR)/setup_2.tcl
+R2_PINS     := $(FLOW_DIR)/zconv_1.3_pins.def
+R2_SCRIPTS  := $(R2_PINS) $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/place_spares.tcl
+R2_MAKE      = $(MAKE) RESULTS=$(R2_DIR) LAYOUT=$(R2_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) \
+	FLOW_SETTINGS=$(R2_SETTINGS) FLOW_EXTRA="$(R2_SCRIPTS)"
+
+r2-synth:
+	$(R2_MAKE) synth
+
+r2-floorplan:
+	$(R2_MAKE) floorplan
+
+r2-place:
+	$(R2_MAKE) place
+
+r2-cts:
+	$(R2_MAKE) cts
+
+r2-groute:
+	$(R2_MAKE) groute
+
+r2-route:
+	$(R2_MAKE) route
+
+r2-eco:
+	$(R2_MAKE) eco
+
+r2:
+	$(R2_MAKE) final
+
+r2-views:
+	$(R2_MAKE) gds views
+
+r2-picture:
+	$(R2_MAKE) picture
+
+r2-picture-routed:
+	$(R2_MAKE) $(R2_DIR)/final.png
+
+# The outline, rows, macros and pins of release 1.3, which the 2.0 floorplan
+# copies and the 2.0 sign-off holds. It is made once from the 1.3 final DEF
+# and committed, so that 2.0 needs no 1.3 layout.
+pins-1.3: $(ECO3_DIR)/final.def $(FLOW_LIB)/pins_def.py
+	python3 $(FLOW_LIB)/pins_def.py $< --source "the release 1.3 final DEF" --masters $(MACROS) > $(R2_PINS)
+
+# Design and bench of 2.0, its flow through placement, equivalence of the
+# placed netlist with rtl2/ and the early sign-off of the placed DEF
+ci-2.0: $(ECO3_SRC)/patched
+	$(SIGNOFF) run signoff/zconv_2.toml --only design,bench --out build/ci/r2
+	$(R2_MAKE) ci-flow
+	$(R2_MAKE) equiv
+	$(SIGNOFF) run signoff/zconv_2.toml --early $(R2_DIR)/place.def --out build/ci/r2_early
+
+# The whole sign-off of 2.0, then the own checks and the spare check on its
+# layout, as for release 1.3
+signoff-2.0: $(ECO3_SRC)/patched
+	$(R2_MAKE) final gds views
+	-$(SIGNOFF) run signoff/zconv_2.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R2_DIR)/signoff.status
+	$(R2_MAKE) own-checks
+	$(R2_MAKE) spare-check spare-check-case
+	@exit $$(cat $(R2_DIR)/signoff.status)
 
 # ------------------------------------------------------------------------------
 # Release 2.0: restart bench and faults on the clock gates

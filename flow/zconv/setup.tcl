@@ -109,6 +109,10 @@ for {set bit 0} {$bit < 24} {incr bit} {
 }
 lappend notch_south_pins tap_ready
 
+# A release that keeps the pins of an earlier one names that release's pin
+# DEF here, and its signal pins are copied from it.
+set pin_plan ""
+
 # ------------------------------------------------------------------------------
 # Floorplan: power grid
 # ------------------------------------------------------------------------------
@@ -172,6 +176,9 @@ set max_displacement 20
 set place_setup_margin 10
 set place_max_utilization 70
 set port_buffer      BUFx4_ASAP7_75t_R
+
+# Spare cells of the 1.2 plan, placed between global and legal placement
+set place_spares     0
 
 # repair may not use these: the cells barred in synthesis, the gates, and
 # scan flops other than LVT
@@ -243,3 +250,11 @@ set eco_hold_margin  10
 # Hold padding uses slow RVT buffers. The kit's HB cells are barred by the
 # layout_dont_use list like every other xp67 cell.
 set eco_hold_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# ------------------------------------------------------------------------------
+# Release settings
+# ------------------------------------------------------------------------------
+# A release that make names by FLOW_SETTINGS overrides the settings above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
