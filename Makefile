@@ -214,20 +214,19 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# The test command of the README: the bench, coverage and mutants on the RTL,
-# the design and bench checks of the patched release 1.1, 1.2 and 1.3
-# designs with the bench's two bad flag designs, the release 2.0 faults on
-# the clock gates, the flow through placement
-# with its gates, equivalence of the placed netlist, the early sign-off of the
-# placed DEF, the floorplan check with its bad case, and the abstract check on
-# its bad cases.
+# The test command of the README: the bench, coverage and mutants on the 2.0
+# RTL, the design and bench checks of 1.0 and of the patched 1.1, 1.2 and
+# 1.3 designs with the bench's two bad flag designs, the 2.0 faults on the
+# clock gates, the 2.0 flow through placement with its gates, equivalence of
+# its placed netlist, the early sign-off of its placed DEF, the floorplan
+# check, and the bad cases of the checks that need no layout.
 ci:
-	$(SIGNOFF) run signoff/zconv.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/zconv_2.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(SIGNOFF) run signoff/zconv.toml --only design,bench --out build/ci/r10
 	$(MAKE) eco1-ci eco2-ci flag-rule-case clip-rule-case eco3-ci fault-cases-2.0
-	$(MAKE) ci-flow
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) floorplan-check floorplan-check-case constraints-check-case lef-check-case lef-pin-case
+	$(MAKE) ci-2.0-flow
+	$(R2_MAKE) floorplan-check constraints-check-case
+	$(MAKE) floorplan-check-case lef-check-case lef-pin-case power-groups-case liberty-ports-case
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -1240,7 +1239,7 @@ enable-census-case: $(ECO3_SRC)/patched
 # on the steps that only this release takes, such as the spare cells at
 # placement. Its bench is that of 1.3, so the 1.3 sources are made first.
 .PHONY: r2-synth r2-floorplan r2-place r2-cts r2-groute r2-route r2-eco r2 r2-views r2-picture \
-	r2-picture-routed pins-1.3 ci-2.0 signoff-2.0
+	r2-picture-routed pins-1.3 ci-2.0 ci-2.0-flow signoff-2.0
 
 R2_DIR      := build/r2
 R2_RTL      := $(sort $(wildcard rtl2/*.v))
@@ -1294,6 +1293,9 @@ pins-1.3: $(ECO3_DIR)/final.def $(FLOW_LIB)/pins_def.py
 # placed netlist with rtl2/ and the early sign-off of the placed DEF
 ci-2.0: $(ECO3_SRC)/patched
 	$(SIGNOFF) run signoff/zconv_2.toml --only design,bench --out build/ci/r2
+	$(MAKE) ci-2.0-flow
+
+ci-2.0-flow:
 	$(R2_MAKE) ci-flow
 	$(R2_MAKE) equiv
 	$(SIGNOFF) run signoff/zconv_2.toml --early $(R2_DIR)/place.def --out build/ci/r2_early
