@@ -220,7 +220,8 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # clock gates, the 2.0 flow through placement with its gates, equivalence of
 # its placed netlist, the early sign-off of its placed DEF, the floorplan
 # check, and the bad cases of the checks that need no layout.
-ci: $(ECO3_SRC)/patched
+ci:
+	$(MAKE) eco3-src
 	$(SIGNOFF) run signoff/zconv_2.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(SIGNOFF) run signoff/zconv.toml --only design,bench --out build/ci/r10
 	$(MAKE) eco1-ci eco2-ci flag-rule-case clip-rule-case eco3-ci fault-cases-2.0
