@@ -1327,6 +1327,22 @@ liberty-ports-case:
 	@grep "^FAIL  build/no_views/$(TOP)_SS.lib: no such view" build/liberty_ports/no_views.log \
 		|| { cat build/liberty_ports/no_views.log; echo "no failure at the missing view"; exit 1; }
 
+# Share of the workload's cycles that each clock gate of 2.0 passes, from
+# the activity of a sign-off run on that layout
+ACTIVITY_DIR ?= build/signoff/zconv_2/activity
+.PHONY: gate-shares gate-shares-case
+
+gate-shares:
+	@python3 checks/gate_shares.py $(ACTIVITY_DIR)/activity.tcl $(R2_DIR)/final.def
+
+# The shares must fail without the run's activity.
+gate-shares-case:
+	@mkdir -p build/gate_shares
+	@if python3 checks/gate_shares.py build/no_activity/activity.tcl $(R2_DIR)/final.def \
+		> build/gate_shares/no_activity.log; then echo "the gate shares passed without activity"; exit 1; fi
+	@grep "^FAIL  build/no_activity/activity.tcl: no such file" build/gate_shares/no_activity.log \
+		|| { cat build/gate_shares/no_activity.log; echo "no failure at the missing activity"; exit 1; }
+
 # Picture of the 2.0 layout with every clock gate ringed, for the README
 $(R2_DIR)/reports/clock_gates.rpt: $(R2_DIR)/final.def
 	@mkdir -p $(@D)
