@@ -201,7 +201,28 @@ the runs, and are left as they are. None fails a check of the release.
      - the 1.3 stage holds every net it does not touch, and its tapped nets keep over 17 ps
    * - hold-net report
      - A session that loaded both modes and read the constraints again for each was seen to leave the function mode with ideal clocks, which is the sequence of ``checks/hold_net_report.tcl``; the report itself was not checked for it
-     - the sign-off's ``slack`` check times every mode with propagated clocks
+     - settled in release 2.0 (section 9, PG-5)
+   * - RTL proof, release 2.0
+     - The sign-off's proof of the 2.0 netlist against its RTL leaves 16,461 of 50,281 compare points to 20,000 random cycles, against 971 for 1.3, since the gated registers of one gate are matched less often (trial run before r30)
+     - the equivalence of the layout with the 2.0 synthesis is proved, and the netlist passes the twelve bench runs from four starts
+   * - 2.0 against 1.3
+     - The equivalence tool, with the clock gates read as load enables, answered not equivalent at the eight macro clock pins and the 244 inputs of the carrier B rotator, where 2.0 differs by design, and left 16,247 points undecided, so 2.0 is not proved against 1.3
+     - the locked 1.3 testbench carries the function, unchanged, on the 2.0 RTL and netlists
+   * - mutants, another draw
+     - A second draw (``--seed 2``) left four survivors in 2.0: the carrier B tap store's read enable stuck at 1, which its gated read clock makes redundant; a term of the hold decision that no tick order seems to reach; ``u_regs.resend_step`` inverted; and the reset value of ``u_hb1.warm``, whose hand-made copy fails the restart bench while the mutant survived. No test was added for them
+     - the sign-off's own draw is caught 30 of 30 and 20 of 20
+   * - restart bench
+     - The restart bench is an extra bench, which the sign-off counts for coverage and mutants but not at a release, so the two reset-term faults that only it catches are held by an own command
+     - ``make fault-cases-2.0`` runs in CI and fails if either fault passes
+   * - scan links, release 2.0
+     - Chains are stitched by place, so neighbouring flip-flops often hang behind different gates, and hold repair added some 1,300 buffers on scan inputs against the 1.3 sources in the same flow (run r29). They switch in function mode as well
+     - the power goal is met with room (section 15.8 of the specification)
+   * - constraints read twice in the flow
+     - The clock tree and later stages read the constraints of both modes again in one session, the sequence that left the hold-net report's function mode on ideal clocks. Whether the repair in those stages saw ideal clocks in the function mode was not checked
+     - the sign-off times each mode in a session of its own, with propagated clocks, and passes
+   * - capture through gates
+     - In scan capture a flip-flop behind a closed load gate keeps its value, so test generation must model the 108 gates as load enables
+     - every gate opens in shift, and the scan shift check passes on every chain
    * - frozen check, release 1.3
      - The four spare flip-flops that take register names are excepted from the frozen placement check under their spare names
      - the 1.3 stage compares every cell's master, place and orientation with 1.2, renamed ones by their spare names, and fails on any change
@@ -365,4 +386,46 @@ came with it found the faults below.
      - Both flag pairs went into chain 22, which grew to 710 flip-flops while the others keep 706 or 707
      - The pair of words 0 and 2 joins chain 2 instead, so chains 2 and 22 have 708
      - own check ``floorplan-check`` (scan chains), which failed in the first clean-checkout run (r24)
+     - passes
+
+
+9 Release 2.0 change
+====================
+
+The clock gating of release 2.0, its new layout and its verification found
+the faults below. The plan of the change is the specification, section 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - PG-1
+     - The first gated RTL gated the input beat by ``sin_valid``, the tap link word by ``tap_valid`` and the output data behind a gate of its own. A pin would then be timed against a gate clocked some 100 ps before the port registers, and the output registers would leave the leaves that the port skew counts
+     - The three port register groups keep their load multiplexers, as in 1.3 (168 flip-flops, about 0.2 mW)
+     - sign-off ``clocks`` (port skew) and ``slack`` (port budgets)
+     - passes
+   * - PG-2
+     - The pin placer, given the new netlist, moved 245 of the 1.3 pins
+     - The 2.0 floorplan copies every signal pin from the 1.3 pins, kept with their generator (``make pins-1.3``)
+     - sign-off ``frozen`` (ports, pins, pin order and outline against the 1.3 pins)
+     - passes
+   * - PG-3
+     - The tree builder moved 107 of the 108 gates towards their registers, up to 183 um, and left gates beside 497 fixed spare cells, inside the keep-out of the spare plan
+     - The clock tree stage moves each such gate to the nearest clear place (33 gates, at most 18.6 um, run r29)
+     - ``make spare-check`` on the 2.0 layout, which failed on the first one
+     - passes
+   * - PG-4
+     - The locked testbench starts every register and memory at zero and commits new taps within three frames of a core reset, so a load gate whose enable misses its reset term passed all twelve runs in two of three tries (the update count of ``u_regs`` and a cached tap entry)
+     - None in the design, which has every reset term. A restart bench (``tests/zconv_gate_tb.sv``) runs from random register and memory values and reads the update count across a core reset
+     - ``make gate-bench-2.0`` through ``make fault-cases-2.0`` (in CI) for those two faults. The sign-off's ``faults`` plants a carrier B line gate without its reset term, caught by ``reset_core``, and a history slot gate opened one tick late, caught by ``workload``
+     - passes
+   * - PG-5
+     - The hold-net report read the function mode's constraints a second time after the shift mode's, which left the function mode with ideal clocks. The 1.3 figure of worst setup, +151.6 ps (run r25), was timed so
+     - Each mode is read once on the extracted parasitics, and the report states for each mode and corner whether its clocks were propagated and fails if not. With propagated clocks the 1.3 layout gives a worst setup of +109.0 ps and a worst hold of +13.6 ps, every budget met
+     - ``make hold-net-report-ideal-case``, which must fail, and the corrected report on the 1.0 to 1.3 layouts (run r32)
      - passes

@@ -296,7 +296,7 @@ Path                                              Corner      Slack (ps)   Run
 ``tap_valid`` to the tap link register, setup     SS          +20.5        r14
 worst output, setup (``scan_out[4]``)             SS          +163.5       r14
 worst output, hold (``scan_out[13]``)             FF          +45.6        r14
-``sout_ready`` and ``sin_valid`` to the hold      FF          +57.6        r14
+``sout_ready`` and ``sin_valid`` to the hold      FF          +39.5        r32
 copies, hold
 any path of the block, hold                       FF          +9.3         r14
 ================================================  ==========  ===========  ======

@@ -535,19 +535,20 @@ hold copy to the farthest clock-gate       up to 230       590 to 620
 hold copy to a bank's clock-gate enable    about 185       about 620
 =========================================  ==============  ============
 
-The routed report of run r14 (``make hold-net-report``) measured these
-paths at 186, 221, 170 and 142 ps with the slack below, all within their
-budgets. The clock gates lead their registers by 106 to 170 ps in that
-layout, more than the 40 to 70 ps assumed above, which the gate enables
-absorb with at least 462 ps of setup slack.
+The routed report (``make hold-net-report``) measured these paths on the
+layout of run r14 at 185, 220, 170 and 142 ps with the slack below, all
+within their budgets (run r32, with the clocks of both modes propagated).
+The clock gates lead their registers by 106 to 170 ps in that layout, more
+than the 40 to 70 ps assumed above, which the gate enables absorb with at
+least 271 ps of setup slack.
 
 ===========================================  ===========  ============
-Path (r14)                                   Delay (ps)   Slack (ps)
+Path (layout of r14)                         Delay (ps)   Slack (ps)
 ===========================================  ===========  ============
-``sout_ready`` pin to the hold copies        186          +154.0
-``sin_valid`` pin to the hold copies         221          +199.1
-hold copy to the farthest clock-gate         170          +462.5
-hold copy to a bank's clock-gate enable      142          +527.8
+``sout_ready`` pin to the hold copies        185          +110.6
+``sin_valid`` pin to the hold copies         220          +155.7
+hold copy to the farthest clock-gate         170          +271.7
+hold copy to a bank's clock-gate enable      142          +460.6
 ===========================================  ===========  ============
 
 The other single-cycle loops are the lane accumulator, the tap delay to bank

@@ -138,3 +138,12 @@ Path                                       Budget (ps)   Delay (ps)   Slack (ps)
 hold copy to the farthest clock gate       590 to 620    170          +462.5
 hold copy to a bank's clock-gate enable    about 620     142          +527.8
 =========================================  ============  ===========  ============
+
+The function mode of this report was timed on ideal clocks, since the
+report read its constraints a second time once the shift mode existed.
+With the clocks propagated (run r32) the function mode gives, setup at SS
+and hold at FF: hold copies +110.6 and +39.5 ps, region clock gates +271.7
+and +108.6 ps, bank and tap gates +460.6 and +74.2 ps, register enables
++122.7 and +19.4 ps, coefficients +575.6 and +26.4 ps, scan links +618.9
+and +13.5 ps, and the four budget paths 185, 220, 170 and 142 ps with
+slacks of +110.6, +155.7, +271.7 and +460.6 ps. Every budget is still met.

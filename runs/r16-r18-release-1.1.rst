@@ -141,6 +141,10 @@ make call ended with exit 0 after 86 minutes.
     CLOCK REPORT PASS
     HOLD NET REPORT PASS                         (worst setup +151.6 ps, worst hold +13.6 ps)
 
+The function mode of that report was timed on ideal clocks. The corrected
+report of run r32 gives a worst setup of +109.0 ps and a worst hold of
++13.6 ps on the 1.1 layout.
+
 3 Release run and hand-off (r18)
 ================================
 

@@ -99,7 +99,9 @@ and the stage's timing of the working tree are those of r25.
 The own checks passed on the 1.3 layout: floorplan (chains 706 to 708),
 scan shift (16,443 flops through 24 chains, 106 spare flops apart), Vt mix
 (SLVT 8.3%), abstract, four-state reset, clock report and hold-net report
-(worst setup +151.6 ps, worst hold +13.6 ps). The spare check with the list
+(worst setup +151.6 ps, worst hold +13.6 ps, with the function mode timed
+on ideal clocks; run r32 corrected the report, which gives +109.0 ps and
++13.6 ps on this layout). The spare check with the list
 of used spares passed, and its three bad cases failed as they must:
 
 .. code-block:: text

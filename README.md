@@ -71,7 +71,7 @@ are recorded in `runs/`.
 | Frozen against the 1.2 layout: base layers, ports, pins, pin order, outline, placement, V4 to V8 and M5 to M9 | unchanged | unchanged; 0 cells resized or moved, 4 spare flip-flops renamed, 44 nets rerouted; masks M1 to M4 and V1 to V3 remade | r26 |
 | Spare cells | every cell within reach of a cluster | 16 of 1,155 used, 1,139 left in 55 clusters; every cell within 34.2 um of a cluster that keeps each kind, against 54 um | r25, `make spare-check` |
 | Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r26 |
-| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +151.6 ps, worst hold +13.6 ps | r25, `make hold-net-report` |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +109.0 ps, worst hold +13.6 ps | r32, `make hold-net-report` |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r26 |
 | Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r26 |
 | Power at the workload | estimate | 102.7 mW (1.2: 102.699, 1.3: 102.710) | r26 |
