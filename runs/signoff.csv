@@ -13,6 +13,20 @@ zconv,setup_slack_ns,0.020549
 zconv,synth_cells,70336
 zconv,timed_endpoints,83576
 zconv,wire_length_um,391598
+zconv_2,bench_cycles_per_beat,5
+zconv_2,cell_area_um2,12115.9
+zconv_2,core_area_um2,51969.4
+zconv_2,die_area_um2,52998.4
+zconv_2,excepted_endpoints,292
+zconv_2,exceptions,21
+zconv_2,hold_slack_ns,0.009539
+zconv_2,max_delays_ns,0.8138
+zconv_2,period_ns,0.8138
+zconv_2,power_mw,75.691
+zconv_2,setup_slack_ns,0.027344
+zconv_2,synth_cells,64851
+zconv_2,timed_endpoints,83911
+zconv_2,wire_length_um,369948
 zconv_eco1,bench_cycles_per_beat,5
 zconv_eco1,cell_area_um2,12323.2
 zconv_eco1,core_area_um2,51969.4
