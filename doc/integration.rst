@@ -22,7 +22,10 @@ gave SIGNOFF PASS with nothing pending. Release 1.1 is an ECO on that
 layout, and section 8 gives all that it changes for the chip. Release 1.2
 adds spare cells to the 1.1 layout, and section 9 gives them. Release 1.3
 changes the rule of ``CLIP`` in the metal layers of the 1.2 layout, and
-section 10 gives the change.
+section 10 gives the change. Release 2.0 is a new layout of the 1.3
+function with its registers and memories clock-gated, in the outline and
+with the pins and abstract of 1.3, and section 11 gives what it changes for
+the chip.
 
 The hand-off folder ``build/zconv/handoff/`` is written by ``make handoff``
 and holds the files below.
@@ -740,24 +743,148 @@ The hand-off folder of release 1.3 is ``build/eco3/handoff/``, written by
 ``make handoff LAYOUT=build/eco3 HANDOFF_DIR=build/eco3/handoff
 READBACK_CUT=flow/zconv/eco3_cut.tcl`` with the report of its release run.
 
-11 Open at release
+11 Release 2.0
+==============
+
+11.1 Boundary
+-------------
+
+Release 2.0 is a new layout of the 1.3 function, with its registers and
+memories clock-gated by their load conditions (specification, section 15).
+The ports, the register map, ``ID`` (0x5A43_0003), the latency and the
+throughput are those of 1.3, and software sees no difference. The pins are
+copied from 1.3, and the sign-off's frozen check holds the ports, the pins,
+their order and the outline to the 1.3 pins (run r30). The abstract is the
+1.3 abstract byte for byte, so 2.0 drops into the chip in place of 1.3.
+Every mask is new, and the bump sites of section 7 stand.
+
+11.2 Port timing
+----------------
+
+The Liberty views of 2.0 differ from those of 1.3 in their timing. The
+table gives, for each interface, the worst setup and hold constraint over
+its pins and the longest clock to output at the smallest load and input
+slew, in ps, from the function views (``make liberty-ports``, 1.3 views of
+run r25 against 2.0 views of run r30).
+
+===============  ================  ==========  ==========  ==========  ==========
+Interface        Arc               1.3 SS      2.0 SS      1.3 FF      2.0 FF
+===============  ================  ==========  ==========  ==========  ==========
+samples in       setup                  157.6       115.7        68.3        50.4
+samples in       hold                   220.6       231.3       148.9       156.6
+samples in       clock to output        519.8       521.8       298.3       297.9
+samples out      setup                  -19.0         7.8       -13.8         5.5
+samples out      hold                   239.7       271.3       154.9       170.9
+samples out      clock to output        420.4       428.1       239.4       247.0
+tap link         setup                  261.4       183.2       110.9        75.9
+tap link         hold                   216.3       246.7       148.2       160.4
+tap link         clock to output        417.6       439.2       247.8       251.7
+register port    setup                  432.2       327.6       181.2       139.1
+register port    hold                   304.1       300.7       174.2       176.4
+register port    clock to output        468.6       469.2       253.2       254.0
+===============  ================  ==========  ==========  ==========  ==========
+
+Each figure counts from the clock pin, whose mean insertion delay at SS is
+310.7 ps in 2.0 (run r30). The port budgets of section 4.1 are met in 2.0
+as in 1.3, but a chip timed on the 1.3 views must be timed again on the 2.0
+views. The largest changes are the hold of ``sout_ready`` and of the tap
+link inputs (31.6 and 30.4 ps more at SS) and the clock to output of
+``tap_ready`` (21.6 ps more at SS). The shift views differ from 1.3 alike.
+
+11.3 Power
+----------
+
+Release 2.0 draws 75.69 mW at the workload, against 102.71 mW for 1.3
+(run r26), on the same run and window. The power by group is given below
+(``make power-groups``), with the prediction of run r27.
+
+====================  ==========  ==========  ==========
+Group                 1.3 (r26)   predicted   2.0 (r31)
+====================  ==========  ==========  ==========
+Flip-flops            34.22       25.88       26.38
+Clock tree buffers    10.50       7.25        8.66
+Clock gates           0.05        0.52        0.14
+Macros                27.33       10.28       10.24
+Macro allowance       14.00       14.00       14.00
+Combinational         16.62       16.49       16.28
+All                   102.71      74.4        75.69
+====================  ==========  ==========  ==========
+
+Leakage is 0.90 mW, of which 0.77 mW is the macros' own. The 14 mW
+allowance that the limits add for the macros is fixed, so the block's own
+power fell from 88.7 to 61.69 mW.
+
+11.4 Clock gates
+----------------
+
+The block has 108 clock gates, against 13 in 1.3: the seven region gates of
+the hold, four bank gates, two tap store read gates, two tap store write
+gates and 93 load gates, 85 of them behind the region gates. Of the 16,443
+flip-flops, 6,429 (39%) sit behind a load gate. In the workload run a load
+gate passes 9.7% of the clock edges on average over its flip-flops, the
+region gates pass every edge, since the workload never holds, and the macro
+clock pins run on the shares of the specification, section 15.2
+(``make gate-shares``, activity of run r31). The hold decision reaches the
+same 13 gate enables as in 1.3.
+
+11.5 Spares and test
+--------------------
+
+The 55 spare clusters of the 1.2 plan, 1,375 cells, are placed with the
+design (specification, section 15.7). Every cell of the L lies within 34.9 um of a cluster, against the reach of 54 um, and no spare lies in the keep-out of a clock gate (``make spare-check``, run r30). All 110 spare flip-flops stay off the chains with their clock tied. The 24 scan chains hold
+706 or 707 flip-flops on ``clk`` and 193 on ``cfg_clk`` (run r30). A test
+generator must treat each load gate as a load enable in capture, because a
+flip-flop behind a closed gate keeps its value.
+
+11.6 Figures
+------------
+
+The figures of release 2.0 are given below against those of 1.3.
+
+=====================================  ============  ============  ======
+Figure                                 1.3 (r26)     2.0 (r31)     Unit
+=====================================  ============  ============  ======
+setup slack at SS                      +19.5         +27.3         ps
+hold slack at FF                       +9.3          +9.5          ps
+shift mode, setup at SS                +588.4        +549.9        ps
+clock skew, port skew                  22.6, 16.3    24.0, 16.6    ps
+mean clock arrival at SS               304.5         310.7         ps
+static drop, VDD and VSS               1.81, 1.59    1.06, 1.17    %
+power at the workload                  102.710       75.691        mW
+cells after synthesis                  70,243        64,851
+placed cells                           78,493        74,669
+cell area                              12,470.8      12,115.9      um2
+clock gates                            13            108
+SLVT share                             8.3           11.9          %
+=====================================  ============  ============  ======
+
+The SLVT shares are those of the own checks of runs r25 and r30.
+
+The hand-off folder of release 2.0 is ``build/r2/handoff/``, written by
+``make handoff LAYOUT=build/r2 HANDOFF_DIR=build/r2/handoff`` with the
+report of its release run.
+
+12 Open at release
 ==================
 
-Nothing stands in the sign-off's pending list at release 1.3. The items
+Nothing stands in the sign-off's pending list at release 2.0. The items
 below are known and left as they are (design review, section 5).
 
 =========================  ====================================================
 Item                       State
 =========================  ====================================================
-Drop margin                1.3 mV on VDD at ``u_taps_a`` (section 7), so a
-                           chip-level drop at the tap stores' bumps counts in
-                           full
-Hold margin                +9.3 ps at FF inside the block (section 4.3)
+Hold margin                +9.5 ps at FF inside the block (section 11.6)
 Overlap layer              the chip's technology LEF must define ``OVERLAP``
                            (section 2)
 Spare flip-flops           clock tied high, so a change that takes one must
-                           clock it and time its leaf again (section 9.2), as
-                           release 1.3 did for four (section 10.1)
-Dead compare               the 1.1 full-scale compare switches on every beat
-                           and drives nothing after release 1.3 (section 10.3)
+                           clock it and time its leaf again (section 9.2)
+Capture through gates      test generation must treat the 93 load gates as
+                           load enables (section 11.5)
+Port views                 a chip timed on the 1.3 views must be timed again
+                           on those of 2.0 (section 11.2)
 =========================  ====================================================
+
+At release 1.3 the drop left 1.3 mV of margin on VDD at ``u_taps_a``, and
+the 1.1 full-scale compare switched on every beat and drove nothing
+(section 10.3). Release 2.0 is synthesized anew from the 1.3 RTL, so the
+compare is gone, and its drop is 1.06% on VDD and 1.17% on VSS.

@@ -942,3 +942,224 @@ gate, lost 9.5 ps of hold. After the change the paths through these nets
 keep at least 64.3 ps of setup at SS and 17.0 ps of hold at FF. Endpoints
 that no rerouted net reaches moved by 1.0 ps of setup and 0.2 ps of hold
 at most, through coupling to the new wires.
+
+15 Power design of release 2.0
+==============================
+
+Release 2.0 is a new layout of the 1.3 function. Its registers and memories
+are clocked only on the edges where they load, so the block draws at most
+82.0 mW at the workload, against 102.71 mW for 1.3 (run r26). The function,
+register map, ``ID`` (0x5A43_0003), latency and throughput are those of 1.3,
+and the 1.3 testbench judges it unchanged. The RTL is ``rtl2/``, whose first
+commit holds the 1.3 sources as patched, so its change reads as one diff.
+
+15.1 Where 1.3 spends its power
+-------------------------------
+
+The power of 1.3 by group is given below (run r27, from the sign-off power
+of r26). The limits add 3 mW for each bank and 1 mW for each tap store to
+what Liberty gives, and that allowance stays in every release.
+
+====================  ========  ========
+Group                 Cells     mW
+====================  ========  ========
+Flip-flops            16,549    34.22
+Clock tree buffers    532       10.50
+Clock gates           13        0.05
+Macros                6         27.33
+Macro allowance                 14.00
+Combinational         60,905    16.62
+All                             102.71
+====================  ========  ========
+
+A macro draws 1.345 pJ on each edge of each clock pin, so every clock pin
+that runs on every tick costs 3.3 mW. In 1.3 the banks and both clocks of
+each tap store ran on every tick, while the carrier B banks are used on 12%
+of the cycles and the write clocks on 2% (run r27). Of the flip-flops'
+34.2 mW, 23.3 mW is clock-pin power, and 6,581 flops load on fewer than half
+of their cycles. Their hold multiplexers draw only 0.35 mW, because their
+inputs rarely change, so the saving is in the clock pins and the tree.
+
+15.2 Macro clocks
+-----------------
+
+Each macro clock pin has its own gate, which passes only the edges where the
+macro reads or writes. The read side keeps the hold of section 3.2, and the
+write side of a tap store never holds (section 6).
+
+=====================  ======  ==========================================  ==========
+Macro                  Pin     Gate enable                                 Share
+=====================  ======  ==========================================  ==========
+carrier A banks        clk     not held, and a carrier A read or a write   0.833
+carrier B banks        clk     not held, and a carrier B read or a write   0.117
+tap stores             rclk    not held, and a read                        0.80, 0.09
+tap stores             wclk    memory clear or tap link write              0.02
+=====================  ======  ==========================================  ==========
+
+The shares are those of the workload run (run r27). ``ce_in`` stays high. A
+bank that is not clocked keeps its last read word on ``rd_out``. The carrier
+B rotator loads only in the tick after a carrier B read, and the lanes take a
+carrier B window only when ``lane_sel_b`` is set, which always follows such a
+read. The carrier A rotator still loads on every tick, so in the idle ticks
+after the carrier B windows (about 144 to 159) it and the lanes' operands
+take the held word, and ``acc_first`` reloads every accumulator before any
+of it is captured. The outputs are therefore those of 1.3, while these
+registers hold other values than in 1.3 in those ticks. The tap cache takes
+the read data only when neither cache flag is set, as in 1.3.
+
+15.3 Load gates
+---------------
+
+A register group that loads on fewer than about half of its cycles has its
+own gate, enabled by its load condition, in place of its load multiplexer.
+Every gate is a ``zconv_icg`` with its test enable on ``scan_en``. A group in
+a hold region takes its clock from the region gate (section 3.2), so the
+hold stops it there, and its enable is the load condition alone. The hold
+decision therefore reaches the same 13 gate enables as in 1.3 (seven region
+gates, four bank gates and two tap store read gates), and no load gate
+enable is a hold net endpoint. A load condition is a short decode of the
+unit's own counters or strobes, all registered on the same region clock.
+
+The load gates are listed below by region. Registers of one unit with the
+same load condition share a gate.
+
+======  ==============================  =====  ======  =====================================================
+Copy    Unit                            Gates  Flops   Load condition
+======  ==============================  =====  ======  =====================================================
+0       ``zconv_chan``                  1      64      reset or beat phase 3 (mixer phases)
+0       ``zconv_chan_ha``, two          4      176     clear or last slot (outer pair), load slot (sample)
+1       ``zconv_chan_hb``, two          26     2,036   reset or a write event of each sample line, HB3
+                                                        product, I and Q output
+2       ``zconv_hist_wr``               29     1,240   a strobe at each packing slot, reset or a strobe
+                                                        (counts), reset or a word written (write side)
+3       ``zconv_rotator`` (carrier B)   1      244     a carrier B read on the edge before
+4       ``zconv_seq``, ``zconv_regs``   3      135     reset or window base tick, reset or frame end,
+                                                        reset or a settings change
+5       ``zconv_mac_lane``, four        4      128     window end (``acc_capture``)
+6       ``zconv_synth``                 1      133     carrier A window arrival
+6       ``zconv_synth_ha``, two         4      192     insertion, even or odd beat
+6       ``zconv_synth_hb``, two         8      1,600   reset or window load, HB3 and HB2 store of a slot,
+                                                        output beat
+6       ``zconv_synth_mix``             4      268     reset or advance, beat phases 0 and 2, 1 and 3,
+                                                        output present
+======  ==============================  =====  ======  =====================================================
+
+Eight more load gates run on ``clk`` outside the hold regions, as their
+registers did in 1.3: the pending settings of the register file (four
+gates, 73 flops, enabled by core reset or a transfer of their index) and
+the copies of tap entries 0 and 1 in the carrier A tap store (four gates,
+140 flops, enabled by reset or a link write of that entry).
+
+The groups that load on most ticks stay on their region clocks: the
+rotating rings and pipelines of the carrier A filters, the mixer, the lanes'
+operands and accumulators, the carrier A rotator, the sequencer's counters
+and pipelines, and the counters of every filter. The port registers of
+``sin_data``, ``sout_data`` and the tap link keep their load multiplexers
+(168 flops), so that no pin drives a gate enable and no port register sits
+behind a gate whose clock leads the port registers.
+
+15.4 Count
+----------
+
+The table below gives the clock gates and the flip-flops behind each kind
+(synthesis of ``rtl2/``).
+
+===============================  =====  ======
+Kind                             Gates  Flops
+===============================  =====  ======
+region gates of the hold         7      9,524
+load gates behind region gates   85     6,216
+load gates on ``clk``            8      213
+bank gates                       4
+tap store read gates             2
+tap store write gates            2
+free ``clk``                            297
+``cfg_clk``                             193
+All                              108    16,443
+===============================  =====  ======
+
+So 6,429 of the 16,443 flip-flops (39%) sit behind a load gate.
+
+15.5 Enable timing
+------------------
+
+The hold decision reaches the enables of the seven region gates, the four
+bank gates and the two tap store read gates, as in 1.3, and the budgets of
+section 10 stand. A load gate sits upstream of its registers in the tree,
+so its clock arrives before theirs, and its enable, launched by a register
+of its own region, must settle within the period less that lead. The table
+gives, for each kind of gate, its lead on the registers and macro pins that
+it drives and the worst setup slack at SS of its enable, on the routed 2.0
+layout (``make hold-net-report``, ``hold_net_gates.rpt``, run r30).
+
+================================  =====  ==============  ===========  ===========  ========
+Kind                              Gates  Lead            From hold    Enable       Enable
+                                                         copies, SS   setup, SS    hold, FF
+================================  =====  ==============  ===========  ===========  ========
+region gates                      7      143 to 196      +286.3       +286.3       +127.8
+bank and tap store read gates     6      53 to 54        +473.9       +188.1       +92.6
+tap store write gates             2      52 to 53                     +232.6       +73.3
+load gates behind region gates    85     27 to 131                    +201.0       +61.7
+load gates on ``clk``             8      27 to 65                     +311.3       +70.7
+================================  =====  ==============  ===========  ===========  ========
+
+Slacks and leads are in ps. The worst load gate enable is that of the
+remixer phases of ``u_synth.u_mix`` (+201.0 ps). A bank gate's enable joins
+the hold copy, the carrier's read and the bank's write, and the worst of
+them keeps +188.1 ps.
+
+No load gate enable is a hold net endpoint, and no hold buffer drives an
+enable. The region gates lead their registers by more than the 40 to 70 ps
+that the budgets of section 10 assume, as in 1.0, and their enables still
+keep the slack above.
+
+15.6 Test
+---------
+
+Every gate's test enable is ``scan_en``, so a shift clocks every flip-flop
+and every macro, as in 1.3. In capture, a flip-flop behind a closed load
+gate keeps its value, so a test generator must model the gates as enables.
+The macros are clocked during shift with scanned write enables, so their
+contents are lost, and a core reset clears them as after power-up.
+
+15.7 Spare cells
+----------------
+
+The spare cells follow the plan of release 1.2 (section 13): 55 clusters of
+21 cells and four tie cells, 1,375 cells in all, placed after global
+placement, before legal placement, and held by ``dont_touch``. The clock
+tree stage moves a clock gate that the tree builder brought inside a
+spare's keep-out to the nearest clear place. Every cell of the L lies within 34.9 um of a cluster, against the reach of
+54 um, and no spare lies within the 5 um keep-out of a clock gate
+(``make spare-check``, run r30).
+
+15.8 Power
+----------
+
+The power of 2.0 at the workload, the sign-off's figure on the same run and
+window as 1.3, is given below against the prediction of run r27 and the
+figure of 1.3.
+
+====================  ==========  ==========  ==========
+Group (mW)            1.3 (r26)   predicted   2.0 (r31)
+====================  ==========  ==========  ==========
+Flip-flops            34.22       25.88       26.38
+Clock tree buffers    10.50       7.25        8.66
+Clock gates           0.05        0.52        0.14
+Macros                27.33       10.28       10.24
+Macro allowance       14.00       14.00       14.00
+Combinational         16.62       16.49       16.28
+All                   102.71      74.4        75.69
+====================  ==========  ==========  ==========
+
+The macros came out as the census predicted, pin by pin. The tree draws
+1.4 mW more than predicted, because it holds 1,211 cells against 532 in 1.3,
+since each gate has a branch of its own, and the prediction scaled the old
+tree alone. The result is 6.3 mW under the goal
+of 82.0 mW, which the sign-off configuration of 2.0 holds.
+
+Leakage is 0.90 mW, of which 0.77 mW is the macros' own, and logic and
+clock cells of drive strength 3 or 4 draw 3.0 mW (4% of the figure). A
+recovery stage that swaps Vt or
+downsizes cells on the routed layout could take back a part of the second
+at the cost of setup margin, so it was not run.
