@@ -57,6 +57,10 @@ EQUIV_TOOL     := eqcheck
 # sim_run FILE_LIST TOP LOG THREADS: four states from X, specify blocks off
 sim_run = $(SIM_TOOL) sim -nospecify --threads $(4) --seed 1 -f $(1) --top $(2) > $(3) 2>&1
 
+# The simulator's front end that takes Verilator's options, for own
+# benches that build a binary of their own
+SIM_VERILATE   := $(SIM_TOOL) verilate
+
 EQUIV_SCRIPT   := tools/equiv.tcl
 
 # equiv_run DIR NETLIST RTL_FILES THREADS equal|different
