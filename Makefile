@@ -1217,7 +1217,7 @@ power-groups-case:
 # CENSUS_POWER names a sign-off power folder of the same design, whose
 # netlist gives each group its flops, clock-pin power and hold multiplexers.
 enable-census: $(CENSUS_SOURCES)
-	@timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(CENSUS_DESIGN) \
+	@timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(CENSUS_DESIGN) --simulator "$(SIM_VERILATE)" \
 		--groups $(CENSUS_GROUPS) --dir $(CENSUS_DIR) --threads $(CENSUS_THREADS) \
 		$(if $(CENSUS_POWER),--power-dir $(CENSUS_POWER) --output $(CENSUS_DIR)/table.txt)
 
@@ -1225,7 +1225,7 @@ enable-census: $(CENSUS_SOURCES)
 # does not have.
 enable-census-case: $(ECO3_SRC)/patched
 	@mkdir -p build/census
-	@if timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(ECO3_DESIGN) \
+	@if timeout 1800 taskset -c $(CENSUS_CPUS) python3 checks/enable_census.py --design $(ECO3_DESIGN) --simulator "$(SIM_VERILATE)" \
 		--groups tests/cases/census_missing_signal.groups --dir build/census/missing_signal \
 		--threads $(CENSUS_THREADS) > build/census/missing_signal.log; \
 		then echo "the census passed a missing signal"; exit 1; fi

@@ -132,7 +132,7 @@ def simulate(arguments, design, marks, groups):
     for name in files:
         if not Path(name).is_file():
             fail(f"missing file {name}")
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+    command = shlex.split(arguments.simulator) + ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "--x-initial", "unique", "--x-assign", "unique", "-j", str(arguments.threads),
                "--top-module", design["bench"]["top"], "--Mdir", str(out / "obj"), "-o", "bench",
@@ -391,6 +391,7 @@ def main():
     parser.add_argument("--models", type=Path, nargs="*", default=sorted(Path("rtl/models").glob("*.v")))
     parser.add_argument("--run", default="+test=workload +seed=1")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--simulator", required=True, help="command that builds the bench, with Verilator's options")
     parser.add_argument("--power-dir", type=Path, help="sign-off power folder of the same design")
     parser.add_argument("--netlist", type=Path, help="netlist of that run (default: its layout/final.v)")
     parser.add_argument("--limits", type=Path, default=Path("signoff/zconv.limits.toml"))
