@@ -148,7 +148,11 @@ sign-off of release 1.3 (run r25) ran the 1.3 bench of twelve runs (16 of
 16 items, mutants 30 of 30 and 20 of 20, both faults on the saturation
 flags caught) and the own checks and the spare check with the used spares
 on the 1.3 layout, and every state above and in sections 6 to 8 holds
-there.
+there. The clean-checkout sign-off of release 2.0 (run r30) ran the locked
+1.3 bench on the gated RTL and its netlists (16 of 16 items, mutants 30 of
+30 and 20 of 20, four faults on the gates caught) and the own checks and
+the spare check on the 2.0 layout, and every state above and in section 9
+holds there.
 
 5 Weaknesses left open
 ======================
