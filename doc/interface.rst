@@ -208,9 +208,10 @@ within 80 ``cfg_clk`` cycles, so a read right after the acknowledge of a
 clear can still return the flag set. A register-file reset alone leaves the
 flags in the core, and ``STATUS`` shows them again after its first refresh.
 
-Release 2.0 behaves as release 1.3 at every port and register, cycle for
-cycle, and reads ``ID`` as 0x5A43_0003. Its clock gates change no access or
-timing that software or the ports can see.
+Release 2.0 follows every rule of release 1.3 given above at its ports and
+registers and reads ``ID`` as 0x5A43_0003. Its clock gates change no access
+and no latency that software or the ports can see, and the 1.3 testbench
+judges it unchanged.
 
 Releases 1.1 and 1.2 read ``ID`` as 0x5A43_0002. In them ``CLIP`` is set by
 every beat loaded into the output register that holds the code 0x7FFF or

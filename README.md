@@ -9,41 +9,41 @@ remixed and summed into two receive antennas at 245.76 Msps. It is one flat
 ASAP7 block at 1.2288 GHz in an L-shaped outline of 291.2 x 182.0 um, with
 four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
 
-![Routed layout of release 1.3 with its used spare cells ringed and its new wires in yellow, run r25](doc/zconv_eco3_routed.png)
+![Routed layout of release 2.0 with its 108 clock gates ringed, run r30](doc/zconv_2_routed.png)
 
-Four releases are signed off. Release 1.3 sets `CLIP` on a beat whose
-output narrowing saturated and reads `ID` as 0x5A43_0003, a change made in
-the metal layers of the 1.2 layout from 16 of its spare cells.
-`make signoff-eco3`, run from a clean checkout of commit `aaec9c2` with an
-empty `build/`, rebuilt the 1.0 layout, made the 1.1 change, added the 1.2
-spares, made the 1.3 change and gave SIGNOFF PASS with 30 checks passed,
-the frozen check with the base layers among them, and every own check, the
-spare check and the earlier releases' views passing (run r25). The release
-run gave SIGNOFF PASS, and the 1.3 hand-off was built and read back (run
-r26). Release 1.2 added 55 clusters of spare cells to the 1.1 layout with
-three bench corrections, and release 1.1 added the sticky status flags
-`CLIP` and `MISS` and `ID` 0x5A43_0002 (interface, section 3), made as an
-ECO on the released 1.0 layout.
+Five releases are signed off. Release 2.0 is a new layout of the 1.3
+function whose registers and memories are clocked only on the edges where
+they load, so it draws 75.7 mW at the workload against 102.7 mW for 1.3,
+with the outline, pins, abstract, function, latency and throughput of 1.3.
+`make signoff-2.0`, run from a clean checkout of commit `6fdd207` with an
+empty `build/`, synthesized the RTL of `rtl2/`, laid it out and gave
+SIGNOFF PASS with 30 checks passed, every own check and the spare check
+passing (run r30). The release run gave SIGNOFF PASS, and the 2.0 hand-off
+was built and read back (run r31). Releases 1.0 to 1.3 still build from
+the same tree: `make signoff-eco3` from a clean checkout gave SIGNOFF PASS
+with their views equal to their hand-offs (run r33). Release 1.3 sets
+`CLIP` on a beat whose output narrowing saturated and reads `ID` as
+0x5A43_0003, release 1.2 added spare cells and release 1.1 the status flags
+`CLIP` and `MISS`, each made on the layout of the release before.
 
 ## Releases
 
 Each release is named by the commit that records its runs, with the commit
-that its layout was built from. Between the two, only documents and run
-records changed, none of which the flow or the sign-off reads, except in
-release 1.3, where the check of the earlier releases' views was corrected
-twice and the saturation nets search was added (run r25); neither the
-layout stages nor the sign-off read them. The README is updated after the
-release commit, so it names it.
+that its layout was built from. Between the two, only documents, run
+records and make targets that neither the layout stages nor the sign-off
+read changed. The README is updated after the release commit, so it names
+it.
 
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
 |---|---|---|---|---|
 | 1.0 | `db5c790` | `782b752` | r14, r15 | `make signoff THREADS=8`, then `make handoff THREADS=8` |
 | 1.1 | `06b98e6` | `37baab4` | r17, r18 | `make signoff-eco1 THREADS=8`, then the release run and `make handoff` (section Release 1.1) |
 | 1.2 | `1277600` | `c15ab87` | r20, r21 | `make signoff-eco2 THREADS=8`, then the release run and `make handoff` (section Release 1.2) |
-| 1.3 | `6249ad2` | `aaec9c2` | r25, r26 | `make signoff-eco3 THREADS=8`, then the release run and `make handoff` (section Release 1.3) |
+| 1.3 | `6249ad2` | `aaec9c2` | r25, r26, r33 | `make signoff-eco3 THREADS=8`, then the release run and `make handoff` (section Release 1.3) |
+| 2.0 | RELEASE_COMMIT | `6fdd207` | r30, r31 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
-judge the 1.0, 1.1 and 1.2 layouts alone. In r25 the clean checkout rebuilt
+judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
 them with views equal byte for byte to those of their hand-offs
 (`make release-views`: the 1.0 and 1.1 SPEF, netlist and abstract, and
 every view of 1.2 but the manifest), so their sign-off figures are those
@@ -51,39 +51,89 @@ recorded for r14, r18 and r21. Their whole sign-offs were not run again.
 
 ## Targets and results
 
-The table gives each target of the requirements against the figure of
-release 1.3 and the run that produced it. The sign-off figures are those of
-the release run r26, on the layout that the clean-checkout sign-off r25
-built from commit `aaec9c2`, where the own checks ran. The figures of 1.0
-to 1.2 are in the runs records r14, r15, r16 to r18 and r19 to r21. Runs
-are recorded in `runs/`.
+The table gives each target of the requirements and of release 2.0 against
+the figure of release 2.0 and the run that produced it. The sign-off
+figures are those of the release run r31, on the layout that the
+clean-checkout sign-off r30 built from commit `6fdd207`, where the own
+checks ran. The figures of 1.0 to 1.3 are in the runs records r14 to r26.
+Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +19.5 ps, TNS 0 | r26 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +9.3 ps | r26 |
-| Shift mode at 200 MHz | met | setup +588.4 ps, hold +9.3 ps | r26 |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r26, bench `workload` |
-| Output bit-exact, latency constant | every beat | 16 of 16 bench items, RTL and netlist | r26 bench, gatesim |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches | r26 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20; both faults on the saturation flags caught | r26 |
-| Equivalence with the 1.3 synthesis, RTL proof, structure, crossings | pass | pass | r26 |
-| Frozen against the 1.2 layout: base layers, ports, pins, pin order, outline, placement, V4 to V8 and M5 to M9 | unchanged | unchanged; 0 cells resized or moved, 4 spare flip-flops renamed, 44 nets rerouted; masks M1 to M4 and V1 to V3 remade | r26 |
-| Spare cells | every cell within reach of a cluster | 16 of 1,155 used, 1,139 left in 55 clusters; every cell within 34.2 um of a cluster that keeps each kind, against 54 um | r25, `make spare-check` |
-| Clock skew, port skew | within 5% of the period or 30 ps | 22.6 ps, 16.3 ps | r26 |
-| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +109.0 ps, worst hold +13.6 ps | r32, `make hold-net-report` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r26 |
-| Static IR drop | at most 2% per rail | 1.81% VDD, 1.59% VSS | r26 |
-| Power at the workload | estimate | 102.7 mW (1.2: 102.699, 1.3: 102.710) | r26 |
-| Cells | planned size 100,000, synthesis at most 1.5 times it | 70,243 synthesized (1.3 RTL), 78,493 placed | r26 |
-| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r26 |
-| Utilization over the L | 53% at the start | 55.5% routed | r25, `make floorplan-check` |
-| SLVT share | at most 32% of cells | 8.3% | r25, `make vt-mix` |
-| Full scan | 24 chains | 24 chains of 706 to 708 flops, cfg_clk chain of 193, 106 spare flops on no chain | r25, `make scan-shift` |
-| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r25, `make lef-check` |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +27.3 ps, TNS 0 (1.3: +19.5 ps) | r31 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +9.5 ps (1.3: +9.3 ps) | r31 |
+| Shift mode at 200 MHz | met | setup +549.9 ps, hold +9.5 ps | r31 |
+| Power at the workload, same run and window as 1.3 | at most 82.0 mW | 75.7 mW (1.3: 102.7 mW); predicted 74.4 mW | r31, goal `power_mw` |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r31, bench `workload` |
+| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r31 bench, gatesim |
+| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | r30 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; four faults on the gates caught | r31 |
+| Equivalence with the 2.0 synthesis, RTL proof, structure, crossings | pass | pass | r31 |
+| Boundary of 1.3: ports, pins, pin order, outline | unchanged | unchanged (frozen against the 1.3 pins); abstract equal to 1.3's byte for byte | r31, r30 |
+| Spare cells | every cell within reach of a cluster | 55 clusters, 1,375 cells, placed with the design | r30, `make spare-check` |
+| Clock skew, port skew | within 5% of the period or 30 ps | 24.0 ps, 16.6 ps | r31 |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +77.6 ps, worst hold +13.8 ps; every gate enable met | r30, `make hold-net-report` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r31 |
+| Static IR drop | at most 2% per rail | 1.06% VDD, 1.17% VSS | r31 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 64,851 synthesized, 74,669 placed | r31 |
+| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r31 |
+| Utilization over the L | 53% at the start | 54.5% | r30, `make floorplan-check` |
+| SLVT share | at most 32% of cells | 11.9% | r30, `make vt-mix` |
+| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r30, `make scan-shift` |
+| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r30, `make lef-check` |
 
 The macros have a typical Liberty view only, so the power, the drop and the
 slack of paths through them are estimates.
+
+## Release 2.0
+
+The RTL of 2.0 is `rtl2/`, whole files whose first commit (`e0ee7ce`)
+holds the 1.3 sources as patched, so `git diff e0ee7ce -- rtl2` shows the
+change, and its design file is `design_2.json`, whose bench is the locked
+1.3 bench that `make eco3-src` makes, all twelve runs. Each history bank's
+and tap store's clock pin has a gate that passes only the edges where the
+macro reads or writes, and 93 register groups that load on fewer than
+about half of the ticks have a gate enabled by their load condition in
+place of their load multiplexers, 85 of them behind the region gates of the
+hold, so the hold reaches the same 13 gate enables as in 1.3. Of the 16,443
+flip-flops, 6,429 sit behind a load gate, which passes 9.7% of the clock
+edges in the workload. The specification, section 15, gives the design,
+and the integration notes, section 11, what it means for the chip.
+
+The layout runs the stages of 1.0 with the settings of
+`flow/zconv/setup_2.tcl`: the pins are copied from those of 1.3, the 55
+spare clusters of the 1.2 plan are placed with the design, and the clock
+tree stage moves any gate that the tree builder brought beside a spare.
+`signoff/zconv_2.toml` holds the boundary to the 1.3 pins in a frozen check,
+the power to 82.0 mW as a goal, and takes four faults on the gates and a
+restart bench from `signoff/zconv_2_verify.toml`.
+
+To rebuild and hand off release 2.0, run `make signoff-2.0 THREADS=8
+SIGNOFF_FLAGS=--record`, then the release run
+`signoff run signoff/zconv_2.toml --release -j 8 --out build/signoff_2_release`,
+and `make handoff LAYOUT=build/r2 HANDOFF_DIR=build/r2/handoff
+SIGNOFF_REPORT=build/signoff_2_release/report.json THREADS=8`.
+
+Closed: the power analysis of 1.3 by group with the enable census and the
+prediction (run r27), the gated RTL judged by the locked bench, the faults
+on the gates and the restart bench, the 2.0 layout with its spares and its
+sign-off, the port timing of the new views against 1.3, the hand-off, and
+the corrections of the 1.3 review: the hold-net report now fails unless
+every clock it times is propagated, and the 1.3 figures it gave on ideal
+clocks are corrected (run r32), and `make signoff-eco3` passed from a clean
+checkout that holds 2.0 (run r33).
+
+Open: nothing stands in `signoff/pending`. The equivalence tool could not
+prove 2.0 against 1.3 with the gates read as enables, so the locked bench
+carries the function. The sign-off's proof of the netlist against the 2.0
+RTL rests 16,461 of 50,281 compare points on random simulation (971 for
+1.3). Two reset-term faults on the gates are caught only by the restart
+bench, which the sign-off does not count at a release, through
+`make fault-cases-2.0` in CI. A second mutant draw left four survivors
+without a new test. Hold repair put some 1,300 more buffers on scan links
+than the same flow on the 1.3 sources. No power recovery stage was run, for
+the reasons in the record of r30. The thin margins stand: +9.5 ps of hold
+at FF.
 
 ## Release 1.3
 
@@ -225,15 +275,16 @@ with `SIGNOFF_REPORT=build/signoff_release/report.json`.
 
 ## Use
 
-The test command is `make ci`. It runs the sign-off command's design, bench,
-coverage and mutant checks on the RTL, its design and bench checks on the
-patched release 1.1, 1.2 and 1.3 designs, the bench on a copy whose flag
-clears win and on a copy that sets `CLIP` by the 1.2 code compare (both
-must fail), the flow from synthesis through placement with its gates,
-equivalence of the placed netlist with the RTL, the early sign-off of the
-placed layout, the floorplan check with its bad case, and the abstract
-check on its two bad cases. `.ci/run` calls it, and it passed on a clean
-checkout of `e574364` with no HOME in 22 minutes.
+The test command is `make ci`. It runs the sign-off command's design,
+bench, coverage and mutant checks on the 2.0 RTL with the restart bench,
+its design and bench checks on 1.0 and on the patched 1.1, 1.2 and 1.3
+designs, the bench on a copy whose flag clears win and on a copy that sets
+`CLIP` by the 1.2 code compare (both must fail), the four faults on the 2.0
+gates (each must fail), the 2.0 flow from synthesis through placement with
+its gates, equivalence of its placed netlist with `rtl2/`, the early
+sign-off of its placed layout, the floorplan check, and the bad cases of the
+checks that need no layout. `.ci/run` calls it, and it passed on a clean
+checkout of CI_COMMIT with no HOME in CI_MINUTES minutes.
 
 | Command | Result |
 |---|---|
@@ -258,13 +309,15 @@ checkout of `e574364` with no HOME in 22 minutes.
 | `make spare-check-case-eco3 SPARE_USED=flow/zconv/eco3_spares.tcl`, `make release-views` | the spare check's bad case of a used spare on its tie; the views of 1.0 to 1.2 against their hand-off sums, with `release-views-case` that must fail |
 | `make eco3-decisions` | the released nets of the 1.2 netlist that decide each output word's clamp; `eco3-decisions-case` must fail |
 | `make picture`, `make doc-picture`, `make doc-picture-eco1`, `make doc-picture-eco2`, `make doc-picture-eco3` | layout pictures, and the reduced copies in `doc/` |
-| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `spare-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, and `lef-check` also `lef-pin-case` |
+| `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `spare-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, `lef-check` also `lef-pin-case`, and `hold-net-report` also `hold-net-report-ideal-case` and `hold-net-report-load-case` |
 | `make reroute-report BEFORE=build/eco1 AFTER=build/eco2` | released nets that the later layout rerouted, with the slack through them at SS and FF; `reroute-report-case` must fail |
-| `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2, `build/eco3`, `eco/zconv_eco3.json` for 1.3) |
+| `make own-checks LAYOUT=build/eco1 DESIGN_FILE=eco/zconv_eco1.json` | the own checks on the 1.1 layout and the patched RTL (`build/eco2`, `eco/zconv_eco2.json` for 1.2, `build/eco3`, `eco/zconv_eco3.json` for 1.3, `build/r2`, `design_2.json` for 2.0) |
 | `make early` | sign-off of constraints and taps on the placed DEF |
 | `make r2`, `make r2-views`, `make r2-picture`, `make r2-picture-routed` | release 2.0: synthesis of `rtl2/` and the layout stages with the 2.0 settings (the 1.3 pins, spare cells at placement) in `build/r2`, its GDS, views and pictures; `make r2-place` and the like stop after one stage |
 | `make ci-2.0`, `make signoff-2.0 THREADS=8` | design and bench of 2.0, its flow through placement, equivalence and the early sign-off; the full sign-off of 2.0 from a clean checkout, then the own checks and the spare check |
 | `make pins-1.3` | the outline, rows, macros and pins of the 1.3 final DEF, which the 2.0 floorplan copies and its sign-off holds |
+| `make fault-cases-2.0`, `make gate-bench-2.0` | each fault of `signoff/zconv_2_verify.toml` planted in a copy of `rtl2/` must fail the run or command that its entry names; the restart bench alone on the 2.0 RTL |
+| `make liberty-ports`, `make gate-shares`, `make doc-picture-2.0` | port timing of the 2.0 views against 1.3's; the share of the workload's clock edges that each gate passes, from a sign-off run's activity; the picture of the 2.0 layout with its gates ringed; the first two have a `-case` target that must fail |
 | `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
@@ -277,7 +330,8 @@ be a link to a cache folder.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, pictures |
-| `rtl/` | RTL, one module per file, and the macros' simulation models |
+| `rtl/` | RTL of release 1.0, one module per file, and the macros' simulation models |
+| `rtl2/`, `design_2.json` | RTL of release 2.0, whole files, and its design file |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, the release 1.3 RTL, model and bench patches in `eco/eco3/`, and each patched design's design file |
 | `constraints/` | SDC by mode |
@@ -287,4 +341,5 @@ be a link to a cache folder.
 | `runs/` | run table and records |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `tests/cases/` | bad inputs of the own checks, and the bench's bad designs and faults |
+| `tests/zconv_gate_tb.sv` | the restart bench of release 2.0 |
 | `tests/fixtures/` | the hand-off sums of the earlier releases' views |
