@@ -72,42 +72,45 @@ its pins and its connections, not a list of instances. The unit of a cell
 is its instance name less the last level. A cell that synthesis named
 without a level takes the unit of the first named cells in its fan-out.
 The classes are given below with their counts in the read-back of the 1.1
-hand-off (r18 layout), in that of the 1.2 hand-off (r21) and in that of the
-1.3 hand-off (r26).
+hand-off (r18 layout), in that of the 1.2 hand-off (r21), in that of the
+1.3 hand-off (r26) and in that of the 2.0 hand-off (r31).
 
-=============  ==========================================================  =====  =====  =====
-Class          Rule and reason                                             1.1    1.2    1.3
-=============  ==========================================================  =====  =====  =====
-spare          Output of an instance named ``spare_cNN_KIND_N`` that has   0      1,155  1,139
+=============  ==========================================================  =====  =====  =====  =====
+Class          Rule and reason                                             1.1    1.2    1.3    2.0
+=============  ==========================================================  =====  =====  =====  =====
+spare          Output of an instance named ``spare_cNN_KIND_N`` that has   0      1,155  1,139  1,155
                no net, while every input of the instance is driven by a
                tie cell ``spare_cNN_tie0_N`` or ``spare_cNN_tie1_N`` of
                the same cluster. The output stays open until a metal-only
                fix takes the spare (section 9). In 1.2 these are ``Y`` of
                the 1,045 gates and ``QN`` of the 110 flip-flops.
-cut            Output of a released cell that the change file of a         0      0      2
+cut            Output of a released cell that the change file of a         0      0      2      0
                metal-only release (``flow/zconv/eco3_cut.tcl``) names,
                because the change moved its only load. In 1.3 these are
                the 1.1 gates that set ``CLIP`` and forced ``ID`` bit 0
                (section 10.3).
-unused output  Output of a standard cell with two or more outputs,         148    148    148
+unused output  Output of a standard cell with two or more outputs,         148    148    148    158
                another of which drives a load. Synthesis used the cell
-               for one output only. All are ``CON`` of ``FAx1`` (141 RVT,
-               7 LVT) whose sum ``SN`` is used, 61 in the four MAC lanes,
-               55 in ``u_synth`` (28 of them in ``u_mix``), 31 in
-               ``u_chan`` and 1 in ``u_seq``.
-zero bits      Bit k of ``rd_out`` of ``fakeram_256x128`` or of            90     90     90
+               for one output only. In 1.1 to 1.3 all are ``CON`` of
+               ``FAx1`` (141 RVT, 7 LVT) whose sum ``SN`` is used, 61 in
+               the four MAC lanes, 55 in ``u_synth`` (28 of them in
+               ``u_mix``), 31 in ``u_chan`` and 1 in ``u_seq``. In 2.0
+               they are 157 ``CON`` and one ``SN`` of ``FAx1``.
+zero bits      Bit k of ``rd_out`` of ``fakeram_256x128`` or of            90     90     90     90
                ``rdata_out`` of ``fakeregfile_64x64`` whose write bit k
                is driven by a ``TIELO`` cell. The RTL stores 120 of a
                bank word's 128 bits and 35 of a tap entry's 64, writes
                the others as 0 and never reads them. These are bits 127
                to 120 of each history bank and 63 to 35 of each tap
                store.
-Total                                                                      238    1,393  1,379
-=============  ==========================================================  =====  =====  =====
+Total                                                                      238    1,393  1,379  1,403
+=============  ==========================================================  =====  =====  =====  =====
 
 The 1.2 hand-off has the 238 drivers of 1.1, instance for instance, and
 adds the 1,155 spare outputs. The 1.3 hand-off has 16 spare outputs fewer,
-the spares that the change uses, and the two cut gates. No read-back found
+the spares that the change uses, and the two cut gates. The 2.0 hand-off is
+a new synthesis with all 1,155 spare outputs open and 158 unused carries or
+sums of full adders. No read-back found
 a driver of no class. A gate whose output drives nothing, and a cell named
 as a spare whose inputs no tie cell drives, fail the read-back
 (``make handoff-readback-loadless-case``).

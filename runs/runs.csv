@@ -29,4 +29,5 @@ r27-power-analysis,c6ada42,analysis,,,,,,,make power-groups and make enable-cens
 r28-r2-standin,acecd6f,extracted,26.0,0,10.1,0,0,12656,release 2.0 flow on the 1.3 sources as stand-in: pins copied from the 1.3 pins DEF after the pin placer moved 245; 55 spare clusters at placement ranked by control registers; sign-off slack clocks electrical and frozen pass with setup +33.2 ps and hold +9.5 ps
 r29-r2-gated,53680a2,sign-off parts,27.3,0,9.5,0,0,12270,release 2.0 flow on the gated RTL of cb65ac3 (108 gates): the tree builder moved gates beside 497 spare cells so 33 gates are moved clear after the tree; spare check and own checks pass; sign-off slack clocks electrical and frozen pass with clock skew 24.0 ps; 1100 more hold buffers than the stand-in on scan links
 r30-r2-signoff,6fdd207,sign-off,27.3,0,9.5,0,0,12115.9,clean-checkout make signoff-2.0 with --record and no HOME: gated RTL of 108 clock gates synthesized to 64851 cells; SIGNOFF PASS with 30 checks including frozen against the 1.3 pins and the power goal (75.691 mW against 82.0) and four gate faults caught; every own check and the spare check passing; abstract equal to 1.3's byte for byte; 74 min
+r31-r2-release,6fdd207,release,27.3,0,9.5,0,0,12115.9,signoff --release on r30's layout: SIGNOFF PASS with 31 checks (record 16 of 16, four gate faults, mutants 30/30 and 20/20 by the locked bench alone); make handoff of 2.0 built and read back every view with 1403 loadless drivers each in a class
 r32-hold-net-report,25c75e3,analysis,,,,,,,hold-net report reads each mode once on propagated clocks and fails on ideal ones; on the 1.0 to 1.3 layouts of r25 every group and budget passes with worst setup +109.0 ps (printed +151.6 with the function mode on ideal clocks) and worst hold +13.6 ps; its three bad cases fail
