@@ -31,8 +31,10 @@ with their views equal to their hand-offs (run r33). Release 1.3 sets
 Each release is named by the commit that records its runs, with the commit
 that its layout was built from. Between the two, only documents, run
 records and make targets that neither the layout stages nor the sign-off
-read changed. The README is updated after the release commit, so it names
-it.
+read changed, except in release 2.0, where the make include gained the
+simulator's front end for the enable census, a variable that no stage
+reads, although the stages' content stamps count the file. The README is
+updated after the release commit, so it names it.
 
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
 |---|---|---|---|---|
@@ -40,7 +42,7 @@ it.
 | 1.1 | `06b98e6` | `37baab4` | r17, r18 | `make signoff-eco1 THREADS=8`, then the release run and `make handoff` (section Release 1.1) |
 | 1.2 | `1277600` | `c15ab87` | r20, r21 | `make signoff-eco2 THREADS=8`, then the release run and `make handoff` (section Release 1.2) |
 | 1.3 | `6249ad2` | `aaec9c2` | r25, r26, r33 | `make signoff-eco3 THREADS=8`, then the release run and `make handoff` (section Release 1.3) |
-| 2.0 | RELEASE_COMMIT | `6fdd207` | r30, r31 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
+| 2.0 | `ec92474` | `6fdd207` | r30, r31 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
 judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
@@ -284,7 +286,7 @@ gates (each must fail), the 2.0 flow from synthesis through placement with
 its gates, equivalence of its placed netlist with `rtl2/`, the early
 sign-off of its placed layout, the floorplan check, and the bad cases of the
 checks that need no layout. `.ci/run` calls it, and it passed on a clean
-checkout of CI_COMMIT with no HOME in CI_MINUTES minutes.
+checkout of `b53727d` with no HOME in 30 minutes, beside a sign-off run.
 
 | Command | Result |
 |---|---|
