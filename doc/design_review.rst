@@ -207,7 +207,7 @@ the runs, and are left as they are. None fails a check of the release.
      - A session that loaded both modes and read the constraints again for each was seen to leave the function mode with ideal clocks, which is the sequence of ``checks/hold_net_report.tcl``; the report itself was not checked for it
      - settled in release 2.0 (section 9, PG-5)
    * - RTL proof, release 2.0
-     - The sign-off's proof of the 2.0 netlist against its RTL leaves 16,461 of 50,281 compare points to 20,000 random cycles, against 971 for 1.3, since the gated registers of one gate are matched less often (trial run before r30)
+     - The sign-off's proof of the 2.0 netlist against its RTL leaves 965 of 50,281 compare points to 20,000 random cycles in runs r30 and r31, as 1.3 left 971. On the working tree's trial layout before r30 it left 16,461, so the share depends on the netlist, and its cause was not found
      - the equivalence of the layout with the 2.0 synthesis is proved, and the netlist passes the twelve bench runs from four starts
    * - 2.0 against 1.3
      - The equivalence tool, with the clock gates read as load enables, answered not equivalent at the eight macro clock pins and the 244 inputs of the carrier B rotator, where 2.0 differs by design, and left 16,247 points undecided, so 2.0 is not proved against 1.3
@@ -217,7 +217,7 @@ the runs, and are left as they are. None fails a check of the release.
      - the sign-off's own draw is caught 30 of 30 and 20 of 20
    * - restart bench
      - The restart bench is an extra bench, which the sign-off counts for coverage and mutants but not at a release, so the two reset-term faults that only it catches are held by an own command
-     - ``make fault-cases-2.0`` runs in CI and fails if either fault passes
+     - the sign-off's ``faults`` runs that command (``make gate-bench-2.0``) for both faults, and ``make fault-cases-2.0`` runs in CI
    * - scan links, release 2.0
      - Chains are stitched by place, so neighbouring flip-flops often hang behind different gates, and hold repair added some 1,300 buffers on scan inputs against the 1.3 sources in the same flow (run r29). They switch in function mode as well
      - the power goal is met with room (section 15.8 of the specification)

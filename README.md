@@ -128,10 +128,11 @@ checkout that holds 2.0 (run r33).
 Open: nothing stands in `signoff/pending`. The equivalence tool could not
 prove 2.0 against 1.3 with the gates read as enables, so the locked bench
 carries the function. The sign-off's proof of the netlist against the 2.0
-RTL rests 16,461 of 50,281 compare points on random simulation (971 for
-1.3). Two reset-term faults on the gates are caught only by the restart
-bench, which the sign-off does not count at a release, through
-`make fault-cases-2.0` in CI. A second mutant draw left four survivors
+RTL rests 965 of 50,281 compare points on random simulation (971 for 1.3),
+but 16,461 on a trial layout before r30. Two reset-term faults on the gates
+are caught only by the restart bench, through `make gate-bench-2.0`, which
+the sign-off's fault check and CI run, and the sign-off does not count that
+bench for mutants at a release. A second mutant draw left four survivors
 without a new test. Hold repair put some 1,300 more buffers on scan links
 than the same flow on the 1.3 sources. No power recovery stage was run, for
 the reasons in the record of r30. The thin margins stand: +9.5 ps of hold
