@@ -31,3 +31,4 @@ r29-r2-gated,53680a2,sign-off parts,27.3,0,9.5,0,0,12270,release 2.0 flow on the
 r30-r2-signoff,6fdd207,sign-off,27.3,0,9.5,0,0,12115.9,clean-checkout make signoff-2.0 with --record and no HOME: gated RTL of 108 clock gates synthesized to 64851 cells; SIGNOFF PASS with 30 checks including frozen against the 1.3 pins and the power goal (75.691 mW against 82.0) and four gate faults caught; every own check and the spare check passing; abstract equal to 1.3's byte for byte; 74 min
 r31-r2-release,6fdd207,release,27.3,0,9.5,0,0,12115.9,signoff --release on r30's layout: SIGNOFF PASS with 31 checks (record 16 of 16, four gate faults, mutants 30/30 and 20/20 by the locked bench alone); make handoff of 2.0 built and read back every view with 1403 loadless drivers each in a class
 r32-hold-net-report,25c75e3,analysis,,,,,,,hold-net report reads each mode once on propagated clocks and fails on ideal ones; on the 1.0 to 1.3 layouts of r25 every group and budget passes with worst setup +109.0 ps (printed +151.6 with the function mode on ideal clocks) and worst hold +13.6 ps; its three bad cases fail
+r33-eco3-beside-2.0,7a93d6e,sign-off,19.5,0,9.3,0,0,12470.8,clean-checkout make signoff-eco3 with no HOME on a tree that holds release 2.0: SIGNOFF PASS with 31 checks and the figures of r25; every own check with the corrected hold-net report and the spare check passing; release-views 18 of 18 equal; 19 min of build and 71 min of sign-off

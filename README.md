@@ -181,7 +181,8 @@ chains 2 and 22 are one flip-flop longer than the longest chain of 1.2, and
 in run r25 the check of the earlier releases' views first failed on 1.2
 views that the run had not built and then on the 1.2 GDS's write times.
 After two corrections it compared all 18 views equal in the same checkout,
-but the whole `make signoff-eco3` was not run again with them (run r25). The thin margins of 1.0 stand:
+and a whole `make signoff-eco3` from a clean checkout that holds release
+2.0 then passed with them, the figures of r25 unchanged (run r33). The thin margins of 1.0 stand:
 +9.3 ps of hold at FF and 1.3 mV of VDD drop margin at the tap stores.
 
 ## Release 1.2
