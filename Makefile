@@ -1374,8 +1374,8 @@ GATE_BENCH_DIR ?= build/rel2/gate_bench
 GATE_CASE_DIR  := build/rel2/cases
 
 # gate_config DESIGN_JSON TOML: a sign-off configuration of the 2.0 limits
-gate_config = printf 'include = ["%s", "%s", "%s"]\ndesign  = "%s"\n' signoff/zconv.limits.toml \
-	signoff/zconv_power.toml signoff/zconv_block.toml $(1) > $(2)
+gate_config = printf 'include = ["%s", "%s", "%s", "%s"]\ndesign  = "%s"\n' signoff/zconv.limits.toml \
+	signoff/zconv_power.toml signoff/zconv_block.toml signoff/zconv_modes.toml $(1) > $(2)
 
 define GATE_BENCH_DESIGN
 import json, sys, tomllib

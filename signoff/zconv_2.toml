@@ -1,7 +1,7 @@
 # ==============================================================================
 # zconv_2.toml : sign-off configuration of release 2.0
 # ==============================================================================
-include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml",
+include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml", "signoff/zconv_modes.toml",
            "signoff/zconv_2_verify.toml"]
 design  = "design_2.json"
 

@@ -1,18 +1,8 @@
 # ==============================================================================
-# zconv_block.toml : modes, macros, crossings and scan of zconv
+# zconv_block.toml : macros, crossings and scan of zconv
 # ==============================================================================
-# Shared by the sign-off of each release.
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/zconv_func.sdc", "constraints/zconv_common.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/zconv_shift.sdc", "constraints/zconv_common.sdc"]
+# Shared by the sign-off of each release. The modes are in a file of each
+# clock: zconv_modes.toml up to release 2.0, zconv_3_modes.toml from 3.0.
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -1,7 +1,7 @@
 # ==============================================================================
 # zconv_eco1.toml : sign-off configuration of release 1.1
 # ==============================================================================
-include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml"]
+include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml", "signoff/zconv_modes.toml"]
 design  = "eco/zconv_eco1.json"
 
 # The equivalence reference is a new synthesis of the patched RTL. The layout

@@ -1,7 +1,7 @@
 # ==============================================================================
 # zconv_eco2.toml : sign-off configuration of release 1.2
 # ==============================================================================
-include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml"]
+include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml", "signoff/zconv_modes.toml"]
 design  = "eco/zconv_eco2.json"
 
 # The spare cells carry no function, so the equivalence reference stays the

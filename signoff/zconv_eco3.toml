@@ -1,7 +1,7 @@
 # ==============================================================================
 # zconv_eco3.toml : sign-off configuration of release 1.3
 # ==============================================================================
-include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml"]
+include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml", "signoff/zconv_modes.toml"]
 design  = "eco/zconv_eco3.json"
 
 # The equivalence reference is the synthesis of the 1.3 RTL. The layout is
