@@ -49,8 +49,10 @@ foreach sdc $::env(SDC_FILES) {
 # Synthesis
 # ------------------------------------------------------------------------------
 # The stages guide the equivalence proof, which found no answer in 13 minutes
-# without them.
-synthesize -stages $out_dir/stages
+# without them. A release may ask for more effort through SYNTH_OPTIONS.
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} { set options $::env(SYNTH_OPTIONS) }
+synthesize -stages $out_dir/stages {*}$options
 
 report_results
 report_cell_usage > $out_dir/cell_usage.rpt

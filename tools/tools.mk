@@ -21,9 +21,15 @@ SYNTH_TOOL     := gatesyn
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_VERSION   = $(shell $(SYNTH_TOOL) --version)
 
+# Options of the synthesis command beyond the script's. Releases up to 2.0
+# take none. Release 3.0 builds at high effort, which the tool's own note
+# (FLOW-044) gives for a clock missed by a few percent in its estimate.
+SYNTH_OPTIONS  ?=
+SYNTH_OPTIONS_3 := -effort high
+
 # synth_run OUT_DIR RTL_FILES SDC_FILES
 synth_run = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
-	TOP=$(TOP) MACROS="$(MACROS)" RTL_FILES="$(2)" SDC_FILES="$(3)" \
+	TOP=$(TOP) MACROS="$(MACROS)" RTL_FILES="$(2)" SDC_FILES="$(3)" SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
