@@ -74,7 +74,7 @@ synth: $(NETLIST)
 
 $(STAMPS)/synth.sum: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL under rtl/"; exit 1; }
-	$(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION))
+	$(call stamp,synth,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS)))
 
 $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
@@ -490,6 +490,7 @@ REPORTS    := $(LAYOUT)/reports
 
 # report_run SCRIPT LOG EDIT
 report_run = CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_EDIT=$(3) \
+	CHECK_FUNC_SDC="$(CHECK_FUNC_SDC)" CHECK_SHIFT_SDC="$(CHECK_SHIFT_SDC)" CHECK_PERIOD=$(CHECK_PERIOD) \
 	$(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 clock-report: $(FINAL_DEF)
@@ -1452,6 +1453,71 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 			|| { tail -20 $$case/signoff.log; echo "$$patch: run $$expect did not fail"; exit 1; }; \
 		echo "$$patch: $$expect"; grep -m 1 "^BENCH FAIL" $$case/ci/bench/run.$$expect.log; \
 	done < $(GATE_CASE_DIR).list
+
+# ------------------------------------------------------------------------------
+# Release 3.0: the 2.0 RTL at 1.35168 GHz
+# ------------------------------------------------------------------------------
+# The RTL of rtl2/ with the 3.0 constraints, synthesis options and settings,
+# through the stages of release 1.0 in build/r3. The own checks read the 3.0
+# constraints and the hold-net budgets of its period.
+.PHONY: r3-synth r3-floorplan r3-place r3-cts r3-groute r3-route r3-eco r3 r3-views ci-3.0 ci-3.0-flow \
+	signoff-3.0 liberty-ports-3.0 doc-picture-3.0
+
+R3_DIR      := build/r3
+R3_DESIGN   := design_3.json
+R3_SETTINGS := $(FLOW_DIR)/setup_3.tcl
+R3_FUNC_SDC := constraints/zconv_3_func.sdc constraints/zconv_3_common.sdc
+R3_SHIFT_SDC := constraints/zconv_shift.sdc constraints/zconv_3_common.sdc
+R3_MAKE      = $(MAKE) RESULTS=$(R3_DIR) LAYOUT=$(R3_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R3_DESIGN) \
+	FLOW_SDC="$(R3_FUNC_SDC)" SHIFT_SDC="$(R3_SHIFT_SDC)" SYNTH_OPTIONS="$(SYNTH_OPTIONS_3)" \
+	FLOW_SETTINGS=$(R3_SETTINGS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS)" \
+	CHECK_FUNC_SDC="$(R3_FUNC_SDC)" CHECK_SHIFT_SDC="$(R3_SHIFT_SDC)" CHECK_PERIOD=739.8
+
+r3-synth:
+	$(R3_MAKE) synth
+
+r3-floorplan:
+	$(R3_MAKE) floorplan
+
+r3-place:
+	$(R3_MAKE) place
+
+r3-cts:
+	$(R3_MAKE) cts
+
+r3-groute:
+	$(R3_MAKE) groute
+
+r3-route:
+	$(R3_MAKE) route
+
+r3-eco:
+	$(R3_MAKE) eco
+
+r3:
+	$(R3_MAKE) final
+
+r3-views:
+	$(R3_MAKE) gds views
+
+# Flow of 3.0 through placement, equivalence of the placed netlist with
+# rtl2/ and the early sign-off of the placed DEF
+ci-3.0-flow:
+	$(R3_MAKE) ci-flow
+	$(R3_MAKE) equiv
+	$(SIGNOFF) run signoff/zconv_3.toml --early $(R3_DIR)/place.def --out build/ci/r3_early
+
+# The whole sign-off of 3.0, then the own checks and the spare check
+signoff-3.0: $(ECO3_SRC)/patched
+	$(R3_MAKE) final gds views
+	-$(SIGNOFF) run signoff/zconv_3.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R3_DIR)/signoff.status
+	$(R3_MAKE) own-checks
+	$(R3_MAKE) spare-check spare-check-case
+	@exit $$(cat $(R3_DIR)/signoff.status)
+
+# Port timing of the 3.0 Liberty views against those of 2.0
+liberty-ports-3.0:
+	@python3 checks/liberty_ports.py --before $(R2_DIR)/views --after $(R3_DIR)/views --views $(LIBERTY_VIEWS)
 
 # ------------------------------------------------------------------------------
 # Clean

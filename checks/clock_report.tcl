@@ -33,6 +33,10 @@ set port_groups {
 set port_share 0.05
 set port_window 30.0
 
+# Function mode constraints of the release, those of 1.0 to 2.0 by default
+set func_sdc {constraints/zconv_func.sdc constraints/zconv_common.sdc}
+if {[info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} { set func_sdc $::env(CHECK_FUNC_SDC) }
+
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
@@ -62,7 +66,7 @@ if {[catch {
         set parasitics "estimated from the placement"
     }
     set ::clock_tree_built 1
-    foreach sdc {constraints/zconv_func.sdc constraints/zconv_common.sdc} { read_sdc $sdc }
+    foreach sdc $func_sdc { read_sdc $sdc }
     set_propagated_clock [all_clocks]
 } message]} {
     item FAIL inputs "cannot read the layout or its constraints: $message"

@@ -24,6 +24,9 @@ proc finish {} {
 set corners {SS FF}
 set modes   {func {constraints/zconv_func.sdc constraints/zconv_common.sdc}
              shift {constraints/zconv_shift.sdc constraints/zconv_common.sdc}}
+if {[info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} {
+    set modes [list func $::env(CHECK_FUNC_SDC) shift $::env(CHECK_SHIFT_SDC)]
+}
 
 # Setup is judged at SS and hold at FF, in every mode.
 set checks {setup max SS hold min FF}
@@ -36,6 +39,17 @@ set budgets {
     "sin_valid pin to the hold copies"        port:sin_valid  copies        130  410          410
     "hold copy to the farthest clock gate"    copies          region_gates  230  {590 to 620} 590
     "hold copy to a bank's clock-gate enable" copies          macro_gates   185  620          620
+}
+
+# A faster speed grade shortens every budget by the period it gives up
+# (specification, section 16).
+if {[info exists ::env(CHECK_PERIOD)] && $::env(CHECK_PERIOD) ne ""} {
+    set shortened [expr {813.8 - $::env(CHECK_PERIOD)}]
+    set budgets [concat {*}[lmap {path start end distance written limit} $budgets {
+        list $path $start $end $distance [lmap value $written {
+            expr {[string is double $value] ? $value - $shortened : $value}
+        }] [expr {$limit - $shortened}]
+    }]]
 }
 
 # ------------------------------------------------------------------------------

@@ -425,6 +425,53 @@ proc report_scene_slacks {} {
     }
 }
 
+# How each scene times each clock at a sample of register clock pins, as the
+# paths are tagged there (propagated or ideal). A stage calls it just before
+# it repairs timing. Before the tree every clock must be ideal, after it
+# every clock propagated in every mode and corner, or the stage stops.
+proc check_repair_clocks {stage expected} {
+    set pins {}
+    foreach clock [all_clocks] {
+        if {[$clock is_virtual]} continue
+        set registers [all_registers -clock [get_name $clock] -clock_pins]
+        set step [expr {max(1, [llength $registers] / 16)}]
+        for {set index 0} {$index < [llength $registers]} {incr index $step} {
+            lappend pins [lindex $registers $index]
+        }
+    }
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin $pins {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> scene clock kind]} {
+                dict lappend found "$scene $clock" $kind
+            }
+        }
+        $paths finish
+    }
+    set misses {}
+    foreach scene [sta::scenes] {
+        foreach clock [all_clocks] {
+            if {[$clock is_virtual]} continue
+            set key "[$scene name] [get_name $clock]"
+            if {![dict exists $found $key]} {
+                lappend misses "$key: no path at the sampled clock pins"
+                continue
+            }
+            set kinds [lsort -unique [dict get $found $key]]
+            puts [format "repair clocks %-7s %-9s %-8s %s at %d pins" $stage [$scene name] [get_name $clock] \
+                [expr {$kinds eq {prop} ? "propagated" : ($kinds eq {ideal} ? "ideal" : "mixed")}] \
+                [llength [dict get $found $key]]]
+            if {$kinds ne [expr {$expected eq "propagated" ? "prop" : "ideal"}]} {
+                lappend misses "$key: $kinds, $expected expected"
+            }
+        }
+    }
+    if {[llength $misses]} { flow_fail "repair in $stage would time [join $misses {; }]" }
+}
+
 # Buffers and inverters between a port and the pins that it reaches
 proc report_scan_enable_tree {port} {
     set block [ord::get_db_block]

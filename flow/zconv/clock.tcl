@@ -4,7 +4,16 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_LIB)/flow.tcl
 
-load_timed_stage place
+# Releases up to 2.0 read both modes here and again once the tree stands.
+# Later ones time the function mode alone until then, so that each mode's
+# constraints are read into it once the tree is built.
+if {$shift_mode_after_tree} {
+    read_db $results_dir/place.odb
+    read_corners
+    read_constraints
+} else {
+    load_timed_stage place
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $layout_dont_use
@@ -73,6 +82,7 @@ dict for {pin arrival} [dict get $arrivals macros] {
 # Repair
 # ------------------------------------------------------------------------------
 # Both modes are loaded, so hold repair also pads the shift paths.
+check_repair_clocks clock propagated
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement

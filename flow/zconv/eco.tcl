@@ -57,6 +57,7 @@ global_route -start_incremental
 
 set changes {}
 set places $original_places
+check_repair_clocks eco propagated
 repair_design
 set next [cell_places]
 lappend changes design [cell_changes $places $next]

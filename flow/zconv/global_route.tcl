@@ -25,6 +25,7 @@ report_scene_slacks
 # Repair on global routes
 # ------------------------------------------------------------------------------
 global_route -start_incremental
+check_repair_clocks groute propagated
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement

@@ -216,6 +216,7 @@ detailed_placement -max_displacement $max_displacement
 # Setup repair on placed wires, ahead of the clock tree, so the tree stage
 # starts from paths that fit the period.
 estimate_parasitics -placement
+check_repair_clocks place ideal
 repair_timing -setup -setup_margin $place_setup_margin -max_utilization $place_max_utilization
 global_connect
 detailed_placement -max_displacement $max_displacement

@@ -192,6 +192,10 @@ set layout_dont_use {*DFFHQx4_* *DFFLQx4_* DFFHQN* SDFH*_ASAP7_75t_R SDFH*_ASAP7
 # hold repair also reaches the scan paths, where scan_en switches.
 set timing_corners {SS FF}
 
+# The clock stage makes the shift mode only once the tree stands (from
+# release 3.0; 1.0 to 2.0 made it before the tree).
+set shift_mode_after_tree 0
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
