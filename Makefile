@@ -1461,7 +1461,7 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 # through the stages of release 1.0 in build/r3. The own checks read the 3.0
 # constraints and the hold-net budgets of its period.
 .PHONY: r3-synth r3-floorplan r3-place r3-cts r3-groute r3-route r3-eco r3 r3-views ci-3.0 ci-3.0-flow \
-	signoff-3.0 liberty-ports-3.0 doc-picture-3.0
+	signoff-3.0 liberty-ports-3.0 doc-picture-3.0 repair-clocks-case
 
 R3_DIR      := build/r3
 R3_DESIGN   := design_3.json
@@ -1514,6 +1514,30 @@ signoff-3.0: $(ECO3_SRC)/patched
 	$(R3_MAKE) own-checks
 	$(R3_MAKE) spare-check spare-check-case
 	@exit $$(cat $(R3_DIR)/signoff.status)
+
+# Hold buffers of a routed layout by the pins they pad, and the scan links
+# within and across clock branches with the hold buffers on them
+.PHONY: hold-buffers hold-buffers-case
+
+hold-buffers: $(LAYOUT)/final.def
+	@python3 checks/hold_buffers.py $<
+
+# The report must fail on a DEF without hold buffers.
+hold-buffers-case:
+	@mkdir -p build/hold_buffers
+	@if python3 checks/hold_buffers.py tests/cases/no_hold_buffers.def > build/hold_buffers/no_buffers.log; \
+		then echo "the hold buffer report passed a layout without hold buffers"; exit 1; fi
+	@grep "^FAIL  tests/cases/no_hold_buffers.def: no cell named hold<n>" build/hold_buffers/no_buffers.log \
+		|| { cat build/hold_buffers/no_buffers.log; echo "no failure at the missing buffers"; exit 1; }
+
+# The stages' clock check must stop repair on a placement whose function
+# mode clocks were left ideal after the constraints were read.
+repair-clocks-case: $(RESULTS)/place.def
+	@mkdir -p $(RESULTS)/cases
+	@if $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit tests/cases/ideal_repair_clocks.tcl \
+		> $(RESULTS)/cases/ideal_repair_clocks.log 2>&1; then echo "the repair clock check passed ideal clocks"; exit 1; fi
+	@grep "FLOW FAIL: repair in case would time func_SS clk: ideal" $(RESULTS)/cases/ideal_repair_clocks.log \
+		|| { tail -5 $(RESULTS)/cases/ideal_repair_clocks.log; echo "no stop at the ideal function clocks"; exit 1; }
 
 # Port timing of the 3.0 Liberty views against those of 2.0
 liberty-ports-3.0:

@@ -59,29 +59,29 @@ proc gate_place_ok {x y width height} {
 }
 
 # Nearest clear place on the row and site grid, searched in steps of one
-# row height within 80 of them, against the spares within 40 um
-set search [dbu 40.0]
-set moved 0
-set farthest 0.0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set width  [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    lassign [$inst getLocation] x0 y0
+# row height within 80 of them, against the spares within 40 um. A gate that
+# the tree builder left over a macro (run r3 of release 3.0) is searched
+# again in steps of eight rows within 60 of them, against the spares within
+# 160 um.
+proc spares_near {x0 y0 window} {
+    global spare_boxes near_spares
     set near_spares {}
     foreach spare $spare_boxes {
         lassign $spare x1 y1 x2 y2
-        if {abs($x1 - $x0) < $search && abs($y1 - $y0) < $search} { lappend near_spares $spare }
+        if {abs($x1 - $x0) < $window && abs($y1 - $y0) < $window} { lappend near_spares $spare }
     }
-    if {[gate_place_ok $x0 $y0 $width $height]} continue
+}
+
+proc nearest_clear {x0 y0 width height step rings window} {
+    global core site_dbu row_dbu
+    spares_near $x0 $y0 $window
     set best {}
-    for {set ring 1} {$ring <= 80 && ![llength $best]} {incr ring} {
+    for {set ring 1} {$ring <= $rings && ![llength $best]} {incr ring} {
         for {set dy -$ring} {$dy <= $ring} {incr dy} {
-            set y [expr {$y0 + $dy * $row_dbu}]
+            set y [expr {$y0 + $dy * $step}]
             set span [expr {$ring - abs($dy)}]
             foreach dx [lsort -unique [list -$span $span]] {
-                set x [expr {$x0 + $dx * $row_dbu}]
+                set x [expr {$x0 + $dx * $step}]
                 set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_dbu) * $site_dbu}]
                 set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_dbu) * $row_dbu}]
                 if {![gate_place_ok $x $y $width $height]} continue
@@ -90,7 +90,24 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    if {![llength $best]} { flow_fail "no place clear of the spares for [$inst getName]" }
+    return $best
+}
+
+set moved 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set width  [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    lassign [$inst getLocation] x0 y0
+    spares_near $x0 $y0 [dbu 40.0]
+    if {[gate_place_ok $x0 $y0 $width $height]} continue
+    set best [nearest_clear $x0 $y0 $width $height $row_dbu 80 [dbu 40.0]]
+    if {![llength $best]} { set best [nearest_clear $x0 $y0 $width $height [expr {8 * $row_dbu}] 60 [dbu 160.0]] }
+    if {![llength $best]} {
+        flow_fail [format "no place clear of the spares for %s at %.2f %.2f um" [$inst getName] [microns $x0] [microns $y0]]
+    }
     lassign $best distance x y
     $inst setLocation $x $y
     incr moved

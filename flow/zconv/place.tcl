@@ -95,13 +95,66 @@ foreach unit $ordered {
 }
 lappend bands $band
 
+# The clock branch of a flop: the gate or port that drives its clock pin
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return [$net getName]
+}
+
+# A link between flops of two clock branches crosses the skew between them
+# and takes hold buffers. From 3.0 each band visits its branches in turn,
+# every other one on the way east and the rest on the way back, each walked
+# along its own units.
 set chains {}
 foreach band $bands {
-    set half [expr {[llength $band] / 2}]
-    set lower [lsort -real -index 0 [lrange $band 0 [expr {$half - 1}]]]
-    set upper [lsort -real -decreasing -index 0 [lrange $band $half end]]
-    lappend chains [concat $lower $upper]
+    if {!$scan_order_by_branch} {
+        set half [expr {[llength $band] / 2}]
+        set lower [lsort -real -index 0 [lrange $band 0 [expr {$half - 1}]]]
+        set upper [lsort -real -decreasing -index 0 [lrange $band $half end]]
+        lappend chains [concat $lower $upper]
+        continue
+    }
+    set groups [dict create]
+    foreach unit $band { dict lappend groups [clock_branch [lindex $unit 2 0]] $unit }
+    set order {}
+    dict for {branch members} $groups {
+        set sum 0.0
+        foreach unit $members { set sum [expr {$sum + [lindex $unit 0]}] }
+        lappend order [list [expr {$sum / [llength $members]}] $branch]
+    }
+    set east {}
+    set west {}
+    set index 0
+    foreach entry [lsort -real -index 0 $order] {
+        set members [dict get $groups [lindex $entry 1]]
+        if {$index % 2 == 0} {
+            lappend east {*}[lsort -real -index 0 $members]
+        } else {
+            set west [concat [lsort -real -decreasing -index 0 $members] $west]
+        }
+        incr index
+    }
+    lappend chains [concat $east $west]
 }
+
+# Links across clock branches and the length of the chains' links
+set crossings 0
+set link_length 0.0
+foreach chain $chains {
+    set previous {}
+    foreach unit $chain {
+        if {[llength $previous]} {
+            if {[clock_branch [lindex $previous 2 end]] ne [clock_branch [lindex $unit 2 0]]} { incr crossings }
+            set link_length [expr {$link_length + abs([lindex $unit 0] - [lindex $previous 0]) \
+                                   + abs([lindex $unit 1] - [lindex $previous 1])}]
+        }
+        set previous $unit
+    }
+}
+puts [format "scan links: %d across clock branches, %.0f um between units" $crossings $link_length]
 
 proc port_place {name} {
     set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]

@@ -167,6 +167,9 @@ set scan_cfg_clock   cfg_clk
 set sync_first_stage {*u_sync*stage1*}
 set sync_stage_names {stage1 stage2}
 
+# Core chains ordered by clock branch within each band (from release 3.0)
+set scan_order_by_branch 0
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
