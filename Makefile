@@ -1171,6 +1171,7 @@ eco3-decisions-case: $(ECO2_DIR)/final.def
 # release runs recorded them. The 1.2 GDS and Liberty views are built here,
 # since the 1.3 stage needs only the 1.2 database.
 release-views: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views
+	$(R2_MAKE) final gds views
 	@python3 checks/release_views.py tests/fixtures/release_views.sha256
 
 # The check must fail on a sum that differs in one digit.
@@ -1529,6 +1530,23 @@ hold-buffers-case:
 		then echo "the hold buffer report passed a layout without hold buffers"; exit 1; fi
 	@grep "^FAIL  tests/cases/no_hold_buffers.def: no cell named hold<n>" build/hold_buffers/no_buffers.log \
 		|| { cat build/hold_buffers/no_buffers.log; echo "no failure at the missing buffers"; exit 1; }
+
+# Picture of the 3.0 layout with every SLVT cell marked, for the README
+$(R3_DIR)/reports/slvt_cells.rpt: $(R3_DIR)/final.def
+	@mkdir -p $(@D)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+		inside && $$3 ~ /_ASAP7_75t_SL$$/ && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { \
+		split(substr($$0, RSTART + 2, RLENGTH - 4), place, " "); \
+		printf "%-48s slvt %-22s %10.3f %10.3f\n", $$2, $$3, place[1] / 1000, place[2] / 1000 }' $< > $@
+	@test -s $@ || { echo "no SLVT cell in $<"; exit 1; }
+
+$(R3_DIR)/final_die.png: $(R3_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(DIE_AREA)" \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(R3_DIR)/picture_die.log)
+
+doc-picture-3.0: $(R3_DIR)/final_die.png $(R3_DIR)/reports/slvt_cells.rpt $(FLOW_LIB)/mark_cells.py
+	python3 $(FLOW_LIB)/mark_cells.py $< $(R3_DIR)/reports/slvt_cells.rpt doc/zconv_3_routed.png \
+		--area $(DIE_AREA) --width 720 --change slvt --radius 1.5
 
 # The stages' clock check must stop repair on a placement whose function
 # mode clocks were left ideal after the constraints were read.

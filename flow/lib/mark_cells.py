@@ -14,6 +14,7 @@ parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0",
 parser.add_argument("--width", type=int, default=720)
 parser.add_argument("--change", default="inserted", help="kind of change to mark, as the report names it")
 parser.add_argument("--wires", help="added wire segments, layer and x0 y0 x1 y1 in um a line")
+parser.add_argument("--radius", type=float, default=7.0, help="ring radius in pixels")
 arguments = parser.parse_args()
 
 # Size of the picture
@@ -40,7 +41,7 @@ def pixel(x, y):
 draws = []
 for x, y in places:
     column, row = pixel(x, y)
-    draws.append(f"circle {column:.1f},{row:.1f} {column + 7:.1f},{row:.1f}")
+    draws.append(f"circle {column:.1f},{row:.1f} {column + arguments.radius:.1f},{row:.1f}")
 
 # New wires in yellow over black
 lines = []

@@ -10,7 +10,7 @@ source $::env(FLOW_LIB)/flow.tcl
 if {$shift_mode_after_tree} {
     read_db $results_dir/place.odb
     read_corners
-    read_constraints
+    foreach sdc $sdc_files { read_checked_sdc $sdc -mode func }
 } else {
     load_timed_stage place
 }
