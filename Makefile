@@ -219,7 +219,9 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # 1.3 designs with the bench's two bad flag designs, the 2.0 faults on the
 # clock gates, the 2.0 flow through placement with its gates, equivalence of
 # its placed netlist, the early sign-off of its placed DEF, the floorplan
-# check, and the bad cases of the checks that need no layout.
+# check, and the bad cases of the checks that need no layout. Then the
+# design and bench of 3.0 at its clock, its flow through placement with the
+# same proofs, and the repair clock check on a placement with ideal clocks.
 ci:
 	$(MAKE) eco3-src
 	$(SIGNOFF) run signoff/zconv_2.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -228,6 +230,10 @@ ci:
 	$(MAKE) ci-2.0-flow
 	$(R2_MAKE) floorplan-check constraints-check-case
 	$(MAKE) floorplan-check-case lef-check-case lef-pin-case power-groups-case liberty-ports-case
+	$(SIGNOFF) run signoff/zconv_3.toml --only lock,design,bench --out build/ci/r3
+	$(MAKE) ci-3.0-flow
+	$(R3_MAKE) floorplan-check repair-clocks-case
+	$(MAKE) hold-buffers-case
 
 # ------------------------------------------------------------------------------
 # Checks
