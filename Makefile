@@ -1174,9 +1174,10 @@ eco3-decisions-case: $(ECO2_DIR)/final.def
 	@grep "^FAIL" build/saturation_nets_case.log
 
 # The views that the earlier releases handed off, byte for byte, as their
-# release runs recorded them. The 1.2 GDS and Liberty views are built here,
-# since the 1.3 stage needs only the 1.2 database.
-release-views: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views
+# release runs recorded them. The 1.2 and 1.3 GDS and Liberty views and the
+# 2.0 layout are built here.
+release-views: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views $(ECO3_DIR)/final.gds \
+	eco3-views
 	$(R2_MAKE) final gds views
 	@python3 checks/release_views.py tests/fixtures/release_views.sha256
 
@@ -1468,17 +1469,18 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 # through the stages of release 1.0 in build/r3. The own checks read the 3.0
 # constraints and the hold-net budgets of its period.
 .PHONY: r3-synth r3-floorplan r3-place r3-cts r3-groute r3-route r3-eco r3 r3-views ci-3.0 ci-3.0-flow \
-	signoff-3.0 liberty-ports-3.0 doc-picture-3.0 repair-clocks-case
+	signoff-3.0 liberty-ports-3.0 doc-picture-3.0 repair-clocks-case handoff-3.0
 
 R3_DIR      := build/r3
 R3_DESIGN   := design_3.json
 R3_SETTINGS := $(FLOW_DIR)/setup_3.tcl
 R3_FUNC_SDC := constraints/zconv_3_func.sdc constraints/zconv_3_common.sdc
 R3_SHIFT_SDC := constraints/zconv_shift.sdc constraints/zconv_3_common.sdc
-R3_MAKE      = $(MAKE) RESULTS=$(R3_DIR) LAYOUT=$(R3_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R3_DESIGN) \
-	FLOW_SDC="$(R3_FUNC_SDC)" SHIFT_SDC="$(R3_SHIFT_SDC)" SYNTH_OPTIONS="$(SYNTH_OPTIONS_3)" \
-	FLOW_SETTINGS=$(R3_SETTINGS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS)" \
+R3_CHECKS    = LAYOUT=$(R3_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R3_DESIGN) \
+	FLOW_SDC="$(R3_FUNC_SDC)" SHIFT_SDC="$(R3_SHIFT_SDC)" \
 	CHECK_FUNC_SDC="$(R3_FUNC_SDC)" CHECK_SHIFT_SDC="$(R3_SHIFT_SDC)" CHECK_PERIOD=739.8
+R3_MAKE      = $(MAKE) RESULTS=$(R3_DIR) $(R3_CHECKS) SYNTH_OPTIONS="$(SYNTH_OPTIONS_3)" \
+	FLOW_SETTINGS=$(R3_SETTINGS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS)"
 
 r3-synth:
 	$(R3_MAKE) synth
@@ -1563,9 +1565,19 @@ repair-clocks-case: $(RESULTS)/place.def
 	@grep "FLOW FAIL: repair in case would time func_SS clk: ideal" $(RESULTS)/cases/ideal_repair_clocks.log \
 		|| { tail -5 $(RESULTS)/cases/ideal_repair_clocks.log; echo "no stop at the ideal function clocks"; exit 1; }
 
-# Port timing of the 3.0 Liberty views against those of 2.0
+# Port timing of the 3.0 Liberty views against those of 2.0, by default as
+# a build of 2.0 in this tree gives them
+BEFORE_VIEWS_3 ?= $(R2_DIR)/views
+
 liberty-ports-3.0:
-	@python3 checks/liberty_ports.py --before $(R2_DIR)/views --after $(R3_DIR)/views --views $(LIBERTY_VIEWS)
+	@python3 checks/liberty_ports.py --before $(BEFORE_VIEWS_3) --after $(R3_DIR)/views --views $(LIBERTY_VIEWS)
+
+# Hand-off of 3.0 with the report of a sign-off run on its layout, by
+# default the release run
+R3_RELEASE_REPORT ?= build/signoff_3_release/report.json
+
+handoff-3.0:
+	$(MAKE) handoff $(R3_CHECKS) HANDOFF_DIR=$(R3_DIR)/handoff SIGNOFF_REPORT=$(R3_RELEASE_REPORT)
 
 # ------------------------------------------------------------------------------
 # Clean

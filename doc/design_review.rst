@@ -433,3 +433,78 @@ the faults below. The plan of the change is the specification, section 15.
      - Each mode is read once on the extracted parasitics, and the report states for each mode and corner whether its clocks were propagated and fails if not. With propagated clocks the 1.3 layout gives a worst setup of +109.0 ps and a worst hold of +13.6 ps, every budget met
      - ``make hold-net-report-ideal-case``, which must fail, and the corrected report on the 1.0 to 1.3 layouts (run r32)
      - passes
+
+10 Release 3.0 speed grade
+==========================
+
+The plan of the speed grade (1.35168 GHz, the 2.0 function in the 1.3
+outline and pins) was reviewed once before work. Its five findings were
+fixed in the plan, and each is answered below by the run or test that shows
+it settled. The design of the speed grade is the specification, section 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Failing case
+     - Fix
+     - Cover
+     - State
+   * - SG-1
+     - 82.0 mW times 1.1 scales the fixed macro allowance (14.0 mW) and leakage (0.90 mW) with the clock, so a layout spending 2% more energy a beat than the 2.0 bound would pass
+     - The bound is 67.1 mW of switching times 1.1 plus 14.9 mW, 88.7 mW
+     - goal ``power_mw`` of ``signoff/zconv_3.toml`` on the workload run at 739.8 ps
+     - passes (RUN_R36_POWER)
+   * - SG-2
+     - The common constraints bound every crossing and reset input by 813.8 ps, 74 ps beyond a 3.0 period, and editing them moves the figures and views of every earlier release
+     - 3.0 has its own mode table (``signoff/zconv_3_modes.toml``) and constraint files, with every bound set from one period in ``constraints/zconv_3_common.sdc``. The 1.x and 2.0 files are unchanged
+     - sign-off ``sdc`` and its ``max_delays_ns`` of 0.7398, and ``make release-views`` (1.0 to 1.2 and 2.0 views equal to their hand-offs, run r37)
+     - passes
+   * - SG-3
+     - A period plusarg would rename ``test=workload,seed=1`` and ``test=reset_core,seed=1``, which the fault entries name
+     - ``period_ns`` and ``target_ns`` of 0.7398 in ``design_3.json``, which the sign-off passes to every run. The twelve runs keep their plusargs
+     - sign-off ``bench`` and ``faults`` of 3.0
+     - passes (RUN_R36_FAULTS)
+   * - SG-4
+     - "11 times the carrier-A rate" beside "every rate scales" lets an integrator feed 245.76 Msps at 1.35168 GHz, and the block then holds in every other slot
+     - Every rate scales, so the clock stays ten times the carrier A rate (135.168 Msps), with a beat every fifth cycle
+     - integration notes, section 12.1
+     - settled in the documents
+   * - SG-5
+     - A locked ``zconv_3.limits.toml`` would have to exist in every checkout, so each earlier build would fail the lock check
+     - The clock is a target of the release. 3.0 includes the locked limits, whose bars the faster clock must also meet
+     - the lock check of the 3.0 runs and of the clean-checkout 2.0 run
+     - passes (RUN_R36_LOCK)
+
+The work on 3.0 found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - SP-1
+     - In the 2.0 layout 3,611 of 16,419 scan links joined flip-flops behind different clock gates, and they carried 2,120 of the 2,631 hold buffers on scan inputs, against 529 on the 12,808 links within a branch. The buffers switch in function mode too
+     - From 3.0 each band of a chain visits its clock branches in turn (``scan_order_by_branch``). Links across branches fall to 350, with 183 buffers, and the buffers on scan inputs to 952. The links grow from 30,588 to 47,788 um
+     - ``make hold-buffers`` on the 2.0 and 3.0 layouts, and the chain lengths of the placement log (706 or 707 and 193)
+     - passes (run r35)
+   * - SP-2
+     - The clock tree and later stages read both modes' constraints again in one session, the sequence that left the hold-net report's function mode on ideal clocks (PG-5). Whether repair saw ideal clocks was not known
+     - Measured on the 2.0 clock database, both sequences of the flow left every scene propagated with the right periods and port budgets, so the 2.0 repair was not misled. Every repair stage now states for each mode and corner whether its clocks are propagated (ideal before the tree) and stops if not. From 3.0 the clock stage makes the shift mode only once the tree stands
+     - ``make repair-clocks-case``, which must stop on a placement whose function clocks were set back to ideal, and the stage logs of run r35
+     - passes
+   * - SP-3
+     - The first form of the 3.0 sequence read the function constraints without naming their mode. Read again with the mode once the tree stood, they were dropped with the first mode (STA-3451), which the stage's constraint check stopped
+     - The constraints are read into the function mode before the tree as well
+     - the clock stage of run r35
+     - passes
+   * - SP-4
+     - In the first 3.0 layout the tree builder left the phase clock gate of the mixer (``u_chan.u_gate_phase``) where no place within 21.6 um was clear of the spares, beside a macro, and the clock stage stopped
+     - A gate with no clear place nearby is searched for again in steps of eight rows up to 130 um. The gate moved 25.9 um
+     - the clock stage of run r35, and ``make spare-check`` on the 3.0 layout
+     - passes
