@@ -1468,7 +1468,7 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 # The RTL of rtl2/ with the 3.0 constraints, synthesis options and settings,
 # through the stages of release 1.0 in build/r3. The own checks read the 3.0
 # constraints and the hold-net budgets of its period.
-.PHONY: r3-synth r3-floorplan r3-place r3-cts r3-groute r3-route r3-eco r3 r3-views ci-3.0 ci-3.0-flow \
+.PHONY: r3-synth r3-floorplan r3-place r3-cts r3-groute r3-route r3-eco r3 r3-views r3-checks ci-3.0-flow \
 	signoff-3.0 liberty-ports-3.0 doc-picture-3.0 repair-clocks-case handoff-3.0
 
 R3_DIR      := build/r3
@@ -1509,6 +1509,9 @@ r3:
 r3-views:
 	$(R3_MAKE) gds views
 
+r3-checks:
+	$(R3_MAKE) own-checks spare-check spare-check-case
+
 # Flow of 3.0 through placement, equivalence of the placed netlist with
 # rtl2/ and the early sign-off of the placed DEF
 ci-3.0-flow:
@@ -1520,8 +1523,7 @@ ci-3.0-flow:
 signoff-3.0: $(ECO3_SRC)/patched
 	$(R3_MAKE) final gds views
 	-$(SIGNOFF) run signoff/zconv_3.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R3_DIR)/signoff.status
-	$(R3_MAKE) own-checks
-	$(R3_MAKE) spare-check spare-check-case
+	$(MAKE) r3-checks
 	@exit $$(cat $(R3_DIR)/signoff.status)
 
 # Hold buffers of a routed layout by the pins they pad, and the scan links

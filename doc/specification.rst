@@ -1163,3 +1163,121 @@ clock cells of drive strength 3 or 4 draw 3.0 mW (4% of the figure). A
 recovery stage that swaps Vt or
 downsizes cells on the routed layout could take back a part of the second
 at the cost of setup margin, so it was not run.
+
+16 Speed grade of release 3.0
+=============================
+
+Release 3.0 is the 2.0 block closed at 1.35168 GHz, a clock period of
+739.8 ps, in the outline and pins of 1.3. The RTL is that of 2.0
+(``rtl2/``), unchanged, so the function, register map, ``ID``
+(0x5A43_0003), latency of 240 ticks and throughput are those of 2.0, and
+the 1.3 testbench judges it unchanged. Every sample rate scales with the
+clock, which stays ten times the carrier A rate.
+
+16.1 Clocks and rates
+---------------------
+
+The clocks and rates of 3.0 are given below against those of 2.0.
+
+==========================  ==============  ==============
+Figure                      2.0             3.0
+==========================  ==============  ==============
+``clk``                     1.2288 GHz      1.35168 GHz
+``clk`` period              813.8 ps        739.8 ps
+input rate                  245.76 Msps     270.336 Msps
+carrier A rate              122.88 Msps     135.168 Msps
+carrier B rate              30.72 Msps      33.792 Msps
+input beat                  every fifth cycle
+schedule                    160 cycles
+``cfg_clk``                 100 MHz, asynchronous
+scan shift                  200 MHz
+==========================  ==============  ==============
+
+16.2 Timing budgets
+-------------------
+
+Setup uncertainty stays 24.5 ps, which is 3.3% of the period, and hold
+uncertainty 8 ps. The port budgets of the interface stay in ps, because the
+neighbours' wires do not shrink with the clock. The reset and crossing
+bounds of section 7 are one core period, 739.8 ps, in the 3.0 constraints
+(``constraints/zconv_3_common.sdc``), in both modes.
+
+Every budget of the hold net in section 10 shrinks by the 74.0 ps that the
+period gives up, since the port delay, clock to output, gate setup and gate
+lead do not scale. The budgets at 739.8 ps and the routed figures of the
+3.0 layout (``make hold-net-report``, run r36) are listed below.
+
+=========================================  ==============  ============  ==========  ==========
+Path                                       Distance (um)   Budget (ps)   Delay (ps)  Slack (ps)
+=========================================  ==============  ============  ==========  ==========
+``sout_ready`` pin to the hold copies      about 160       251           184         +38.6
+``sin_valid`` pin to the hold copies       about 130       336           195         +107.4
+hold copy to the farthest clock gate       up to 230       516 to 546    191         +179.1
+hold copy to a bank's clock-gate enable    about 185       546           198         +285.4
+=========================================  ==============  ============  ==========  ==========
+
+16.3 Where 2.0 misses at 739.8 ps
+---------------------------------
+
+The routed 2.0 layout timed with the 3.0 constraints misses by 46.7 ps at
+SS, on 591 endpoints (run r34). The misses are the multipliers of the
+mixers, lanes, half-band filters and remixer (45 to 47 ps each), their
+adders and accumulators (35 ps), the tap store and bank inputs (41 ps) and
+two port budgets (``sin_*`` and ``tap_*``, 8 to 10 ps). Gate enables, macro
+outputs, the register port and the shift mode keep more than 100 ps, and
+hold at FF does not move. The worst paths are chains of small LVT and RVT
+cells with little wire, so they respond to Vt and to the logic's depth
+rather than to placement.
+
+16.4 Vt plan
+------------
+
+LVT stays the first Vt: flip-flops, clock gates and clock buffers are LVT,
+so the tree and the hold margins keep the characteristics of 2.0. RVT is
+free. SLVT may be used by any data path that misses in LVT, on at most 32%
+of cells. Run r34 measured that a swap to SLVT on the failing paths alone
+closes the lanes, adders, macro inputs and ports at about 16% SLVT, and
+leaves the mixer, remixer and half-band multipliers 16 to 29 ps short.
+
+16.5 How 3.0 closes
+-------------------
+
+The RTL does not change. The three steps below close the clock.
+
+- Synthesis at high effort, which its estimate rates 25% closer to the
+  clock than the default (a miss of 39 against 49 ps, with 63,153 against
+  66,310 cells). The highest effort rated 0.1% better for 2.3 times the
+  time.
+- Repair in the layout with SLVT allowed, as in 2.0. It ends at 16.8%
+  SLVT.
+- Scan chains ordered by clock branch within each band (``make
+  hold-buffers``). In 2.0, 3,611 scan links joined flip-flops of different
+  clock gates and took 2,120 hold buffers. In 3.0, 350 do, with 183, and
+  the layout holds 3,255 hold buffers against 4,438. The scan links grow
+  from about 30,600 to 47,800 um.
+
+Neither useful skew nor a recoded multiplier operand, both weighed in run
+r34, was needed.
+
+16.6 Result
+-----------
+
+The figures of 3.0 are set against 2.0 and the prediction of run r34 below.
+
+=====================================  ============  ============  ============  ======
+Figure                                 2.0 (r31)     predicted     3.0 (r36)     Unit
+=====================================  ============  ============  ============  ======
+setup slack at SS                      +27.3         +0.1          +11.3         ps
+hold slack at FF                       +9.5          +8.1          +9.4          ps
+power at the workload                  75.69         82.31         82.50         mW
+cells after synthesis                  64,851                      63,153
+placed cells                           74,669                      72,198
+SLVT share                             11.9          16.3          16.8          %
+hold buffers                           4,438                       3,255
+=====================================  ============  ============  ============  ======
+
+Leakage is 0.93 mW (1.1% of the figure), of which 0.77 mW is the macros'
+own, and logic cells of drive strength 3 or more outside the tree draw
+about 1.4 mW (1.8%). Together they are under the few percent that would
+call for a recovery stage, and the power goal of 88.7 mW is met by 6.2 mW,
+so no recovery stage was run.
