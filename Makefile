@@ -1454,6 +1454,48 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 	done < $(GATE_CASE_DIR).list
 
 # ------------------------------------------------------------------------------
+# Slack by path class and unit
+# ------------------------------------------------------------------------------
+.PHONY: timing-classes timing-classes-case
+
+# Release 3.0 starts from the routed 2.0 layout, timed with the 3.0
+# constraints. Each mode is timed in a session of its own, both at once on
+# two threads each.
+TIMING_LAYOUT    ?= build/r2
+TIMING_SPEF_SS   ?= $(TIMING_LAYOUT)/final.spef
+TIMING_SPEF_FF   ?= $(TIMING_SPEF_SS)
+TIMING_FUNC_SDC  ?= constraints/zconv_3_func.sdc constraints/zconv_3_common.sdc
+TIMING_SHIFT_SDC ?= constraints/zconv_shift.sdc constraints/zconv_3_common.sdc
+TIMING_DIR       ?= build/timing_classes
+TIMING_THREADS   := 2
+
+# classes_run MODE SDC LOG EDIT ROUNDS
+classes_run = CHECK_MODE=$(1) CHECK_SDC="$(2)" CHECK_DEF=$(TIMING_LAYOUT)/final.def \
+	CHECK_SPEF_SS=$(TIMING_SPEF_SS) CHECK_SPEF_FF=$(TIMING_SPEF_FF) CHECK_EDIT=$(4) CHECK_SLVT_ROUNDS=$(5) \
+	CHECK_REPORT=$(TIMING_DIR)/classes_$(1).rpt CHECK_PATHS=$(TIMING_DIR)/paths_$(1).rpt \
+	$(OPENROAD) -threads $(TIMING_THREADS) -no_init -no_splash -exit checks/timing_classes.tcl > $(3) 2>&1
+
+timing-classes:
+	@mkdir -p $(TIMING_DIR)
+	@rm -f $(TIMING_DIR)/classes_*.rpt
+	@$(call classes_run,func,$(TIMING_FUNC_SDC),$(TIMING_DIR)/func.log,,3) & func_job=$$!; \
+		$(call classes_run,shift,$(TIMING_SHIFT_SDC),$(TIMING_DIR)/shift.log,,0); shift_status=$$?; \
+		wait $$func_job; func_status=$$?; \
+		grep -h "^PASS\|^FAIL\|^INFO\|^TIMING\|^Error" $(TIMING_DIR)/func.log $(TIMING_DIR)/shift.log; \
+		cat $(TIMING_DIR)/classes_func.rpt $(TIMING_DIR)/classes_shift.rpt > $(TIMING_DIR)/timing_classes.rpt 2>/dev/null; \
+		test $$func_status = 0 -a $$shift_status = 0
+
+# The lane product registers renamed, as a retimed RTL could name them: the
+# lane multiplier class then matches nothing, and the report must fail.
+timing-classes-case:
+	@mkdir -p $(TIMING_DIR)
+	@if $(call classes_run,func,$(TIMING_FUNC_SDC),$(TIMING_DIR)/renamed_lane_products.log,tests/cases/renamed_lane_products.tcl,0); \
+		then echo "the timing classes passed a class that matches nothing"; exit 1; fi
+	@grep -q "^FAIL  class lane_multiply .*matches nothing" $(TIMING_DIR)/renamed_lane_products.log \
+		|| { tail -5 $(TIMING_DIR)/renamed_lane_products.log; echo "no failure on the empty class"; exit 1; }
+	@grep "^FAIL\|^TIMING" $(TIMING_DIR)/renamed_lane_products.log
+
+# ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------
 clean:
