@@ -434,20 +434,22 @@ set heading {endpoints failing WNS TNS hold_fail hold_WNS}
 set text [table "Classes, $mode mode: setup at SS, hold at FF (ps)" [linsert $heading 0 class] $rows]
 append text "\n\n" [table "Units, $mode mode: setup at SS, hold at FF (ps)" [linsert $heading 0 unit] $unit_rows]
 
-set lines {}
-lappend lines "Worst path of each failing class at SS: data delay from the launch clock pin, clock-to-output,"
-lappend lines "cell and wire delay after it, logic depth, logic cells and their delay by Vt (ps), largest load (fF)"
-lappend lines [format "%-18s %7s %6s %6s %6s %6s %5s %9s %9s %9s %6s  %s" class slack data clk_q cells wires depth \
-    L R SL load "start -> end"]
-foreach row $path_rows {
-    lassign $row name path
-    dict with path {
-        set by_vt [lmap flavour {L R SL} { format "%d/%.0f" [dict get $counts $flavour] [dict get $delays $flavour] }]
-        lappend lines [format "%-18s %+7.1f %6.1f %6.1f %6.1f %6.1f %5d %9s %9s %9s %6.1f  %s -> %s" $name $slack $data \
-            $output $cells $wires $depth {*}$by_vt $load $start $end]
+if {[llength $path_rows]} {
+    set lines {}
+    lappend lines "Worst path of each failing class at SS: data delay from the launch clock pin, clock-to-output,"
+    lappend lines "cell and wire delay after it, logic depth, logic cells and their delay by Vt (ps), largest load (fF)"
+    lappend lines [format "%-18s %7s %6s %6s %6s %6s %5s %9s %9s %9s %6s  %s" class slack data clk_q cells wires depth \
+        L R SL load "start -> end"]
+    foreach row $path_rows {
+        lassign $row name path
+        dict with path {
+            set by_vt [lmap flavour {L R SL} { format "%d/%.0f" [dict get $counts $flavour] [dict get $delays $flavour] }]
+            lappend lines [format "%-18s %+7.1f %6.1f %6.1f %6.1f %6.1f %5d %9s %9s %9s %6.1f  %s -> %s" $name $slack $data \
+                $output $cells $wires $depth {*}$by_vt $load $start $end]
+        }
     }
+    append text "\n\n" [join $lines "\n"]
 }
-append text "\n\n" [join $lines "\n"]
 
 foreach trial $trial_rows {
     lassign $trial round added slvt share trial_classes
@@ -455,7 +457,7 @@ foreach trial $trial_rows {
     append text "\n\n" [table [format "SLVT trial, round %d: %d more cells swapped, SLVT %d cells (%.1f%%), $mode mode (ps)" \
         $round $added $slvt $share] [linsert $heading 0 class] $trial_classes]
 }
-if {[llength $trial_rows]} {
+if {[llength $trial_rows] > 1} {
     lassign [lindex $trial_rows 0] round added slvt share
     append text "\n\n" [format "SLVT before the trial: %d cells (%.1f%%)" $slvt $share]
 }
