@@ -1478,7 +1478,7 @@ classes_run = CHECK_MODE=$(1) CHECK_SDC="$(2)" CHECK_DEF=$(TIMING_LAYOUT)/final.
 timing-classes:
 	@mkdir -p $(TIMING_DIR)
 	@rm -f $(TIMING_DIR)/classes_*.rpt
-	@$(call classes_run,func,$(TIMING_FUNC_SDC),$(TIMING_DIR)/func.log,,3) & func_job=$$!; \
+	@$(call classes_run,func,$(TIMING_FUNC_SDC),$(TIMING_DIR)/func.log,,15) & func_job=$$!; \
 		$(call classes_run,shift,$(TIMING_SHIFT_SDC),$(TIMING_DIR)/shift.log,,0); shift_status=$$?; \
 		wait $$func_job; func_status=$$?; \
 		grep -h "^PASS\|^FAIL\|^INFO\|^TIMING\|^Error" $(TIMING_DIR)/func.log $(TIMING_DIR)/shift.log; \

@@ -122,6 +122,7 @@ set classes [list \
                                      pin:u_synth.u_mix.real_part*/D}] \
     add_accumulate    func [list {} {pin:*.acc*/D pin:*.sum*/D pin:*_sum*/D pin:u_chan.*base*/D
                                      pin:u_chan.mixed*/D pin:u_lane*.y*/D}] \
+    sine_lookup       func [list {} {pin:u_chan.u_sine_rom.*/D pin:u_synth.u_mix.u_sine.*/D}] \
     pins_to_hold      func [list {port:sin_valid port:sout_ready port:tap_valid} {pin:u_hold.hold_q*/D}] \
     hold_to_enables   func [list {cell:u_hold.hold_q*} {pin:*.u_cell/ENA}] \
     region_enables    func [list {} [lmap gate $region_gates { string cat pin: $gate /ENA }]] \
@@ -180,6 +181,8 @@ proc class_ends {pairs scene side} {
         set arguments [list -path_delay $side -scenes $scene -group_path_count 1000000 -endpoint_path_count 1]
         if {$from ne ""} { lappend arguments -from [lindex $class_objects($from) 0] }
         if {$to ne ""} { lappend arguments -to [lindex $class_objects($to) 0] }
+        # An empty start or end would time every path.
+        if {[lsearch -exact $arguments {}] >= 0} continue
         foreach path_end [find_timing_paths {*}$arguments] {
             set name [get_full_name [$path_end pin]]
             set slack [sta::time_sta_ui [$path_end slack]]
@@ -351,9 +354,10 @@ dict for {name worst} $worst_ends {
 # ------------------------------------------------------------------------------
 # SLVT trial
 # ------------------------------------------------------------------------------
-# The LVT and RVT logic cells on the worst path of every failing endpoint
-# are swapped to SLVT, in rounds, and every class is timed again. Flops,
-# clock gates and clock buffers keep their Vt. Nothing is written back.
+# The LVT and RVT logic cells on the eight worst paths of every failing
+# endpoint are swapped to SLVT, in rounds until no such cell is left, and
+# every class is timed again. Flops, clock gates and clock buffers keep
+# their Vt. Nothing is written back.
 proc logic_cells {path_end} {
     set start [[[$path_end path] start_path] pin]
     set launch [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
@@ -381,14 +385,14 @@ proc vt_share {} {
     list [dict get $counts SL] $total [expr {100.0 * [dict get $counts SL] / $total}]
 }
 
-set trial_rounds [expr {[info exists ::env(CHECK_SLVT_ROUNDS)] ? $::env(CHECK_SLVT_ROUNDS) : 3}]
+set trial_rounds [expr {[info exists ::env(CHECK_SLVT_ROUNDS)] ? $::env(CHECK_SLVT_ROUNDS) : 15}]
 set trial_rows {}
 lassign [vt_share] slvt cells share
 lappend trial_rows [list 0 0 $slvt $share $rows]
 set swapped {}
 for {set round 1} {$round <= $trial_rounds} {incr round} {
     set failing_ends [find_timing_paths -path_delay max -scenes ${mode}_SS -group_path_count 1000000 \
-        -endpoint_path_count 1 -slack_max 0]
+        -endpoint_path_count 8 -slack_max 0]
     if {![llength $failing_ends]} break
     set cells {}
     foreach path_end $failing_ends { set cells [dict merge $cells [logic_cells $path_end]] }
@@ -399,6 +403,7 @@ for {set round 1} {$round <= $trial_rounds} {incr round} {
         dict set swapped $instance $base
         incr added
     }
+    if {!$added} break
     set trial {}
     foreach {name class_mode pairs} $classes {
         if {$name ni $timed_classes} continue
@@ -451,15 +456,17 @@ if {[llength $path_rows]} {
     append text "\n\n" [join $lines "\n"]
 }
 
-foreach trial $trial_rows {
-    lassign $trial round added slvt share trial_classes
-    if {$round == 0} continue
-    append text "\n\n" [table [format "SLVT trial, round %d: %d more cells swapped, SLVT %d cells (%.1f%%), $mode mode (ps)" \
-        $round $added $slvt $share] [linsert $heading 0 class] $trial_classes]
-}
 if {[llength $trial_rows] > 1} {
-    lassign [lindex $trial_rows 0] round added slvt share
-    append text "\n\n" [format "SLVT before the trial: %d cells (%.1f%%)" $slvt $share]
+    set lines [list "SLVT trial, $mode mode: cells swapped, SLVT share, setup at SS and hold at FF after each round (ps)"]
+    foreach trial $trial_rows {
+        lassign $trial round added slvt share trial_classes
+        lassign [lindex $trial_classes end] name count failing worst total hold_failing hold_worst
+        lappend lines [format "round %2d  %5d cells  SLVT %5d cells (%4.1f%%)  WNS %7s  %4d failing  hold %s" $round \
+            $added $slvt $share [slack_text $worst] $failing [slack_text $hold_worst]]
+    }
+    append text "\n\n" [join $lines "\n"]
+    lassign [lindex $trial_rows end] round added slvt share trial_classes
+    append text "\n\n" [table "SLVT trial, $mode mode, after round $round (ps)" [linsert $heading 0 class] $trial_classes]
 }
 
 if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
