@@ -322,6 +322,7 @@ checkout of `b53727d` with no HOME in 30 minutes, beside a sign-off run.
 | `make pins-1.3` | the outline, rows, macros and pins of the 1.3 final DEF, which the 2.0 floorplan copies and its sign-off holds |
 | `make fault-cases-2.0`, `make gate-bench-2.0` | each fault of `signoff/zconv_2_verify.toml` planted in a copy of `rtl2/` must fail the run or command that its entry names; the restart bench alone on the 2.0 RTL |
 | `make liberty-ports`, `make gate-shares`, `make doc-picture-2.0` | port timing of the 2.0 views against 1.3's; the share of the workload's clock edges that each gate passes, from a sign-off run's activity; the picture of the 2.0 layout with its gates ringed; the first two have a `-case` target that must fail |
+| `make timing-classes TIMING_LAYOUT=... TIMING_SPEF_SS=... TIMING_SPEF_FF=...` | setup at SS and hold at FF of a routed layout by path class and unit, with the 3.0 constraints by default, each mode in its own session, and an SLVT trial on the failing paths (run r34); `timing-classes-case` must fail |
 | `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
