@@ -13,6 +13,19 @@ set removed    $::env(EQUIV_REMOVED)
 set threads    $::env(EQUIV_THREADS)
 set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
 
+proc env_or {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+# A mutant's proof names its mode, its reset, what unreset registers may
+# power up as and the top's parameters
+set mode         [env_or EQUIV_MODE replace]
+set resets       [env_or EQUIV_RESET {}]
+set reset_cycles [env_or EQUIV_RESET_CYCLES 0]
+set unset        [env_or EQUIV_UNSET {}]
+set parameters   [env_or EQUIV_PARAMETERS {}]
+
 proc fail {message} {
     puts "equivalence: $message"
     exit 1
@@ -57,6 +70,9 @@ foreach lib $libs {
 }
 foreach port $removed {
     lappend ref_args --remove-port $port
+}
+foreach parameter $parameters {
+    lappend ref_args -G $parameter
 }
 if {[catch {exec $::env(SYNTH_TOOL) ref {*}$ref_args {*}$::env(RTL_FILES) >& $work/ref.log}]} {
     puts [exec tail -20 $work/ref.log]
@@ -114,7 +130,7 @@ puts $job "  - \['in/netlist.v', 'in/ref.v.boxes'\]"
 puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[quoted $libs]\]"
-puts $job "mode: replace"
+puts $job "mode: $mode"
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \[[quoted $clocks]\]"
@@ -123,6 +139,13 @@ if {[llength $clocks] > 1} {
 }
 if {[llength $held]} {
     puts $job "constants: {$constants}"
+}
+if {[llength $resets]} {
+    puts $job "reset: {[join [lmap pair $resets { string map {= ": "} $pair }] ", "]}"
+    puts $job "reset_cycles: $reset_cycles"
+}
+if {$unset ne ""} {
+    puts $job "unset_registers: $unset"
 }
 puts $job "hints: \['in/stages'\]"
 puts $job "threads: $threads"
