@@ -1399,16 +1399,17 @@ gate-bench-2.0: $(ECO3_SRC)/patched
 
 # Each [[fault]] of the verification configuration is planted in a copy of
 # rtl2/. A fault that names a run of the locked bench must fail that run,
-# which is the only one made. One that names a command must fail the restart
-# bench and print what the entry says.
+# which is the only one made. One that names a command must fail the own
+# bench of that make target and print what the entry says.
 define GATE_CASE_LIST
 import sys, tomllib
 
+benches = ["make gate-bench-2.0", "make mutant-bench-2.0"]
 for fault in tomllib.load(open(sys.argv[1], "rb"))["fault"]:
     if "command" in fault:
-        if fault["command"] != "make gate-bench-2.0":
+        if fault["command"] not in benches:
             sys.exit("%s: unknown command %s" % (fault["patch"], fault["command"]))
-        print(fault["patch"], "gate", fault["says"].replace(" ", "_"))
+        print(fault["patch"], fault["command"].removeprefix("make "), fault["says"].replace(" ", "_"))
         continue
     check, item = fault["fails"].split(":", 1)
     if check != "bench" or not item.startswith("run/test="):
@@ -1435,13 +1436,13 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 		case=$(GATE_CASE_DIR)/$$(basename $$patch .patch); \
 		rm -rf $$case && mkdir -p $$case && cp -r rtl2 $$case/ || exit 1; \
 		patch -p1 -s -N -d $$case < $$patch || exit 1; \
-		if [ $$bench = gate ]; then \
+		if [ $$bench != locked ]; then \
 			says=$$(echo "$$expect" | tr _ ' '); \
-			if $(MAKE) -s gate-bench-2.0 GATE_RTL=$$case/rtl2 GATE_BENCH_DIR=$$case > $$case/gate_bench.log 2>&1; \
-				then echo "$$patch: the restart bench passed it"; exit 1; fi; \
+			if $(MAKE) -s $$bench GATE_RTL=$$case/rtl2 GATE_BENCH_DIR=$$case > $$case/gate_bench.log 2>&1; \
+				then echo "$$patch: $$bench passed it"; exit 1; fi; \
 			grep -q -F "$$says" $$case/gate_bench.log \
 				|| { tail -20 $$case/gate_bench.log; echo "$$patch: no failure saying $$says"; exit 1; }; \
-			echo "$$patch: restart bench"; grep -m 1 -F "$$says" $$case/gate_bench.log; \
+			echo "$$patch: $$bench"; grep -m 1 -F "$$says" $$case/gate_bench.log; \
 			continue; \
 		fi; \
 		python3 -c "$$GATE_CASE_DESIGN" design_2.json $$case "$$expect" > $$case/design.json || exit 1; \
@@ -1452,6 +1453,24 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 			|| { tail -20 $$case/signoff.log; echo "$$patch: run $$expect did not fail"; exit 1; }; \
 		echo "$$patch: $$expect"; grep -m 1 "^BENCH FAIL" $$case/ci/bench/run.$$expect.log; \
 	done < $(GATE_CASE_DIR).list
+
+# ------------------------------------------------------------------------------
+# Release 2.0: survivors of the second mutant draw
+# ------------------------------------------------------------------------------
+# The draw of --seed 2 left four mutants that both benches of 2.0 pass. One
+# fails the register write bench of the 3.0 verification configuration,
+# which mutant-bench-2.0 runs by the recipe of the restart bench.
+.PHONY: mutant-bench-2.0 mutant-cases-2.0
+
+VERIFY_3         := signoff/zconv_3_verify.toml
+MUTANT_BENCH_DIR ?= build/rel2/mutant_bench
+
+mutant-bench-2.0: VERIFY_2 = $(VERIFY_3)
+mutant-bench-2.0: GATE_BENCH_DIR = $(MUTANT_BENCH_DIR)
+mutant-bench-2.0: gate-bench-2.0
+
+mutant-cases-2.0:
+	@$(MAKE) -s fault-cases-2.0 VERIFY_2=$(VERIFY_3) GATE_CASE_DIR=build/rel2/mutant_cases
 
 # ------------------------------------------------------------------------------
 # Clean

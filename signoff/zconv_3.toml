@@ -2,7 +2,7 @@
 # zconv_3.toml : sign-off configuration of release 3.0
 # ==============================================================================
 include = ["signoff/zconv.limits.toml", "signoff/zconv_power.toml", "signoff/zconv_block.toml",
-           "signoff/zconv_3_modes.toml", "signoff/zconv_2_verify.toml"]
+           "signoff/zconv_3_modes.toml", "signoff/zconv_2_verify.toml", "signoff/zconv_3_verify.toml"]
 design  = "design_3.json"
 
 [files]
