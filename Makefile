@@ -1459,11 +1459,15 @@ fault-cases-2.0: $(ECO3_SRC)/patched
 # ------------------------------------------------------------------------------
 # The draw of --seed 2 left four mutants that both benches of 2.0 pass. One
 # fails the register write bench of the 3.0 verification configuration,
-# which mutant-bench-2.0 runs by the recipe of the restart bench.
-.PHONY: mutant-bench-2.0 mutant-cases-2.0
+# which mutant-bench-2.0 runs by the recipe of the restart bench. The other
+# three change no output, which mutant-equiv-2.0 proves, each beside a bad
+# copy that the same proof must find different.
+.PHONY: mutant-bench-2.0 mutant-cases-2.0 mutant-equiv-2.0
 
-VERIFY_3         := signoff/zconv_3_verify.toml
-MUTANT_BENCH_DIR ?= build/rel2/mutant_bench
+VERIFY_3            := signoff/zconv_3_verify.toml
+MUTANT_BENCH_DIR    ?= build/rel2/mutant_bench
+MUTANT_EQUIV_DIR    := build/rel2/mutant_equiv
+MUTANT_EQUIV_SCRIPT := tools/mutant_equiv.tcl
 
 mutant-bench-2.0: VERIFY_2 = $(VERIFY_3)
 mutant-bench-2.0: GATE_BENCH_DIR = $(MUTANT_BENCH_DIR)
@@ -1471,6 +1475,48 @@ mutant-bench-2.0: gate-bench-2.0
 
 mutant-cases-2.0:
 	@$(MAKE) -s fault-cases-2.0 VERIFY_2=$(VERIFY_3) GATE_CASE_DIR=build/rel2/mutant_cases
+
+# Proof contexts: the tap store wrapper with its macro model (FIRST_CACHE 0,
+# as u_taps_b), the hold decision with the modules that feed it, and the
+# carrier B halfband cascade as u_hb1
+MUTANT_TAPS_FILES := rtl2/zconv_icg.v rtl2/zconv_taps.v rtl/models/fakeregfile_64x64.v
+MUTANT_HOLD_FILES := rtl2/zconv_sync.v rtl2/zconv_rstctl.v rtl2/zconv_hold.v rtl2/zconv_sin.v \
+	tests/zconv_hold_context.v
+MUTANT_HB_FILES   := rtl2/zconv_icg.v rtl2/zconv_chan_hb.v
+
+# mutant_copy PATCH: a copy of rtl2/ with the patch planted, in a folder
+# named after it
+mutant_copy = rm -rf $(MUTANT_EQUIV_DIR)/$(1) && mkdir -p $(MUTANT_EQUIV_DIR)/$(1) \
+	&& cp -r rtl2 $(MUTANT_EQUIV_DIR)/$(1)/ && patch -p1 -s -N -d $(MUTANT_EQUIV_DIR)/$(1) < tests/cases/$(1).patch
+
+# mutant_eqcheck PATCH,TOP,FILES,HELD,RESET,UNSET,EXPECT: the equivalence
+# checker from a reset held for eight cycles
+define mutant_eqcheck
+	@$(call mutant_copy,$(1))
+	@$(CHECK_RUN) env TOP=$(2) MACROS= PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_DIR=$(MUTANT_EQUIV_DIR)/$(1)/equiv \
+		RTL_FILES="$(3)" MUTANT_FILES="$(patsubst rtl2/%,$(MUTANT_EQUIV_DIR)/$(1)/rtl2/%,$(3))" \
+		EQUIV_THREADS=$(CHECK_THREADS) EQUIV_EXPECT=$(7) EQUIV_CLOCKS=clk EQUIV_HELD="$(4)" EQUIV_REMOVED= \
+		EQUIV_BUDGET=480 EQUIV_MODE=reset EQUIV_RESET="$(5)" EQUIV_RESET_CYCLES=8 EQUIV_UNSET=$(6) \
+		SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) tclsh $(MUTANT_EQUIV_SCRIPT) > $(MUTANT_EQUIV_DIR)/$(1).log; \
+		status=$$?; grep -v "at work" $(MUTANT_EQUIV_DIR)/$(1).log; test $$status -eq 0
+endef
+
+# mutant_pdr PATCH,TOP,FILES,PARAMETER,EXPECT: a property-directed proof from
+# a start of zeros, where the equivalence checker found no answer
+define mutant_pdr
+	@$(call mutant_copy,$(1))
+	@$(CHECK_RUN) python3 checks/mutant_pdr.py --top $(2) --parameter $(4) --golden $(3) \
+		--mutant $(patsubst rtl2/%,$(MUTANT_EQUIV_DIR)/$(1)/rtl2/%,$(3)) --dir $(MUTANT_EQUIV_DIR)/$(1)/pdr \
+		--expect $(5)
+endef
+
+mutant-equiv-2.0:
+	$(call mutant_eqcheck,mut2_taps_b_read_enable,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,equal)
+	$(call mutant_eqcheck,mut2_taps_b_read_off,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,different)
+	$(call mutant_eqcheck,mut2_hold_stays_full,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,equal)
+	$(call mutant_eqcheck,mut2_hold_no_stay,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,different)
+	$(call mutant_pdr,mut2_hb1_warm_bit0,zconv_chan_hb,$(MUTANT_HB_FILES),START=33,equal)
+	$(call mutant_pdr,mut2_hb1_warm_reset,zconv_chan_hb,$(MUTANT_HB_FILES),START=33,different)
 
 # ------------------------------------------------------------------------------
 # Clean
