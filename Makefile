@@ -222,6 +222,8 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # check, and the bad cases of the checks that need no layout. Then the
 # design and bench of 3.0 at its clock, its flow through placement with the
 # same proofs, and the repair clock check on a placement with ideal clocks.
+# Last, the survivors of the second 2.0 mutant draw: the register write bench
+# on its planted fault, and the proofs of the three that change no output.
 ci:
 	$(MAKE) eco3-src
 	$(SIGNOFF) run signoff/zconv_2.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -234,6 +236,7 @@ ci:
 	$(MAKE) ci-3.0-flow
 	$(R3_MAKE) floorplan-check repair-clocks-case
 	$(MAKE) hold-buffers-case
+	$(MAKE) mutant-cases-2.0 mutant-equiv-2.0
 
 # ------------------------------------------------------------------------------
 # Checks
