@@ -751,6 +751,11 @@ readback_parasitics = $(call readback_run,parasitics,$(READBACK_WORK)/parasitics
 	READBACK_WORK=$(READBACK_WORK) READBACK_CUT=$(READBACK_CUT)); \
 	$(call readback_judge,$(READBACK_WORK)/parasitics.log)
 
+# The constraints whose clocks each mode's read-back must find: those of
+# 1.0 to 2.0 unless a release names its own
+READBACK_FUNC_CLOCKS  ?= constraints/zconv_func.sdc
+READBACK_SHIFT_CLOCKS ?= constraints/zconv_shift.sdc
+
 # Views and constraints of each mode at each corner, with only that
 # corner's libraries loaded. The function views keep the names of release
 # 1.0.
@@ -764,8 +769,10 @@ handoff-readback: $(READBACK_NEEDS)
 				READBACK_MODE=$$mode READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$$lib \
 				READBACK_WORK=$(READBACK_WORK)); \
 			$(call readback_judge,$(READBACK_WORK)/abstract_$${mode}_$$corner.log); \
+			clocks=$(READBACK_FUNC_CLOCKS); test $$mode = shift && clocks=$(READBACK_SHIFT_CLOCKS); \
 			$(call readback_run,constraints,$(READBACK_WORK)/constraints_$${mode}_$$corner.log,READBACK_MODE=$$mode \
-				READBACK_CORNER=$$corner READBACK_SDC=$(READBACK_DIR)/$(TOP)_$${mode}_$$corner.sdc); \
+				READBACK_CORNER=$$corner READBACK_SDC=$(READBACK_DIR)/$(TOP)_$${mode}_$$corner.sdc \
+				READBACK_CLOCK_SDC=$$clocks); \
 			$(call readback_judge,$(READBACK_WORK)/constraints_$${mode}_$$corner.log); \
 		done; \
 	done; \
@@ -1482,7 +1489,8 @@ R3_FUNC_SDC := constraints/zconv_3_func.sdc constraints/zconv_3_common.sdc
 R3_SHIFT_SDC := constraints/zconv_shift.sdc constraints/zconv_3_common.sdc
 R3_CHECKS    = LAYOUT=$(R3_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R3_DESIGN) \
 	FLOW_SDC="$(R3_FUNC_SDC)" SHIFT_SDC="$(R3_SHIFT_SDC)" \
-	CHECK_FUNC_SDC="$(R3_FUNC_SDC)" CHECK_SHIFT_SDC="$(R3_SHIFT_SDC)" CHECK_PERIOD=739.8
+	CHECK_FUNC_SDC="$(R3_FUNC_SDC)" CHECK_SHIFT_SDC="$(R3_SHIFT_SDC)" CHECK_PERIOD=739.8 \
+	READBACK_FUNC_CLOCKS=constraints/zconv_3_func.sdc
 R3_MAKE      = $(MAKE) RESULTS=$(R3_DIR) $(R3_CHECKS) SYNTH_OPTIONS="$(SYNTH_OPTIONS_3)" \
 	FLOW_SETTINGS=$(R3_SETTINGS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS)"
 

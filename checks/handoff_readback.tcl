@@ -400,8 +400,12 @@ if {$session eq "constraints"} {
         }
     }
 
-    # Clocks as the project's constraints of the mode create them
+    # Clocks as the project's constraints of the mode create them: those of
+    # the release when READBACK_CLOCK_SDC names them, else those of 1.0 to 2.0
     set source constraints/${top}_$mode.sdc
+    if {[info exists ::env(READBACK_CLOCK_SDC)] && $::env(READBACK_CLOCK_SDC) ne ""} {
+        set source $::env(READBACK_CLOCK_SDC)
+    }
     set expected {}
     if {[catch {
         set in [open $source]
