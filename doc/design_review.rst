@@ -213,17 +213,17 @@ the runs, and are left as they are. None fails a check of the release.
      - The equivalence tool, with the clock gates read as load enables, answered not equivalent at the eight macro clock pins and the 244 inputs of the carrier B rotator, where 2.0 differs by design, and left 16,247 points undecided, so 2.0 is not proved against 1.3
      - the locked 1.3 testbench carries the function, unchanged, on the 2.0 RTL and netlists
    * - mutants, another draw
-     - A second draw (``--seed 2``) left four survivors in 2.0: the carrier B tap store's read enable stuck at 1, which its gated read clock makes redundant; a term of the hold decision that no tick order seems to reach; ``u_regs.resend_step`` inverted; and the reset value of ``u_hb1.warm``, whose hand-made copy fails the restart bench while the mutant survived. No test was added for them
-     - the sign-off's own draw is caught 30 of 30 and 20 of 20
+     - Three survivors of the second draw (``--seed 2``) change no output, and their proofs cover less than the block. Mutants 5 and 18 are proved in proof contexts, 18 with the configured flag of the register file stood in for by a flag that any cycle may set. Mutant 90 is proved by ABC from a start of zeros, because the equivalence checker gave no answer on it in four jobs (section 9, PG-6)
+     - each context holds every module that its proof needs, and each proof finds its bad copy different
    * - restart bench
      - The restart bench is an extra bench, which the sign-off counts for coverage and mutants but not at a release, so the two reset-term faults that only it catches are held by an own command
      - the sign-off's ``faults`` runs that command (``make gate-bench-2.0``) for both faults, and ``make fault-cases-2.0`` runs in CI
    * - scan links, release 2.0
      - Chains are stitched by place, so neighbouring flip-flops often hang behind different gates, and hold repair added some 1,300 buffers on scan inputs against the 1.3 sources in the same flow (run r29). They switch in function mode as well
-     - the power goal is met with room (section 15.8 of the specification)
+     - the power goal is met with room (section 15.8 of the specification). Release 2.0 keeps this order; from 3.0 the chains keep to a branch within each band (section 10, SP-1)
    * - constraints read twice in the flow
      - The clock tree and later stages read the constraints of both modes again in one session, the sequence that left the hold-net report's function mode on ideal clocks. Whether the repair in those stages saw ideal clocks in the function mode was not checked
-     - the sign-off times each mode in a session of its own, with propagated clocks, and passes
+     - the sign-off times each mode in a session of its own, with propagated clocks, and passes. Settled on the 2.0 clock database, and every repair stage of 3.0 states its clocks (section 10, SP-2)
    * - capture through gates
      - In scan capture a flip-flop behind a closed load gate keeps its value, so test generation must model the 108 gates as load enables
      - every gate opens in shift, and the scan shift check passes on every chain
@@ -433,6 +433,11 @@ the faults below. The plan of the change is the specification, section 15.
      - Each mode is read once on the extracted parasitics, and the report states for each mode and corner whether its clocks were propagated and fails if not. With propagated clocks the 1.3 layout gives a worst setup of +109.0 ps and a worst hold of +13.6 ps, every budget met
      - ``make hold-net-report-ideal-case``, which must fail, and the corrected report on the 1.0 to 1.3 layouts (run r32)
      - passes
+   * - PG-6
+     - A second mutant draw (``--seed 2``) left four mutants that the locked and the restart bench both passed: 5, the read enable of tap store B held at 1; 18, the term ``tick & phase_q[0]`` of ``u_hold.stays_full`` held at 0; 90, bit 0 of the next value of ``u_hb1.warm`` inverted in every cycle, not in reset alone as a hand-made copy that fails the restart bench had it; 104, ``u_regs.resend_step`` inverted, which moves the resend past the settings still to come whenever a host write crosses in the middle of it
+     - None in the design. A register write bench (``tests/zconv_mutant_tb.sv``) writes ``TAPS``, or flag clears of ``STATUS``, back to back over the resend after power-up and after a core reset in traffic, and judges every output beat. Mutants 5, 18 and 90 change no output and are proved so: 5 because the read clock of the tap store only ticks with its enable, 18 because the datapath reset and the run flag never meet a full input register, and 90 because the inverted bit keeps bit 0 of the cycle counter in step
+     - 104 fails all four runs of the new bench (``make mutant-cases-2.0`` and the ``faults`` of ``signoff/zconv_3_verify.toml``). ``make mutant-equiv-2.0`` proves 5 in ``zconv_taps`` with the tap store model and ``scan_en`` low, 18 in ``tests/zconv_hold_context.v`` and 90 in ``zconv_chan_hb`` with ``START`` 33, and finds each bad copy different. The draw with the new bench caught 104, and the rest of the draw as run r39 gives it
+     - passes
 
 10 Release 3.0 speed grade
 ==========================
@@ -455,7 +460,7 @@ it settled. The design of the speed grade is the specification, section 16.
      - 82.0 mW times 1.1 scales the fixed macro allowance (14.0 mW) and leakage (0.90 mW) with the clock, so a layout spending 2% more energy a beat than the 2.0 bound would pass
      - The bound is 67.1 mW of switching times 1.1 plus 14.9 mW, 88.7 mW
      - goal ``power_mw`` of ``signoff/zconv_3.toml`` on the workload run at 739.8 ps
-     - passes (RUN_R36_POWER)
+     - passes (82.498 mW, run r36)
    * - SG-2
      - The common constraints bound every crossing and reset input by 813.8 ps, 74 ps beyond a 3.0 period, and editing them moves the figures and views of every earlier release
      - 3.0 has its own mode table (``signoff/zconv_3_modes.toml``) and constraint files, with every bound set from one period in ``constraints/zconv_3_common.sdc``. The 1.x and 2.0 files are unchanged
@@ -465,7 +470,7 @@ it settled. The design of the speed grade is the specification, section 16.
      - A period plusarg would rename ``test=workload,seed=1`` and ``test=reset_core,seed=1``, which the fault entries name
      - ``period_ns`` and ``target_ns`` of 0.7398 in ``design_3.json``, which the sign-off passes to every run. The twelve runs keep their plusargs
      - sign-off ``bench`` and ``faults`` of 3.0
-     - passes (RUN_R36_FAULTS)
+     - passes (bench 16 of 16 and faults 5 of 5, run r36)
    * - SG-4
      - "11 times the carrier-A rate" beside "every rate scales" lets an integrator feed 245.76 Msps at 1.35168 GHz, and the block then holds in every other slot
      - Every rate scales, so the clock stays ten times the carrier A rate (135.168 Msps), with a beat every fifth cycle
@@ -475,7 +480,7 @@ it settled. The design of the speed grade is the specification, section 16.
      - A locked ``zconv_3.limits.toml`` would have to exist in every checkout, so each earlier build would fail the lock check
      - The clock is a target of the release. 3.0 includes the locked limits, whose bars the faster clock must also meet
      - the lock check of the 3.0 runs and of the clean-checkout 2.0 run
-     - passes (RUN_R36_LOCK)
+     - passes (run r36)
 
 The work on 3.0 found the faults below.
 
@@ -507,4 +512,9 @@ The work on 3.0 found the faults below.
      - In the first 3.0 layout the tree builder left the phase clock gate of the mixer (``u_chan.u_gate_phase``) where no place within 21.6 um was clear of the spares, beside a macro, and the clock stage stopped
      - A gate with no clear place nearby is searched for again in steps of eight rows up to 130 um. The gate moved 25.9 um
      - the clock stage of run r35, and ``make spare-check`` on the 3.0 layout
+     - passes
+   * - SP-5
+     - The hand-off read-back judged each mode's clocks against ``constraints/zconv_<mode>.sdc``, the constraints of 1.0 to 2.0, so the 3.0 views failed with ``clk`` at 739.8 ps against 813.8 ps
+     - The read-back takes each mode's clocks from the constraints that the release names (``READBACK_FUNC_CLOCKS``, ``READBACK_SHIFT_CLOCKS``); 1.0 to 2.0 keep theirs
+     - ``make handoff-3.0``, which failed before the fix and read back every view after it (run r38)
      - passes

@@ -867,16 +867,150 @@ The hand-off folder of release 2.0 is ``build/r2/handoff/``, written by
 ``make handoff LAYOUT=build/r2 HANDOFF_DIR=build/r2/handoff`` with the
 report of its release run.
 
-12 Open at release
+12 Release 3.0
+==============
+
+12.1 Clock and rates
+--------------------
+
+Release 3.0 is the 2.0 block closed at 1.35168 GHz (739.8 ps), in the 1.3
+outline and pins (specification, section 16). The RTL, the register map,
+``ID`` (0x5A43_0003), the latency of 240 ticks and the throughput of one
+beat every fifth cycle are those of 2.0. Every sample rate scales with the
+clock: the antennas run at 270.336 Msps, carrier A at 135.168 Msps and
+carrier B at 33.792 Msps, and the clock stays ten times the carrier A rate.
+A chip that feeds 245.76 Msps at 1.35168 GHz gives the block a beat every
+5.5 cycles, so the block holds in every other slot; the rates do not
+resample, they follow the clock. ``cfg_clk`` stays 100 MHz and the scan shift
+200 MHz. The sign-off times the function mode at 739.8 ps (run r36), and
+the shift mode is unchanged.
+
+12.2 Boundary and port budgets
+------------------------------
+
+The pins are copied from 1.3, and the frozen check held the ports, pins,
+pin order and outline to the 1.3 pins (run r36). The abstract is that of
+1.3 and 2.0. The port budgets of section 4.1 stay in ps, because the
+neighbours' wires do not shrink with the clock; what is left of the cycle
+after a budget shrinks by 74.0 ps, and every crossing and reset bound is
+one core period, 739.8 ps. In run r36 the port budgets are met at SS with
+the worst ``tap_valid`` path +11.3 ps, the worst of the whole block.
+
+12.3 Port timing
+----------------
+
+The Liberty views of 3.0 are timed at 739.8 ps, and differ from those of
+2.0 in their timing. The table gives, for each interface, the worst setup
+and hold constraint over its pins and the longest clock to output at the
+smallest load and input slew, in ps, from the function views
+(``make liberty-ports-3.0``, 2.0 views of run r40, which are those of the
+2.0 hand-off, against 3.0 views of run r36).
+
+===============  ================  ==========  ==========  ==========  ==========
+Interface        Arc               2.0 SS      3.0 SS      2.0 FF      3.0 FF
+===============  ================  ==========  ==========  ==========  ==========
+samples in       setup                  115.7        92.4        50.4        35.0
+samples in       hold                   231.3       218.0       156.6       149.4
+samples in       clock to output        521.8       532.1       297.9       294.9
+samples out      setup                    7.8       -12.8         5.5       -25.7
+samples out      hold                   271.3       231.3       170.9       150.6
+samples out      clock to output        428.1       413.6       247.0       245.8
+tap link         setup                  183.2       148.4        75.9        58.7
+tap link         hold                   246.7       207.0       160.4       145.5
+tap link         clock to output        439.2       401.4       251.7       240.6
+register port    setup                  327.6       303.4       139.1       132.5
+register port    hold                   300.7       294.6       176.4       169.7
+register port    clock to output        469.2       453.2       254.0       247.1
+===============  ================  ==========  ==========  ==========  ==========
+
+Each figure counts from the clock pin, whose mean insertion delay at SS is
+307.4 ps in 3.0 (run r38). Every setup and hold constraint of the sample
+and tap interfaces falls, by up to 40.1 ps on the hold of ``sout_ready``, and ``tap_ready`` leaves 37.8 ps
+sooner; only the clock to output of ``sin_ready`` grows, by 10.3 ps. A chip
+timed on the 2.0 views must be timed again on the 3.0 views, at 739.8 ps,
+which shrinks what is left of each neighbour's cycle by 74.0 ps. The scan
+setup against ``cfg_clk`` in the function views moves from -113.5 to
+-4.2 ps at SS; its cause was not looked into. The shift views differ from
+2.0 alike.
+
+12.4 Power
+----------
+
+Release 3.0 draws 82.498 mW at the workload at 1.35168 GHz (run r38),
+against 75.691 mW for 2.0 at 1.2288 GHz (run r31) and the goal of 88.7 mW,
+on the same run, whose window is 9,832 ns long at the faster clock. The
+power by group is given below (``make power-groups`` on the power folder of
+the release run), with the prediction of run r34.
+
+====================  ==========  ==========  ==========
+Group (mW)            2.0 (r31)   predicted   3.0 (r38)
+====================  ==========  ==========  ==========
+Flip-flops            26.38       29.02       29.45
+Clock tree buffers    8.66        9.93        9.28
+Clock gates           0.14        0.15        0.16
+Macros                10.24       11.19       11.24
+Macro allowance       14.00       14.00       14.00
+Combinational         16.28       18.02       18.36
+All                   75.69       82.31       82.50
+====================  ==========  ==========  ==========
+
+The switching groups grow by about the clock's 1.1. Leakage is 0.93 mW
+against 0.90 mW, of which 0.77 mW is the macros' own; the SLVT cells add
+about 0.03 mW.
+
+12.5 Vt mix and margins
+-----------------------
+
+Flip-flops, clock gates and clock buffers stay LVT as in 2.0. Synthesis at
+high effort and the repair stages put SLVT cells on the data paths that
+miss in LVT: 12,101 of 72,198 cells, 16.8%, against the limit of 32% and
+11.9% in 2.0 (``make vt-mix``, run r36). The margins are thin: setup +11.3 ps
+at SS and hold +9.4 ps at FF in both modes (run r38), beside +27.3 and
++9.5 ps in 2.0. The hold nets of the specification, section 16.2, keep at
+least +38.6 ps against their shortened budgets. Each mode's clock latency
+and skew are in section 12.6.
+
+12.6 Figures
+------------
+
+The figures of release 3.0 are given below against those of 2.0.
+
+=====================================  ============  ============  ======
+Figure                                 2.0 (r31)     3.0 (r38)     Unit
+=====================================  ============  ============  ======
+clock period                           813.8         739.8         ps
+setup slack at SS                      +27.3         +11.3         ps
+hold slack at FF                       +9.5          +9.4          ps
+shift mode, setup at SS                +549.9        +496.4        ps
+clock skew, port skew                  24.0, 16.6    24.9, 14.9    ps
+mean clock arrival at SS               310.7         307.4         ps
+static drop, VDD and VSS               1.06, 1.17    1.51, 1.65    %
+power at the workload                  75.691        82.498        mW
+cells after synthesis                  64,851        63,147
+placed cells                           74,669        72,198
+cell area                              12,115.9      11,964.7      um2
+SLVT share                             11.9          16.8          %
+hold buffers (``make hold-buffers``)   4,438         3,255
+=====================================  ============  ============  ======
+
+The SLVT shares are those of the own checks of runs r30 and r36.
+
+The hand-off folder of release 3.0 is ``build/r3/handoff/``, written by
+``make handoff-3.0`` with the report of its release run.
+
+13 Open at release
 ==================
 
-Nothing stands in the sign-off's pending list at release 2.0. The items
-below are known and left as they are (design review, section 5).
+Nothing stands in the sign-off's pending list at release 3.0, nor stood at
+2.0. The items below are known and left as they are (design review,
+section 5).
 
 =========================  ====================================================
 Item                       State
 =========================  ====================================================
-Hold margin                +9.5 ps at FF inside the block (section 11.6)
+Hold margin                +9.4 ps at FF inside the block in 3.0, +9.5 ps
+                           in 2.0 (sections 12.6 and 11.6)
+Setup margin, 3.0          +11.3 ps at SS (section 12.5)
 Overlap layer              the chip's technology LEF must define ``OVERLAP``
                            (section 2)
 Spare flip-flops           clock tied high, so a change that takes one must
@@ -884,7 +1018,8 @@ Spare flip-flops           clock tied high, so a change that takes one must
 Capture through gates      test generation must treat the 93 load gates as
                            load enables (section 11.5)
 Port views                 a chip timed on the 1.3 views must be timed again
-                           on those of 2.0 (section 11.2)
+                           on those of 2.0 (section 11.2), and on those of
+                           3.0 for 3.0 (section 12.3)
 =========================  ====================================================
 
 At release 1.3 the drop left 1.3 mV of margin on VDD at ``u_taps_a``, and

@@ -32,3 +32,8 @@ r30-r2-signoff,6fdd207,sign-off,27.3,0,9.5,0,0,12115.9,clean-checkout make signo
 r31-r2-release,6fdd207,release,27.3,0,9.5,0,0,12115.9,signoff --release on r30's layout: SIGNOFF PASS with 31 checks (record 16 of 16, four gate faults, mutants 30/30 and 20/20 by the locked bench alone); make handoff of 2.0 built and read back every view with 1403 loadless drivers each in a class
 r32-hold-net-report,25c75e3,analysis,,,,,,,hold-net report reads each mode once on propagated clocks and fails on ideal ones; on the 1.0 to 1.3 layouts of r25 every group and budget passes with worst setup +109.0 ps (printed +151.6 with the function mode on ideal clocks) and worst hold +13.6 ps; its three bad cases fail
 r33-eco3-beside-2.0,7a93d6e,sign-off,19.5,0,9.3,0,0,12470.8,clean-checkout make signoff-eco3 with no HOME on a tree that holds release 2.0: SIGNOFF PASS with 31 checks and the figures of r25; every own check with the corrected hold-net report and the spare check passing; release-views 18 of 18 equal; 19 min of build and 71 min of sign-off
+r35-r3-flow,a7ee7e6,extracted,7.6,0,10.1,0,0,11964.7,release 3.0 flow on rtl2/ at 739.8 ps in the working tree: first run stopped at a clock gate with no clear place and a second try at constraints dropped with their first mode; then placement +24.2 ps ideal; clock stage 2660 hold buffers; no overflow; 0 route markers; ECO of 29 cells; 3255 hold buffers (952 on SI) against 4438 (2631) in 2.0
+r36-r3-signoff,bca17c9,sign-off,11.3,0,9.4,0,0,11964.7,clean-checkout make signoff-3.0 with --record and no HOME: 63147 cells at high synthesis effort; SIGNOFF PASS with 30 checks incl. lock frozen against the 1.3 pins and the power goal (82.498 mW against 88.7) and five faults caught; every own check and the spare check passing; SLVT 16.8%; about 44 min
+r37-release-views,7e09517,views,,,,,,,clean-checkout make release-views with no HOME: 1.0 to 1.2 and 2.0 views 30 of 30 equal to their hand-off sums; with the 1.3 views the fixture of 71b7038 gives 42 of 42
+r38-r3-release,bca17c9,release,11.3,0,9.4,0,0,11964.7,signoff --release on r36's layout: SIGNOFF PASS with 31 checks (record 16 of 16; mutants 30/30 and 20/20 by the locked bench alone); make handoff-3.0 read back every view after b227154 took the 3.0 clocks; port timing against 2.0 and power by group
+r40-r2-beside-3.0,bca17c9,sign-off,27.3,0,9.5,0,0,12115.9,clean-checkout make signoff-2.0 with --record and no HOME in a tree that holds 3.0: SIGNOFF PASS with 30 checks and the figures of r30; every own check and the spare check passing; 2.0 views 12 of 12 equal to the hand-off sums

@@ -27,6 +27,20 @@ zconv_2,setup_slack_ns,0.027344
 zconv_2,synth_cells,64851
 zconv_2,timed_endpoints,83911
 zconv_2,wire_length_um,369948
+zconv_3,bench_cycles_per_beat,5
+zconv_3,cell_area_um2,11964.7
+zconv_3,core_area_um2,51969.4
+zconv_3,die_area_um2,52998.4
+zconv_3,excepted_endpoints,292
+zconv_3,exceptions,21
+zconv_3,hold_slack_ns,0.009425
+zconv_3,max_delays_ns,0.7398
+zconv_3,period_ns,0.7398
+zconv_3,power_mw,82.4984
+zconv_3,setup_slack_ns,0.011328
+zconv_3,synth_cells,63147
+zconv_3,timed_endpoints,83911
+zconv_3,wire_length_um,388077
 zconv_eco1,bench_cycles_per_beat,5
 zconv_eco1,cell_area_um2,12323.2
 zconv_eco1,core_area_um2,51969.4
