@@ -9,22 +9,25 @@ remixed and summed into two receive antennas at 245.76 Msps. It is one flat
 ASAP7 block at 1.2288 GHz in an L-shaped outline of 291.2 x 182.0 um, with
 four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
 
-![Routed layout of release 2.0 with its 108 clock gates ringed, run r30](doc/zconv_2_routed.png)
+![Routed layout of release 3.0 with its 12,101 SLVT cells marked white, run r36](doc/zconv_3_routed.png)
 
-Five releases are signed off. Release 2.0 is a new layout of the 1.3
-function whose registers and memories are clocked only on the edges where
-they load, so it draws 75.7 mW at the workload against 102.7 mW for 1.3,
-with the outline, pins, abstract, function, latency and throughput of 1.3.
-`make signoff-2.0`, run from a clean checkout of commit `6fdd207` with an
-empty `build/`, synthesized the RTL of `rtl2/`, laid it out and gave
-SIGNOFF PASS with 30 checks passed, every own check and the spare check
-passing (run r30). The release run gave SIGNOFF PASS, and the 2.0 hand-off
-was built and read back (run r31). Releases 1.0 to 1.3 still build from
-the same tree: `make signoff-eco3` from a clean checkout gave SIGNOFF PASS
-with their views equal to their hand-offs (run r33). Release 1.3 sets
-`CLIP` on a beat whose output narrowing saturated and reads `ID` as
-0x5A43_0003, release 1.2 added spare cells and release 1.1 the status flags
-`CLIP` and `MISS`, each made on the layout of the release before.
+Six releases are signed off. Release 3.0 is the 2.0 block, RTL unchanged,
+closed at 1.35168 GHz (739.8 ps) in the outline and pins of 1.3, with every
+sample rate scaled by 1.1. `make signoff-3.0`, run from a clean checkout of
+commit `bca17c9` with an empty `build/`, synthesized `rtl2/`, laid it out
+and gave SIGNOFF PASS with 30 checks passed, every own check and the spare
+check passing (run r36): setup +11.3 ps at SS, hold +9.4 ps at FF, 82.5 mW
+at the workload against the goal of 88.7 mW. The release run gave SIGNOFF
+PASS with 31 checks, and the 3.0 hand-off was built and read back (run r38).
+Release 2.0 is a new layout of the 1.3 function whose registers and
+memories are clocked only on the edges where they load, at 75.7 mW against
+102.7 mW for 1.3. The earlier releases still build from the same tree:
+`make signoff-2.0` from a clean checkout that holds 3.0 gave SIGNOFF PASS
+with the figures of r30 (run r40), and `make release-views` found the views
+of 1.0 to 2.0 equal to their hand-offs (run r37). Release 1.3 sets `CLIP` on
+a beat whose output narrowing saturated and reads `ID` as 0x5A43_0003,
+release 1.2 added spare cells and release 1.1 the status flags `CLIP` and
+`MISS`, each made on the layout of the release before.
 
 ## Releases
 
@@ -33,7 +36,9 @@ that its layout was built from. Between the two, only documents, run
 records and make targets that neither the layout stages nor the sign-off
 read changed, except in release 2.0, where the make include gained the
 simulator's front end for the enable census, a variable that no stage
-reads, although the stages' content stamps count the file. The README is
+reads, although the stages' content stamps count the file, and in release
+3.0, where the hand-off read-back learned to take the release's own
+clocks (`b227154`), which no stage reads. The README is
 updated after the release commit, so it names it.
 
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
@@ -42,7 +47,8 @@ updated after the release commit, so it names it.
 | 1.1 | `06b98e6` | `37baab4` | r17, r18 | `make signoff-eco1 THREADS=8`, then the release run and `make handoff` (section Release 1.1) |
 | 1.2 | `1277600` | `c15ab87` | r20, r21 | `make signoff-eco2 THREADS=8`, then the release run and `make handoff` (section Release 1.2) |
 | 1.3 | `6249ad2` | `aaec9c2` | r25, r26, r33 | `make signoff-eco3 THREADS=8`, then the release run and `make handoff` (section Release 1.3) |
-| 2.0 | `ec92474` | `6fdd207` | r30, r31 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
+| 2.0 | `ec92474` | `6fdd207` | r30, r31, r40 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
+| 3.0 | `814d000` | `bca17c9` | r36, r38 | `make signoff-3.0 THREADS=8`, then the release run and `make handoff-3.0` (section Release 3.0) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
 judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
@@ -53,39 +59,80 @@ recorded for r14, r18 and r21. Their whole sign-offs were not run again.
 
 ## Targets and results
 
-The table gives each target of the requirements and of release 2.0 against
-the figure of release 2.0 and the run that produced it. The sign-off
-figures are those of the release run r31, on the layout that the
-clean-checkout sign-off r30 built from commit `6fdd207`, where the own
-checks ran. The figures of 1.0 to 1.3 are in the runs records r14 to r26.
-Runs are recorded in `runs/`.
+The table gives each target of the requirements and of release 3.0 against
+the figure of release 3.0 and the run that produced it, with that of 2.0
+(r31) where it moved. The sign-off figures are those of the release run r38,
+on the layout that the clean-checkout sign-off r36 built from commit
+`bca17c9`, where the own checks ran. The figures of 1.0 to 2.0 are in the
+runs records r14 to r31. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met | +27.3 ps, TNS 0 (1.3: +19.5 ps) | r31 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +9.5 ps (1.3: +9.3 ps) | r31 |
-| Shift mode at 200 MHz | met | setup +549.9 ps, hold +9.5 ps | r31 |
-| Power at the workload, same run and window as 1.3 | at most 82.0 mW | 75.7 mW (1.3: 102.7 mW); predicted 74.4 mW | r31, goal `power_mw` |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r31, bench `workload` |
-| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r31 bench, gatesim |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | r30 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; four faults on the gates caught | r31 |
-| Equivalence with the 2.0 synthesis, RTL proof, structure, crossings | pass | pass | r31 |
-| Boundary of 1.3: ports, pins, pin order, outline | unchanged | unchanged (frozen against the 1.3 pins); abstract equal to 1.3's byte for byte | r31, r30 |
-| Spare cells | every cell within reach of a cluster | 55 clusters, 1,375 cells, placed with the design | r30, `make spare-check` |
-| Clock skew, port skew | within 5% of the period or 30 ps | 24.0 ps, 16.6 ps | r31 |
-| Hold and coefficient nets, routed | the budgets of the specification | all within budget, worst setup +77.6 ps, worst hold +13.8 ps; every gate enable met | r30, `make hold-net-report` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r31 |
-| Static IR drop | at most 2% per rail | 1.06% VDD, 1.17% VSS | r31 |
-| Cells | planned size 100,000, synthesis at most 1.5 times it | 64,851 synthesized, 74,669 placed | r31 |
-| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r31 |
-| Utilization over the L | 53% at the start | 54.5% | r30, `make floorplan-check` |
-| SLVT share | at most 32% of cells | 11.9% | r30, `make vt-mix` |
-| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r30, `make scan-shift` |
-| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r30, `make lef-check` |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 739.8 ps met | +11.3 ps, TNS 0 (2.0 at 813.8 ps: +27.3 ps) | r38 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +9.4 ps (2.0: +9.5 ps) | r38 |
+| Shift mode at 200 MHz | met | setup +496.4 ps, hold +9.4 ps | r38 |
+| Power at the workload at 1.35168 GHz | at most 88.7 mW | 82.5 mW (2.0 at 1.2288 GHz: 75.7 mW); predicted 82.3 mW | r38, goal `power_mw` |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r38, bench `workload` |
+| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r38 bench, gatesim |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches by the locked bench alone | r38 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; five faults caught | r38 |
+| Equivalence with the 3.0 synthesis, RTL proof, structure, crossings | pass | pass; the RTL proof rests 959 of 50,281 points on random cycles | r38 |
+| Boundary of 1.3: ports, pins, pin order, outline | unchanged | unchanged (frozen against the 1.3 pins); abstract equal to 1.3's and 2.0's | r38 |
+| Spare cells | every cell within reach of a cluster | 55 clusters, 1,375 cells; at most 33.2 um of 54 | r36, `make spare-check` |
+| Clock skew, port skew | within 5% of the period or 30 ps | 24.9 ps, 14.9 ps | r38 |
+| Hold and coefficient nets, routed | the budgets of the specification, shortened by 74.0 ps | all within budget, the closest +38.6 ps | r36, `make hold-net-report` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r38 |
+| Static IR drop | at most 2% per rail | 1.51% VDD, 1.65% VSS | r38 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 63,147 synthesized, 72,198 placed | r38 |
+| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r38 |
+| Utilization over the L | 53% at the start | 54.0% | r36, `make floorplan-check` |
+| SLVT share | at most 32% of cells | 16.8% (2.0: 11.9%) | r36, `make vt-mix` |
+| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r36, `make scan-shift` |
+| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r36, `make lef-check` |
 
 The macros have a typical Liberty view only, so the power, the drop and the
 slack of paths through them are estimates.
+
+## Release 3.0
+
+Release 3.0 is the 2.0 block, `rtl2/` unchanged, closed at 1.35168 GHz
+(739.8 ps) in the outline and pins of 1.3 (specification, section 16). Its
+design file is `design_3.json`, with the period and target of 0.7398 ns,
+and its constraints are `constraints/zconv_3_func.sdc` and
+`constraints/zconv_3_common.sdc`, where every crossing and reset bound is
+one period, so the constraints of 1.0 to 2.0 are untouched.
+`signoff/zconv_3.toml` includes the locked limits, holds the boundary to the
+1.3 pins, the power to 88.7 mW as a goal, and takes the faults and benches
+of 2.0 with the register write bench of `signoff/zconv_3_verify.toml`.
+
+The layout runs the 2.0 stages with `flow/zconv/setup_3.tcl`: synthesis at
+high effort, scan chains that keep to a clock branch within each band, and
+a clock stage that makes the shift mode only once the tree stands. Every
+repair stage states for each mode and corner whether its clocks are
+propagated, and stops if not.
+
+To rebuild and hand off release 3.0, run `make signoff-3.0 THREADS=8
+SIGNOFF_FLAGS=--record`, then the release run
+`signoff run signoff/zconv_3.toml --release -j 8 --out build/signoff_3_release`,
+`make handoff-3.0 THREADS=8`, and `make liberty-ports-3.0
+BEFORE_VIEWS_3=<folder of the 2.0 views>` for the port timing against 2.0
+(a build of 2.0 in the same tree gives them in `build/r2/views`).
+
+Closed: the 3.0 layout and its clean-checkout sign-off (run r36), the release
+run and the hand-off read back (run r38), the views of 1.0 to 2.0 equal to
+their hand-offs (run r37), the port timing against 2.0 and the power by
+group (integration notes, section 12), release 2.0 rebuilt from a tree
+that holds 3.0 with the figures of r30 (run r40), and the corrections from the review
+of 2.0: each repair stage states its clocks, the chains keep to a clock
+branch (952 hold buffers on scan inputs against 2,631), and the four
+survivors of the second 2.0 draw each have a test or a proof (design
+review, section 9, PG-6).
+
+Open: nothing stands in `signoff/pending`. The margins are thin: setup
++11.3 ps at SS and hold +9.4 ps at FF. The scan wiring grew from 30,588 to
+47,788 um with the chains ordered by branch. The proof of mutant 90 is by a
+property-directed prover from a start of zeros, since the equivalence tool
+gave no answer on it. No power recovery stage was run.
 
 ## Release 2.0
 
@@ -133,7 +180,7 @@ but 16,461 on a trial layout before r30. Two reset-term faults on the gates
 are caught only by the restart bench, through `make gate-bench-2.0`, which
 the sign-off's fault check and CI run, and the sign-off does not count that
 bench for mutants at a release. A second mutant draw left four survivors
-without a new test. Hold repair put some 1,300 more buffers on scan links
+without a new test (each has a test or proof since, section Release 3.0). Hold repair put some 1,300 more buffers on scan links
 than the same flow on the 1.3 sources. No power recovery stage was run, for
 the reasons in the record of r30. The thin margins stand: +9.5 ps of hold
 at FF.
@@ -287,8 +334,13 @@ designs, the bench on a copy whose flag clears win and on a copy that sets
 gates (each must fail), the 2.0 flow from synthesis through placement with
 its gates, equivalence of its placed netlist with `rtl2/`, the early
 sign-off of its placed layout, the floorplan check, and the bad cases of the
-checks that need no layout. `.ci/run` calls it, and it passed on a clean
-checkout of `b53727d` with no HOME in 30 minutes, beside a sign-off run.
+checks that need no layout. Then the lock, design and bench checks of 3.0
+at its clock, the 3.0 flow through placement with the same proofs, the
+repair clock check on a placement with ideal clocks and the hold buffer
+report's bad case, and last the register write bench on its planted mutant
+and the proofs of the three survivors of the second 2.0 draw that change no
+output. `.ci/run` calls it, and it passed on a clean checkout of `bca17c9`
+with no HOME in 26 minutes, beside the release run of 3.0.
 
 | Command | Result |
 |---|---|
@@ -322,11 +374,17 @@ checkout of `b53727d` with no HOME in 30 minutes, beside a sign-off run.
 | `make pins-1.3` | the outline, rows, macros and pins of the 1.3 final DEF, which the 2.0 floorplan copies and its sign-off holds |
 | `make fault-cases-2.0`, `make gate-bench-2.0` | each fault of `signoff/zconv_2_verify.toml` planted in a copy of `rtl2/` must fail the run or command that its entry names; the restart bench alone on the 2.0 RTL |
 | `make liberty-ports`, `make gate-shares`, `make doc-picture-2.0` | port timing of the 2.0 views against 1.3's; the share of the workload's clock edges that each gate passes, from a sign-off run's activity; the picture of the 2.0 layout with its gates ringed; the first two have a `-case` target that must fail |
+| `make r3`, `make r3-views`, `make r3-checks`, `make signoff-3.0 THREADS=8` | release 3.0: `rtl2/` with the 3.0 constraints, synthesis options and settings through every stage in `build/r3/`; its views; its own checks and spare check; the full sign-off with `--record`, then the own checks |
+| `make ci-3.0-flow`, `make repair-clocks-case` | the 3.0 flow through placement with equivalence and the early sign-off; a placement whose function clocks were set back to ideal, on which the repair clock check must stop |
+| `make handoff-3.0`, `make liberty-ports-3.0 BEFORE_VIEWS_3=...`, `make doc-picture-3.0` | the 3.0 hand-off with the release run's report, read back with the 3.0 clocks; port timing of the 3.0 views against 2.0's; the picture with the SLVT cells marked |
+| `make hold-buffers LAYOUT=...`, `make hold-buffers-case` | hold buffers of a routed layout by the pin they pad, and the scan links within and across clock branches; the bad case must fail |
+| `make mutant-bench-2.0`, `make mutant-cases-2.0`, `make mutant-equiv-2.0` | the register write bench alone; mutant 104 of the second 2.0 draw planted, which the bench must fail; the proofs of mutants 5, 18 and 90, each beside a bad copy that must be found different |
 | `make timing-classes TIMING_LAYOUT=... TIMING_SPEF_SS=... TIMING_SPEF_FF=...` | setup at SS and hold at FF of a routed layout by path class and unit, with the 3.0 constraints by default, each mode in its own session, and an SLVT trial on the failing paths (run r34); `timing-classes-case` must fail |
 | `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
-Verilator, ImageMagick for the reduced pictures, and the synthesis, layout,
+Verilator, Yosys with its ABC for the property-directed mutant proof,
+ImageMagick for the reduced pictures, and the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`. `build/` may
 be a link to a cache folder.
 
@@ -337,6 +395,7 @@ be a link to a cache folder.
 | `doc/` | specification, interface, design review, pictures |
 | `rtl/` | RTL of release 1.0, one module per file, and the macros' simulation models |
 | `rtl2/`, `design_2.json` | RTL of release 2.0, whole files, and its design file |
+| `design_3.json` | design file of release 3.0, the 2.0 RTL at 739.8 ps |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, the release 1.3 RTL, model and bench patches in `eco/eco3/`, and each patched design's design file |
 | `constraints/` | SDC by mode |
@@ -347,4 +406,5 @@ be a link to a cache folder.
 | `tools/` | tool commands, synthesis script and tool notes |
 | `tests/cases/` | bad inputs of the own checks, and the bench's bad designs and faults |
 | `tests/zconv_gate_tb.sv` | the restart bench of release 2.0 |
+| `tests/zconv_mutant_tb.sv`, `tests/zconv_hold_context.v` | the register write bench of release 3.0, and the proof context of the hold decision |
 | `tests/fixtures/` | the hand-off sums of the earlier releases' views |
