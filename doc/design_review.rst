@@ -436,7 +436,7 @@ the faults below. The plan of the change is the specification, section 15.
    * - PG-6
      - A second mutant draw (``--seed 2``) left four mutants that the locked and the restart bench both passed: 5, the read enable of tap store B held at 1; 18, the term ``tick & phase_q[0]`` of ``u_hold.stays_full`` held at 0; 90, bit 0 of the next value of ``u_hb1.warm`` inverted in every cycle, not in reset alone as a hand-made copy that fails the restart bench had it; 104, ``u_regs.resend_step`` inverted, which moves the resend past the settings still to come whenever a host write crosses in the middle of it
      - None in the design. A register write bench (``tests/zconv_mutant_tb.sv``) writes ``TAPS``, or flag clears of ``STATUS``, back to back over the resend after power-up and after a core reset in traffic, and judges every output beat. Mutants 5, 18 and 90 change no output and are proved so: 5 because the read clock of the tap store only ticks with its enable, 18 because the datapath reset and the run flag never meet a full input register, and 90 because the inverted bit keeps bit 0 of the cycle counter in step
-     - 104 fails all four runs of the new bench (``make mutant-cases-2.0`` and the ``faults`` of ``signoff/zconv_3_verify.toml``). ``make mutant-equiv-2.0`` proves 5 in ``zconv_taps`` with the tap store model and ``scan_en`` low, 18 in ``tests/zconv_hold_context.v`` and 90 in ``zconv_chan_hb`` with ``START`` 33, and finds each bad copy different. The draw with the new bench caught 104, and the rest of the draw as run r39 gives it
+     - 104 fails all four runs of the new bench (``make mutant-cases-2.0`` and the ``faults`` of ``signoff/zconv_3_verify.toml``). ``make mutant-equiv-2.0`` proves 5 in ``zconv_taps`` with the tap store model and ``scan_en`` low, 18 in ``tests/zconv_hold_context.v`` and 90 in ``zconv_chan_hb`` with ``START`` 33, and finds each bad copy different. The draw with the new bench caught 104, and 28 of 30 and 19 of 20 in all (run r39)
      - passes
 
 10 Release 3.0 speed grade

@@ -154,7 +154,22 @@ equivalence script takes new options only from the environment).
 5 Second mutant draw with the register write bench (r39)
 ========================================================
 
-DRAW_SECTION
+In the working tree at ``3e492a3``, ``signoff run signoff/zconv_3.toml
+--only mutants --seed 2 -j 6`` drew the second 2.0 draw again, now with the
+register write bench as an extra bench of 3.0 (261 s):
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 261 s
+    all      28 of 30 caught (0 others proved equivalent)
+    control  19 of 20 caught (1 others proved equivalent)
+    104,control,caught,"zconv_mutant_tb.test=resend_taps,seed=1",rtl2/zconv_regs.v:227: u_regs.resend_step inverted
+
+Mutant 104 is caught by the new bench. Mutants 5, 18 and 90 still survive
+the draw, since no output shows them and the sign-off's own proof does not
+decide them; ``make mutant-equiv-2.0`` proves each equal to the RTL in its
+proof context and finds each bad copy different (run in the working tree
+and in CI). The locked bench alone catches 93.3% and 90.0% of this draw.
 
 6 Release 2.0 from a checkout that holds 3.0 (r40)
 ==================================================

@@ -36,4 +36,5 @@ r35-r3-flow,a7ee7e6,extracted,7.6,0,10.1,0,0,11964.7,release 3.0 flow on rtl2/ a
 r36-r3-signoff,bca17c9,sign-off,11.3,0,9.4,0,0,11964.7,clean-checkout make signoff-3.0 with --record and no HOME: 63147 cells at high synthesis effort; SIGNOFF PASS with 30 checks incl. lock frozen against the 1.3 pins and the power goal (82.498 mW against 88.7) and five faults caught; every own check and the spare check passing; SLVT 16.8%; about 44 min
 r37-release-views,7e09517,views,,,,,,,clean-checkout make release-views with no HOME: 1.0 to 1.2 and 2.0 views 30 of 30 equal to their hand-off sums; with the 1.3 views the fixture of 71b7038 gives 42 of 42
 r38-r3-release,bca17c9,release,11.3,0,9.4,0,0,11964.7,signoff --release on r36's layout: SIGNOFF PASS with 31 checks (record 16 of 16; mutants 30/30 and 20/20 by the locked bench alone); make handoff-3.0 read back every view after b227154 took the 3.0 clocks; port timing against 2.0 and power by group
+r39-mutants-seed2,3e492a3,mutants,,,,,,,second 2.0 mutant draw (--seed 2) on the 3.0 configuration with the register write bench: 28 of 30 and 19 of 20 caught; mutant 104 caught by zconv_mutant_tb; 5 18 and 90 survive and are proved equal by make mutant-equiv-2.0
 r40-r2-beside-3.0,bca17c9,sign-off,27.3,0,9.5,0,0,12115.9,clean-checkout make signoff-2.0 with --record and no HOME in a tree that holds 3.0: SIGNOFF PASS with 30 checks and the figures of r30; every own check and the spare check passing; 2.0 views 12 of 12 equal to the hand-off sums
