@@ -339,8 +339,9 @@ at its clock, the 3.0 flow through placement with the same proofs, the
 repair clock check on a placement with ideal clocks and the hold buffer
 report's bad case, and last the register write bench on its planted mutant
 and the proofs of the three survivors of the second 2.0 draw that change no
-output. `.ci/run` calls it, and it passed on a clean checkout of `bca17c9`
-with no HOME in 26 minutes, beside the release run of 3.0.
+output. `.ci/run` calls it, and it passed on a clean checkout of `3e492a3`
+with no HOME in 16 minutes (on `bca17c9` in 26 minutes, beside the release
+run of 3.0).
 
 | Command | Result |
 |---|---|
