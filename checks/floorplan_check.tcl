@@ -244,14 +244,14 @@ foreach inst $macros {
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     set name [$inst getName]
     if {[string match *u_hist_* $name]} {
-        if {$x1 < 0.1 * $box_width || $x2 > $notch_left || abs($y2 - $bank_top) > 1.0} { lappend found $name }
+        if {$x1 < $bank_row_west - 1e-6 || $x2 > $notch_left || abs($y2 - $bank_top) > 1.0} { lappend found $name }
     } elseif {[expr {hypot(max(0, max($x1 - $notch_left, $notch_left - $x2)), max(0, max($y1 - $notch_bottom, $notch_bottom - $y2)))}] > $tap_gap + $macro_halo} {
         lappend found $name
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend found "$name not fixed" }
 }
 item macro_places [expr {![llength $found]}] \
-    "banks in 0.1 W to 0.5 W with their tops at [format %.1f $bank_top] um, tap stores at the inside corner [join $found {, }]"
+    "banks between the west strip and the notch with their tops at [format %.1f $bank_top] um, tap stores at the inside corner [join $found {, }]"
 
 # ------------------------------------------------------------------------------
 # Pins

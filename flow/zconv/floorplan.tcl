@@ -72,7 +72,7 @@ set bank_steps [list \
     u_hist_a_odd  [expr {$bank_width + $bank_channel}] \
     u_hist_b_even [expr {$bank_width + 2 * $macro_halo}] \
     u_hist_b_odd  [expr {$bank_width + $bank_channel}]]
-set x [expr {0.1 * $box_width + (0.4 * $box_width - $bank_span) / 2}]
+set x [expr {$bank_row_west + ($bank_row_east - $bank_row_west - $bank_span) / 2}]
 foreach {name step} $bank_steps {
     set x [expr {$core_x + ceil(($x + $step - $core_x) / $site_width - 1e-6) * $site_width}]
     set macro_place($name) [list $x $bank_y]
@@ -133,6 +133,7 @@ place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidan
 
 # place_pins orders the pins by the netlist, so a release with a new netlist
 # takes every signal pin's shape and place from the pin plan instead.
+if {[info exists ::env(PIN_PLAN)]} { set pin_plan $::env(PIN_PLAN) }
 if {$pin_plan ne ""} {
     set file [open $pin_plan]
     set text [read $file]
@@ -161,6 +162,22 @@ if {$pin_plan ne ""} {
     if {$copied != $signal_ports} { flow_fail "$pin_plan places $copied pins, the netlist has $signal_ports ports" }
     puts "pins copied from $pin_plan: $copied"
 }
+
+# Every signal pin lies on the die's edge, and none in the notch.
+set misplaced {}
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+        set box [$pin getBBox]
+        lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] x1 y1 x2 y2
+        if {$x1 < -1e-6 || $y1 < -1e-6 || $x2 > $box_width + 1e-6 || $y2 > $box_height + 1e-6} {
+            lappend misplaced "[$port getName] off the die"
+        } elseif {$x2 > $notch_left + 1e-6 && $y2 > $notch_bottom + 1e-6} {
+            lappend misplaced "[$port getName] in the notch"
+        }
+    }
+}
+if {[llength $misplaced]} { flow_fail "[llength $misplaced] pins misplaced: [lrange $misplaced 0 3]" }
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -55,6 +55,8 @@ set macro_halo    2.0
 set bank_channel  12.0
 set bank_top_gap  10.0
 set bank_top      [expr {$box_height - $bank_top_gap}]
+set bank_row_west [expr {0.1 * $box_width}]
+set bank_row_east [expr {0.5 * $box_width}]
 set tap_gap       10.0
 
 # instance suffix, master, orientation
