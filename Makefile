@@ -1594,6 +1594,66 @@ handoff-3.0:
 	$(MAKE) handoff $(R3_CHECKS) HANDOFF_DIR=$(R3_DIR)/handoff SIGNOFF_REPORT=$(R3_RELEASE_REPORT)
 
 # ------------------------------------------------------------------------------
+# Release 4.0: the 2.0 block in a smaller L
+# ------------------------------------------------------------------------------
+# The RTL of rtl2/ at the 2.0 clock and constraints, with the 4.0 outline,
+# pins and bump sites, through the stages of release 1.0 in build/r4.
+.PHONY: r4-synth r4-floorplan r4-place r4-cts r4-groute r4-route r4-eco r4 r4-views r4-checks \
+	pins-4.0 power-sources-4.0 signoff-4.0
+
+R4_DIR      := build/r4
+R4_SETTINGS := $(FLOW_DIR)/setup_4.tcl
+R4_PINS     := $(FLOW_DIR)/zconv_4.0_pins.def
+R4_POWER    := signoff/zconv_4_power.toml
+R4_CHECKS    = LAYOUT=$(R4_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) POWER_SOURCES=$(R4_POWER)
+R4_MAKE      = $(MAKE) RESULTS=$(R4_DIR) $(R4_CHECKS) FLOW_SETTINGS=$(R4_SETTINGS) \
+	FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS) $(R4_PINS)"
+
+r4-synth:
+	$(R4_MAKE) synth
+
+r4-floorplan:
+	$(R4_MAKE) floorplan
+
+r4-place:
+	$(R4_MAKE) place
+
+r4-cts:
+	$(R4_MAKE) cts
+
+r4-groute:
+	$(R4_MAKE) groute
+
+r4-route:
+	$(R4_MAKE) route
+
+r4-eco:
+	$(R4_MAKE) eco
+
+r4:
+	$(R4_MAKE) final
+
+r4-views:
+	$(R4_MAKE) gds views
+
+r4-checks:
+	$(R4_MAKE) own-checks spare-check spare-check-case
+
+# The 1.3 pins moved with their edges to the 4.0 outline, and the 4.0 bump
+# sites, both made from the settings and committed
+R4_OUTLINE = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
+	'puts [format "--to-box %.3f %.3f --to-notch %.3f %.3f" $$box_width $$box_height $$notch_left $$notch_bottom]' | FLOW_SETTINGS=$(R4_SETTINGS) tclsh)
+R2_NOTCH   = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' 'puts "$$notch_left $$notch_bottom"' | FLOW_SETTINGS= tclsh)
+
+pins-4.0: $(R2_PINS) $(FLOW_LIB)/pins_move.py $(R4_SETTINGS)
+	python3 $(FLOW_LIB)/pins_move.py $(R2_PINS) --notch $(R2_NOTCH) $(R4_OUTLINE) \
+		--source "the release 1.3 pin DEF" --command "make pins-4.0" > $(R4_PINS).new
+	mv $(R4_PINS).new $(R4_PINS)
+
+power-sources-4.0:
+	FLOW_SETTINGS=$(R4_SETTINGS) tclsh $(FLOW_DIR)/bumps.tcl $(notdir $(R4_POWER)) > $(R4_POWER)
+
+# ------------------------------------------------------------------------------
 # Slack by path class and unit
 # ------------------------------------------------------------------------------
 .PHONY: timing-classes timing-classes-case

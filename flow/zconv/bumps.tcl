@@ -44,9 +44,10 @@ proc sources {net x0 y0} {
 set half [expr {$bump_pitch / 2}]
 set rule "# [string repeat = 78]"
 puts $rule
-puts "# zconv_power.toml : bump sites as sign-off power sources"
+set name [expr {$argc ? [lindex $argv 0] : "zconv_power.toml"}]
+puts "# $name : bump sites as sign-off power sources"
 puts $rule
-puts "# Made from the flow settings by flow/zconv/bumps.tcl (make power-sources)."
+puts "# Made from the flow settings by flow/zconv/bumps.tcl (make [expr {$argc ? "power-sources-4.0" : "power-sources"}])."
 puts ""
 puts "\[power\]"
 puts "sources.VDD = \[\n    [join [sources VDD $half $half] ",\n    "],\n\]"
