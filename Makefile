@@ -1704,3 +1704,41 @@ mutant-equiv-2.0:
 # ------------------------------------------------------------------------------
 clean:
 	rm -rf $(RESULTS)
+
+# ------------------------------------------------------------------------------
+# Cell area, region density and routing use
+# ------------------------------------------------------------------------------
+.PHONY: area-report area-report-case
+
+# The routed 2.0 layout unless LAYOUT names another, and smaller outlines of
+# the same notch by the width of the west arm and the height of the lower leg
+AREA_LAYOUT   = $(if $(filter file,$(origin LAYOUT)),$(R2_DIR),$(LAYOUT))
+AREA_SETTINGS = $(or $(FLOW_SETTINGS),$(R2_SETTINGS))
+AREA_SDC      ?= $(FLOW_SDC)
+AREA_OUTLINES ?= --arm 125.28 --leg 45.90 --arm 112.6 --leg 54.54 --arm 145.584 --leg 33.9
+AREA_DIR      := build/area_report
+AREA_THREADS  := 2
+
+area_run = python3 checks/area_report.py --platform $(PLATFORM_DIR) --flow-dir $(FLOW_DIR) --settings "$(AREA_SETTINGS)"
+
+area-report:
+	@mkdir -p $(AREA_DIR)
+	@AREA_ODB=$(AREA_LAYOUT)/groute.odb AREA_GUIDES=$(AREA_DIR)/guides.txt \
+		$(LAYOUT_TOOL) -threads $(AREA_THREADS) -no_init -no_splash -exit checks/area_guides.tcl > $(AREA_DIR)/guides.log 2>&1 \
+		|| { grep "^FAIL" $(AREA_DIR)/guides.log || tail -5 $(AREA_DIR)/guides.log; exit 1; }
+	@AREA_DEF=$(AREA_LAYOUT)/final.def AREA_SPEF=$(AREA_LAYOUT)/final.spef AREA_SDC="$(AREA_SDC)" \
+		AREA_SLACKS=$(AREA_DIR)/slacks.txt $(LAYOUT_TOOL) -threads $(AREA_THREADS) -no_init -no_splash \
+		-exit checks/area_slacks.tcl > $(AREA_DIR)/slacks.log 2>&1 \
+		|| { grep "^FAIL" $(AREA_DIR)/slacks.log || tail -5 $(AREA_DIR)/slacks.log; exit 1; }
+	@grep "^guides:" $(AREA_DIR)/guides.log; grep "^slacks:\|^worst slack" $(AREA_DIR)/slacks.log
+	@$(area_run) $(AREA_LAYOUT) --guides $(AREA_DIR)/guides.txt --slacks $(AREA_DIR)/slacks.txt $(AREA_OUTLINES) \
+		> $(AREA_DIR)/area_report.rpt; status=$$?; cat $(AREA_DIR)/area_report.rpt; test $$status -eq 0
+
+# The report must fail on a layout with a latch, a master it has no group for.
+area-report-case:
+	@mkdir -p $(AREA_DIR)/latch
+	@for stage in floorplan place final; do cp tests/cases/area_latch.def $(AREA_DIR)/latch/$$stage.def; done
+	@if $(area_run) $(AREA_DIR)/latch > $(AREA_DIR)/latch.log; then \
+		echo "the area report passed a latch"; exit 1; fi
+	@grep "^FAIL  $(AREA_DIR)/latch/final.def: cell master DHLx1_ASAP7_75t_R of u_regs.hold_latch cannot be classed" \
+		$(AREA_DIR)/latch.log || { cat $(AREA_DIR)/latch.log; echo "no failure at the latch"; exit 1; }
