@@ -1599,15 +1599,15 @@ handoff-3.0:
 # The RTL of rtl2/ at the 2.0 clock and constraints, with the 4.0 outline,
 # pins and bump sites, through the stages of release 1.0 in build/r4.
 .PHONY: r4-synth r4-floorplan r4-place r4-cts r4-groute r4-route r4-eco r4 r4-views r4-checks \
-	pins-4.0 power-sources-4.0 signoff-4.0
+	pins-4.0 power-sources-4.0 signoff-4.0 liberty-ports-4.0 handoff-4.0
 
 R4_DIR      := build/r4
 R4_SETTINGS := $(FLOW_DIR)/setup_4.tcl
 R4_PINS     := $(FLOW_DIR)/zconv_4.0_pins.def
 R4_POWER    := signoff/zconv_4_power.toml
-R4_CHECKS    = LAYOUT=$(R4_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) POWER_SOURCES=$(R4_POWER)
-R4_MAKE      = $(MAKE) RESULTS=$(R4_DIR) $(R4_CHECKS) FLOW_SETTINGS=$(R4_SETTINGS) \
-	FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS) $(R4_PINS)"
+R4_CHECKS    = LAYOUT=$(R4_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) POWER_SOURCES=$(R4_POWER) \
+	FLOW_SETTINGS=$(R4_SETTINGS)
+R4_MAKE      = $(MAKE) RESULTS=$(R4_DIR) $(R4_CHECKS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS) $(R4_PINS)"
 
 r4-synth:
 	$(R4_MAKE) synth
@@ -1652,6 +1652,27 @@ pins-4.0: $(R2_PINS) $(FLOW_LIB)/pins_move.py $(R4_SETTINGS)
 
 power-sources-4.0:
 	FLOW_SETTINGS=$(R4_SETTINGS) tclsh $(FLOW_DIR)/bumps.tcl $(notdir $(R4_POWER)) > $(R4_POWER)
+
+# The whole sign-off of 4.0, then the own checks and the spare check
+signoff-4.0: $(ECO3_SRC)/patched
+	$(R4_MAKE) final gds views
+	-$(SIGNOFF) run signoff/zconv_4.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R4_DIR)/signoff.status
+	$(MAKE) r4-checks
+	@exit $$(cat $(R4_DIR)/signoff.status)
+
+# Port timing of the 4.0 Liberty views against those of 2.0, by default as
+# a build of 2.0 in this tree gives them
+BEFORE_VIEWS_4 ?= $(R2_DIR)/views
+
+liberty-ports-4.0:
+	@python3 checks/liberty_ports.py --before $(BEFORE_VIEWS_4) --after $(R4_DIR)/views --views $(LIBERTY_VIEWS)
+
+# Hand-off of 4.0 with the report of a sign-off run on its layout, by
+# default the release run
+R4_RELEASE_REPORT ?= build/signoff_4_release/report.json
+
+handoff-4.0:
+	$(MAKE) handoff $(R4_CHECKS) HANDOFF_DIR=$(R4_DIR)/handoff SIGNOFF_REPORT=$(R4_RELEASE_REPORT)
 
 # ------------------------------------------------------------------------------
 # Slack by path class and unit
