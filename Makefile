@@ -446,12 +446,13 @@ reroute-report-case:
 
 CHECK_LEF   ?= $(LAYOUT)/views/$(TOP).lef
 LEF_PORTS   ?= --def $(LAYOUT)/final.def
+LEF_HOLD    ?=
 LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
 	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | tclsh)
 
 
 lef-check: $(CHECK_LEF)
-	@$(CHECK_RUN) python3 checks/lef_check.py $< $(LEF_OUTLINE) $(LEF_PORTS)
+	@$(CHECK_RUN) python3 checks/lef_check.py $< $(LEF_OUTLINE) $(LEF_PORTS) $(LEF_HOLD)
 
 # The check must fail on an abstract with an obstruction in the notch. That
 # abstract holds a few pins only, which stand for the ports.
@@ -1606,7 +1607,7 @@ R4_SETTINGS := $(FLOW_DIR)/setup_4.tcl
 R4_PINS     := $(FLOW_DIR)/zconv_4.0_pins.def
 R4_POWER    := signoff/zconv_4_power.toml
 R4_CHECKS    = LAYOUT=$(R4_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) POWER_SOURCES=$(R4_POWER) \
-	FLOW_SETTINGS=$(R4_SETTINGS)
+	FLOW_SETTINGS=$(R4_SETTINGS) LEF_HOLD="$(R4_LEF_HOLD)"
 R4_MAKE      = $(MAKE) RESULTS=$(R4_DIR) $(R4_CHECKS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS) $(R4_PINS)"
 
 r4-synth:
@@ -1645,6 +1646,12 @@ R4_OUTLINE = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
 	'puts [format "--to-box %.3f %.3f --to-notch %.3f %.3f" $$box_width $$box_height $$notch_left $$notch_bottom]' | FLOW_SETTINGS=$(R4_SETTINGS) tclsh)
 R2_NOTCH   = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' 'puts "$$notch_left $$notch_bottom"' | FLOW_SETTINGS= tclsh)
 
+# The abstract keeps the notch size of 1.3, and its tap link pins their
+# offsets from the notch corner in the 1.3 pins.
+R4_LEF_HOLD = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
+	'puts [format "--notch-size %.3f %.3f --from-notch %.3f %.3f" [expr {$$box_width - $$notch_left}] \
+	[expr {$$box_height - $$notch_bottom}] $$notch_left $$notch_bottom]' | FLOW_SETTINGS= tclsh) --tap-pins-from $(R2_PINS)
+
 pins-4.0: $(R2_PINS) $(FLOW_LIB)/pins_move.py $(R4_SETTINGS)
 	python3 $(FLOW_LIB)/pins_move.py $(R2_PINS) --notch $(R2_NOTCH) $(R4_OUTLINE) \
 		--source "the release 1.3 pin DEF" --command "make pins-4.0" > $(R4_PINS).new
@@ -1673,6 +1680,49 @@ R4_RELEASE_REPORT ?= build/signoff_4_release/report.json
 
 handoff-4.0:
 	$(MAKE) handoff $(R4_CHECKS) HANDOFF_DIR=$(R4_DIR)/handoff SIGNOFF_REPORT=$(R4_RELEASE_REPORT)
+
+# ------------------------------------------------------------------------------
+# Release 4.0: boundary check cases
+# ------------------------------------------------------------------------------
+# Each check of the 4.0 boundary must fail on its bad input with the expected
+# line.
+.PHONY: r4-cases lef-notch-case lef-tap-case
+
+R4_CASES       := $(R4_DIR)/cases
+R4_LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
+	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | FLOW_SETTINGS=$(R4_SETTINGS) tclsh)
+R4_CASE_PORTS  := clk sin_valid sout_valid tap_valid tap_ready 'tap_data[0]' 'tap_data[23]' 'tap_data[24]' \
+	'tap_data[47]' VDD
+
+r4-cases:
+	$(MAKE) lef-notch-case lef-tap-case
+
+# The abstract check must pass a small 4.0 abstract with the notch and tap
+# link pins of 1.3, and fail on the notch size when the notch is one row
+# shorter.
+lef-notch-case:
+	@mkdir -p $(R4_CASES)
+	@$(CHECK_RUN) python3 checks/lef_check.py tests/fixtures/zconv_4.0_corner.lef $(R4_LEF_OUTLINE) $(R4_LEF_HOLD) \
+		--ports $(R4_CASE_PORTS) > $(R4_CASES)/notch_held.log || { cat $(R4_CASES)/notch_held.log; exit 1; }
+	@grep "^PASS  notch_size" $(R4_CASES)/notch_held.log && grep "^PASS  tap_pins" $(R4_CASES)/notch_held.log
+	@sed -f tests/cases/notch_short.sed tests/fixtures/zconv_4.0_corner.lef > $(R4_CASES)/notch_short.lef
+	@if $(CHECK_RUN) python3 checks/lef_check.py $(R4_CASES)/notch_short.lef $(R4_LEF_OUTLINE) $(R4_LEF_HOLD) \
+		--ports $(R4_CASE_PORTS) > $(R4_CASES)/notch_short.log; then \
+		echo "LEF check passed a notch one row short"; exit 1; fi
+	@grep "^FAIL  notch_size" $(R4_CASES)/notch_short.log || { cat $(R4_CASES)/notch_short.log; exit 1; }
+
+# It must also fail on the tap link pins when tap_data[24] lies one track
+# off its place.
+lef-tap-case:
+	@mkdir -p $(R4_CASES)
+	@sed -f tests/cases/tap_pin_moved.sed tests/fixtures/zconv_4.0_corner.lef > $(R4_CASES)/tap_pin_moved.lef
+	@if $(CHECK_RUN) python3 checks/lef_check.py $(R4_CASES)/tap_pin_moved.lef $(R4_LEF_OUTLINE) $(R4_LEF_HOLD) \
+		--ports $(R4_CASE_PORTS) > $(R4_CASES)/tap_pin_moved.log; then \
+		echo "LEF check passed a tap link pin off its place"; exit 1; fi
+	@grep -q "^FAIL  tap_pins: 1 fault" $(R4_CASES)/tap_pin_moved.log \
+		&& grep -q "^ *tap_data\[24\]: RECT" $(R4_CASES)/tap_pin_moved.log \
+		|| { cat $(R4_CASES)/tap_pin_moved.log; echo "no failure at tap_data[24]"; exit 1; }
+	@grep -A 1 "^FAIL" $(R4_CASES)/tap_pin_moved.log
 
 # ------------------------------------------------------------------------------
 # Slack by path class and unit

@@ -8,6 +8,7 @@ import sys
 
 OUTLINE_LAYER = "OVERLAP"
 SHOWN = 8
+TAP_LINK = re.compile(r"tap_(valid|ready|data\[\d+\])")
 
 
 class LefError(Exception):
@@ -264,6 +265,42 @@ def ports_from_def(path):
     return names
 
 
+def pin_boxes_from_def(path):
+    """Bounding box in um of each placed pin of the PINS section, None if unplaced."""
+    text = open(path).read()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
+    section = re.search(r"^\s*PINS (\d+)\s*;(.*?)^\s*END PINS", text, re.M | re.S)
+    if not units or not section:
+        raise LefError(f"{path}: no UNITS or no PINS section")
+    unit = int(units.group(1))
+    statements = [statement for statement in section.group(2).split(";") if statement.strip()]
+    if len(statements) != int(section.group(1)):
+        raise LefError(f"{path}: PINS gives {section.group(1)} pins, {len(statements)} read")
+    boxes = {}
+    for statement in statements:
+        name = re.match(r"\s*-\s+(\S+)", statement)
+        if not name:
+            raise LefError(f"{path}: pin not understood: {' '.join(statement.split())[:60]}")
+        name = name.group(1).replace("\\", "")
+        shapes = re.findall(r"\+ LAYER \S+[^(+]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        places = re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not shapes or not places:
+            boxes[name] = None
+            continue
+        if len(places) != 1:
+            raise LefError(f"{path}: pin {name} has {len(places)} ports, one is handled")
+        x, y, orientation = places[0]
+        if orientation != "N":
+            raise LefError(f"{path}: pin {name} has orientation {orientation}, only N is handled")
+        x, y = int(x), int(y)
+        corners = [(x + int(x1), y + int(y1), x + int(x2), y + int(y2)) for x1, y1, x2, y2 in shapes]
+        boxes[name] = tuple(value / unit for value in (min(min(box[0], box[2]) for box in corners),
+                                                       min(min(box[1], box[3]) for box in corners),
+                                                       max(max(box[0], box[2]) for box in corners),
+                                                       max(max(box[1], box[3]) for box in corners)))
+    return boxes
+
+
 def ports_from_verilog(path, module):
     """Port bits of a module, declared in its header or its body."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path).read(), flags=re.S)
@@ -339,6 +376,32 @@ def union_area(boxes):
             if any(b[0] <= middle_x <= b[2] and b[1] <= middle_y <= b[3] for b in boxes):
                 area += (x2 - x1) * (y2 - y1)
     return area
+
+
+def measure_notch(macro, tolerance):
+    """Notch corner of the abstract, the part of its box that OVERLAP leaves free."""
+    if macro["size"] is None:
+        return None, "no SIZE in the macro"
+    width, height = macro["size"]
+    shapes = [box for layer, box in macro["obstructions"] or [] if layer == OUTLINE_LAYER]
+    if not shapes:
+        return None, f"no {OUTLINE_LAYER} shape"
+    xs = sorted({0.0, width} | {min(max(value, 0.0), width) for box in shapes for value in (box[0], box[2])})
+    ys = sorted({0.0, height} | {min(max(value, 0.0), height) for box in shapes for value in (box[1], box[3])})
+    free = []
+    for x1, x2 in zip(xs, xs[1:]):
+        for y1, y2 in zip(ys, ys[1:]):
+            middle_x, middle_y = (x1 + x2) / 2, (y1 + y2) / 2
+            if not any(b[0] <= middle_x <= b[2] and b[1] <= middle_y <= b[3] for b in shapes):
+                free.append((x1, y1, x2, y2))
+    if not free:
+        return None, f"{OUTLINE_LAYER} covers the whole box"
+    bound = (min(b[0] for b in free), min(b[1] for b in free), max(b[2] for b in free), max(b[3] for b in free))
+    area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in free)
+    whole = (bound[2] - bound[0]) * (bound[3] - bound[1])
+    if abs(area - whole) > tolerance * (width + height) or bound[2] < width - tolerance or bound[3] < height - tolerance:
+        return None, f"the box outside {OUTLINE_LAYER} is no rectangle at its northeast corner ({shown(bound)})"
+    return (bound[0], bound[1]), ""
 
 
 def count(number, noun):
@@ -430,6 +493,53 @@ def check_outline(macro, outline):
     return True, f"{OUTLINE_LAYER} covers exactly the L ({full:.1f} um2 in {len(shapes)} rectangles)", []
 
 
+def check_notch_size(macro, hold):
+    corner, reason = measure_notch(macro, hold["tolerance"])
+    if corner is None:
+        return False, reason, []
+    width, height = macro["size"][0] - corner[0], macro["size"][1] - corner[1]
+    held_width, held_height = hold["size"]
+    text = f"notch {width:g} x {height:g} from {corner[0]:g} {corner[1]:g}, held to {held_width:g} x {held_height:g}"
+    same = abs(width - held_width) <= hold["tolerance"] and abs(height - held_height) <= hold["tolerance"]
+    return same, text, []
+
+
+def check_tap_pins(macro, hold):
+    source = hold["def"]
+    corner, reason = measure_notch(macro, hold["tolerance"])
+    if corner is None:
+        return False, f"no notch corner to measure from: {reason}", []
+    try:
+        boxes = pin_boxes_from_def(source)
+    except (OSError, UnicodeDecodeError, ValueError, LefError) as error:
+        return False, f"{source}: {error}", []
+    expected = sorted(name for name in boxes if TAP_LINK.fullmatch(name) and name in hold["ports"])
+    if not expected:
+        return False, f"no tap link pin of {source} is a port", []
+    from_x, from_y = hold["from_notch"]
+    faults = []
+    for name in expected:
+        pin = macro["pins"].get(name)
+        if boxes[name] is None:
+            faults.append(f"{name}: not placed in {source}")
+            continue
+        if pin is None or not pin["shapes"]:
+            faults.append(f"{name}: no pin")
+            continue
+        shapes = [box for _, box in pin["shapes"]]
+        here = (min(box[0] for box in shapes) - corner[0], min(box[1] for box in shapes) - corner[1],
+                max(box[2] for box in shapes) - corner[0], max(box[3] for box in shapes) - corner[1])
+        there = (boxes[name][0] - from_x, boxes[name][1] - from_y, boxes[name][2] - from_x, boxes[name][3] - from_y)
+        if any(abs(a - b) > hold["tolerance"] for a, b in zip(here, there)):
+            faults.append(f"{name}: RECT {shown(here)} from the notch corner, {shown(there)} in {source}")
+    faults += [f"{name}: not a pin of {source}" for name in sorted(macro["pins"])
+               if TAP_LINK.fullmatch(name) and name not in boxes]
+    if faults:
+        return False, f"{count(len(faults), 'fault')} against the tap link pins of {source}", faults
+    return True, (f"{len(expected)} tap link pins at the offsets from the notch corner that they have in {source} "
+                  f"from {from_x:g} {from_y:g}"), []
+
+
 class Parser(argparse.ArgumentParser):
     def error(self, message):
         print(f"FAIL  arguments: {message}")
@@ -447,7 +557,14 @@ def main():
     source.add_argument("--def", dest="def_file", metavar="DEF", help="ports from the PINS section")
     source.add_argument("--verilog", metavar="FILE", help="ports of the module named by --macro")
     source.add_argument("--ports", nargs="+", metavar="NAME", help="port names, buses as name[msb:lsb]")
+    parser.add_argument("--notch-size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="size that the abstract's notch must keep")
+    parser.add_argument("--tap-pins-from", metavar="DEF", help="pin DEF whose tap link pins keep their place")
+    parser.add_argument("--from-notch", nargs=2, type=float, metavar=("LEFT", "BOTTOM"),
+                        help="notch corner of the outline of that DEF")
     arguments = parser.parse_args()
+    if (arguments.tap_pins_from is None) != (arguments.from_notch is None):
+        parser.error("--tap-pins-from and --from-notch go together")
 
     try:
         if arguments.def_file:
@@ -483,10 +600,19 @@ def main():
                      for layer, box in shapes]
 
     outline = Outline(*arguments.box, *arguments.notch, 0.5 / units)
+    items = [("size", check_size, outline), ("notch", check_notch, outline), ("pins", check_pins, outline),
+             ("ports", check_ports, ports), ("outline", check_outline, outline)]
+
+    # A release in a new box may hold the notch and the tap link pins to those of an earlier one.
+    hold = {"tolerance": outline.tolerance, "size": arguments.notch_size, "def": arguments.tap_pins_from,
+            "from_notch": arguments.from_notch, "ports": set(ports)}
+    if arguments.notch_size:
+        items.append(("notch_size", check_notch_size, hold))
+    if arguments.tap_pins_from:
+        items.append(("tap_pins", check_tap_pins, hold))
+
     failed = []
-    for item, check, against in (("size", check_size, outline), ("notch", check_notch, outline),
-                                 ("pins", check_pins, outline), ("ports", check_ports, ports),
-                                 ("outline", check_outline, outline)):
+    for item, check, against in items:
         passed, text, details = check(macro, against)
         print(f"{'PASS' if passed else 'FAIL'}  {item}: {text}")
         for detail in details[:SHOWN]:
@@ -499,7 +625,8 @@ def main():
     if failed:
         print(f"LEF CHECK FAIL: {', '.join(failed)}")
         return 1
-    print(f"LEF CHECK PASS: {macro['name']} is the L with the notch free, every port with its pin on its edge")
+    held = ", the notch and tap link pins held" if arguments.notch_size or arguments.tap_pins_from else ""
+    print(f"LEF CHECK PASS: {macro['name']} is the L with the notch free, every port with its pin on its edge{held}")
     return 0
 
 
