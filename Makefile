@@ -1685,8 +1685,9 @@ handoff-4.0:
 # Release 4.0: boundary check cases
 # ------------------------------------------------------------------------------
 # Each check of the 4.0 boundary must fail on its bad input with the expected
-# line.
-.PHONY: r4-cases lef-notch-case lef-tap-case
+# line. The frozen case reads the 4.0 placement, so r4-cases runs it through
+# the release's make, which builds it if missing.
+.PHONY: r4-cases lef-notch-case lef-tap-case frozen-pins-case
 
 R4_CASES       := $(R4_DIR)/cases
 R4_LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
@@ -1696,6 +1697,7 @@ R4_CASE_PORTS  := clk sin_valid sout_valid tap_valid tap_ready 'tap_data[0]' 'ta
 
 r4-cases:
 	$(MAKE) lef-notch-case lef-tap-case
+	$(R4_MAKE) frozen-pins-case
 
 # The abstract check must pass a small 4.0 abstract with the notch and tap
 # link pins of 1.3, and fail on the notch size when the notch is one row
@@ -1723,6 +1725,17 @@ lef-tap-case:
 		&& grep -q "^ *tap_data\[24\]: RECT" $(R4_CASES)/tap_pin_moved.log \
 		|| { cat $(R4_CASES)/tap_pin_moved.log; echo "no failure at tap_data[24]"; exit 1; }
 	@grep -A 1 "^FAIL" $(R4_CASES)/tap_pin_moved.log
+
+# The frozen check of 4.0 must fail on the pin order of a placement with two
+# east pins swapped. It reads the DEF alone.
+frozen-pins-case: $(R4_DIR)/place.def
+	@mkdir -p $(R4_CASES)/swapped_pins
+	@python3 tests/cases/pin_edit.py $< $(R4_CASES)/swapped_pins/final.def --swap 'sout_data[0]' 'sout_data[1]'
+	@if $(SIGNOFF) run signoff/zconv_4.toml --only frozen -D layout=$(R4_CASES)/swapped_pins \
+		--out build/cases/frozen_swapped > $(R4_CASES)/swapped_pins.log 2>&1; then \
+		echo "the frozen check passed two swapped pins"; exit 1; fi
+	@grep "fail pin_order: .*sout_data\[0\]" $(R4_CASES)/swapped_pins.log \
+		|| { cat $(R4_CASES)/swapped_pins.log; echo "no pin order failure"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Slack by path class and unit

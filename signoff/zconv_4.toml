@@ -5,10 +5,14 @@ include = ["signoff/zconv.limits.toml", "signoff/zconv_4_power.toml", "signoff/z
            "signoff/zconv_modes.toml", "signoff/zconv_2_verify.toml", "signoff/zconv_3_verify.toml"]
 design  = "design_2.json"
 
+# The layout folder, which a case run can point at a copy (-D layout=...)
+[vars]
+layout = "build/r4"
+
 [files]
-synth = "build/r4/synth/zconv.v"
-def   = "build/r4/final.def"
-gds   = "build/r4/final.gds"
+synth = "$layout/synth/zconv.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Frozen
