@@ -1685,9 +1685,10 @@ handoff-4.0:
 # Release 4.0: boundary check cases
 # ------------------------------------------------------------------------------
 # Each check of the 4.0 boundary must fail on its bad input with the expected
-# line. The frozen case reads the 4.0 placement, so r4-cases runs it through
-# the release's make, which builds it if missing.
-.PHONY: r4-cases lef-notch-case lef-tap-case frozen-pins-case
+# line. The floorplan stage and frozen cases read the 4.0 netlist and
+# placement, so r4-cases runs them through the release's make, which builds
+# what is missing.
+.PHONY: r4-cases lef-notch-case lef-tap-case floorplan-pins-case frozen-pins-case
 
 R4_CASES       := $(R4_DIR)/cases
 R4_LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
@@ -1697,7 +1698,7 @@ R4_CASE_PORTS  := clk sin_valid sout_valid tap_valid tap_ready 'tap_data[0]' 'ta
 
 r4-cases:
 	$(MAKE) lef-notch-case lef-tap-case
-	$(R4_MAKE) frozen-pins-case
+	$(R4_MAKE) floorplan-pins-case frozen-pins-case
 
 # The abstract check must pass a small 4.0 abstract with the notch and tap
 # link pins of 1.3, and fail on the notch size when the notch is one row
@@ -1725,6 +1726,23 @@ lef-tap-case:
 		&& grep -q "^ *tap_data\[24\]: RECT" $(R4_CASES)/tap_pin_moved.log \
 		|| { cat $(R4_CASES)/tap_pin_moved.log; echo "no failure at tap_data[24]"; exit 1; }
 	@grep -A 1 "^FAIL" $(R4_CASES)/tap_pin_moved.log
+
+# pins_case NAME,PIN,X,Y,PLACE: the 4.0 floorplan stage with a pin plan
+# whose PIN is moved to X Y um must stop on that pin alone
+define pins_case
+	@python3 tests/cases/pin_edit.py $(R4_PINS) $(R4_CASES)/$(1).def --move $(2) $(3) $(4)
+	@if RESULTS_DIR=$(R4_CASES) NETLIST=$(R4_DIR)/synth/$(TOP).v SDC_FILES=$(R4_DIR)/synth/$(TOP).sdc \
+		FLOW_SETTINGS=$(R4_SETTINGS) PIN_PLAN=$(R4_CASES)/$(1).def \
+		$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(FLOW_DIR)/floorplan.tcl \
+		> $(R4_CASES)/$(1).log 2>&1; then echo "the floorplan stage passed $(2) $(5)"; exit 1; fi
+	@grep "FLOW FAIL: 1 pins misplaced: .*$(2) $(5)" $(R4_CASES)/$(1).log \
+		|| { tail -5 $(R4_CASES)/$(1).log; echo "no failure at $(2) $(5)"; exit 1; }
+endef
+
+floorplan-pins-case: $(R4_DIR)/synth/$(TOP).v
+	@mkdir -p $(R4_CASES)/reports
+	$(call pins_case,pin_off_die,sin_valid,-5,44.076,off the die)
+	$(call pins_case,pin_in_notch,sout_valid,270.854,100,in the notch)
 
 # The frozen check of 4.0 must fail on the pin order of a placement with two
 # east pins swapped. It reads the DEF alone.
