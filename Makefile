@@ -1686,19 +1686,21 @@ handoff-4.0:
 # ------------------------------------------------------------------------------
 # Each check of the 4.0 boundary must fail on its bad input with the expected
 # line. The floorplan stage and frozen cases read the 4.0 netlist and
-# placement, so r4-cases runs them through the release's make, which builds
-# what is missing.
-.PHONY: r4-cases lef-notch-case lef-tap-case floorplan-pins-case frozen-pins-case
+# placement, and the floorplan check case the 2.0 placement, so r4-cases
+# runs them through the release's make, which builds what is missing.
+.PHONY: r4-cases lef-notch-case lef-tap-case floorplan-pins-case frozen-pins-case floorplan-check-case-4.0
 
 R4_CASES       := $(R4_DIR)/cases
 R4_LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
 	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | FLOW_SETTINGS=$(R4_SETTINGS) tclsh)
 R4_CASE_PORTS  := clk sin_valid sout_valid tap_valid tap_ready 'tap_data[0]' 'tap_data[23]' 'tap_data[24]' \
 	'tap_data[47]' VDD
+OUTLINE_CASE_DEF ?= $(R2_DIR)/place.def
 
 r4-cases:
 	$(MAKE) lef-notch-case lef-tap-case
 	$(R4_MAKE) floorplan-pins-case frozen-pins-case
+	$(R2_MAKE) floorplan-check-case-4.0
 
 # The abstract check must pass a small 4.0 abstract with the notch and tap
 # link pins of 1.3, and fail on the notch size when the notch is one row
@@ -1754,6 +1756,16 @@ frozen-pins-case: $(R4_DIR)/place.def
 		echo "the frozen check passed two swapped pins"; exit 1; fi
 	@grep "fail pin_order: .*sout_data\[0\]" $(R4_CASES)/swapped_pins.log \
 		|| { cat $(R4_CASES)/swapped_pins.log; echo "no pin order failure"; exit 1; }
+
+# With the 4.0 settings, the floorplan check must fail the outline of the 2.0
+# placement.
+floorplan-check-case-4.0: $(OUTLINE_CASE_DEF)
+	@mkdir -p $(R4_CASES)
+	@if FLOW_SETTINGS=$(R4_SETTINGS) POWER_SOURCES=$(R4_POWER) CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) \
+		-no_init -no_splash -exit checks/floorplan_check.tcl > $(R4_CASES)/outline_2.0.log 2>&1; then \
+		echo "floorplan check passed the 2.0 outline"; exit 1; fi
+	@grep -q "^FAIL  outline" $(R4_CASES)/outline_2.0.log || { cat $(R4_CASES)/outline_2.0.log; exit 1; }
+	@grep "^FAIL" $(R4_CASES)/outline_2.0.log
 
 # ------------------------------------------------------------------------------
 # Slack by path class and unit
