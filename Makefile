@@ -224,6 +224,9 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # same proofs, and the repair clock check on a placement with ideal clocks.
 # Last, the survivors of the second 2.0 mutant draw: the register write bench
 # on its planted fault, and the proofs of the three that change no output.
+# Then the lock and design checks of 4.0, whose bench is that of 2.0, its
+# flow through placement with the same proofs, its floorplan check and the
+# bad cases of its boundary checks.
 ci:
 	$(MAKE) eco3-src
 	$(SIGNOFF) run signoff/zconv_2.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -237,6 +240,10 @@ ci:
 	$(R3_MAKE) floorplan-check repair-clocks-case
 	$(MAKE) hold-buffers-case
 	$(MAKE) mutant-cases-2.0 mutant-equiv-2.0
+	$(SIGNOFF) run signoff/zconv_4.toml --only lock,design --out build/ci/r4
+	$(MAKE) ci-4.0-flow
+	$(R4_MAKE) floorplan-check
+	$(MAKE) r4-cases
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -1600,7 +1607,7 @@ handoff-3.0:
 # The RTL of rtl2/ at the 2.0 clock and constraints, with the 4.0 outline,
 # pins and bump sites, through the stages of release 1.0 in build/r4.
 .PHONY: r4-synth r4-floorplan r4-place r4-cts r4-groute r4-route r4-eco r4 r4-views r4-checks \
-	pins-4.0 power-sources-4.0 signoff-4.0 liberty-ports-4.0 handoff-4.0
+	pins-4.0 power-sources-4.0 signoff-4.0 liberty-ports-4.0 handoff-4.0 ci-4.0-flow
 
 R4_DIR      := build/r4
 R4_SETTINGS := $(FLOW_DIR)/setup_4.tcl
@@ -1638,7 +1645,15 @@ r4-views:
 	$(R4_MAKE) gds views
 
 r4-checks:
-	$(R4_MAKE) own-checks spare-check spare-check-case
+	$(R4_MAKE) own-checks spare-check spare-check-case clock-report-case hold-net-report-case
+	$(MAKE) r4-cases
+
+# Flow of 4.0 through placement, equivalence of the placed netlist with
+# rtl2/ and the early sign-off of the placed DEF
+ci-4.0-flow:
+	$(R4_MAKE) ci-flow
+	$(R4_MAKE) equiv
+	$(SIGNOFF) run signoff/zconv_4.toml --early $(R4_DIR)/place.def --out build/ci/r4_early
 
 # The 1.3 pins moved with their edges to the 4.0 outline, and the 4.0 bump
 # sites, both made from the settings and committed
