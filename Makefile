@@ -1607,7 +1607,7 @@ handoff-3.0:
 # The RTL of rtl2/ at the 2.0 clock and constraints, with the 4.0 outline,
 # pins and bump sites, through the stages of release 1.0 in build/r4.
 .PHONY: r4-synth r4-floorplan r4-place r4-cts r4-groute r4-route r4-eco r4 r4-views r4-checks \
-	pins-4.0 power-sources-4.0 signoff-4.0 liberty-ports-4.0 handoff-4.0 ci-4.0-flow
+	pins-4.0 power-sources-4.0 signoff-4.0 liberty-ports-4.0 handoff-4.0 ci-4.0-flow doc-picture-4.0
 
 R4_DIR      := build/r4
 R4_SETTINGS := $(FLOW_DIR)/setup_4.tcl
@@ -1681,6 +1681,21 @@ signoff-4.0: $(ECO3_SRC)/patched
 	-$(SIGNOFF) run signoff/zconv_4.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R4_DIR)/signoff.status
 	$(MAKE) r4-checks
 	@exit $$(cat $(R4_DIR)/signoff.status)
+
+# Picture of the 4.0 layout in the box of 1.0 to 3.0, with the earlier L
+# drawn over it, for the README
+R3_L_OUTLINE = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
+	'puts "0 0 $$box_width 0 $$box_width $$notch_bottom $$notch_left $$notch_bottom $$notch_left $$box_height 0 $$box_height"' \
+	| FLOW_SETTINGS= tclsh)
+R3_BOX       = $(shell echo 'source $(FLOW_DIR)/setup.tcl; puts "0 0 $$box_width $$box_height"' | FLOW_SETTINGS= tclsh)
+
+$(R4_DIR)/final_3.0_box.png: $(R4_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(R3_BOX)" FLOW_SETTINGS= \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(R4_DIR)/picture_3.0_box.log)
+
+doc-picture-4.0: $(R4_DIR)/final_3.0_box.png $(FLOW_LIB)/draw_outline.py
+	python3 $(FLOW_LIB)/draw_outline.py $< doc/zconv_4_routed.png --area $(R3_BOX) --width 720 \
+		--outline $(R3_L_OUTLINE)
 
 # Port timing of the 4.0 Liberty views against those of 2.0, by default as
 # a build of 2.0 in this tree gives them
