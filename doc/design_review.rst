@@ -220,10 +220,10 @@ the runs, and are left as they are. None fails a check of the release.
      - the sign-off's ``faults`` runs that command (``make gate-bench-2.0``) for both faults, and ``make fault-cases-2.0`` runs in CI
    * - scan links, release 2.0
      - Chains are stitched by place, so neighbouring flip-flops often hang behind different gates, and hold repair added some 1,300 buffers on scan inputs against the 1.3 sources in the same flow (run r29). They switch in function mode as well
-     - the power goal is met with room (section 15.8 of the specification). Release 2.0 keeps this order; from 3.0 the chains keep to a branch within each band (section 10, SP-1)
+     - the power goal is met with room (section 15.8 of the specification). Release 2.0 keeps this order; from 3.0 the chains keep to a branch within each band (section 10, SF-1)
    * - constraints read twice in the flow
      - The clock tree and later stages read the constraints of both modes again in one session, the sequence that left the hold-net report's function mode on ideal clocks. Whether the repair in those stages saw ideal clocks in the function mode was not checked
-     - the sign-off times each mode in a session of its own, with propagated clocks, and passes. Settled on the 2.0 clock database, and every repair stage of 3.0 states its clocks (section 10, SP-2)
+     - the sign-off times each mode in a session of its own, with propagated clocks, and passes. Settled on the 2.0 clock database, and every repair stage of 3.0 states its clocks (section 10, SF-2)
    * - capture through gates
      - In scan capture a flip-flop behind a closed load gate keeps its value, so test generation must model the 108 gates as load enables
      - every gate opens in shift, and the scan shift check passes on every chain
@@ -493,27 +493,27 @@ The work on 3.0 found the faults below.
      - Fix
      - Cover
      - State
-   * - SP-1
+   * - SF-1
      - In the 2.0 layout 3,611 of 16,419 scan links joined flip-flops behind different clock gates, and they carried 2,120 of the 2,631 hold buffers on scan inputs, against 529 on the 12,808 links within a branch. The buffers switch in function mode too
      - From 3.0 each band of a chain visits its clock branches in turn (``scan_order_by_branch``). Links across branches fall to 350, with 183 buffers, and the buffers on scan inputs to 952. The links grow from 30,588 to 47,788 um
      - ``make hold-buffers`` on the 2.0 and 3.0 layouts, and the chain lengths of the placement log (706 or 707 and 193)
      - passes (run r35)
-   * - SP-2
+   * - SF-2
      - The clock tree and later stages read both modes' constraints again in one session, the sequence that left the hold-net report's function mode on ideal clocks (PG-5). Whether repair saw ideal clocks was not known
      - Measured on the 2.0 clock database, both sequences of the flow left every scene propagated with the right periods and port budgets, so the 2.0 repair was not misled. Every repair stage now states for each mode and corner whether its clocks are propagated (ideal before the tree) and stops if not. From 3.0 the clock stage makes the shift mode only once the tree stands
      - ``make repair-clocks-case``, which must stop on a placement whose function clocks were set back to ideal, and the stage logs of run r35
      - passes
-   * - SP-3
+   * - SF-3
      - The first form of the 3.0 sequence read the function constraints without naming their mode. Read again with the mode once the tree stood, they were dropped with the first mode (STA-3451), which the stage's constraint check stopped
      - The constraints are read into the function mode before the tree as well
      - the clock stage of run r35
      - passes
-   * - SP-4
+   * - SF-4
      - In the first 3.0 layout the tree builder left the phase clock gate of the mixer (``u_chan.u_gate_phase``) where no place within 21.6 um was clear of the spares, beside a macro, and the clock stage stopped
      - A gate with no clear place nearby is searched for again in steps of eight rows up to 130 um. The gate moved 25.9 um
      - the clock stage of run r35, and ``make spare-check`` on the 3.0 layout
      - passes
-   * - SP-5
+   * - SF-5
      - The hand-off read-back judged each mode's clocks against ``constraints/zconv_<mode>.sdc``, the constraints of 1.0 to 2.0, so the 3.0 views failed with ``clk`` at 739.8 ps against 813.8 ps
      - The read-back takes each mode's clocks from the constraints that the release names (``READBACK_FUNC_CLOCKS``, ``READBACK_SHIFT_CLOCKS``); 1.0 to 2.0 keep theirs
      - ``make handoff-3.0``, which failed before the fix and read back every view after it (run r38)

@@ -20,10 +20,10 @@ of the working tree.
 * First run: the clock stage stopped, since the tree builder left the
   mixer's phase clock gate ``u_chan.u_gate_phase`` beside a macro with no
   place within 21.6 um clear of the spares (design review, section 10,
-  SP-4). The clear-place search now widens in steps of eight rows.
+  SF-4). The clear-place search now widens in steps of eight rows.
 * Second run, first try: the clock stage stopped on its constraint check,
   since the function constraints, read once without a mode before the
-  tree, were dropped when the mode was made (STA-3451, SP-3). The clock
+  tree, were dropped when the mode was made (STA-3451, SF-3). The clock
   stage now reads them into the function mode before the tree.
 * Second run: placement +24.2 ps (ideal clocks); clock stage +11.6 ps setup
   at SS and +10.0 ps hold, with 2,660 hold buffers at the tree against 3,530
@@ -31,7 +31,7 @@ of the working tree.
   37 s with no marker; the ECO stage read +7.6 ps on extracted parasitics,
   changed 29 cells and ended at +7.6 ps setup and +10.1 ps hold. Every
   repair stage printed its clocks as propagated (ideal at placement), per
-  mode and corner (SP-2).
+  mode and corner (SF-2).
 * While that run went on, a make of the 2.0 targets with the 3.0 folder
   synthesized the 3.0 netlist again with the 2.0 options. The netlist was
   made again with the 3.0 options; placement came out identical, so the
