@@ -1245,9 +1245,10 @@ leaves the mixer, remixer and half-band multipliers 16 to 29 ps short.
 The RTL does not change. The three steps below close the clock.
 
 - Synthesis at high effort, which its estimate rates 25% closer to the
-  clock than the default (a miss of 39 against 49 ps, with 63,153 against
-  66,310 cells). The highest effort rated 0.1% better for 2.3 times the
-  time.
+  clock than the default. In the trial that chose it, high effort missed
+  by 39 ps with 63,153 cells, against 49 ps with 66,310 at the default,
+  and the highest effort rated 0.1% better for 2.3 times the time. The
+  build of run r36 synthesized 63,147 cells at high effort.
 - Repair in the layout with SLVT allowed, as in 2.0. It ends at 16.8%
   SLVT.
 - Scan chains ordered by clock branch within each band (``make
@@ -1270,7 +1271,7 @@ Figure                                 2.0 (r31)     predicted     3.0 (r36)    
 setup slack at SS                      +27.3         +0.1          +11.3         ps
 hold slack at FF                       +9.5          +8.1          +9.4          ps
 power at the workload                  75.69         82.31         82.50         mW
-cells after synthesis                  64,851                      63,153
+cells after synthesis                  64,851                      63,147
 placed cells                           74,669                      72,198
 SLVT share                             11.9          16.3          16.8          %
 hold buffers                           4,438                       3,255
