@@ -1670,9 +1670,9 @@ MUTANT_HB_FILES   := rtl2/zconv_icg.v rtl2/zconv_chan_hb.v
 mutant_copy = rm -rf $(MUTANT_EQUIV_DIR)/$(1) && mkdir -p $(MUTANT_EQUIV_DIR)/$(1) \
 	&& cp -r rtl2 $(MUTANT_EQUIV_DIR)/$(1)/ && patch -p1 -s -N -d $(MUTANT_EQUIV_DIR)/$(1) < tests/cases/$(1).patch
 
-# mutant_eqcheck PATCH,TOP,FILES,HELD,RESET,UNSET,EXPECT: the equivalence
+# mutant_equivalence PATCH,TOP,FILES,HELD,RESET,UNSET,EXPECT: the equivalence
 # checker from a reset held for eight cycles
-define mutant_eqcheck
+define mutant_equivalence
 	@$(call mutant_copy,$(1))
 	@$(CHECK_RUN) env TOP=$(2) MACROS= PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_DIR=$(MUTANT_EQUIV_DIR)/$(1)/equiv \
 		RTL_FILES="$(3)" MUTANT_FILES="$(patsubst rtl2/%,$(MUTANT_EQUIV_DIR)/$(1)/rtl2/%,$(3))" \
@@ -1692,10 +1692,10 @@ define mutant_pdr
 endef
 
 mutant-equiv-2.0:
-	$(call mutant_eqcheck,mut2_taps_b_read_enable,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,equal)
-	$(call mutant_eqcheck,mut2_taps_b_read_off,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,different)
-	$(call mutant_eqcheck,mut2_hold_stays_full,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,equal)
-	$(call mutant_eqcheck,mut2_hold_no_stay,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,different)
+	$(call mutant_equivalence,mut2_taps_b_read_enable,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,equal)
+	$(call mutant_equivalence,mut2_taps_b_read_off,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,different)
+	$(call mutant_equivalence,mut2_hold_stays_full,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,equal)
+	$(call mutant_equivalence,mut2_hold_no_stay,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,different)
 	$(call mutant_pdr,mut2_hb1_warm_bit0,zconv_chan_hb,$(MUTANT_HB_FILES),START=33,equal)
 	$(call mutant_pdr,mut2_hb1_warm_reset,zconv_chan_hb,$(MUTANT_HB_FILES),START=33,different)
 
