@@ -1248,7 +1248,9 @@ The RTL does not change. The three steps below close the clock.
   clock than the default. In the trial that chose it, high effort missed
   by 39 ps with 63,153 cells, against 49 ps with 66,310 at the default,
   and the highest effort rated 0.1% better for 2.3 times the time. The
-  build of run r36 synthesized 63,147 cells at high effort.
+  trial's counts are those of the synthesis report, which counts the six
+  macros. The sign-off counts standard cells alone and gives 63,147 for
+  run r36.
 - Repair in the layout with SLVT allowed, as in 2.0. It ends at 16.8%
   SLVT.
 - Scan chains ordered by clock branch within each band (``make
