@@ -787,20 +787,24 @@ handoff-readback-parasitics: $(READBACK_NEEDS)
 
 # The read-back must fail on function constraints that name a port the
 # netlist lacks, on SS constraints read at FF, and on a function view read
-# as the shift view.
+# as the shift view. The constraint cases check the release's own clocks,
+# so that each fails on its fault alone.
 handoff-readback-case: $(READBACK_NEEDS)
 	@mkdir -p $(READBACK_WORK)
 	@if $(call readback_run,constraints,$(READBACK_WORK)/unknown_port.log,READBACK_MODE=func \
-		READBACK_CORNER=SS READBACK_SDC="$(READBACK_DIR)/$(TOP)_func_SS.sdc tests/cases/readback_unknown_port.sdc"); \
+		READBACK_CORNER=SS READBACK_SDC="$(READBACK_DIR)/$(TOP)_func_SS.sdc tests/cases/readback_unknown_port.sdc" \
+		READBACK_CLOCK_SDC=$(READBACK_FUNC_CLOCKS)); \
 		then echo "the read-back passed a constraint on a missing port"; exit 1; fi
 	@grep -q "^FAIL  sdc readback_unknown_port.sdc .*sin_parity" $(READBACK_WORK)/unknown_port.log \
 		|| { tail -5 $(READBACK_WORK)/unknown_port.log; echo "no failure at the missing port"; exit 1; }
+	@! grep "^FAIL  clock" $(READBACK_WORK)/unknown_port.log || { echo "a clock failed beside the missing port"; exit 1; }
 	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/unknown_port.log
 	@if $(call readback_run,constraints,$(READBACK_WORK)/slow_driver_at_ff.log,READBACK_MODE=func \
-		READBACK_CORNER=FF READBACK_SDC=$(READBACK_DIR)/$(TOP)_func_SS.sdc); \
+		READBACK_CORNER=FF READBACK_SDC=$(READBACK_DIR)/$(TOP)_func_SS.sdc READBACK_CLOCK_SDC=$(READBACK_FUNC_CLOCKS)); \
 		then echo "the read-back passed SS constraints at FF"; exit 1; fi
 	@grep -q "^FAIL  driving cell .*not loaded at FF" $(READBACK_WORK)/slow_driver_at_ff.log \
 		|| { tail -5 $(READBACK_WORK)/slow_driver_at_ff.log; echo "no failure at the driving cell"; exit 1; }
+	@! grep "^FAIL  clock" $(READBACK_WORK)/slow_driver_at_ff.log || { echo "a clock failed beside the driving cell"; exit 1; }
 	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/slow_driver_at_ff.log
 	@if $(call readback_run,abstract,$(READBACK_WORK)/function_as_shift.log,READBACK_MODE=shift \
 		READBACK_CORNER=SS READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$(TOP)_SS.lib \
