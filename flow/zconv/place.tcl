@@ -188,6 +188,110 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set port_order [lmap port [lsort -real -index 1 $core_ports] { lindex $port 0 }]
 
+# Chain ends at their pins, where a release sets scan_ends_at_pins. Each
+# chain starts at its flop nearest the scan input and ends at its flop
+# nearest the scan output, found from the pins as placed. Every clock branch
+# of a chain stays in one run, so the links across branches do not change.
+proc unit_distance {unit place} {
+    expr {abs([lindex $unit 0] - [lindex $place 0]) + abs([lindex $unit 1] - [lindex $place 1])}
+}
+
+proc nearest_walk {units start} {
+    set walk {}
+    set here $start
+    while {[llength $units]} {
+        set best 0
+        set best_distance 1e30
+        set position 0
+        foreach unit $units {
+            set next [unit_distance $unit $here]
+            if {$next < $best_distance} { set best $position; set best_distance $next }
+            incr position
+        }
+        set unit [lindex $units $best]
+        lappend walk $unit
+        set here [lrange $unit 0 1]
+        set units [lreplace $units $best $best]
+    }
+    return $walk
+}
+
+proc nearest_distance {units place} {
+    set best 1e30
+    foreach unit $units { set best [expr {min($best, [unit_distance $unit $place])}] }
+    return $best
+}
+
+proc ends_at_pins {units scan_in scan_out} {
+    set runs {}
+    set run {}
+    set branch ""
+    foreach unit $units {
+        set next [clock_branch [lindex $unit 2 0]]
+        if {[llength $run] && $next ne $branch} { lappend runs $run; set run {} }
+        lappend run $unit
+        set branch $next
+    }
+    lappend runs $run
+
+    if {[llength $runs] == 1} {
+        set head [nearest_walk [lindex $runs 0] $scan_in]
+        set last [lindex [nearest_walk $head $scan_out] 0]
+        set position [lsearch -exact $head $last]
+        return [concat [lreplace $head $position $position] [list $last]]
+    }
+
+    # The pair of runs whose nearest flops lie closest to the two pins
+    set to_in [lmap run $runs { nearest_distance $run $scan_in }]
+    set to_out [lmap run $runs { nearest_distance $run $scan_out }]
+    set best 1e30
+    for {set i 0} {$i < [llength $runs]} {incr i} {
+        for {set j 0} {$j < [llength $runs]} {incr j} {
+            if {$i == $j} continue
+            set sum [expr {[lindex $to_in $i] + [lindex $to_out $j]}]
+            if {$sum < $best} { set best $sum; set first $i; set final $j }
+        }
+    }
+
+    set chain [nearest_walk [lindex $runs $first] $scan_in]
+    set index 0
+    foreach run $runs {
+        if {$index != $first && $index != $final} { lappend chain {*}$run }
+        incr index
+    }
+    concat $chain [lreverse [nearest_walk [lindex $runs $final] $scan_out]]
+}
+
+if {[info exists scan_ends_at_pins] && $scan_ends_at_pins} {
+    set chains [lmap chain $port_order chain_units $chains {
+        ends_at_pins $chain_units [port_place "scan_in\[$chain\]"] [port_place "scan_out\[$chain\]"]
+    }]
+    set here [port_place "scan_out\[$cfg_chain\]"]
+    set last [lindex [nearest_walk $cfg_order $here] 0]
+    set position [lsearch -exact $cfg_order $last]
+    set cfg_order [concat [lreplace $cfg_order $position $position] [list $last]]
+
+    set crossings 0
+    set link_length 0.0
+    set first_worst 0.0
+    set last_worst 0.0
+    foreach chain [concat $port_order $cfg_chain] chain_units [concat $chains [list $cfg_order]] {
+        set previous {}
+        foreach unit $chain_units {
+            if {[llength $previous]} {
+                if {[clock_branch [lindex $previous 2 end]] ne [clock_branch [lindex $unit 2 0]]} { incr crossings }
+                set link_length [expr {$link_length + [unit_distance $unit [lrange $previous 0 1]]}]
+            }
+            set previous $unit
+        }
+        set first_worst [expr {max($first_worst, [unit_distance [lindex $chain_units 0] [port_place "scan_in\[$chain\]"]])}]
+        set last_worst [expr {max($last_worst, [unit_distance [lindex $chain_units end] [port_place "scan_out\[$chain\]"]])}]
+    }
+    puts [format "scan links with ends at pins: %d across clock branches, %.0f um between units" $crossings $link_length]
+    puts [format "scan chain ends: first flop at most %.1f um from its scan input, last %.1f um from its scan output" \
+        $first_worst $last_worst]
+}
+
 # Removes a net that drives nothing, and the buffers and ties behind it
 # that then drive nothing either.
 proc remove_unloaded {net} {
