@@ -930,8 +930,8 @@ sooner; only the clock to output of ``sin_ready`` grows, by 10.3 ps. A chip
 timed on the 2.0 views must be timed again on the 3.0 views, at 739.8 ps,
 which shrinks what is left of each neighbour's cycle by 74.0 ps. The scan
 setup against ``cfg_clk`` in the function views moves from -113.5 to
--4.2 ps at SS; its cause was not looked into. The shift views differ from
-2.0 alike.
+-4.2 ps at SS, for the reason given in section 12.7. The shift views
+differ from 2.0 alike.
 
 12.4 Power
 ----------
@@ -997,6 +997,74 @@ The SLVT shares are those of the own checks of runs r30 and r36.
 
 The hand-off folder of release 3.0 is ``build/r3/handoff/``, written by
 ``make handoff-3.0`` with the report of its release run.
+
+12.7 Scan chain ends
+--------------------
+
+The ``cfg_clk`` chain, chain 23, is ordered by nearest neighbour from its
+scan input in every release, so the ordering by clock branch of 3.0 leaves
+it alone. Its first flip-flop lies in the register block, about 124 um east
+of ``scan_in[23]`` in both layouts. The setup of ``scan_in[23]`` against
+``cfg_clk`` moved from -113.5 to -4.2 ps (section 12.3) because the repair
+buffered that wire differently. The path is given below at SS, on the
+routed layouts with their extracted parasitics and 10 ps of input slew.
+
+=================================  ===========================  ===========================
+Figure                             2.0                          3.0
+=================================  ===========================  ===========================
+first flip-flop                    ``u_regs.xfer_index_q[1]``   ``u_regs.xfer_index_q[2]``
+distance from the pin (um)         124.5                        124.0
+routed wire to SI (um)             126.5                        127.6
+cells on the wire                  BUFx10, hold buffer BUFx4    BUFx2, two INVx1
+data arrival at SI (ps)            104.0                        191.8
+slew at SI (ps)                    15.8                         122.8
+library setup (ps)                 14.6                         32.5
+``cfg_clk`` arrival (ps)           331.6                        320.2
+=================================  ===========================  ===========================
+
+The data arrives 87.8 ps later, the setup grows by 17.9 ps at the slower
+slew and the clock arrives 11.4 ps sooner, 117.1 ps in all, against the
+109.3 ps by which the views move at their own slews.
+
+The core chains moved with the ordering. In 2.0 each band walks east and
+back west, so both ends lie near the west edge. From 3.0 a band visits its
+clock branches in turn, and ends on the westmost flip-flop of its second
+branch, wherever that lies. The table gives every chain end that the
+ordering moved by more than 10 um, as the distance in x plus y from its pin
+on the 3.0 placement with each ordering, and with the ends kept at the pins
+as described below.
+
+=========  ======  ============  ============  ============
+Chain      End     2.0 order     3.0 order     ends at pins
+=========  ======  ============  ============  ============
+2          last    74.1          162.2         74.1
+3          last    79.2          164.6         78.1
+4          last    83.6          169.1         82.7
+5          last    106.5         180.1         157.7
+6          first   164.1         181.0         180.6
+6          last    166.2         183.5         165.0
+7          first   170.2         189.6         166.2
+7          last    167.5         187.4         186.3
+8          first   173.3         193.5         171.0
+8          last    172.5         192.1         192.3
+9          first   185.6         196.1         176.2
+9          last    178.3         197.9         195.5
+18         last    44.6          104.4         99.9
+19         first   131.7         142.9         138.6
+20         first   129.8         162.2         130.4
+21         last    68.3          103.7         68.3
+22         last    71.6          112.8         70.8
+=========  ======  ============  ============  ============
+
+The first flip-flop of chain 5 moved nearer, from 160.2 to 105.8 um. The
+placement setting ``scan_ends_at_pins``, off in releases 1.0 to 3.0, starts
+each chain at its flip-flop nearest the scan input and ends it at the one
+nearest the scan output, measured from the pins as placed, and keeps each
+clock branch of a chain in one run. On the 3.0 placement it keeps the 350
+links across branches and shortens the scan links from 47,788 to
+42,208 um. The bands of chains 5 to 9 lie in the south of the L, far from
+the pins in any order, and chain 18 keeps a far end because the flip-flops
+nearest its pins share one branch.
 
 13 Open at release
 ==================
