@@ -515,6 +515,6 @@ The work on 3.0 found the faults below.
      - passes
    * - SF-5
      - The hand-off read-back judged each mode's clocks against ``constraints/zconv_<mode>.sdc``, the constraints of 1.0 to 2.0, so the 3.0 views failed with ``clk`` at 739.8 ps against 813.8 ps
-     - The read-back takes each mode's clocks from the constraints that the release names (``READBACK_FUNC_CLOCKS``, ``READBACK_SHIFT_CLOCKS``); 1.0 to 2.0 keep theirs
-     - ``make handoff-3.0``, which failed before the fix and read back every view after it (run r38)
+     - The read-back takes each mode's clocks from the constraints that the release names (``READBACK_FUNC_CLOCKS``, ``READBACK_SHIFT_CLOCKS``); 1.0 to 2.0 keep theirs. The bad cases of the read-back kept the 1.0 to 2.0 clocks after run r38, so on 3.0 each constraint case also failed on the period. They now take the release's clocks too, and stop if a clock fails beside their fault
+     - ``make handoff-3.0``, which failed before the fix and read back every view after it (run r38), and its bad cases, which fail on their fault alone
      - passes
