@@ -795,20 +795,24 @@ handoff-readback-parasitics: $(READBACK_NEEDS)
 
 # The read-back must fail on function constraints that name a port the
 # netlist lacks, on SS constraints read at FF, and on a function view read
-# as the shift view.
+# as the shift view. The constraint cases check the release's own clocks,
+# so that each fails on its fault alone.
 handoff-readback-case: $(READBACK_NEEDS)
 	@mkdir -p $(READBACK_WORK)
 	@if $(call readback_run,constraints,$(READBACK_WORK)/unknown_port.log,READBACK_MODE=func \
-		READBACK_CORNER=SS READBACK_SDC="$(READBACK_DIR)/$(TOP)_func_SS.sdc tests/cases/readback_unknown_port.sdc"); \
+		READBACK_CORNER=SS READBACK_SDC="$(READBACK_DIR)/$(TOP)_func_SS.sdc tests/cases/readback_unknown_port.sdc" \
+		READBACK_CLOCK_SDC=$(READBACK_FUNC_CLOCKS)); \
 		then echo "the read-back passed a constraint on a missing port"; exit 1; fi
 	@grep -q "^FAIL  sdc readback_unknown_port.sdc .*sin_parity" $(READBACK_WORK)/unknown_port.log \
 		|| { tail -5 $(READBACK_WORK)/unknown_port.log; echo "no failure at the missing port"; exit 1; }
+	@! grep "^FAIL  clock" $(READBACK_WORK)/unknown_port.log || { echo "a clock failed beside the missing port"; exit 1; }
 	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/unknown_port.log
 	@if $(call readback_run,constraints,$(READBACK_WORK)/slow_driver_at_ff.log,READBACK_MODE=func \
-		READBACK_CORNER=FF READBACK_SDC=$(READBACK_DIR)/$(TOP)_func_SS.sdc); \
+		READBACK_CORNER=FF READBACK_SDC=$(READBACK_DIR)/$(TOP)_func_SS.sdc READBACK_CLOCK_SDC=$(READBACK_FUNC_CLOCKS)); \
 		then echo "the read-back passed SS constraints at FF"; exit 1; fi
 	@grep -q "^FAIL  driving cell .*not loaded at FF" $(READBACK_WORK)/slow_driver_at_ff.log \
 		|| { tail -5 $(READBACK_WORK)/slow_driver_at_ff.log; echo "no failure at the driving cell"; exit 1; }
+	@! grep "^FAIL  clock" $(READBACK_WORK)/slow_driver_at_ff.log || { echo "a clock failed beside the driving cell"; exit 1; }
 	@grep "^FAIL\|^READBACK" $(READBACK_WORK)/slow_driver_at_ff.log
 	@if $(call readback_run,abstract,$(READBACK_WORK)/function_as_shift.log,READBACK_MODE=shift \
 		READBACK_CORNER=SS READBACK_LEF=$(READBACK_DIR)/$(TOP).lef READBACK_LIB=$(READBACK_DIR)/$(TOP)_SS.lib \
@@ -1874,9 +1878,9 @@ MUTANT_HB_FILES   := rtl2/zconv_icg.v rtl2/zconv_chan_hb.v
 mutant_copy = rm -rf $(MUTANT_EQUIV_DIR)/$(1) && mkdir -p $(MUTANT_EQUIV_DIR)/$(1) \
 	&& cp -r rtl2 $(MUTANT_EQUIV_DIR)/$(1)/ && patch -p1 -s -N -d $(MUTANT_EQUIV_DIR)/$(1) < tests/cases/$(1).patch
 
-# mutant_eqcheck PATCH,TOP,FILES,HELD,RESET,UNSET,EXPECT: the equivalence
+# mutant_equivalence PATCH,TOP,FILES,HELD,RESET,UNSET,EXPECT: the equivalence
 # checker from a reset held for eight cycles
-define mutant_eqcheck
+define mutant_equivalence
 	@$(call mutant_copy,$(1))
 	@$(CHECK_RUN) env TOP=$(2) MACROS= PLATFORM_DIR=$(PLATFORM_DIR) EQUIV_DIR=$(MUTANT_EQUIV_DIR)/$(1)/equiv \
 		RTL_FILES="$(3)" MUTANT_FILES="$(patsubst rtl2/%,$(MUTANT_EQUIV_DIR)/$(1)/rtl2/%,$(3))" \
@@ -1896,10 +1900,10 @@ define mutant_pdr
 endef
 
 mutant-equiv-2.0:
-	$(call mutant_eqcheck,mut2_taps_b_read_enable,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,equal)
-	$(call mutant_eqcheck,mut2_taps_b_read_off,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,different)
-	$(call mutant_eqcheck,mut2_hold_stays_full,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,equal)
-	$(call mutant_eqcheck,mut2_hold_no_stay,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,different)
+	$(call mutant_equivalence,mut2_taps_b_read_enable,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,equal)
+	$(call mutant_equivalence,mut2_taps_b_read_off,zconv_taps,$(MUTANT_TAPS_FILES),scan_en=0,rst=1,,different)
+	$(call mutant_equivalence,mut2_hold_stays_full,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,equal)
+	$(call mutant_equivalence,mut2_hold_no_stay,zconv_hold_context,$(MUTANT_HOLD_FILES),,rst_n=0,chosen_after_reset,different)
 	$(call mutant_pdr,mut2_hb1_warm_bit0,zconv_chan_hb,$(MUTANT_HB_FILES),START=33,equal)
 	$(call mutant_pdr,mut2_hb1_warm_reset,zconv_chan_hb,$(MUTANT_HB_FILES),START=33,different)
 
