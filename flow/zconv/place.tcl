@@ -262,7 +262,7 @@ proc ends_at_pins {units scan_in scan_out} {
     concat $chain [lreverse [nearest_walk [lindex $runs $final] $scan_out]]
 }
 
-if {[info exists scan_ends_at_pins] && $scan_ends_at_pins} {
+if {$scan_ends_at_pins} {
     set chains [lmap chain $port_order chain_units $chains {
         ends_at_pins $chain_units [port_place "scan_in\[$chain\]"] [port_place "scan_out\[$chain\]"]
     }]

@@ -172,6 +172,10 @@ set sync_stage_names {stage1 stage2}
 # Core chains ordered by clock branch within each band (from release 3.0)
 set scan_order_by_branch 0
 
+# Each core chain starts and ends at the flops nearest its pins (from
+# release 4.0)
+set scan_ends_at_pins 0
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

@@ -62,3 +62,8 @@ set pin_plan [file join [file dirname [info script]] zconv_4.0_pins.def]
 # ------------------------------------------------------------------------------
 set shift_mode_after_tree 1
 set scan_order_by_branch  1
+
+# The branch order of 3.0 left the last flop of chains 2 to 4 about 85 um
+# further from its scan output than the order of 2.0 did, so each chain's
+# ends are taken nearest its pins.
+set scan_ends_at_pins     1
