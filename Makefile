@@ -1197,10 +1197,11 @@ eco3-decisions-case: $(ECO2_DIR)/final.def
 
 # The views that the earlier releases handed off, byte for byte, as their
 # release runs recorded them. The 1.2 and 1.3 GDS and Liberty views and the
-# 2.0 layout are built here.
+# 2.0 and 3.0 layouts are built here.
 release-views: $(RESULTS)/final.def $(ECO_DIR)/final.def $(ECO2_DIR)/final.gds eco2-views $(ECO3_DIR)/final.gds \
 	eco3-views
 	$(R2_MAKE) final gds views
+	$(R3_MAKE) final gds views
 	@python3 checks/release_views.py tests/fixtures/release_views.sha256
 
 # The check must fail on a sum that differs in one digit.
