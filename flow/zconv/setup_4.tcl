@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] setup_2.tcl]
 # row grid. The leg holds the sample outputs, whose pins stay 42.7 um above
 # the south edge, so it gives up one step of 8.64 um (a whole number of rows
 # and of M4 tracks), and the arm the rest, 20.304 um (sites and M5 tracks).
+# The trial placement of this outline left every region at 59 to 61%.
 set notch_width   145.616
 set notch_height  127.46
 set arm_width     125.28
@@ -21,12 +22,15 @@ set notch_x       $arm_width
 set notch_y       $leg_height
 set notch_left    $arm_width
 set notch_bottom  $leg_height
+
+# The 2.0 cells over the smaller L core, with the repair of 2.0 on top
 set target_utilization 67.0
 
 # ------------------------------------------------------------------------------
 # Floorplan: macros
 # ------------------------------------------------------------------------------
-# The bank row stands between the west strip and the notch's west edge.
+# The bank row stands between the west strip and the notch's west edge,
+# since 0.5 W, where 2.0 ends it, lies 10.2 um inside this notch.
 set bank_top       [expr {$box_height - $bank_top_gap}]
 set bank_row_west  [expr {0.1 * $box_width}]
 set bank_row_east  $notch_left
@@ -60,6 +64,10 @@ set pin_plan [file join [file dirname [info script]] zconv_4.0_pins.def]
 # ------------------------------------------------------------------------------
 # Flow corrections of release 3.0
 # ------------------------------------------------------------------------------
+# Made before the tree, the shift mode was read again with the function
+# constraints in one session, which had left a report's function mode on
+# ideal clocks; in 2.0, 3,611 scan links across clock branches carried 2,120
+# of the 2,631 hold buffers on scan inputs, against 183 of 952 in 3.0.
 set shift_mode_after_tree 1
 set scan_order_by_branch  1
 
