@@ -1698,9 +1698,13 @@ $(R4_DIR)/final_3.0_box.png: $(R4_DIR)/final.def $(FLOW_DIR)/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(R3_BOX)" FLOW_SETTINGS= \
 		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(R4_DIR)/picture_3.0_box.log)
 
-doc-picture-4.0: $(R4_DIR)/final_3.0_box.png $(FLOW_LIB)/draw_outline.py
+$(R4_DIR)/place.png: $(R4_DIR)/place.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ $(call picture_run,$(FLOW_DIR)/picture.tcl,$(R4_DIR)/picture.log)
+
+doc-picture-4.0: $(R4_DIR)/final_3.0_box.png $(FLOW_LIB)/draw_outline.py $(R4_DIR)/place.png
 	python3 $(FLOW_LIB)/draw_outline.py $< doc/zconv_4_routed.png --area $(R3_BOX) --width 720 \
 		--outline $(R3_L_OUTLINE)
+	convert $(R4_DIR)/place.png -resize 720x -colors 64 doc/zconv_4_placed.png
 
 # Port timing of the 4.0 Liberty views against those of 2.0, by default as
 # a build of 2.0 in this tree gives them
