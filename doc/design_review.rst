@@ -518,3 +518,69 @@ The work on 3.0 found the faults below.
      - The read-back takes each mode's clocks from the constraints that the release names (``READBACK_FUNC_CLOCKS``, ``READBACK_SHIFT_CLOCKS``); 1.0 to 2.0 keep theirs. The bad cases of the read-back kept the 1.0 to 2.0 clocks after run r38, so on 3.0 each constraint case also failed on the period. They now take the release's clocks too, and stop if a clock fails beside their fault
      - ``make handoff-3.0``, which failed before the fix and read back every view after it (run r38), and its bad cases, which fail on their fault alone
      - passes
+
+11 Release 4.0 area recovery
+============================
+
+The plan of release 4.0 (the 2.0 block at 1.2288 GHz in a smaller L) was
+reviewed once before work, against the budgets, at the limits and mode
+changes, and for the chip's integration. Its four findings were fixed in
+the plan, and each is answered below by the run or test that shows it
+settled. The design of the release is the specification, section 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Failing case
+     - Fix
+     - Cover
+     - State
+   * - AR-1
+     - With the notch a fixed share of a 1.6:1 box of 44,000 um2, it falls from 145.6 x 127.5 um to 132.6 x 116.1 um, and a generator placed in the 1.3 notch no longer fits
+     - The notch keeps its 1.3 size and place at the box's northeast corner, and the saving comes from a narrower west arm and a lower leg. The trial placed every region at 59 to 61% density, and the arm gave up 20.304 um and the leg 8.64 um, the most that the output sample pins allow. The box is 46,962 um2 and 1.56:1
+     - ``make lef-check`` of 4.0 with its ``notch_size`` and ``tap_pins`` items, and ``make lef-notch-case`` and ``lef-tap-case``, which fail on a notch one row shorter and on a tap link pin one track off
+     - passes (runs r44, r46)
+   * - AR-2
+     - The 2.0 settings copy the 1.3 pins by absolute place, so in a smaller box the ``sout_*`` pins, the north pins and some scan pins lie off the die. Placing them afresh orders them by netlist
+     - ``flow/lib/pins_move.py`` (``make pins-4.0``) writes the 4.0 pin plan from the 1.3 pin DEF, moving each pin with its edge and keeping its order and the offset from the corner that its neighbour sees; the tap link pins keep their places against the notch. The floorplan stage stops if a signal pin lies off the die or in the notch
+     - ``[frozen]`` of ``signoff/zconv_4.toml`` with ``ports`` and ``pin_order`` against the 1.3 pins, ``make frozen-pins-case`` (two swapped ``sout_data`` pins fail the pin order) and ``make floorplan-pins-case`` (a pin off the die and a pin in the notch stop the stage)
+     - passes (runs r44, r46)
+   * - AR-3
+     - The power sources file that 1.0 to 3.0 include holds bump sites outside a smaller die; written again in place, it would give 2.0 and 3.0 fewer bumps and move their drop
+     - 4.0 has its own sources, ``signoff/zconv_4_power.toml`` (``make power-sources-4.0``), named by its configuration and its floorplan check. The shared file is unchanged, and ``make power-sources`` writes it again byte for byte
+     - the 4.0 floorplan check (114 sources on their straps) and ``ir`` (runs r44, r46), and ``make signoff-3.0`` from a clean checkout after 4.0 landed (run r48)
+     - passes
+   * - AR-4
+     - A goal that stands in ``signoff/pending`` after three attempts is open, and the release run accepts nothing open, so "the release run passed" cannot be met on that path
+     - On that path the release run fails on exactly those rows, its record lists them, and the README says that 4.0 is not signed off on them. 4.0 meets both goals (46,962 um2 and 75.31 mW), so nothing stands in ``signoff/pending``
+     - the record of the release run (run r47)
+     - passes
+
+The work on 4.0 found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - AF-1
+     - The floorplan stage centred the bank row between 0.1 W and 0.5 W of the box. Only in a 1.6:1 box with the notch at 0.5 W is that the notch's west edge; in the 4.0 box 0.5 W lies 10.2 um inside the notch, so the east bank would have entered it
+     - The bank row's ends are settings (``bank_row_west``, ``bank_row_east``), by default 0.1 W and 0.5 W, and 4.0 sets the east end to the notch's west edge. The 2.0 floorplan DEF built with the change is the one built before it
+     - the floorplan check's ``macro_places`` on 4.0 (runs r44, r46), and the 2.0 floorplan and views rebuilt equal (run r44)
+     - passes
+   * - AF-2
+     - The branch order of 3.0 left the last flop of chains 2 to 4 about 85 um further from its scan output than the order of 2.0, and the first flop of chain 20 32 um further from its scan input (integration notes, section 12.7)
+     - ``scan_ends_at_pins`` takes each chain's ends at the flops nearest its pins, keeping every branch in one run. 4.0 sets it; 1.0 to 3.0 do not, and their placements are unchanged
+     - the placement log of 4.0 (runs r45, r46), and the unchanged 3.0 placement (run r42)
+     - passes
+   * - AF-3
+     - The area report's estimate for a smaller box (run r41) kept each region's cells inside it and put the inside corner at 128% and the bank row at 110%, where the trial placement of the same outline had 59 to 61% in every region, because the placer moves cells across the regions' borders
+     - The outline was judged by the trial placement and global route, not by the estimate. The estimate is kept as a bound for the case where no cell crosses a border
+     - the trial of run r43
+     - open (weakness of the estimate)

@@ -124,6 +124,8 @@ The notch corner lies on the site and row grid at (145.584, 54.54) um, 16 nm
 west and 60 nm south of the nominal corner. The L area below is that of the
 nominal notch, so the L as built is 11 um2 smaller. The core area is that of
 the L as built. Coordinates count from the lower-left corner of the box.
+These sizes hold for releases 1.0 to 3.0. Release 4.0 keeps the notch and
+has a smaller box (section 13.1).
 
 =================================  ============================================
 Size                               Value
@@ -1066,11 +1068,168 @@ links across branches and shortens the scan links from 47,788 to
 the pins in any order, and chain 18 keeps a far end because the flip-flops
 nearest its pins share one branch.
 
-13 Open at release
+13 Release 4.0
+==============
+
+13.1 Outline
+------------
+
+Release 4.0 is the 2.0 block at 1.2288 GHz in a smaller L (specification,
+section 17). The RTL, the register map, ``ID`` (0x5A43_0003), the latency,
+the throughput, the constraints and the port budgets are those of 2.0, so
+software sees no difference. The box is 270.896 x 173.36 um, 46,962 um2
+against 52,998 um2, which saves 6,036 um2 a copy and 48,287 um2 over the
+chip's eight copies. The generator's notch keeps its size, 145.616 x
+127.46 um, and its place at the box's northeast corner; its corner moves
+from (145.584, 54.54) to (125.28, 45.90) um in the block's frame, because
+the west arm is 20.304 um narrower and the lower leg 8.64 um lower. A chip
+that abuts the generator to the notch keeps the generator's own frame and
+moves the block by (20.304, 8.64) um to the northeast, so the notch edges
+stay where they were.
+
+The box is 1.56:1 and the notch takes 39.5% of it, where section 2 gives
+1.6:1 and 35% for 1.0 to 3.0. 4.0 departs from both because a smaller
+1.6:1 box would shrink the generator's room, which this release cannot
+change.
+
+The abstract is a new L with the notch free on every layer and every port a
+pin on its edge (``make lef-check``, which also holds the notch to the 1.3
+size and the tap link pins to their places against it).
+
+13.2 Pins
+---------
+
+The ports and the order of the pins along each edge are those of 1.3, and
+the sign-off's frozen check holds both against the 1.3 pins (run r47). The
+pins move with their edges, as given below in the block's frame.
+
+================  ===========  =========================================
+Interface         Edge         Place in 4.0 against 1.3 to 3.0
+================  ===========  =========================================
+tap link          notch edges  unmoved against the notch corner
+register port,    north        same offset from the notch's west edge,
+clocks, resets                 x 93.1 to 123.2 um
+samples in        west         same height, y 29.5 to 45.3 um
+scan              west         same offset from the north edge,
+                               y 100.6 to 171.3 um
+samples out       east         same height, y 28.7 to 42.7 um
+================  ===========  =========================================
+
+In the chip's frame, with the notch held, the tap link and north pins do
+not move. The east edge stays, and the output sample pins rise 8.64 um with
+the south edge. The west edge moves 20.304 um east, the input sample pins
+rise 8.64 um with the south edge, and the scan pins keep their height.
+
+13.3 Supply
+-----------
+
+The bump pitch of the chip stays 50 um, so 20 bump sites (11 VDD, 9 VSS)
+lie over the block against 26, at the same grid from the box's southwest
+corner (``signoff/zconv_4_power.toml``). The sites assume, as in 1.0 to
+3.0, that the chip's bump grid starts 25 um from the block's southwest
+corner. With the notch held in place that corner moves by (20.304, 8.64) um,
+so a chip whose grid does not follow it must give the block's drop analysis
+its real bump places. The static drop at the workload
+with 3 mW for each bank and 1 mW for each tap store is 1.18% on VDD and
+1.53% on VSS, against 1.06% and 1.17% in 2.0 and the limit of 2% (run r47).
+
+13.4 Port timing
+----------------
+
+The Liberty views of 4.0 are timed at 813.8 ps, as those of 2.0, and differ
+from them in their timing. The table gives, for each interface, the worst
+setup and hold constraint over its pins and the longest clock to output at
+the smallest load and input slew, in ps, from the function views (``make
+liberty-ports-4.0``, 2.0 views built from this tree and equal to the 2.0
+hand-off, against the 4.0 views of run r46).
+
+===============  ================  ==========  ==========  ==========  ==========
+Interface        Arc               2.0 SS      4.0 SS      2.0 FF      4.0 FF
+===============  ================  ==========  ==========  ==========  ==========
+samples in       setup                  115.7        77.0        50.4        25.5
+samples in       hold                   231.3       231.5       156.6       162.5
+samples in       clock to output        521.8       486.1       297.9       276.5
+samples out      setup                    7.8       -43.2         5.5       -23.9
+samples out      hold                   271.3       235.8       170.9       161.1
+samples out      clock to output        428.1       459.9       247.0       265.6
+tap link         setup                  183.2        88.0        75.9        32.2
+tap link         hold                   246.7       259.4       160.4       165.2
+tap link         clock to output        439.2       440.5       251.7       251.2
+register port    setup                  327.6       376.9       139.1       165.7
+register port    hold                   300.7       267.0       176.4       156.9
+register port    clock to output        469.2       441.1       254.0       237.5
+===============  ================  ==========  ==========  ==========  ==========
+
+Each figure counts from the clock pin, whose mean insertion delay at SS is
+297.1 ps in 4.0 against 310.7 ps in 2.0 (run r47). The tap link asks
+95.2 ps less setup at SS, since its registers lie nearer the notch, and the
+register port 49.4 ps more. The clock to output of the output samples grows
+by 31.8 ps and that of the input samples' ``sin_ready`` falls by 35.7 ps. A
+chip timed on the 2.0 views must be timed again on the 4.0 views. The scan
+setup against ``cfg_clk`` in the function views is -75.5 ps at SS, against
+-113.5 ps in 2.0 and -4.2 ps in 3.0 (section 12.7). The shift views differ
+from 2.0 alike.
+
+13.5 Power
+----------
+
+Release 4.0 draws 75.887 mW at the workload (run r47), against 75.691 mW
+for 2.0 (run r31) and the goal of 76.4 mW, on the same run. The power by
+group is given below (``make power-groups`` on the power folder of the
+release run).
+
+====================  ==========  ==========
+Group (mW)            2.0 (r31)   4.0 (r47)
+====================  ==========  ==========
+Flip-flops            26.38       26.28
+Clock tree buffers    8.66        8.67
+Clock gates           0.14        0.14
+Macros                10.24       10.24
+Macro allowance       14.00       14.00
+Combinational         16.28       16.56
+All                   75.69       75.89
+====================  ==========  ==========
+
+The combinational group grows by 0.28 mW, with 3,430 hold buffers against
+4,438 but longer wires (392,400 um against 369,950 um). Leakage is 0.91 mW.
+
+13.6 Figures
+------------
+
+The figures of release 4.0 are given below against those of 2.0.
+
+=====================================  ============  ============  ======
+Figure                                 2.0 (r31)     4.0 (r47)     Unit
+=====================================  ============  ============  ======
+box                                    291.2 x 182   270.896 x     um
+                                                     173.36
+die area                               52,998        46,962        um2
+die area of eight copies               423,987       375,700       um2
+utilization over the L core            54.5          65.7          %
+setup slack at SS                      +27.3         +32.3         ps
+hold slack at FF                       +9.5          +7.7          ps
+shift mode, setup at SS                +549.9        +572.5        ps
+clock skew, port skew                  24.0, 16.6    24.9, 15.7    ps
+mean clock arrival at SS               310.7         297.1         ps
+static drop, VDD and VSS               1.06, 1.17    1.18, 1.53    %
+bump sites, VDD and VSS                15, 11        11, 9
+power at the workload                  75.691        75.887        mW
+cells after synthesis                  64,851        64,851
+placed cells                           74,669        73,662
+cell area                              12,115.9      12,019.0      um2
+routed wire                            369,950       392,400       um
+SLVT share                             11.9          13.9          %
+hold buffers (``make hold-buffers``)   4,438         3,430
+=====================================  ============  ============  ======
+
+The hand-off folder of release 4.0 is ``build/r4/handoff/``, written by
+``make handoff-4.0`` with the report of its release run.
+
+14 Open at release
 ==================
 
-Nothing stands in the sign-off's pending list at release 3.0, nor stood at
-2.0. The items below are known and left as they are (design review,
+Nothing stands in the sign-off's pending list at release 4.0, nor stood at
+2.0 and 3.0. The items below are known and left as they are (design review,
 section 5).
 
 =========================  ====================================================
@@ -1087,7 +1246,15 @@ Capture through gates      test generation must treat the 93 load gates as
                            load enables (section 11.5)
 Port views                 a chip timed on the 1.3 views must be timed again
                            on those of 2.0 (section 11.2), and on those of
-                           3.0 for 3.0 (section 12.3)
+                           3.0 for 3.0 (section 12.3) and 4.0 for 4.0
+                           (section 13.4)
+Hold margin, 4.0           +7.7 ps at FF, on the scan input of chain 18
+                           (section 13.6)
+Outline, 4.0               1.56:1 with a 39.5% notch, not the 1.6:1 and 35%
+                           of section 2; the block moves by (20.304, 8.64) um
+                           against the notch (section 13.1)
+Bump grid, 4.0             the drop assumes the chip's bumps on a 50 um grid
+                           from the block's corner (section 13.3)
 =========================  ====================================================
 
 At release 1.3 the drop left 1.3 mV of margin on VDD at ``u_taps_a``, and

@@ -467,7 +467,9 @@ set by one value in the flow's settings. From the first synthesis it is
 291.2 x 182.0 um, which gives 53.2% utilization over the L at the floorplan
 (runs record r01 to r03).
 
-The outline is frozen with the RTL at these sizes.
+The outline is frozen with the RTL at these sizes. Release 4.0 keeps the
+notch and departs from the box's proportion and the notch's share
+(section 17).
 
 =================================  ==============
 Size                               Value
@@ -1284,3 +1286,212 @@ own, and logic cells of drive strength 3 or more outside the tree draw
 about 1.4 mW (1.8%). Together they are under the few percent that would
 call for a recovery stage, and the power goal of 88.7 mW is met by 6.2 mW,
 so no recovery stage was run.
+
+17 Area recovery of release 4.0
+===============================
+
+Release 4.0 is the 2.0 block at 1.2288 GHz (813.8 ps) in a smaller L. The
+RTL (``rtl2/``), the register map, ``ID`` (0x5A43_0003), the latency of 240
+ticks, the throughput and the constraints are those of 2.0, and the 1.3
+testbench judges it unchanged. The chip carries eight copies, so the box is
+cut from 52,998 to at most 47,000 um2. The fading generator's room, the
+notch, keeps its size and place, so the whole saving comes from the L.
+
+17.1 Where 2.0 spends its area
+------------------------------
+
+The routed 2.0 layout fills 54.5% of its L core (``make area-report`` on the
+layout of run r30, run r41). Flip-flops and macros take a third of the cell
+area each and the synthesized logic a quarter, so the area cannot be found
+in the repair cells. The table gives the groups of the 2.0 layout beside
+those of the 4.0 layout of run r46.
+
+==================================  ==========  ==========
+Group (um2)                         2.0 (r41)   4.0 (r46)
+==================================  ==========  ==========
+logic from synthesis                5,024.3     5,017.8
+flip-flops                          6,033.5     6,025.8
+clock gates                         33.1        33.1
+clock tree                          225.9       182.9
+hold buffers on scan links          203.3       78.0
+hold buffers on other pins          148.3       197.2
+setup repair buffers and logic      262.2       297.8
+port and design repair buffers      25.8        27.0
+spares and their ties               159.5       159.5
+taps and endcaps                    153.9       123.3
+macros                              6,086.1     6,086.1
+all cells without fill              18,355.9    18,228.4
+==================================  ==========  ==========
+
+Every region of the 2.0 placement stood at 43 to 49% density, and the
+routed signal wire used 3 to 12% of the tracks on each layer, 24% on M2 and
+20% on M6 with the supply. The layers therefore carry a smaller L, and the
+cell density sets its size. The inside corner would crowd first, since the
+wires over the tap stores have M6 alone (24% of its M6 tracks with signals,
+36% with the supply), and then the MAC field and the lower leg on M2 and
+M3. Three levers cut cell area without touching the
+function. Scan chains ordered by clock branch (from 3.0) take about 130 um2
+of hold buffers off the scan links, for 17 mm of scan wire. One drive size
+less on cells with over 100 ps of setup slack would save up to about
+190 um2, with limits of slew and load unchecked. Synthesis for area on
+paths with slack could save about 280 um2 for each 10% on the 55% of the
+logic that has over 100 ps. Only the first is taken: the others together
+would move the utilization by about 1.5 points against the box's 11%, and
+the outline must stand first.
+
+17.2 Outline
+------------
+
+The notch is 145.616 x 127.46 um at the box's northeast corner, as built in
+1.0 to 3.0. The flow's settings give the west arm's width and the lower
+leg's height, on the site and row grid, and the box follows. The leg holds
+the output samples, whose pins keep their 28.7 to 42.7 um above the south
+edge, so it can give up 8.64 um at most, which is 32 rows and a whole
+number of M4 tracks, so that every pin on the notch's west edge stays on a
+track. The arm gives up the rest, 20.304 um, a whole number of sites and of
+M5 tracks. In the trial placement of this outline every region lay at 59 to
+61% density (run r43), so neither the arm's channelizer, banks and MAC
+field nor the leg's synthesis is squeezed more than the other; cutting the
+arm alone would leave the bank row 8 um narrower than the banks and their
+channels.
+
+==================================  ==================  ==================
+Size                                2.0 and 3.0         4.0
+==================================  ==================  ==================
+box (die), width x height           291.2 x 182.0 um    270.896 x 173.36 um
+die area                            52,998 um2          46,962 um2
+west arm width, lower leg height    145.584, 54.54 um   125.28, 45.90 um
+notch                               145.616 x 127.46 um (unchanged)
+L core area                         33,710 um2          27,737 um2
+utilization over the L core         54.5% routed        65.7% routed
+==================================  ==================  ==================
+
+The box is 1.56:1 and the notch takes 39.5% of it, against the 1.6:1 and
+35% of the requirements, which 1.0 to 3.0 keep. The departure is deliberate:
+the generator next to the notch cannot change, and a smaller box of 1.6:1
+would shrink its room (design review, AR-1).
+
+17.3 Regions and macros
+-----------------------
+
+The regions keep their order and contents. The west strip is 0.1 W wide,
+the bank row stands between it and the notch's west edge with its top
+10 um below the north edge, the MAC field lies under it, the inside corner
+keeps its 2.0 size around the notch's corner, and the lower leg runs east
+of it. The four banks keep their orientations, channels and halos, now
+centred in 98.2 um of row, 1.6 um to spare on each side. The tap stores
+keep their places against the notch corner, one each side of its west
+edge, 2 um below its south edge. The macro places are listed below.
+
+==================  ===================  ===================
+Macro               2.0 (x, y um)        4.0 (x, y um)
+==================  ===================  ===================
+``u_hist_a_even``   39.960, 87.984       28.782, 79.344
+``u_hist_a_odd``    68.688, 87.984       57.510, 79.344
+``u_hist_b_even``   89.424, 87.984       78.246, 79.344
+``u_hist_b_odd``    118.152, 87.984      106.974, 79.344
+``u_taps_a``        135.216, 24.528      114.912, 15.888
+``u_taps_b``        155.628, 24.528      135.324, 15.888
+==================  ===================  ===================
+
+17.4 Pins
+---------
+
+The ports and their order along each edge are those of 1.3. Each pin moves
+with its edge (``flow/lib/pins_move.py``, ``make pins-4.0``): the tap link
+pins keep their places against the notch exactly, the north pins their
+offset from the notch's west edge, the sample pins their height above the
+south edge, and the scan pins their offset from the north edge. The
+floorplan stage stops if a signal pin lies off the die or in the notch.
+
+================  ===========  ==================  =====================
+Interface         Edge         Move                Span in 4.0 (um)
+================  ===========  ==================  =====================
+register port,    north        x by -20.304,       x 93.1 to 123.2
+clocks, resets                 y by -8.64
+samples in        west         none                y 29.5 to 45.3
+scan              west         y by -8.64          y 100.6 to 171.3
+samples out       east         x by -20.304        y 28.7 to 42.7
+tap link          notch edges  with the notch      as 1.3 against the
+                               corner              notch corner
+================  ===========  ==================  =====================
+
+17.5 Power grid and bumps
+-------------------------
+
+The straps, rails and macro grids are those of 2.0, laid out again over the
+smaller core. The chip's bump pitch stays 50 um, so the block has 20 bump
+sites (11 VDD, 9 VSS) against 26, fed at 114 points on their straps against 156
+(``signoff/zconv_4_power.toml``, ``make power-sources-4.0``). The power
+stays that of 2.0 on 82% of the area, so each bump carries about 30% more
+current, and the static drop was predicted at 1.4 and 1.5% per rail against
+1.06 and 1.17% in 2.0 and the limit of 2%. The sign-off measured 1.18% on
+VDD and 1.53% on VSS (run r47).
+
+17.6 Hold net and spares
+------------------------
+
+The hold net's budgets are those of 2.0 (section 10), since the clock is.
+Its distances shrink with the box. The routed figures of run r46 are given
+below (``make hold-net-report``).
+
+=========================================  ==============  ============  ==========  ==========
+Path                                       Distance (um)   Budget (ps)   Delay (ps)  Slack (ps)
+=========================================  ==============  ============  ==========  ==========
+``sout_ready`` pin to the hold copies      251             325           180         +128.6
+``sin_valid`` pin to the hold copies       175             410           197         +191.1
+hold copy to the worst clock gate          5               590 to 620    2           +383.8
+hold copy to a bank's clock-gate enable    87              620           77          +493.0
+=========================================  ==============  ============  ==========  ==========
+
+The distances are those of the routed nets, so the wire from ``sout_ready``
+round the inside corner is longer than the straight 160 um of section 10.
+The hold copies sit near ``u_icg_syn``, whose enable has the least slack.
+
+Each scan chain starts at the flip-flop nearest its ``scan_in`` pin and ends
+at the one nearest its ``scan_out`` pin, within the order by clock branch of
+3.0 (``scan_ends_at_pins``). In 3.0 the branch order had left the last
+flip-flop of chains 2 to 4 about 85 um further from its pin (integration
+notes, section 12.7). In 4.0 every first flip-flop lies within 137.2 um of
+its pin and every last one within 153.4 um, and the scan wiring between
+units is 44,207 um.
+
+The spares follow the 1.2 plan with 55 clusters. The arm's four columns are
+31.05 um wide, so the leg takes nine, in two rows of 22.41 um, and the arm
+five rows of 25.28 um. Nine squares are dense. Every logic cell lies within
+31.0 um of a cluster (``make spare-check``, run r46).
+
+17.7 Prediction and result
+--------------------------
+
+The trial placement and global route of run r43 predicted the figures of
+4.0 from their ratios to the same stages of 2.0. They are set against the
+measured figures below.
+
+=====================================  ============  ============  ============  ======
+Figure                                 2.0 (r31)     predicted     4.0 (r47)     Unit
+=====================================  ============  ============  ============  ======
+die area                               52,998        46,962        46,962        um2
+utilization over the L core            54.5          65.6          65.7          %
+routed wire                            369,950       390,900       392,400       um
+setup slack at SS                      +27.3         +25.0         +32.3         ps
+hold slack at FF                       +9.5          +9.5          +7.7          ps
+static drop, VDD and VSS               1.06, 1.17    1.38, 1.52    1.18, 1.53    %
+power at the workload                  75.69                       75.89         mW
+placed cells                           74,669                      73,662
+SLVT share                             11.9                        13.9          %
+hold buffers                           4,438                       3,430
+=====================================  ============  ============  ============  ======
+
+The utilization and wire were scaled from the trial's global route by the
+2.0 ratios of routed to global-route figures, the slack by the trial's
+global-route slack against that of 2.0, and the drop by the current per
+bump. The power was not predicted before the first layout (run r44) gave
+75.31 mW. In run r44, before the chain ends were taken at the pins
+(section 17.6), the worst setup path was the ``tap_valid`` budget path
+through five hold buffers, at +7.6 ps. With the new chains the hold repair
+took another course, and the worst path is now in the remixer; which
+buffers left that path was not traced. The hold margin is set by the scan input of chain 18 at FF, whose
+first flip-flop now lies near its pin. The power is 0.26% above that of 2.0,
+within the goal of 76.4 mW, and the die area meets the goal of
+47,000 um2, so nothing of 4.0 stands in the pending list.
