@@ -38,3 +38,10 @@ r37-release-views,7e09517,views,,,,,,,clean-checkout make release-views with no 
 r38-r3-release,bca17c9,release,11.3,0,9.4,0,0,11964.7,signoff --release on r36's layout: SIGNOFF PASS with 31 checks (record 16 of 16; mutants 30/30 and 20/20 by the locked bench alone); make handoff-3.0 read back every view after b227154 took the 3.0 clocks; port timing against 2.0 and power by group
 r39-mutants-seed2,3e492a3,mutants,,,,,,,second 2.0 mutant draw (--seed 2) on the 3.0 configuration with the register write bench: 28 of 30 and 19 of 20 caught; mutant 104 caught by zconv_mutant_tb; 5 18 and 90 survive and are proved equal by make mutant-equiv-2.0
 r40-r2-beside-3.0,bca17c9,sign-off,27.3,0,9.5,0,0,12115.9,clean-checkout make signoff-2.0 with --record and no HOME in a tree that holds 3.0: SIGNOFF PASS with 30 checks and the figures of r30; every own check and the spare check passing; 2.0 views 12 of 12 equal to the hand-off sums
+r41-area-2.0,c1dd4d3,analysis,,,,,,12115.9,make area-report on the routed 2.0 layout: 54.5% of the L core; regions 43 to 49% at placement; signal wire 3 to 12% of the tracks by layer; levers: scan chains by branch about 130 um2; one size down with over 100 ps slack up to 189 um2; synthesis on the 55% of logic with slack about 280 um2 per 10%
+r42-r3-rebuild,b738835,release,11.3,0,9.4,0,0,11964.7,3.0 rebuilt in a tree with the layout inputs of bca17c9: signoff --release SIGNOFF PASS with 31 checks and the figures of r38; make handoff-3.0 read back with the read-back bad cases on the 3.0 clocks failing on their faults alone; its sums are the 3.0 lines of the release views fixture
+r43-r4-trial,ad8a2a9,global route,13.5,0,10.0,0,,,4.0 outline 270.896 x 173.36 um: floorplan 62.4% of the L; placement 59 to 61% in every region and +25.2 ps; global route no overflow 20.2% of the tracks 545146 um
+r44-r4-first,0050d33,sign-off,7.6,0,9.4,0,0,11957.1,first 4.0 layout in the working tree: 30 passed with record failing for want of a 4.0 row; tap_valid budget path through five hold buffers; 75.307 mW; drop 1.11 and 1.55%; 65.5% of the L; own checks and boundary cases passing; 2.0 rebuilt with 11 of 11 views equal to its hand-off
+r45-r4-scan-ends,c403f86,final,25.9,0,10.1,0,0,,4.0 with scan_ends_at_pins in the working tree: first flops within 137.2 um and last within 153.4 um of their pins; scan wiring between units 47107 to 44207 um; flow's figures
+r46-r4-signoff,8363865,sign-off,32.3,0,7.7,0,0,12019.0,clean-checkout make signoff-4.0 with --record and no HOME: SIGNOFF PASS with 30 checks; 46962.5 um2; 75.887 mW; drop 1.18 and 1.53%; 65.7% of the L; SLVT 13.9%; every own check the spare check and the 4.0 boundary cases passing; CI passed beside it in 31 min
+r47-r4-release,8363865,release,32.3,0,7.7,0,0,12019.0,signoff --release on r46's layout: SIGNOFF PASS with 31 checks (record 16 of 16; mutants 30/30 and 20/20 by the locked bench alone); make handoff-4.0 read back; port timing against 2.0 and power by group

@@ -41,6 +41,20 @@ zconv_3,setup_slack_ns,0.011328
 zconv_3,synth_cells,63147
 zconv_3,timed_endpoints,83911
 zconv_3,wire_length_um,388077
+zconv_4,bench_cycles_per_beat,5
+zconv_4,cell_area_um2,12019
+zconv_4,core_area_um2,45996.8
+zconv_4,die_area_um2,46962.5
+zconv_4,excepted_endpoints,292
+zconv_4,exceptions,21
+zconv_4,hold_slack_ns,0.007749
+zconv_4,max_delays_ns,0.8138
+zconv_4,period_ns,0.8138
+zconv_4,power_mw,75.8869
+zconv_4,setup_slack_ns,0.032321
+zconv_4,synth_cells,64851
+zconv_4,timed_endpoints,83911
+zconv_4,wire_length_um,392400
 zconv_eco1,bench_cycles_per_beat,5
 zconv_eco1,cell_area_um2,12323.2
 zconv_eco1,core_area_um2,51969.4
