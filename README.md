@@ -6,25 +6,32 @@ baseband and decimated (carrier A to 122.88 Msps, carrier B to 30.72 Msps)
 into a banked history memory, up to 32 taps of the active tap set are
 convolved against it in four MAC lanes, and the result is interpolated,
 remixed and summed into two receive antennas at 245.76 Msps. It is one flat
-ASAP7 block at 1.2288 GHz in an L-shaped outline of 291.2 x 182.0 um, with
-four `fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores.
+ASAP7 block at 1.2288 GHz in an L-shaped outline, with four
+`fakeram_256x128` history banks and two `fakeregfile_64x64` tap stores. The
+outline is 270.896 x 173.36 um from release 4.0, and 291.2 x 182.0 um in
+releases 1.0 to 3.0, around the same notch.
 
-![Routed layout of release 3.0 with its 12,101 SLVT cells marked white, run r36](doc/zconv_3_routed.png)
+![Routed layout of release 4.0 in the box of releases 1.0 to 3.0, whose L is dashed, run r46](doc/zconv_4_routed.png)
 
-Six releases are signed off. Release 3.0 is the 2.0 block, RTL unchanged,
-closed at 1.35168 GHz (739.8 ps) in the outline and pins of 1.3, with every
-sample rate scaled by 1.1. `make signoff-3.0`, run from a clean checkout of
-commit `bca17c9` with an empty `build/`, synthesized `rtl2/`, laid it out
-and gave SIGNOFF PASS with 30 checks passed, every own check and the spare
-check passing (run r36): setup +11.3 ps at SS, hold +9.4 ps at FF, 82.5 mW
-at the workload against the goal of 88.7 mW. The release run gave SIGNOFF
-PASS with 31 checks, and the 3.0 hand-off was built and read back (run r38).
-Release 2.0 is a new layout of the 1.3 function whose registers and
+Seven releases are signed off. Release 4.0 is the 2.0 block, RTL and
+constraints unchanged, at 1.2288 GHz in a smaller L: the generator's notch
+keeps its size and place, the west arm is 20.304 um narrower and the lower
+leg 8.64 um lower, so the box is 46,962 um2 against 52,998 um2.
+`make signoff-4.0`, run from a clean checkout of commit `8363865` with an
+empty `build/`, synthesized `rtl2/`, laid it out and gave SIGNOFF PASS with
+30 checks passed, every own check, the spare check and the 4.0 boundary
+cases passing (run r46): setup +32.3 ps at SS, hold +7.7 ps at FF, 75.89 mW
+at the workload against the goal of 76.4 mW. The release run gave SIGNOFF
+PASS with 31 checks, and the 4.0 hand-off was built and read back (run
+r47). Release 3.0 is the 2.0 block closed at 1.35168 GHz (739.8 ps) in the
+outline and pins of 1.3, with every sample rate scaled by 1.1 (runs r36,
+r38). Release 2.0 is a new layout of the 1.3 function whose registers and
 memories are clocked only on the edges where they load, at 75.7 mW against
 102.7 mW for 1.3. The earlier releases still build from the same tree:
-`make signoff-2.0` from a clean checkout that holds 3.0 gave SIGNOFF PASS
-with the figures of r30 (run r40), and `make release-views` found the views
-of 1.0 to 2.0 equal to their hand-offs (run r37). Release 1.3 sets `CLIP` on
+`make signoff-2.0` from a clean checkout that holds 3.0 gave the figures of
+r30 (run r40), the 2.0 views built beside 4.0 equal their hand-off (run
+r44), and `make release-views` found the views of 1.0 to 2.0 equal to
+their hand-offs (run r37). Release 1.3 sets `CLIP` on
 a beat whose output narrowing saturated and reads `ID` as 0x5A43_0003,
 release 1.2 added spare cells and release 1.1 the status flags `CLIP` and
 `MISS`, each made on the layout of the release before.
@@ -38,7 +45,9 @@ read changed, except in release 2.0, where the make include gained the
 simulator's front end for the enable census, a variable that no stage
 reads, although the stages' content stamps count the file, and in release
 3.0, where the hand-off read-back learned to take the release's own
-clocks (`b227154`), which no stage reads. The README is
+clocks (`b227154`), which no stage reads, and in release 4.0, where
+`flow/zconv/setup_4.tcl` gained comments only (`5cda095`), which the
+stages' content stamps count but which change no command. The README is
 updated after the release commit, so it names it.
 
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
@@ -49,6 +58,7 @@ updated after the release commit, so it names it.
 | 1.3 | `6249ad2` | `aaec9c2` | r25, r26, r33 | `make signoff-eco3 THREADS=8`, then the release run and `make handoff` (section Release 1.3) |
 | 2.0 | `ec92474` | `6fdd207` | r30, r31, r40 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
 | 3.0 | `814d000` | `bca17c9` | r36, r38 | `make signoff-3.0 THREADS=8`, then the release run and `make handoff-3.0` (section Release 3.0) |
+| 4.0 | `6ab9b89` | `8363865` | r46, r47 | `make signoff-4.0 THREADS=8`, then the release run and `make handoff-4.0` (section Release 4.0) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
 judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
@@ -59,39 +69,88 @@ recorded for r14, r18 and r21. Their whole sign-offs were not run again.
 
 ## Targets and results
 
-The table gives each target of the requirements and of release 3.0 against
-the figure of release 3.0 and the run that produced it, with that of 2.0
-(r31) where it moved. The sign-off figures are those of the release run r38,
-on the layout that the clean-checkout sign-off r36 built from commit
-`bca17c9`, where the own checks ran. The figures of 1.0 to 2.0 are in the
-runs records r14 to r31. Runs are recorded in `runs/`.
+The table gives each target of the requirements and of release 4.0 against
+the figure of release 4.0 and the run that produced it, with that of 2.0
+(r31) where it moved. The sign-off figures are those of the release run
+r47, on the layout that the clean-checkout sign-off r46 built from commit
+`8363865`, where the own checks ran. The figures of 1.0 to 3.0 are in the
+runs records r14 to r40. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 739.8 ps met | +11.3 ps, TNS 0 (2.0 at 813.8 ps: +27.3 ps) | r38 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +9.4 ps (2.0: +9.5 ps) | r38 |
-| Shift mode at 200 MHz | met | setup +496.4 ps, hold +9.4 ps | r38 |
-| Power at the workload at 1.35168 GHz | at most 88.7 mW | 82.5 mW (2.0 at 1.2288 GHz: 75.7 mW); predicted 82.3 mW | r38, goal `power_mw` |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r38, bench `workload` |
-| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r38 bench, gatesim |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches by the locked bench alone | r38 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; five faults caught | r38 |
-| Equivalence with the 3.0 synthesis, RTL proof, structure, crossings | pass | pass; the RTL proof rests 959 of 50,281 points on random cycles | r38 |
-| Boundary of 1.3: ports, pins, pin order, outline | unchanged | unchanged (frozen against the 1.3 pins); abstract equal to 1.3's and 2.0's | r38 |
-| Spare cells | every cell within reach of a cluster | 55 clusters, 1,375 cells; at most 33.2 um of 54 | r36, `make spare-check` |
-| Clock skew, port skew | within 5% of the period or 30 ps | 24.9 ps, 14.9 ps | r38 |
-| Hold and coefficient nets, routed | the budgets of the specification, shortened by 74.0 ps | all within budget, the closest +38.6 ps | r36, `make hold-net-report` |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS passes | r38 |
-| Static IR drop | at most 2% per rail | 1.51% VDD, 1.65% VSS | r38 |
-| Cells | planned size 100,000, synthesis at most 1.5 times it | 63,147 synthesized, 72,198 placed | r38 |
-| Die area | at most 53,000 um2 | 52,998 um2 (291.2 x 182.0 um box) | r38 |
-| Utilization over the L | 53% at the start | 54.0% | r36, `make floorplan-check` |
-| SLVT share | at most 32% of cells | 16.8% (2.0: 11.9%) | r36, `make vt-mix` |
-| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r36, `make scan-shift` |
-| Abstract | the L, notch free, every port a pin | notch free on every layer, 312 pins on their edges | r36, `make lef-check` |
+| Die area | at most 47,000 um2 (4.0 goal; 53,000 um2 in the limits) | 46,962 um2, 270.896 x 173.36 um with the notch of 1.3, 145.616 x 127.46 um (2.0: 52,998 um2) | r47, goal `die_area_um2` |
+| Utilization over the L | about 67% | 65.7% (2.0: 54.5%) | r46, `make floorplan-check` |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met, TNS 0 | +32.3 ps, TNS 0 (2.0: +27.3 ps) | r47 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +7.7 ps (2.0: +9.5 ps) | r47 |
+| Shift mode at 200 MHz | met | setup +572.5 ps, hold +7.7 ps | r47 |
+| Power at the workload | at most 76.4 mW (2.0 plus 1%) | 75.89 mW (2.0: 75.69 mW) | r47, goal `power_mw` |
+| Static IR drop | at most 2% per rail | 1.18% VDD, 1.53% VSS, on 20 bump sites against 26 (2.0: 1.06%, 1.17%) | r47 |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r47, bench `workload` |
+| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r47 bench, gatesim |
+| Coverage | 90% of lines and branches | 100% lines, 99.5% branches by the locked bench alone | r47 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; five faults caught | r47 |
+| Equivalence with the 4.0 synthesis, RTL proof, structure, crossings | pass | pass; the RTL proof rests 949 of 16,451 register next states on 64 random runs | r47 |
+| Ports and pin order of 1.3 | unchanged | unchanged (frozen against the 1.3 pins); each pin moved with its edge, the tap link pins unmoved against the notch | r47, r46 `make lef-check` |
+| Spare cells | the 1.2 plan, every cell within 54 um of a cluster | 55 clusters, 1,375 cells; at most 31.0 um | r46, `make spare-check` |
+| Clock skew, port skew | within 5% of the period or 30 ps | 24.9 ps, 15.7 ps | r47 |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, the closest +128.6 ps | r46, `make hold-net-report` |
+| Routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router violations, 0 DRC markers, LVS passes | r47 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 64,851 synthesized, 73,662 placed | r47 |
+| SLVT share | at most 32% of cells | 13.9% (2.0: 11.9%) | r46, `make vt-mix` |
+| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r46, `make scan-shift` |
+| Abstract | the L, notch free, every port a pin, the notch and tap link pins of 1.3 | notch 145.616 x 127.46 um free on every layer, 312 pins on their edges, 50 tap link pins at their 1.3 places against the notch | r46, `make lef-check` |
 
 The macros have a typical Liberty view only, so the power, the drop and the
-slack of paths through them are estimates.
+slack of paths through them are estimates. The box of 4.0 is 1.56:1 with a
+notch of 39.5%, where the requirements give 1.6:1 and 35%; section Release
+4.0 says why.
+
+## Release 4.0
+
+Release 4.0 is the 2.0 block, `rtl2/` and its constraints unchanged, at
+1.2288 GHz in a smaller L (specification, section 17). The generator's
+notch keeps its 1.3 size and place, 145.616 x 127.46 um at the box's
+northeast corner, and the west arm is 20.304 um narrower and the lower leg
+8.64 um lower, so the box is 270.896 x 173.36 um, 46,962 um2 against
+52,998 um2, which saves 48,287 um2 over the chip's eight copies. The box
+is 1.56:1 and the notch 39.5% of it, where the requirements give 1.6:1 and
+35%; 4.0 departs from both because a smaller 1.6:1 box would shrink the
+generator's room. `signoff/zconv_4.toml` includes the locked limits, holds
+the ports and pin order to the 1.3 pins, names 4.0's own bump sites
+(`signoff/zconv_4_power.toml`), and sets goals of 47,000 um2 on the die
+area and 76.4 mW on the power. It takes the faults and benches of 2.0 and
+the register write bench of 3.0.
+
+The layout runs the stages with `flow/zconv/setup_4.tcl` over the 2.0
+settings: the outline by the arm's width and the leg's height, the bank row
+between the west strip and the notch, the 1.3 pins moved with their edges
+(`flow/lib/pins_move.py`, `make pins-4.0`), the flow corrections of 3.0
+(shift mode after the tree, chains by clock branch) and chains whose ends
+lie nearest their pins. The floorplan stage stops if a pin lies off the
+die or in the notch.
+
+To rebuild and hand off release 4.0, run `make signoff-4.0 THREADS=8
+SIGNOFF_FLAGS=--record`, then the release run
+`signoff run signoff/zconv_4.toml --release -j 8 --out build/signoff_4_release`,
+`make handoff-4.0 THREADS=8`, `make liberty-ports-4.0` for the port timing
+against 2.0 (after `make r2-views`) and `make doc-picture-4.0`.
+
+Closed: the area analysis of the routed 2.0 layout (run r41), the trial of
+the outline (run r43), the 4.0 layout and its clean-checkout sign-off
+(run r46), the release run and the hand-off read back (run r47), the port
+timing against 2.0 and the power by group (integration notes, section 13),
+and the corrections from the review of 3.0: the 3.0 fault rows renamed
+SF-1 to SF-5, r36's cell count, the mutant proof macro's name, the
+read-back bad cases on the release's own clocks (run r42), and the cause of
+the `scan_in[23]` change (integration notes, section 12.7), with each
+chain's ends taken nearest its pins in 4.0.
+
+Open: nothing stands in `signoff/pending`. The hold margin is +7.7 ps at
+FF, on the scan input of chain 18. Of the three area levers of the
+specification, section 17.1, only the scan order was used. The bump sites
+assume the chip's bump grid from the block's corner, which moves with the
+notch held (integration notes, section 13.3). The estimate of region
+density for a smaller box overstated the crowding (design review, AF-3).
 
 ## Release 3.0
 
@@ -337,11 +396,12 @@ sign-off of its placed layout, the floorplan check, and the bad cases of the
 checks that need no layout. Then the lock, design and bench checks of 3.0
 at its clock, the 3.0 flow through placement with the same proofs, the
 repair clock check on a placement with ideal clocks and the hold buffer
-report's bad case, and last the register write bench on its planted mutant
-and the proofs of the three survivors of the second 2.0 draw that change no
-output. `.ci/run` calls it, and it passed on a clean checkout of `3e492a3`
-with no HOME in 16 minutes (on `bca17c9` in 26 minutes, beside the release
-run of 3.0).
+report's bad case, the register write bench on its planted mutant and the
+proofs of the three survivors of the second 2.0 draw that change no output.
+Last come the lock and design checks of 4.0, its flow through placement
+with the same proofs, its floorplan check and the bad cases of its boundary
+checks. `.ci/run` calls it, and it passed on a clean checkout of `8363865` with no HOME in 31
+minutes, beside the clean-checkout sign-off of 4.0 (run r46).
 
 | Command | Result |
 |---|---|
@@ -363,7 +423,7 @@ run of 3.0).
 | `make signoff-eco3 THREADS=8` | the full sign-off of release 1.3 from a clean checkout, then the own checks, the spare check with the used spares and the earlier releases' views |
 | `make handoff LAYOUT=build/eco3 ...` | the hand-off of release 1.3 (section Release 1.3) |
 | `make eco3-ci`, `make clip-rule-case` | design and bench checks of the 1.3 sources, and the bench on a copy with the 1.2 code compare, which must fail |
-| `make spare-check-case-eco3 SPARE_USED=flow/zconv/eco3_spares.tcl`, `make release-views` | the spare check's bad case of a used spare on its tie; the views of 1.0 to 1.2 against their hand-off sums, with `release-views-case` that must fail |
+| `make spare-check-case-eco3 SPARE_USED=flow/zconv/eco3_spares.tcl`, `make release-views` | the spare check's bad case of a used spare on its tie; the views of 1.0 to 3.0 against their hand-off sums, with `release-views-case` that must fail |
 | `make eco3-decisions` | the released nets of the 1.2 netlist that decide each output word's clamp; `eco3-decisions-case` must fail |
 | `make picture`, `make doc-picture`, `make doc-picture-eco1`, `make doc-picture-eco2`, `make doc-picture-eco3` | layout pictures, and the reduced copies in `doc/` |
 | `make floorplan-check`, `scan-shift`, `reset-xcheck`, `vt-mix`, `clock-report`, `hold-net-report`, `lef-check`, `spare-check`, `equiv` | the project's own checks; each has a `-case` target that must fail, `lef-check` also `lef-pin-case`, and `hold-net-report` also `hold-net-report-ideal-case` and `hold-net-report-load-case` |
@@ -381,6 +441,11 @@ run of 3.0).
 | `make hold-buffers LAYOUT=...`, `make hold-buffers-case` | hold buffers of a routed layout by the pin they pad, and the scan links within and across clock branches; the bad case must fail |
 | `make mutant-bench-2.0`, `make mutant-cases-2.0`, `make mutant-equiv-2.0` | the register write bench alone; mutant 104 of the second 2.0 draw planted, which the bench must fail; the proofs of mutants 5, 18 and 90, each beside a bad copy that must be found different |
 | `make timing-classes TIMING_LAYOUT=... TIMING_SPEF_SS=... TIMING_SPEF_FF=...` | setup at SS and hold at FF of a routed layout by path class and unit, with the 3.0 constraints by default, each mode in its own session, and an SLVT trial on the failing paths (run r34); `timing-classes-case` must fail |
+| `make r4`, `make r4-views`, `make r4-checks`, `make signoff-4.0 THREADS=8` | release 4.0: `rtl2/` with the 2.0 constraints and the 4.0 settings (the smaller L, its pins and bumps) through every stage in `build/r4/`; its views; its own checks, spare check and boundary cases; the full sign-off with `--record`, then the own checks |
+| `make ci-4.0-flow`, `make r4-cases` | the 4.0 flow through placement with equivalence and the early sign-off; the bad cases of the 4.0 boundary: `lef-notch-case`, `lef-tap-case`, `floorplan-pins-case`, `frozen-pins-case`, `floorplan-check-case-4.0`, each of which must fail its check |
+| `make pins-4.0`, `make power-sources-4.0` | the 4.0 pin plan, the 1.3 pins moved with their edges (`flow/lib/pins_move.py`); the 4.0 bump sites (`signoff/zconv_4_power.toml`) |
+| `make handoff-4.0`, `make liberty-ports-4.0`, `make doc-picture-4.0` | the 4.0 hand-off with the release run's report, read back; port timing of the 4.0 views against 2.0's; the pictures of the 4.0 layout, placed and routed in the box of 1.0 to 3.0 |
+| `make area-report LAYOUT=...`, `make area-report-case` | cell area by group, density and routing use by region of a routed layout, and region densities for a smaller box (run r41); the bad case must fail |
 | `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
 The project needs the sign-off command `signoff`, OpenROAD, KLayout,
@@ -396,7 +461,7 @@ be a link to a cache folder.
 | `doc/` | specification, interface, design review, pictures |
 | `rtl/` | RTL of release 1.0, one module per file, and the macros' simulation models |
 | `rtl2/`, `design_2.json` | RTL of release 2.0, whole files, and its design file |
-| `design_3.json` | design file of release 3.0, the 2.0 RTL at 739.8 ps |
+| `design_3.json` | design file of release 3.0, the 2.0 RTL at 739.8 ps; release 4.0 uses `design_2.json` |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, the release 1.3 RTL, model and bench patches in `eco/eco3/`, and each patched design's design file |
 | `constraints/` | SDC by mode |
@@ -408,4 +473,4 @@ be a link to a cache folder.
 | `tests/cases/` | bad inputs of the own checks, and the bench's bad designs and faults |
 | `tests/zconv_gate_tb.sv` | the restart bench of release 2.0 |
 | `tests/zconv_mutant_tb.sv`, `tests/zconv_hold_context.v` | the register write bench of release 3.0, and the proof context of the hold decision |
-| `tests/fixtures/` | the hand-off sums of the earlier releases' views |
+| `tests/fixtures/` | the hand-off sums of the earlier releases' views, and a small abstract of the 4.0 corner for the abstract check's cases |
