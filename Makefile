@@ -1622,6 +1622,17 @@ R4_CHECKS    = LAYOUT=$(R4_DIR) RTL_FILES="$(R2_RTL)" DESIGN_FILE=$(R2_DESIGN) P
 	FLOW_SETTINGS=$(R4_SETTINGS) LEF_HOLD="$(R4_LEF_HOLD)"
 R4_MAKE      = $(MAKE) RESULTS=$(R4_DIR) $(R4_CHECKS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS) $(R4_PINS)"
 
+# A make of a release's folder with RESULTS alone would build it again with
+# the settings of 1.0, so it stops unless the release's settings are named.
+RELEASE_SETTINGS_$(R2_DIR) := $(R2_SETTINGS)
+RELEASE_SETTINGS_$(R3_DIR) := $(R3_SETTINGS)
+RELEASE_SETTINGS_$(R4_DIR) := $(R4_SETTINGS)
+ifneq ($(RELEASE_SETTINGS_$(RESULTS)),)
+ifneq ($(RELEASE_SETTINGS_$(RESULTS)),$(FLOW_SETTINGS))
+$(error $(RESULTS) is built with FLOW_SETTINGS=$(RELEASE_SETTINGS_$(RESULTS)), not "$(FLOW_SETTINGS)": use the release's own targets)
+endif
+endif
+
 r4-synth:
 	$(R4_MAKE) synth
 

@@ -584,3 +584,8 @@ The work on 4.0 found the faults below.
      - The outline was judged by the trial placement and global route, not by the estimate. The estimate is kept as a bound for the case where no cell crosses a border
      - the trial of run r43
      - open (weakness of the estimate)
+   * - AF-4
+     - A make with ``RESULTS`` set to a release's folder but without that release's settings builds the folder again with the settings of 1.0. It happened in the work on 3.0 (a 2.0 make re-synthesized the 3.0 folder) and on 4.0 (a picture target filled the working tree's 4.0 folder with a 1.0 layout, and the first 4.0 pictures came from it)
+     - The Makefile stops when ``RESULTS`` names the 2.0, 3.0 or 4.0 folder and ``FLOW_SETTINGS`` is not that release's. The pictures were drawn again from the clean-checkout layout
+     - ``make -n place RESULTS=build/r2``, which stops with the release's settings named, and the pictures of run r47
+     - passes
