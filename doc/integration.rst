@@ -1222,8 +1222,11 @@ SLVT share                             11.9          13.9          %
 hold buffers (``make hold-buffers``)   4,438         3,430
 =====================================  ============  ============  ======
 
-The hand-off folder of release 4.0 is ``build/r4/handoff/``, written by
-``make handoff-4.0`` with the report of its release run.
+Every view differs from 2.0. The abstract is the new L, and the netlist,
+the parasitics, the GDS and the Liberty views are those of a new layout of
+the same synthesis, which gives 64,851 cells in both. The hand-off folder
+of release 4.0 is ``build/r4/handoff/``, written by ``make handoff-4.0``
+with the report of its release run.
 
 14 Open at release
 ==================
