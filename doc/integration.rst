@@ -1103,17 +1103,17 @@ The ports and the order of the pins along each edge are those of 1.3, and
 the sign-off's frozen check holds both against the 1.3 pins (run r47). The
 pins move with their edges, as given below in the block's frame.
 
-================  ===========  =========================================
-Interface         Edge         Place in 4.0 against 1.3 to 3.0
-================  ===========  =========================================
-tap link          notch edges  unmoved against the notch corner
-register port,    north        same offset from the notch's west edge,
-clocks, resets                 x 93.1 to 123.2 um
-samples in        west         same height, y 29.5 to 45.3 um
-scan              west         same offset from the north edge,
-                               y 100.6 to 171.3 um
-samples out       east         same height, y 28.7 to 42.7 um
-================  ===========  =========================================
+==============================  ===========  =========================================
+Interface                       Edge         Place in 4.0 against 1.3 to 3.0
+==============================  ===========  =========================================
+tap link                        notch edges  unmoved against the notch corner
+register port, clocks, resets   north        same offset from the notch's west edge,
+                                             x 93.1 to 123.2 um
+samples in                      west         same height, y 29.5 to 45.3 um
+scan                            west         same offset from the north edge,
+                                             y 100.6 to 171.3 um
+samples out                     east         same height, y 28.7 to 42.7 um
+==============================  ===========  =========================================
 
 In the chip's frame, with the notch held, the tap link and north pins do
 not move. The east edge stays, and the output sample pins rise 8.64 um with

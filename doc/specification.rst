@@ -1189,10 +1189,10 @@ Figure                      2.0             3.0
 input rate                  245.76 Msps     270.336 Msps
 carrier A rate              122.88 Msps     135.168 Msps
 carrier B rate              30.72 Msps      33.792 Msps
-input beat                  every fifth cycle
-schedule                    160 cycles
-``cfg_clk``                 100 MHz, asynchronous
-scan shift                  200 MHz
+input beat                  every fifth     every fifth
+schedule                    160 cycles      160 cycles
+``cfg_clk``                 100 MHz         100 MHz
+scan shift                  200 MHz         200 MHz
 ==========================  ==============  ==============
 
 16.2 Timing budgets
@@ -1361,7 +1361,7 @@ Size                                2.0 and 3.0         4.0
 box (die), width x height           291.2 x 182.0 um    270.896 x 173.36 um
 die area                            52,998 um2          46,962 um2
 west arm width, lower leg height    145.584, 54.54 um   125.28, 45.90 um
-notch                               145.616 x 127.46 um (unchanged)
+notch                               145.616 x 127.46    145.616 x 127.46
 L core area                         33,710 um2          27,737 um2
 utilization over the L core         54.5% routed        65.7% routed
 ==================================  ==================  ==================
@@ -1404,17 +1404,15 @@ offset from the notch's west edge, the sample pins their height above the
 south edge, and the scan pins their offset from the north edge. The
 floorplan stage stops if a signal pin lies off the die or in the notch.
 
-================  ===========  ==================  =====================
-Interface         Edge         Move                Span in 4.0 (um)
-================  ===========  ==================  =====================
-register port,    north        x by -20.304,       x 93.1 to 123.2
-clocks, resets                 y by -8.64
-samples in        west         none                y 29.5 to 45.3
-scan              west         y by -8.64          y 100.6 to 171.3
-samples out       east         x by -20.304        y 28.7 to 42.7
-tap link          notch edges  with the notch      as 1.3 against the
-                               corner              notch corner
-================  ===========  ==================  =====================
+==============================  ===========  ====================  ========================
+Interface                       Edge         Move (um)             Span in 4.0 (um)
+==============================  ===========  ====================  ========================
+register port, clocks, resets   north        x -20.304, y -8.64    x 93.1 to 123.2
+samples in                      west         none                  y 29.5 to 45.3
+scan                            west         y -8.64               y 100.6 to 171.3
+samples out                     east         x -20.304             y 28.7 to 42.7
+tap link                        notch edges  with the notch        as 1.3 against the notch
+==============================  ===========  ====================  ========================
 
 17.5 Power grid and bumps
 -------------------------

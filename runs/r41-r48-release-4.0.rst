@@ -70,17 +70,17 @@ density, with the same cells as 2.0 within 0.4%:
 
 The trial against the same stages of 2.0 (r30, rebuilt from ``c1dd4d3``):
 
-=====================================  ==========  ==========
-Figure                                 2.0         4.0 trial
-=====================================  ==========  ==========
-setup at placement (ps)                +24.7       +25.2
-hold buffers added at global route     844         532
-setup, hold at global route (ps)       +15.8, +10.0  +13.5, +10.0
-global route overflow                  0           0
-global route wire (um)                 515,911     545,146
-global route use of the tracks         15.0%       20.2%
-design area at global route (um2)      18,284      18,124
-=====================================  ==========  ==========
+=====================================  =============  =============
+Figure                                 2.0            4.0 trial
+=====================================  =============  =============
+setup at placement (ps)                +24.7          +25.2
+hold buffers added at global route     844            532
+setup, hold at global route (ps)       +15.8, +10.0   +13.5, +10.0
+global route overflow                  0              0
+global route wire (um)                 515,911        545,146
+global route use of the tracks         15.0%          20.2%
+design area at global route (um2)      18,284         18,124
+=====================================  =============  =============
 
 With no overflow and timing near closure, the outline went to detailed
 routing unchanged.
