@@ -219,3 +219,31 @@ working-tree folder that a make with ``RESULTS=build/r4`` and none of the
 4.0 variables had filled with a 1.0 layout, and was replaced
 (``ccd59d7``). Such a make rebuilds a release's folder with the settings
 of 1.0; the named targets (``make r4``, ``make doc-picture-4.0``) set them.
+
+8 Earlier releases beside 4.0 (r48)
+===================================
+
+Once 4.0 stood in main, a clean checkout of ``816baaa`` with HOME unset ran
+``make signoff-3.0 THREADS=8 SIGNOFF_FLAGS=--record``, then ``make
+release-views THREADS=8``, then ``make r4 THREADS=8``, in about 62 minutes:
+
+.. code-block:: text
+
+    SIGNOFF PASS zconv_3: 30 passed; not applicable: antenna, rebuilt, levels, record
+    figures: ... synth_cells=63147 ... power_mw=82.498 period_ns=0.7398 setup_slack_ns=0.011328 hold_slack_ns=0.009425 ...
+    RELEASE VIEWS PASS: 54 of 54 equal
+
+The 3.0 figures are those of r36: setup +11.3 ps, hold +9.4 ps, 82.498 mW,
+63,147 cells, and the static drop 1.51% on VDD and 1.65% on VSS on the
+shared bump file, which 4.0 left unchanged (design review, AR-3).
+``--record`` left ``runs/signoff.csv`` unchanged. Every own check of 3.0
+and the spare check passed, and its bad cases failed. The views of 1.0 to
+3.0, 54 files with the 3.0 GDS, SPEF, netlist, abstract, Liberty views and
+constraints, equal their hand-off sums.
+
+The 4.0 layout built at ``816baaa``, after the comments of ``5cda095``
+changed the content stamps of ``flow/zconv/setup_4.tcl``, has the final DEF
+(but its header), SPEF, netlist and abstract of r46 byte for byte.
+
+CI (``.ci/run``, no HOME) passed on a clean checkout of ``bae8a95`` in
+31 minutes, beside this run.

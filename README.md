@@ -28,10 +28,9 @@ outline and pins of 1.3, with every sample rate scaled by 1.1 (runs r36,
 r38). Release 2.0 is a new layout of the 1.3 function whose registers and
 memories are clocked only on the edges where they load, at 75.7 mW against
 102.7 mW for 1.3. The earlier releases still build from the same tree:
-`make signoff-2.0` from a clean checkout that holds 3.0 gave the figures of
-r30 (run r40), the 2.0 views built beside 4.0 equal their hand-off (run
-r44), and `make release-views` found the views of 1.0 to 2.0 equal to
-their hand-offs (run r37). Release 1.3 sets `CLIP` on
+`make signoff-3.0` from a clean checkout that holds 4.0 gave SIGNOFF PASS
+with the figures and drop of r36, and `make release-views` there found the
+views of 1.0 to 3.0, 54 files, equal to their hand-offs (run r48). Release 1.3 sets `CLIP` on
 a beat whose output narrowing saturated and reads `ID` as 0x5A43_0003,
 release 1.2 added spare cells and release 1.1 the status flags `CLIP` and
 `MISS`, each made on the layout of the release before.
@@ -47,7 +46,8 @@ reads, although the stages' content stamps count the file, and in release
 3.0, where the hand-off read-back learned to take the release's own
 clocks (`b227154`), which no stage reads, and in release 4.0, where
 `flow/zconv/setup_4.tcl` gained comments only (`5cda095`), which the
-stages' content stamps count but which change no command. The README is
+stages' content stamps count but which change no command (run r48 built
+the same layout from them). The README is
 updated after the release commit, so it names it.
 
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
@@ -58,7 +58,7 @@ updated after the release commit, so it names it.
 | 1.3 | `6249ad2` | `aaec9c2` | r25, r26, r33 | `make signoff-eco3 THREADS=8`, then the release run and `make handoff` (section Release 1.3) |
 | 2.0 | `ec92474` | `6fdd207` | r30, r31, r40 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
 | 3.0 | `814d000` | `bca17c9` | r36, r38 | `make signoff-3.0 THREADS=8`, then the release run and `make handoff-3.0` (section Release 3.0) |
-| 4.0 | `6ab9b89` | `8363865` | r46, r47 | `make signoff-4.0 THREADS=8`, then the release run and `make handoff-4.0` (section Release 4.0) |
+| 4.0 | `6ab9b89` | `8363865` | r46, r47, r48 | `make signoff-4.0 THREADS=8`, then the release run and `make handoff-4.0` (section Release 4.0) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
 judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
@@ -139,7 +139,9 @@ Closed: the area analysis of the routed 2.0 layout (run r41), the trial of
 the outline (run r43), the 4.0 layout and its clean-checkout sign-off
 (run r46), the release run and the hand-off read back (run r47), the port
 timing against 2.0 and the power by group (integration notes, section 13),
-and the corrections from the review of 3.0: the 3.0 fault rows renamed
+release 3.0 rebuilt from a tree that holds 4.0 with the figures of r36 and
+the views of 1.0 to 3.0 equal to their hand-offs (run r48), and the
+corrections from the review of 3.0: the 3.0 fault rows renamed
 SF-1 to SF-5, r36's cell count, the mutant proof macro's name, the
 read-back bad cases on the release's own clocks (run r42), and the cause of
 the `scan_in[23]` change (integration notes, section 12.7), with each
@@ -400,8 +402,8 @@ report's bad case, the register write bench on its planted mutant and the
 proofs of the three survivors of the second 2.0 draw that change no output.
 Last come the lock and design checks of 4.0, its flow through placement
 with the same proofs, its floorplan check and the bad cases of its boundary
-checks. `.ci/run` calls it, and it passed on a clean checkout of `8363865` with no HOME in 31
-minutes, beside the clean-checkout sign-off of 4.0 (run r46).
+checks. `.ci/run` calls it, and it passed on a clean checkout of `bae8a95` with no HOME in 31
+minutes, beside run r48 (on `8363865` in 31 minutes, beside run r46).
 
 | Command | Result |
 |---|---|
