@@ -1430,13 +1430,14 @@ gate-bench-2.0: $(ECO3_SRC)/patched
 	@grep "^PASS\|^SIGNOFF" $(GATE_BENCH_DIR)/signoff.log
 
 # Each [[fault]] of the verification configuration is planted in a copy of
-# rtl2/. A fault that names a run of the locked bench must fail that run,
-# which is the only one made. One that names a command must fail the own
-# bench of that make target and print what the entry says.
+# rtl2/ (and rtl41/ for 4.1). A fault that names a run of the locked bench
+# must fail that run, which is the only one made. One that names a command,
+# one of the benches after the configuration, must fail the own bench of
+# that make target and print what the entry says.
 define GATE_CASE_LIST
 import sys, tomllib
 
-benches = ["make gate-bench-2.0", "make mutant-bench-2.0"]
+benches = ["make " + name for name in sys.argv[2:]]
 for fault in tomllib.load(open(sys.argv[1], "rb"))["fault"]:
     if "command" in fault:
         if fault["command"] not in benches:
@@ -1454,37 +1455,46 @@ define GATE_CASE_DESIGN
 import json, sys
 
 design = json.load(open(sys.argv[1]))
-design["files"] = [sys.argv[2] + "/" + name if name.startswith("rtl2/") else name for name in design["files"]]
+design["files"] = [sys.argv[2] + "/" + name if name.startswith(("rtl2/", "rtl41/")) else name
+                   for name in design["files"]]
 design["bench"]["plusargs"] = [" ".join("+" + field for field in sys.argv[3].split(","))]
 print(json.dumps(design, indent=2))
 endef
 export GATE_CASE_DESIGN
 
-fault-cases-2.0: $(ECO3_SRC)/patched
-	@mkdir -p $(GATE_CASE_DIR)
-	@python3 -c "$$GATE_CASE_LIST" $(VERIFY_2) > $(GATE_CASE_DIR).list || { rm -f $(GATE_CASE_DIR).list; exit 1; }
-	@test -s $(GATE_CASE_DIR).list || { echo "no faults in $(VERIFY_2)"; exit 1; }
+# fault_cases VERIFY,CASE_DIR,DESIGN,FOLDERS,BENCHES: each fault of VERIFY in
+# a copy of the RTL FOLDERS, run by the locked bench on DESIGN or by one of
+# the own BENCHES, which take the copy through GATE_RTL or R41_BENCH_ROOT
+define fault_cases
+	@mkdir -p $(2)
+	@python3 -c "$$GATE_CASE_LIST" $(1) $(5) > $(2).list || { rm -f $(2).list; exit 1; }
+	@test -s $(2).list || { echo "no faults in $(1)"; exit 1; }
 	@while read patch bench expect; do \
-		case=$(GATE_CASE_DIR)/$$(basename $$patch .patch); \
-		rm -rf $$case && mkdir -p $$case && cp -r rtl2 $$case/ || exit 1; \
+		case=$(2)/$$(basename $$patch .patch); \
+		rm -rf $$case && mkdir -p $$case && cp -r $(4) $$case/ || exit 1; \
 		patch -p1 -s -N -d $$case < $$patch || exit 1; \
 		if [ $$bench != locked ]; then \
 			says=$$(echo "$$expect" | tr _ ' '); \
-			if $(MAKE) -s $$bench GATE_RTL=$$case/rtl2 GATE_BENCH_DIR=$$case > $$case/gate_bench.log 2>&1; \
+			if $(MAKE) -s $$bench GATE_RTL=$$case/rtl2 GATE_BENCH_DIR=$$case R41_BENCH_ROOT=$$case \
+				R41_BENCH_DIR=$$case > $$case/gate_bench.log 2>&1; \
 				then echo "$$patch: $$bench passed it"; exit 1; fi; \
 			grep -q -F "$$says" $$case/gate_bench.log \
 				|| { tail -20 $$case/gate_bench.log; echo "$$patch: no failure saying $$says"; exit 1; }; \
 			echo "$$patch: $$bench"; grep -m 1 -F "$$says" $$case/gate_bench.log; \
 			continue; \
 		fi; \
-		python3 -c "$$GATE_CASE_DESIGN" design_2.json $$case "$$expect" > $$case/design.json || exit 1; \
+		python3 -c "$$GATE_CASE_DESIGN" $(3) $$case "$$expect" > $$case/design.json || exit 1; \
 		$(call gate_config,$$case/design.json,$$case/case.toml); \
 		if $(SIGNOFF) run $$case/case.toml --only design,bench -j $(THREADS) --out $$case/ci \
 			> $$case/signoff.log 2>&1; then echo "$$patch: the bench passed it"; exit 1; fi; \
 		grep -q "^FAIL  bench" $$case/signoff.log && grep -q "^BENCH FAIL" $$case/ci/bench/run.$$expect.log \
 			|| { tail -20 $$case/signoff.log; echo "$$patch: run $$expect did not fail"; exit 1; }; \
 		echo "$$patch: $$expect"; grep -m 1 "^BENCH FAIL" $$case/ci/bench/run.$$expect.log; \
-	done < $(GATE_CASE_DIR).list
+	done < $(2).list
+endef
+
+fault-cases-2.0: $(ECO3_SRC)/patched
+	$(call fault_cases,$(VERIFY_2),$(GATE_CASE_DIR),design_2.json,rtl2,gate-bench-2.0 mutant-bench-2.0)
 
 # ------------------------------------------------------------------------------
 # Release 3.0: the 2.0 RTL at 1.35168 GHz
@@ -1615,6 +1625,7 @@ handoff-3.0:
 	pins-4.0 power-sources-4.0 signoff-4.0 liberty-ports-4.0 handoff-4.0 ci-4.0-flow doc-picture-4.0
 
 R4_DIR      := build/r4
+R41_DIR     := build/r41
 R4_SETTINGS := $(FLOW_DIR)/setup_4.tcl
 R4_PINS     := $(FLOW_DIR)/zconv_4.0_pins.def
 R4_POWER    := signoff/zconv_4_power.toml
@@ -1627,6 +1638,7 @@ R4_MAKE      = $(MAKE) RESULTS=$(R4_DIR) $(R4_CHECKS) FLOW_EXTRA="$(R2_SETTINGS)
 RELEASE_SETTINGS_$(R2_DIR) := $(R2_SETTINGS)
 RELEASE_SETTINGS_$(R3_DIR) := $(R3_SETTINGS)
 RELEASE_SETTINGS_$(R4_DIR) := $(R4_SETTINGS)
+RELEASE_SETTINGS_$(R41_DIR) := $(R4_SETTINGS)
 ifneq ($(RELEASE_SETTINGS_$(RESULTS)),)
 ifneq ($(RELEASE_SETTINGS_$(RESULTS)),$(FLOW_SETTINGS))
 $(error $(RESULTS) is built with FLOW_SETTINGS=$(RELEASE_SETTINGS_$(RESULTS)), not "$(FLOW_SETTINGS)": use the release's own targets)
@@ -1740,7 +1752,11 @@ handoff-4.0:
 # runs them through the release's make, which builds what is missing.
 .PHONY: r4-cases lef-notch-case lef-tap-case floorplan-pins-case frozen-pins-case floorplan-check-case-4.0
 
-R4_CASES       := $(R4_DIR)/cases
+# The cases read the netlist and placement of CASE_LAYOUT and the frozen check
+# of CASE_CONFIG, those of 4.0 unless 4.1 names its own.
+CASE_LAYOUT    ?= $(R4_DIR)
+CASE_CONFIG    ?= signoff/zconv_4.toml
+R4_CASES       := $(CASE_LAYOUT)/cases
 R4_LEF_OUTLINE  = $(shell printf '%s\n' 'source $(FLOW_DIR)/setup.tcl' \
 	'puts "--box $$box_width $$box_height --notch $$notch_left $$notch_bottom"' | FLOW_SETTINGS=$(R4_SETTINGS) tclsh)
 R4_CASE_PORTS  := clk sin_valid sout_valid tap_valid tap_ready 'tap_data[0]' 'tap_data[23]' 'tap_data[24]' \
@@ -1783,7 +1799,7 @@ lef-tap-case:
 # whose PIN is moved to X Y um must stop on that pin alone
 define pins_case
 	@python3 tests/cases/pin_edit.py $(R4_PINS) $(R4_CASES)/$(1).def --move $(2) $(3) $(4)
-	@if RESULTS_DIR=$(R4_CASES) NETLIST=$(R4_DIR)/synth/$(TOP).v SDC_FILES=$(R4_DIR)/synth/$(TOP).sdc \
+	@if RESULTS_DIR=$(R4_CASES) NETLIST=$(CASE_LAYOUT)/synth/$(TOP).v SDC_FILES=$(CASE_LAYOUT)/synth/$(TOP).sdc \
 		FLOW_SETTINGS=$(R4_SETTINGS) PIN_PLAN=$(R4_CASES)/$(1).def \
 		$(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit $(FLOW_DIR)/floorplan.tcl \
 		> $(R4_CASES)/$(1).log 2>&1; then echo "the floorplan stage passed $(2) $(5)"; exit 1; fi
@@ -1791,17 +1807,17 @@ define pins_case
 		|| { tail -5 $(R4_CASES)/$(1).log; echo "no failure at $(2) $(5)"; exit 1; }
 endef
 
-floorplan-pins-case: $(R4_DIR)/synth/$(TOP).v
+floorplan-pins-case: $(CASE_LAYOUT)/synth/$(TOP).v
 	@mkdir -p $(R4_CASES)/reports
 	$(call pins_case,pin_off_die,sin_valid,-5,44.076,off the die)
 	$(call pins_case,pin_in_notch,sout_valid,270.854,100,in the notch)
 
 # The frozen check of 4.0 must fail on the pin order of a placement with two
 # east pins swapped. It reads the DEF alone.
-frozen-pins-case: $(R4_DIR)/place.def
+frozen-pins-case: $(CASE_LAYOUT)/place.def
 	@mkdir -p $(R4_CASES)/swapped_pins
 	@python3 tests/cases/pin_edit.py $< $(R4_CASES)/swapped_pins/final.def --swap 'sout_data[0]' 'sout_data[1]'
-	@if $(SIGNOFF) run signoff/zconv_4.toml --only frozen -D layout=$(R4_CASES)/swapped_pins \
+	@if $(SIGNOFF) run $(CASE_CONFIG) --only frozen -D layout=$(R4_CASES)/swapped_pins \
 		--out build/cases/frozen_swapped > $(R4_CASES)/swapped_pins.log 2>&1; then \
 		echo "the frozen check passed two swapped pins"; exit 1; fi
 	@grep "fail pin_order: .*sout_data\[0\]" $(R4_CASES)/swapped_pins.log \
@@ -1816,6 +1832,145 @@ floorplan-check-case-4.0: $(OUTLINE_CASE_DEF)
 		echo "floorplan check passed the 2.0 outline"; exit 1; fi
 	@grep -q "^FAIL  outline" $(R4_CASES)/outline_2.0.log || { cat $(R4_CASES)/outline_2.0.log; exit 1; }
 	@grep "^FAIL" $(R4_CASES)/outline_2.0.log
+
+# ------------------------------------------------------------------------------
+# Release 4.1: the register file repaired
+# ------------------------------------------------------------------------------
+# The RTL of 4.0 with the register file of rtl41/, at the 2.0 clock and
+# constraints, laid out again with the 4.0 settings, pins and bump sites in
+# build/r41.
+.PHONY: r41-synth r41-floorplan r41-place r41-cts r41-groute r41-route r41-eco r41 r41-views r41-checks \
+	r41-cases signoff-4.1 handoff-4.1 ci-4.1-flow doc-picture-4.1 liberty-ports-4.1 \
+	regs-bench-4.1 gate-bench-4.1 mutant-bench-4.1 fault-cases-4.1
+
+R41_RTL     := $(filter-out rtl2/zconv_regs.v,$(R2_RTL)) rtl41/zconv_regs.v
+R41_DESIGN  := design_41.json
+VERIFY_41   := signoff/zconv_41_verify.toml
+R41_CHECKS   = LAYOUT=$(R41_DIR) RTL_FILES="$(R41_RTL)" DESIGN_FILE=$(R41_DESIGN) POWER_SOURCES=$(R4_POWER) \
+	FLOW_SETTINGS=$(R4_SETTINGS) LEF_HOLD="$(R4_LEF_HOLD)"
+R41_MAKE     = $(MAKE) RESULTS=$(R41_DIR) $(R41_CHECKS) FLOW_EXTRA="$(R2_SETTINGS) $(R2_SCRIPTS) $(R4_PINS)"
+
+r41-synth:
+	$(R41_MAKE) synth
+
+r41-floorplan:
+	$(R41_MAKE) floorplan
+
+r41-place:
+	$(R41_MAKE) place
+
+r41-cts:
+	$(R41_MAKE) cts
+
+r41-groute:
+	$(R41_MAKE) groute
+
+r41-route:
+	$(R41_MAKE) route
+
+r41-eco:
+	$(R41_MAKE) eco
+
+r41:
+	$(R41_MAKE) final
+
+r41-views:
+	$(R41_MAKE) gds views
+
+# The own checks, the spare check and the boundary cases on the 4.1 layout,
+# and each repaired fault planted back, which the register port bench must
+# fail
+r41-checks:
+	$(R41_MAKE) own-checks spare-check spare-check-case clock-report-case hold-net-report-case
+	$(MAKE) r41-cases fault-cases-4.1
+
+r41-cases:
+	$(MAKE) lef-notch-case lef-tap-case
+	$(R41_MAKE) floorplan-pins-case frozen-pins-case CASE_LAYOUT=$(R41_DIR) CASE_CONFIG=signoff/zconv_41.toml
+
+# Flow of 4.1 through placement, equivalence of the placed netlist with its
+# RTL and the early sign-off of the placed DEF
+ci-4.1-flow:
+	$(R41_MAKE) ci-flow
+	$(R41_MAKE) equiv
+	$(SIGNOFF) run signoff/zconv_41.toml --early $(R41_DIR)/place.def --out build/ci/r41_early
+
+# The whole sign-off of 4.1, then the own checks, the spare check and the
+# cases
+signoff-4.1: $(ECO3_SRC)/patched
+	$(R41_MAKE) final gds views
+	-$(SIGNOFF) run signoff/zconv_41.toml -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(R41_DIR)/signoff.status
+	$(MAKE) r41-checks
+	@exit $$(cat $(R41_DIR)/signoff.status)
+
+$(R41_DIR)/final_3.0_box.png: $(R41_DIR)/final.def $(FLOW_DIR)/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_AREA="$(R3_BOX)" FLOW_SETTINGS= \
+		$(call picture_run,$(FLOW_DIR)/picture.tcl,$(R41_DIR)/picture_3.0_box.log)
+
+doc-picture-4.1: $(R41_DIR)/final_3.0_box.png $(FLOW_LIB)/draw_outline.py
+	python3 $(FLOW_LIB)/draw_outline.py $< doc/zconv_41_routed.png --area $(R3_BOX) --width 720 \
+		--outline $(R3_L_OUTLINE)
+
+# Port timing of the 4.1 Liberty views against those of 4.0, by default as
+# a build of 4.0 in this tree gives them
+BEFORE_VIEWS_41 ?= $(R4_DIR)/views
+
+liberty-ports-4.1:
+	@python3 checks/liberty_ports.py --before $(BEFORE_VIEWS_41) --after $(R41_DIR)/views --views $(LIBERTY_VIEWS)
+
+R41_RELEASE_REPORT ?= build/signoff_41_release/report.json
+
+handoff-4.1:
+	$(MAKE) handoff $(R41_CHECKS) HANDOFF_DIR=$(R41_DIR)/handoff SIGNOFF_REPORT=$(R41_RELEASE_REPORT)
+
+# ------------------------------------------------------------------------------
+# Release 4.1: benches of the verification configuration
+# ------------------------------------------------------------------------------
+# Each own bench of the 4.1 configuration runs as the design's bench on the
+# 4.1 RTL, or on the copy under R41_BENCH_ROOT, so that a fault it catches
+# fails a check.
+R41_BENCH_ROOT ?= .
+R41_BENCH_DIR  ?= build/r41_benches
+
+define R41_BENCH_DESIGN
+import json, sys, tomllib
+
+design = json.load(open(sys.argv[1]))
+root, top = sys.argv[3], sys.argv[4]
+benches = [bench for bench in tomllib.load(open(sys.argv[2], "rb"))["extra_bench"] if bench["top"] == top]
+if len(benches) != 1:
+    sys.exit("%s: %d benches of top %s" % (sys.argv[2], len(benches), top))
+design["files"] = [root + "/" + name if name.startswith(("rtl2/", "rtl41/")) else name for name in design["files"]]
+design["bench"].update(top=top, files=benches[0]["files"], plusargs=benches[0]["plusargs"])
+print(json.dumps(design, indent=2))
+endef
+export R41_BENCH_DESIGN
+
+# r41_bench TOP,NAME: the bench of top TOP in the folder NAME
+define r41_bench
+	@mkdir -p $(R41_BENCH_DIR)/$(2)
+	@python3 -c "$$R41_BENCH_DESIGN" $(R41_DESIGN) $(VERIFY_41) $(R41_BENCH_ROOT) $(1) \
+		> $(R41_BENCH_DIR)/$(2)/design.json || exit 1
+	@$(call gate_config,$(R41_BENCH_DIR)/$(2)/design.json,$(R41_BENCH_DIR)/$(2)/bench.toml)
+	@$(SIGNOFF) run $(R41_BENCH_DIR)/$(2)/bench.toml --only design,bench -j $(THREADS) \
+		--out $(R41_BENCH_DIR)/$(2)/ci > $(R41_BENCH_DIR)/$(2)/signoff.log 2>&1 \
+		|| { grep -h "^BENCH FAIL" $(R41_BENCH_DIR)/$(2)/ci/bench/run.*.log; \
+		grep "FAIL" $(R41_BENCH_DIR)/$(2)/signoff.log; exit 1; }
+	@grep "^PASS\|^SIGNOFF" $(R41_BENCH_DIR)/$(2)/signoff.log
+endef
+
+regs-bench-4.1: $(ECO3_SRC)/patched
+	$(call r41_bench,zconv_regs_tb,regs)
+
+gate-bench-4.1: $(ECO3_SRC)/patched
+	$(call r41_bench,zconv_gate_tb,gate)
+
+mutant-bench-4.1: $(ECO3_SRC)/patched
+	$(call r41_bench,zconv_mutant_tb,mutant)
+
+fault-cases-4.1: $(ECO3_SRC)/patched
+	$(call fault_cases,$(VERIFY_41),build/r41_cases,$(R41_DESIGN),rtl2 rtl41,\
+		regs-bench-4.1 gate-bench-4.1 mutant-bench-4.1)
 
 # ------------------------------------------------------------------------------
 # Slack by path class and unit
