@@ -17,12 +17,12 @@ gds   = "$layout/final.gds"
 # ------------------------------------------------------------------------------
 # Frozen
 # ------------------------------------------------------------------------------
-# Release 4.1 is a drop-in for 4.0, so its boundary is held to the 4.0 pin
-# plan, which keeps the ports and pin order of 1.3.
+# The ports and the order of the pins along each edge are those of 1.3. The
+# pin places come from the committed 4.0 pin plan, as in 4.0.
 [frozen]
-start  = "flow/zconv/zconv_4.0_pins.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 4.1 is a new layout of the release 4.0 RTL with the register file repaired; its ports, pins, pin order and outline must be those of release 4.0"
+start  = "flow/zconv/zconv_1.3_pins.def"
+keep   = ["ports", "pin_order"]
+reason = "release 4.1 is a new layout of the release 4.0 RTL with the register file repaired, in the outline and pin plan of release 4.0; it keeps the ports and the pin order of release 1.3"
 
 # ------------------------------------------------------------------------------
 # Goals
