@@ -370,26 +370,29 @@ core reset (``rst_n`` low) runs as follows (specification, section 7):
    writable register and an end marker over the register crossing, so the
    programmed settings survive a core reset.
 4. When the clear is over and the end marker has arrived, ``sin_ready`` and
-   ``tap_ready`` rise.
+   ``tap_ready`` rise in the same cycle.
 
 The ports are ready only after both the clear and the resend, and the resend
 runs at the pace of ``cfg_clk``. The neighbours must wait for ``sin_ready``
 and ``tap_ready`` and not count cycles. A register-file reset
 (``cfg_rst_n`` low) returns the registers to their reset values and leaves
-the core running on the settings it holds. Each port behaves as below during
-and after each reset (interface, section 4).
+the core running on the settings it holds. Each reset must be low for at
+least three rising edges of its own clock. Each port behaves as below during
+and after each reset (interface, section 4). In the table, edge N is the
+N-th rising edge of the port's clock after its reset falls.
 
 ==============  =======================================  ==================================  ======================================
 Port            ``rst_n`` low                            After ``rst_n`` rises               ``cfg_rst_n`` low
 ==============  =======================================  ==================================  ======================================
-``sin_ready``   low                                      low until the clear and resend end  unaffected
-``tap_ready``   low                                      low until the clear and resend end  unaffected
-``sout_valid``  low, a waiting beat is dropped           low until the first output beat     unaffected
-``sout_data``   0                                        0 until the first output beat       unaffected
+``sin_ready``   low from edge 5                          low until the clear and resend end  unaffected
+``tap_ready``   low from edge 5                          low until the clear and resend end  unaffected
+``sout_valid``  low from edge 5, a waiting beat is       low until the first output beat     unaffected
+                dropped
+``sout_data``   0 from edge 5                            0 until the first output beat       unaffected
 ``sout_ready``  ignored, may be low throughout           advance permission                  unaffected
-``reg_ack``     core register writes acknowledged at     normal                              low from the third cycle, requests
-                once                                                                         not accepted
-``reg_rdata``   normal                                   normal                              0
+``reg_ack``     core register writes acknowledged at     normal                              low from edge 4, requests not
+                once                                                                         accepted
+``reg_rdata``   normal                                   normal                              0 from edge 4
 ``scan_out``    undefined                                undefined in the function mode      undefined
 ==============  =======================================  ==================================  ======================================
 

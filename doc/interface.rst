@@ -85,6 +85,9 @@ it for one cycle per beat holds the block for four cycles of every five.
 With ``sin_valid`` and ``sout_ready`` held high, one beat is accepted and one
 presented every five cycles.
 
+``sout_data`` is free while ``sout_valid`` is low, except that it is 0 from a
+core reset until the first output beat.
+
 2.3 Tap link
 ------------
 
@@ -120,19 +123,36 @@ accepted before the cycle in which ``tap_ready`` returns high.
 The register port is a four-phase request and acknowledge on ``cfg_clk``. The
 host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
 and holds them until ``reg_ack`` is high. It then lowers ``reg_req``, and the
-block lowers ``reg_ack`` in a later cycle. For a read, ``reg_rdata`` is valid
-while ``reg_ack`` is high, and it is 0 otherwise.
+block lowers ``reg_ack`` in a later cycle. ``reg_ack`` never rises while
+``reg_req`` is low. ``reg_rdata`` is 0 except while ``reg_ack`` answers a
+read, when it holds the register's value.
 
-A read or a write of a register that the core does not use is acknowledged
-by the third ``cfg_clk`` edge after ``reg_req`` rises. A write of ``CTRL``, ``NCO_A``, ``NCO_B`` or ``TAPS`` is
-acknowledged once the core holds the value as pending, which takes about
-three ``cfg_clk`` and three ``clk`` cycles each way. While the core is in
-reset or clearing memory, such a write is stored and acknowledged at once,
-because the core receives every register when the clear ends. A write of
-``STATUS`` that clears a flag goes to the core in the same way and is
-acknowledged once the core has cleared it. While the core is in reset or
-clearing memory it is acknowledged at once and has no effect, because the
-core reset clears the flags.
+A write of ``CTRL``, ``NCO_A``, ``NCO_B`` or ``TAPS`` goes to the core through
+the register write crossing and is acknowledged once the core holds the
+value as pending. A write of ``STATUS`` that clears a flag goes the same way
+and is acknowledged once the core has cleared the flag. While the core is in
+reset or clearing memory, both are acknowledged at once. A setting written
+then is stored and reaches the core with the settings resend, and a flag
+clear has no effect, because the core reset clears the flags. The crossing
+carries one request at a time, and a host write waits for a transfer of the
+resend that is already in flight. A write never waits for the sample ports
+or for tick 0.
+
+The table gives, for each access, the rising ``cfg_clk`` edge by which
+``reg_ack`` is high. Edge 1 is the first edge at which ``reg_req`` is high.
+
+==========================================  ==========================================  ====
+Access                                      State of the core                           Edge
+==========================================  ==========================================  ====
+Read, write of ``ID`` or an unused address  any                                         1
+Write of ``STATUS`` that clears no flag     any                                         1
+Core register write or flag clear           in reset or clearing memory, from the       1
+                                            fourth edge after ``rst_n`` falls
+Core register write or flag clear           settings resend with a transfer in flight   10
+Core register write or flag clear           any other, including before tick 0          5
+==========================================  ==========================================  ====
+
+The edges hold for the clock periods of the specification, section 7.
 
 3 Registers
 ===========
@@ -177,8 +197,17 @@ Bits     Field             Meaning
 
 A setting in use changes only when its clamped value changes, so rewriting
 a value, or changing ``TAPS_A`` from 8 to 9, is not counted. Tap commits are
-not counted. A core reset clears ``UPDATES`` and ``UPDATE_FRAME``, and the
-settings resent after it are in use from frame 0 and are not counted.
+not counted. A core reset clears ``UPDATES`` and ``UPDATE_FRAME``. A write
+acknowledged before ``sin_ready`` rises after a core reset reaches the core
+with the settings resend, is in use from frame 0 and is not counted. A write
+acknowledged after ``sin_ready`` rises and before the end of frame 0 is in
+use from frame 1, and if it changes a setting, the boundary at the end of
+frame 0 counts it in ``UPDATES`` with ``UPDATE_FRAME`` 1.
+
+While the core is in reset or clearing memory, every field of ``STATUS``
+reads 0, from the fourth rising ``cfg_clk`` edge after ``rst_n`` falls until
+the first status refresh after the clear. ``RUN`` stays 0 until the settings
+resend has ended.
 
 ``CLIP`` and ``MISS`` are sticky flags kept in the core. ``CLIP`` is set by
 every beat loaded into the output register in which the output narrowing
@@ -208,10 +237,23 @@ within 80 ``cfg_clk`` cycles, so a read right after the acknowledge of a
 clear can still return the flag set. A register-file reset alone leaves the
 flags in the core, and ``STATUS`` shows them again after its first refresh.
 
-Release 2.0 follows every rule of release 1.3 given above at its ports and
-registers and reads ``ID`` as 0x5A43_0003. Its clock gates change no access
-and no latency that software or the ports can see, and the 1.3 testbench
-judges it unchanged.
+Releases 1.3, 2.0, 3.0 and 4.0 read ``ID`` as 0x5A43_0003, like release 4.1,
+and differ from the rules above in three ways, which releases 1.0 to 1.2
+share:
+
+- A core register write or flag clear raised after ``sin_ready`` rises and
+  before tick 0 is acknowledged only after tick 0, so a host that waits for
+  the acknowledge before it starts the sample ports waits forever.
+- A register-file reset that meets a write in flight can raise ``reg_ack``
+  for the abandoned write while ``reg_req`` is low, and after a short
+  reset it can acknowledge a read raised right after it at once, with
+  ``reg_rdata`` 0.
+- During a core reset and the clear, ``STATUS`` keeps the flags,
+  ``UPDATES`` and ``UPDATE_FRAME`` of before the reset, with ``RUN`` 0, until
+  the first status refresh after the clear.
+
+The clock gates of 2.0 change no access and no latency that software or the
+ports can see, and the 1.3 testbench judges 2.0 to 4.1 unchanged.
 
 Releases 1.1 and 1.2 read ``ID`` as 0x5A43_0002. In them ``CLIP`` is set by
 every beat loaded into the output register that holds the code 0x7FFF or
@@ -223,20 +265,29 @@ reads ``ID`` as 0x5A43_0001, has neither flag, returns 0 in bits 4:3 of
 4 Resets
 ========
 
-The behaviour at each port while a domain is in reset is given below.
-Section 7 of the specification describes the sequence.
+Each reset must be held low for at least three rising edges of its own
+clock, and each clock must run while its reset is low. The behaviour at each
+port while a domain is in reset is given below. Section 7 of the
+specification describes the sequence.
 
-=================  =================================================  =================================================
-Port               ``rst_n`` low (core reset)                         ``cfg_rst_n`` low (register-file reset)
-=================  =================================================  =================================================
-``sin_ready``      low, and until the clear and settings are done     unaffected
-``sout_valid``     low, a waiting beat is dropped                     unaffected
-``tap_ready``      low, and until the clear and settings are done     unaffected
-``reg_ack``        writes of core registers are acknowledged at once  low from the third cycle, requests are not accepted
-``STATUS.RUN``     0                                                  reads return 0 until the next status refresh
-``STATUS.CLIP``    cleared in the core                                kept in the core, reads return 0 until the next
-``STATUS.MISS``                                                       status refresh
-=================  =================================================  =================================================
+=============================  ==============================================  ==============================================
+Port or field                  ``rst_n`` low (core reset)                      ``cfg_rst_n`` low (register-file reset)
+=============================  ==============================================  ==============================================
+``sin_ready``, ``tap_ready``   low from the fifth rising ``clk`` edge after    unaffected
+                               ``rst_n`` falls, and until the clear and
+                               settings are done
+``sout_valid``                 low from the fifth rising ``clk`` edge after    unaffected
+                               ``rst_n`` falls, a waiting beat is dropped
+``sout_data``                  0 from the fifth rising ``clk`` edge after      unaffected
+                               ``rst_n`` falls
+``reg_ack``                    writes of core registers and flag clears are    low from the fourth rising ``cfg_clk`` edge
+                               acknowledged at once (section 2.4)              after ``cfg_rst_n`` falls, requests are not
+                                                                               accepted
+``reg_rdata``                  unaffected                                      0 from the fourth rising ``cfg_clk`` edge
+                                                                               after ``cfg_rst_n`` falls
+``STATUS``                     every field reads 0 (section 3)                 reads return 0 until the next status refresh
+``CLIP`` and ``MISS`` flags    cleared in the core                             kept in the core
+=============================  ==============================================  ==============================================
 
 5 Meeting requests
 ==================
@@ -255,13 +306,14 @@ A write that reaches the core in a boundary's cycle    the order is free. It tak
 Tap entry write at a commit                            cannot happen, because ``tap_ready`` is low from the commit until
                                                        the swap
 Commit during the memory clear                         cannot happen, because ``tap_ready`` is low during the clear
+Commit accepted in the last tick of a frame            applied at the end of the following frame
 A flag event in the cycle that clears the flag          the flag stays set
 Core reset during a write of ``STATUS``                the write is acknowledged, and the reset clears both flags
 Core reset during a register write                     the write is stored and acknowledged, and the core receives it
                                                        with every other register when it leaves reset
-Register-file reset during a register write            the write is abandoned without acknowledge. The order is free:
-                                                       the core may or may not have taken the value. The host writes
-                                                       again after the reset
+Register-file reset during a register write            the write is abandoned without acknowledge, and ``reg_ack``
+                                                       stays low. The order is free: the core may or may not have
+                                                       taken the value. The host writes again after the reset
 Register-file reset while the core resends settings    the resend stops, and restarts with the reset values once the
                                                        register-file reset ends
 Core reset during a sample or tap transfer             beats in the input and output registers and tap sets are dropped

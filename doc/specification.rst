@@ -386,6 +386,13 @@ Clock          Function      Shift       Contents
 ``cfg_clk``    10 ns         5 ns        register port, register file, its crossings
 =============  ============  ==========  ==========================================
 
+The figures given in cycles of either clock (the acknowledge edges, the
+status refresh, the reset edges) hold for ``clk`` periods from 739.8 to
+813.8 ps and ``cfg_clk`` periods from 9.5 to 10.5 ns. ``cfg_clk`` may stop
+while ``reg_req`` and ``reg_ack`` are low. ``STATUS`` is not refreshed while
+it is stopped, and after a core reset the ports become ready only once it
+runs again, because the settings resend runs on it.
+
 Register writes reach the core through a four-phase handshake. The register
 file holds the address and value of one register and raises a level request,
 which is synchronized in two stages. The core copies the held pair when it
@@ -412,10 +419,12 @@ A core reset (``rst_n`` low) works as follows.
    writable register and then an end marker. A core reset alone therefore
    keeps the programmed settings.
 4. When the clear is over and the end marker has arrived, the datapath leaves
-   reset and ``sin_ready`` and ``tap_ready`` rise. Tick 0 is the first tick,
-   which comes once beat 0 is in the input register. A register write that
-   arrives between the end marker and the end of tick 0 is taken by the core
-   only after tick 0, so every setting in use in frame 0 is the resent one.
+   reset, and ``sin_ready`` and ``tap_ready`` rise in the same cycle. Tick 0
+   is the first tick, which comes once beat 0 is in the input register and
+   ``sout_ready`` is high. The settings that reach the core before the end
+   marker are in use from frame 0. The core takes a register write that
+   arrives later at once, and uses it from the next frame boundary, which
+   for a write before tick 0 is the end of frame 0.
 
 A register-file reset (``cfg_rst_n`` low) returns every register of the
 register file to its reset value and holds ``reg_ack`` low. The core ignores
