@@ -224,9 +224,11 @@ doc-picture: $(RESULTS)/place.png $(RESULTS)/final.png
 # same proofs, and the repair clock check on a placement with ideal clocks.
 # Last, the survivors of the second 2.0 mutant draw: the register write bench
 # on its planted fault, and the proofs of the three that change no output.
-# Then the lock and design checks of 4.0, whose bench is that of 2.0, its
-# flow through placement with the same proofs, its floorplan check and the
-# bad cases of its boundary checks.
+# Then the lock and design checks of 4.0, whose bench is that of 2.0. Last,
+# the lock, design and bench checks of 4.1 with the register port bench, each
+# fault of its configuration, its flow through placement with the same
+# proofs, its floorplan check and the bad cases of the boundary checks, which
+# 4.1 shares with 4.0.
 ci:
 	$(MAKE) eco3-src
 	$(SIGNOFF) run signoff/zconv_2.toml --only lock,design,bench,coverage,mutants --out build/ci/function
@@ -241,9 +243,12 @@ ci:
 	$(MAKE) hold-buffers-case
 	$(MAKE) mutant-cases-2.0 mutant-equiv-2.0
 	$(SIGNOFF) run signoff/zconv_4.toml --only lock,design --out build/ci/r4
-	$(MAKE) ci-4.0-flow
-	$(R4_MAKE) floorplan-check
-	$(MAKE) r4-cases
+	$(SIGNOFF) run signoff/zconv_41.toml --only lock,design,bench --out build/ci/r41
+	$(MAKE) fault-cases-4.1
+	$(MAKE) ci-4.1-flow
+	$(R41_MAKE) floorplan-check
+	$(MAKE) r41-cases
+	$(R2_MAKE) floorplan-check-case-4.0
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -1442,7 +1447,7 @@ for fault in tomllib.load(open(sys.argv[1], "rb"))["fault"]:
     if "command" in fault:
         if fault["command"] not in benches:
             sys.exit("%s: unknown command %s" % (fault["patch"], fault["command"]))
-        print(fault["patch"], fault["command"].removeprefix("make "), fault["says"].replace(" ", "_"))
+        print(fault["patch"], fault["command"].removeprefix("make "), fault["says"])
         continue
     check, item = fault["fails"].split(":", 1)
     if check != "bench" or not item.startswith("run/test="):
@@ -1474,7 +1479,7 @@ define fault_cases
 		rm -rf $$case && mkdir -p $$case && cp -r $(4) $$case/ || exit 1; \
 		patch -p1 -s -N -d $$case < $$patch || exit 1; \
 		if [ $$bench != locked ]; then \
-			says=$$(echo "$$expect" | tr _ ' '); \
+			says="$$expect"; \
 			if $(MAKE) -s $$bench GATE_RTL=$$case/rtl2 GATE_BENCH_DIR=$$case R41_BENCH_ROOT=$$case \
 				R41_BENCH_DIR=$$case > $$case/gate_bench.log 2>&1; \
 				then echo "$$patch: $$bench passed it"; exit 1; fi; \

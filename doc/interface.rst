@@ -134,9 +134,11 @@ and is acknowledged once the core has cleared the flag. While the core is in
 reset or clearing memory, both are acknowledged at once. A setting written
 then is stored and reaches the core with the settings resend, and a flag
 clear has no effect, because the core reset clears the flags. The crossing
-carries one request at a time, and a host write waits for a transfer of the
-resend that is already in flight. A write never waits for the sample ports
-or for tick 0.
+carries one transfer at a time, so a write waits for one already in flight,
+which is a transfer of the settings resend or the return of the previous
+write's acknowledge. The resend's last transfer ends within five
+``cfg_clk`` edges after ``sin_ready`` rises. A write never waits for the
+sample ports or for tick 0.
 
 The table gives, for each access, the rising ``cfg_clk`` edge by which
 ``reg_ack`` is high. Edge 1 is the first edge at which ``reg_req`` is high.
@@ -148,8 +150,9 @@ Read, write of ``ID`` or an unused address  any                                 
 Write of ``STATUS`` that clears no flag     any                                         1
 Core register write or flag clear           in reset or clearing memory, from the       1
                                             fourth edge after ``rst_n`` falls
-Core register write or flag clear           settings resend with a transfer in flight   10
-Core register write or flag clear           any other, including before tick 0          5
+Core register write or flag clear           before tick 0, raised after the fifth       5
+                                            edge after ``sin_ready`` rises
+Core register write or flag clear           any other, including the settings resend    10
 ==========================================  ==========================================  ====
 
 The edges hold for the clock periods of the specification, section 7.

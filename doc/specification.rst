@@ -318,8 +318,8 @@ The register file (interface, section 3) holds the carrier enables, the NCO
 words and the tap counts. The core keeps a pending and an active copy. A
 register write that reaches the core changes only that register's pending
 copy, and at the end of the last tick of a frame every pending value becomes
-active, so a setting takes effect at a frame boundary. Before tick 0 the
-active copy follows the pending one. ``STATUS`` reports the frame from which
+active, so a setting takes effect at a frame boundary. While the datapath
+is in reset, the active copy follows the pending one. ``STATUS`` reports the frame from which
 the latest change is in use.
 
 Each carrier's tap store holds two sets of 32 entries, set 0 at entries 0 to
