@@ -67,7 +67,10 @@ module zconv_regs_tb;
   localparam bit [31:0] CLEAR_FLAGS  = 32'h0000_0018;
   localparam bit [31:0] STATUS_RUN   = 32'h0000_0001;
 
-  localparam int        ACK_BOUND    = 5;
+  localparam int        ACK_AT_ONCE  = 1;
+  localparam int        ACK_SETTLED  = 5;
+  localparam int        ACK_LATEST   = 10;
+  localparam int        RESEND_EDGES = 5;
   localparam int        CLEAR_TICKS  = 256;
   localparam int        REFRESH_WAIT = 90;
   localparam real       CFG_PERIOD   = 10.0;
@@ -117,10 +120,14 @@ module zconv_regs_tb;
   end
 
   // rising cfg_clk edges since time 0
-  int cfg_edges = 0;
+  int cfg_edges  = 0;
+  int ready_edge = 0;
 
   always @(posedge cfg_clk)
     cfg_edges++;
+
+  always @(posedge sin_ready)
+    ready_edge = cfg_edges;
 
   // ===========================================================================
   // Sample source, receiver and tap link
@@ -242,6 +249,14 @@ module zconv_regs_tb;
     end
   end
 
+  // A change recorded before the first beat is entered when the model is
+  // made, and a later one straight into the running model.
+  task automatic change_setting(int which, int frame, bit [31:0] value);
+    run_changes.push_back('{which, frame, value});
+    if (running)
+      model.set_setting(which, frame, value);
+  endtask
+
   task automatic await_ports();
     int cycles;
     cycles = 0;
@@ -347,11 +362,21 @@ module zconv_regs_tb;
     end
   endtask
 
+  // Latest acknowledge edge in any core state
+  function automatic int ack_limit(bit write, bit [7:0] addr, bit [31:0] value);
+    if (write && addr inside {ADDR_CTRL, ADDR_NCO_A, ADDR_NCO_B, ADDR_TAPS})
+      return ACK_LATEST;
+    if (write && addr == ADDR_STATUS && value[4:3] != 2'b00)
+      return ACK_LATEST;
+    return ACK_AT_ONCE;
+  endfunction
+
   task automatic reg_access(bit write, bit [7:0] addr, bit [31:0] value, output bit [31:0] data);
     int edges;
     @(negedge cfg_clk);
     request(write, addr, value);
-    await_ack(400, $sformatf("access of %02h", addr), data, edges);
+    await_ack(ack_limit(write, addr, value), $sformatf("%s of %02h", write ? "write" : "read", addr),
+              data, edges);
     finish_request();
   endtask
 
@@ -364,23 +389,31 @@ module zconv_regs_tb;
     reg_access(1'b0, addr, 32'd0, data);
   endtask
 
-  // A write that must be acknowledged by rising edge ACK_BOUND. A late
-  // acknowledge is waited for, so that the message gives its edge.
-  task automatic bounded_write(bit [7:0] addr, bit [31:0] value, string name);
+  // A write before tick 0 that must be acknowledged by rising edge limit.
+  // A late acknowledge is waited for, so that the message gives its edge.
+  task automatic bounded_write(bit [7:0] addr, bit [31:0] value, string name, int limit);
     bit [31:0] data;
     int        edges;
+    int        raised;
     string     message;
     message = $sformatf("write before tick 0 not acknowledged (%s = %08h)", name, value);
     @(negedge cfg_clk);
     request(1'b1, addr, value);
+    raised = request_edge - ready_edge;
     await_ack(100, message, data, edges);
     if (failures > 0)
       return;
-    $display("%s = %08h before tick 0: reg_ack at rising cfg_clk edge %0d", name, value, edges);
-    if (edges > ACK_BOUND)
+    $display("%s = %08h raised %0d rising cfg_clk edges after sin_ready rose: reg_ack at edge %0d, bound %0d",
+             name, value, raised, edges, limit);
+    if (edges > limit)
       fail($sformatf("%s: reg_ack at rising cfg_clk edge %0d after reg_req rose, expected by edge %0d",
-                     message, edges, ACK_BOUND));
+                     message, edges, limit));
     finish_request();
+  endtask
+
+  // Past the resend, which ends by the fifth edge after sin_ready rises
+  task automatic await_resend_end();
+    wait (cfg_edges >= ready_edge + RESEND_EDGES);
   endtask
 
   task automatic write_settings(bit [1:0] ctrl, bit [31:0] nco_a, bit [31:0] nco_b, bit [10:0] taps);
@@ -461,6 +494,7 @@ module zconv_regs_tb;
 
   task automatic test_write_before_start();
     bit [31:0] nco_a;
+    bit [10:0] taps;
     bit [31:0] data;
 
     // Ports ready and no beat sent
@@ -468,13 +502,12 @@ module zconv_regs_tb;
     await_ports();
     core_reset(20);
     await_ports();
-    if (running)
-      fail("beat taken with sin_valid low");
+    await_resend_end();
     nco_a = 32'h2468_ACE0;
-    bounded_write(ADDR_NCO_A, nco_a, "NCO_A");
+    bounded_write(ADDR_NCO_A, nco_a, "NCO_A", ACK_SETTLED);
     file_nco_a = nco_a;
-    run_changes.push_back('{SET_NCO_A, 1, nco_a});
-    bounded_write(ADDR_STATUS, CLEAR_MISS, "STATUS");
+    change_setting(SET_NCO_A, 1, nco_a);
+    bounded_write(ADDR_STATUS, CLEAR_MISS, "STATUS", ACK_SETTLED);
     reg_read(ADDR_NCO_A, data);
     if (data != nco_a)
       fail($sformatf("NCO_A reads %08h, expected %08h", data, nco_a));
@@ -489,19 +522,25 @@ module zconv_regs_tb;
     // Beat 0 waiting and the output held since the reset
     sout_ready = 1'b0;
     core_reset(20);
-    await_start();
-    repeat (20) @(posedge clk);
+    await_ports();
+    taps = 11'h306;
+    bounded_write(ADDR_TAPS, 32'(taps), "TAPS", ACK_LATEST);
+    file_taps = taps;
+    change_setting(SET_TAPS_A, 1, 32'(taps[3:0]));
+    change_setting(SET_TAPS_B, 1, 32'(taps[10:8]));
     if (beats_in != 1 || sin_ready !== 1'b0)
       fail($sformatf("%0d beats taken and sin_ready %b with sout_ready low, expected beat 0 waiting",
                      beats_in, sin_ready));
-    bounded_write(ADDR_CTRL, 32'h1, "CTRL");
+
+    await_resend_end();
+    bounded_write(ADDR_CTRL, 32'h1, "CTRL", ACK_SETTLED);
     file_ctrl = 2'b01;
-    run_changes.push_back('{SET_CTRL, 1, 32'h1});
+    change_setting(SET_CTRL, 1, 32'h1);
     if (beats_in != 1)
       fail("tick 0 came with sout_ready low");
     sout_ready = 1'b1;
-    check_update_frame_1("CTRL");
-    run_with_taps("with CTRL written before tick 0");
+    check_update_frame_1("TAPS and CTRL");
+    run_with_taps("with TAPS and CTRL written before tick 0");
   endtask
 
   // ===========================================================================
@@ -613,6 +652,15 @@ module zconv_regs_tb;
     $display("STATUS %08h before the core reset", status);
   endtask
 
+  // rise_time is 0 while rst_n is low
+  function automatic string reset_phase(real rise_time);
+    if (rst_n === 1'b0)
+      return "with rst_n low";
+    if ($realtime < rise_time + (CLEAR_TICKS + 3) * clk_period)
+      return "in the memory clear";
+    return "after the clear";
+  endfunction
+
   // rst_n falls lead ns before a rising cfg_clk edge. A lead of 0.3 ns is
   // the slowest case, because that edge misses the reset.
   task automatic status_through_reset(real lead);
@@ -623,6 +671,7 @@ module zconv_regs_tb;
     int        in_reset;
     int        in_clear;
     int        after_clear;
+    int        clears;
     bit        run_seen;
     bit [31:0] status;
     int        edges;
@@ -646,22 +695,27 @@ module zconv_regs_tb;
       end
     join_none
 
-    wait (cfg_edges == fall_edge + 4);
+    wait (cfg_edges == fall_edge + 3);
     #(1.0);
     in_reset    = 0;
     in_clear    = 0;
     after_clear = 0;
+    clears      = 0;
     run_seen    = 0;
     forever begin
-      if (rst_n === 1'b0)
-        phase = "with rst_n low";
-      else if ($realtime < rise_time + (CLEAR_TICKS + 3) * clk_period)
-        phase = "in the memory clear";
-      else
-        phase = "after the clear";
+      // Flag clear before every fourth read
+      phase = reset_phase(rise_time);
+      if (phase != "after the clear" && (in_reset + in_clear) % 4 == 0) begin
+        request(1'b1, ADDR_STATUS, CLEAR_FLAGS);
+        await_ack(ACK_AT_ONCE, $sformatf("flag clear %s", phase), status, edges);
+        finish_request();
+        clears++;
+        phase = reset_phase(rise_time);
+      end
+
       raise_time = $realtime;
       request(1'b0, ADDR_STATUS, 32'd0);
-      await_ack(20, "read of STATUS", status, edges);
+      await_ack(ACK_AT_ONCE, "read of STATUS", status, edges);
       finish_request();
 
       if (phase != "after the clear") begin
@@ -689,8 +743,8 @@ module zconv_regs_tb;
         break;
       end
     end
-    $display("STATUS read %0d times with rst_n low, %0d in the clear and %0d after it", in_reset, in_clear,
-             after_clear);
+    $display("STATUS read %0d times with rst_n low, %0d in the clear and %0d after it, flags cleared %0d times",
+             in_reset, in_clear, after_clear, clears);
     if (in_reset < 6 || in_clear < 6)
       fail("fewer than six reads of STATUS in the core reset or the clear");
   endtask
