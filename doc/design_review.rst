@@ -589,3 +589,62 @@ The work on 4.0 found the faults below.
      - The Makefile stops when ``RESULTS`` names the 2.0, 3.0 or 4.0 folder and ``FLOW_SETTINGS`` is not that release's. The pictures were drawn again from the clean-checkout layout
      - ``make -n place RESULTS=build/r2``, which stops with the release's settings named, and the pictures of run r47
      - passes
+
+12 Release 4.1 register file
+============================
+
+Release 4.0 was found to carry three faults in its register file, which
+every earlier release shares. Release 4.1 repairs them (specification,
+section 18), and each is answered below by the test that fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - RP-1
+     - A core register write or flag clear raised after ``sin_ready`` rises and before tick 0 is acknowledged only after tick 0, so a host that waits for the acknowledge before it starts the sample ports hangs
+     - The core takes a request whenever it is up. The write is in use from frame 1 and counted at the end of frame 0 (interface, section 3), and the acknowledge edges of every state are given (interface, section 2.4)
+     - bench ``write_before_start`` of ``tests/zconv_regs_tb.sv``; ``tests/cases/regs41_wait_tick0.patch`` fails it (``make fault-cases-4.1``)
+     - passes (run r50)
+   * - RP-2
+     - A register-file reset that meets a write in flight raises ``reg_ack`` for the abandoned request while ``reg_req`` is low, and after a short reset acknowledges the next read at once with ``reg_rdata`` 0
+     - The host handshake returns to idle without an acknowledge when ``reg_req`` falls before it. The edge from which ``reg_ack`` is low and the shortest reset are given (interface, section 4)
+     - bench ``withdrawn_write``, with a monitor of ``reg_ack`` against ``reg_req`` in every run; ``regs41_ack_withdrawn.patch`` fails it
+     - passes (run r50)
+   * - RP-3
+     - During a core reset and the clear, ``STATUS`` keeps the flags, ``UPDATES`` and ``UPDATE_FRAME`` of before the reset
+     - The status copy reads 0 while the register file sees the core in reset or clearing memory
+     - bench ``status_core_reset``; ``regs41_status_kept.patch`` fails it
+     - passes (run r50)
+
+The work on 4.1 found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 26 8
+
+   * - ID
+     - Fault
+     - Fix
+     - Cover
+     - State
+   * - RF-1
+     - The fault cases turned the spaces of a fault's expected words into underscores and every underscore back into a space, so words that hold a signal name such as ``reg_ack`` could never match
+     - The words pass through unchanged
+     - ``make fault-cases-4.1``, where ``regs41_ack_withdrawn.patch`` is found by ``reg_ack while reg_req low`` (run r50)
+     - passes
+   * - RF-2
+     - The first draft of the register port bench gave a setting written after the run's first beat to the next run's model only, so a write made while beat 0 waited was missing from the model and the run failed against it at output beat 294 on the 1.3, 4.0 and 4.1 RTL alike
+     - Every recorded setting also reaches the model of the running run
+     - bench ``write_before_start`` (run r50)
+     - passes
+   * - RF-3
+     - ``ID`` reads 0x5A43_0003 in 4.1 as in 1.3 to 4.0, so software cannot tell a repaired block from a faulty one by its registers
+     - none; ``ID`` is checked by the locked 1.3 bench and stays as it is
+     - none
+     - open

@@ -155,7 +155,10 @@ Core register write or flag clear           before tick 0, raised after the fift
 Core register write or flag clear           any other, including the settings resend    10
 ==========================================  ==========================================  ====
 
-The edges hold for the clock periods of the specification, section 7.
+The edges hold for the clock periods of the specification, section 7. After
+a register-file reset the register file takes requests from the fourth
+rising ``cfg_clk`` edge after ``cfg_rst_n`` rises, so a request raised
+earlier counts its edges from there.
 
 3 Registers
 ===========
@@ -320,9 +323,8 @@ Register-file reset during a register write            the write is abandoned wi
 Register-file reset while the core resends settings    the resend stops, and restarts with the reset values once the
                                                        register-file reset ends
 Core reset during a sample or tap transfer             beats in the input and output registers and tap sets are dropped
-Access in the first cycle after a reset ends           served normally. A request raised in the first ``cfg_clk``
-                                                       cycle after ``cfg_rst_n`` rises is held by the host and
-                                                       acknowledged once the reset synchronizer releases. After ``rst_n``
-                                                       rises the sample and tap ports stay not ready until the clear
-                                                       and settings are done
+Access in the first cycles after a reset ends          served normally. A request raised before the fourth ``cfg_clk``
+                                                       edge after ``cfg_rst_n`` rises is held by the host and taken at
+                                                       that edge. After ``rst_n`` rises the sample and tap ports stay
+                                                       not ready until the clear and settings are done
 =====================================================  ==================================================================

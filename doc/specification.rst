@@ -1502,3 +1502,36 @@ buffers left that path was not traced. The hold margin is set by the scan input 
 first flip-flop now lies near its pin. The power is 0.26% above that of 2.0,
 within the goal of 76.4 mW, and the die area meets the goal of
 47,000 um2, so nothing of 4.0 stands in the pending list.
+
+18 Register file of release 4.1
+================================
+
+Release 4.1 is release 4.0 with the register file of ``rtl41/zconv_regs.v``,
+named by its design file ``design_41.json``. Every other RTL file, the
+constraints and the flow settings are those of 4.0, and the layout is built
+again with the 4.0 outline, pin plan and bump sites (``make r41``). ``ID``
+stays 0x5A43_0003. The register file differs from that of 4.0 in three
+places, which together give the rules of the interface, sections 2.4 to 4.
+
+=========================  =======================================================================
+Place                      Release 4.1
+=========================  =======================================================================
+Write crossing, core side  a request is taken whenever the core is up and the register file is
+                           out of reset, also between the end marker and tick 0
+Host handshake             a request lowered before its acknowledge returns the handshake to idle,
+                           so ``reg_ack`` answers only a raised request
+Status copy                held at 0 while the register file sees the core in reset or clearing
+                           memory, so a word sent before the reset is never shown after it
+=========================  =======================================================================
+
+The write crossing's core side still raises its acknowledge for a request
+that the register file withdrew at a register-file reset. The register file
+counts an acknowledge only while its own request stands, and launches no
+transfer until the acknowledge has fallen, so that pulse completes nothing.
+
+The three bench runs of ``tests/zconv_regs_tb.sv`` check the rules:
+``write_before_start`` the acknowledge edges before tick 0 and the frame in
+which such a write is in use, ``withdrawn_write`` a register-file reset at
+every phase of a write, and ``status_core_reset`` the reads of ``STATUS``
+through a core reset and the clear. Each fault of 4.0 planted back in
+``rtl41/`` fails its run (``make fault-cases-4.1``).
