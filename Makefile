@@ -244,7 +244,7 @@ ci:
 	$(MAKE) mutant-cases-2.0 mutant-equiv-2.0
 	$(SIGNOFF) run signoff/zconv_4.toml --only lock,design --out build/ci/r4
 	$(SIGNOFF) run signoff/zconv_41.toml --only lock,design,bench --out build/ci/r41
-	$(MAKE) fault-cases-4.1
+	$(MAKE) regs-bench-4.1 fault-cases-4.1
 	$(MAKE) ci-4.1-flow
 	$(R41_MAKE) floorplan-check
 	$(MAKE) r41-cases

@@ -11,29 +11,35 @@ ASAP7 block at 1.2288 GHz in an L-shaped outline, with four
 outline is 270.896 x 173.36 um from release 4.0, and 291.2 x 182.0 um in
 releases 1.0 to 3.0, around the same notch.
 
-![Routed layout of release 4.0 in the box of releases 1.0 to 3.0, whose L is dashed, run r46](doc/zconv_4_routed.png)
+![Routed layout of release 4.1 in the box of releases 1.0 to 3.0, whose L is dashed, run @@R50](doc/zconv_41_routed.png)
 
-Seven releases are signed off. Release 4.0 is the 2.0 block, RTL and
-constraints unchanged, at 1.2288 GHz in a smaller L: the generator's notch
-keeps its size and place, the west arm is 20.304 um narrower and the lower
-leg 8.64 um lower, so the box is 46,962 um2 against 52,998 um2.
-`make signoff-4.0`, run from a clean checkout of commit `8363865` with an
-empty `build/`, synthesized `rtl2/`, laid it out and gave SIGNOFF PASS with
-30 checks passed, every own check, the spare check and the 4.0 boundary
-cases passing (run r46): setup +32.3 ps at SS, hold +7.7 ps at FF, 75.89 mW
-at the workload against the goal of 76.4 mW. The release run gave SIGNOFF
-PASS with 31 checks, and the 4.0 hand-off was built and read back (run
-r47). Release 3.0 is the 2.0 block closed at 1.35168 GHz (739.8 ps) in the
-outline and pins of 1.3, with every sample rate scaled by 1.1 (runs r36,
-r38). Release 2.0 is a new layout of the 1.3 function whose registers and
-memories are clocked only on the edges where they load, at 75.7 mW against
-102.7 mW for 1.3. The earlier releases still build from the same tree:
+Eight releases are signed off. Release 4.1 is release 4.0 with three faults
+of its register file repaired (specification, section 18): a write raised
+after the ports are ready and before tick 0 is acknowledged at once instead
+of after tick 0, a register-file reset that meets a write in flight no
+longer raises `reg_ack` for the abandoned request, and `STATUS` reads 0
+through a core reset and the memory clear. It is laid out again with the
+4.0 outline, pins and bump sites. `make signoff-4.1`, run from a clean
+checkout of commit `@@C50` with an empty `build/`, gave SIGNOFF PASS with
+@@N50 checks passed, every own check, the spare check, the boundary cases
+and the register port faults passing (run @@R50): setup @@SETUP ps at SS,
+hold @@HOLD ps at FF, @@POWER mW at the workload. The release run gave
+SIGNOFF PASS and the 4.1 hand-off was built and read back (run @@R51).
+
+Releases 1.0 to 4.0 carry the three faults that 4.1 repairs, and their
+RTL, settings and sign-off stay as released, so that their layouts rebuild
+(interface, section 3, gives their behaviour). Release 4.0 is the 2.0 block
+in a smaller L, 46,962 um2 against 52,998 um2 (runs r46, r47). Release 3.0
+is the 2.0 block closed at 1.35168 GHz (739.8 ps) in the outline and pins
+of 1.3, with every sample rate scaled by 1.1 (runs r36, r38). Release 2.0 is
+a new layout of the 1.3 function whose registers and memories are clocked
+only on the edges where they load, at 75.7 mW against 102.7 mW for 1.3.
 `make signoff-3.0` from a clean checkout that holds 4.0 gave SIGNOFF PASS
 with the figures and drop of r36, and `make release-views` there found the
-views of 1.0 to 3.0, 54 files, equal to their hand-offs (run r48). Release 1.3 sets `CLIP` on
-a beat whose output narrowing saturated and reads `ID` as 0x5A43_0003,
-release 1.2 added spare cells and release 1.1 the status flags `CLIP` and
-`MISS`, each made on the layout of the release before.
+views of 1.0 to 3.0, 54 files, equal to their hand-offs (run r48). Release
+1.3 sets `CLIP` on a beat whose output narrowing saturated and reads `ID`
+as 0x5A43_0003, release 1.2 added spare cells and release 1.1 the status
+flags `CLIP` and `MISS`, each made on the layout of the release before.
 
 ## Releases
 
@@ -48,7 +54,8 @@ clocks (`b227154`), which no stage reads, and in release 4.0, where
 `flow/zconv/setup_4.tcl` gained comments only (`5cda095`), which the
 stages' content stamps count but which change no command (run r48 built
 the same layout from them). The README is
-updated after the release commit, so it names it.
+updated after the release commit, so it names it. Every release up to 4.0
+carries the three register port faults that 4.1 repairs.
 
 | Release | Commit | Layout from | Runs | Rebuild from a clean checkout |
 |---|---|---|---|---|
@@ -59,6 +66,7 @@ updated after the release commit, so it names it.
 | 2.0 | `ec92474` | `6fdd207` | r30, r31, r40 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
 | 3.0 | `814d000` | `bca17c9` | r36, r38 | `make signoff-3.0 THREADS=8`, then the release run and `make handoff-3.0` (section Release 3.0) |
 | 4.0 | `6ab9b89` | `8363865` | r46, r47, r48 | `make signoff-4.0 THREADS=8`, then the release run and `make handoff-4.0` (section Release 4.0) |
+| 4.1 | `@@C51` | `@@C50` | r49, r50, r51 | `make signoff-4.1 THREADS=8`, then the release run and `make handoff-4.1` (section Release 4.1) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
 judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
