@@ -1231,11 +1231,66 @@ the same synthesis, which gives 64,851 cells in both. The hand-off folder
 of release 4.0 is ``build/r4/handoff/``, written by ``make handoff-4.0``
 with the report of its release run.
 
-14 Open at release
+14 Release 4.1
+==============
+
+14.1 Register port
+------------------
+
+Release 4.1 is release 4.0 with three faults of the register file repaired
+(specification, section 18). The ports, the register map, ``ID``
+(0x5A43_0003), the sample latency and throughput, the constraints and the
+port budgets are those of 4.0. Software and the chip see three changes, the
+rules of the interface, sections 2.4 to 4:
+
+- A write of a core register or a flag clear is acknowledged within 10
+  ``cfg_clk`` edges in every state of the core, also after ``sin_ready``
+  rises and before tick 0, where 4.0 held it until tick 0. A host may
+  program the block before it starts the deframer and the framer.
+- ``reg_ack`` never rises while ``reg_req`` is low. A write abandoned at a
+  register-file reset gets no acknowledge, and ``reg_ack`` and
+  ``reg_rdata`` are low from the fourth ``cfg_clk`` edge after
+  ``cfg_rst_n`` falls. Each reset must be low for at least three edges of
+  its own clock.
+- ``STATUS`` reads 0 in every field through a core reset and the memory
+  clear.
+
+Software cannot tell 4.1 from 4.0 by ``ID``.
+
+14.2 Figures
+------------
+
+The layout is built again with the 4.0 outline, pin plan and bump sites, so
+the box, the notch, the pins and the supply of section 13 hold. The figures
+of release 4.1 are given below against those of 4.0.
+
+=====================================  ============  ============  ======
+Figure                                 4.0 (r47)     4.1 (r51)     Unit
+=====================================  ============  ============  ======
+die area                               46,962        46,962        um2
+utilization over the L core            65.7          65.4          %
+setup slack at SS                      +32.3         +22.2         ps
+hold slack at FF                       +7.7          +9.6          ps
+shift mode, setup at SS                +572.5        +564.0        ps
+clock skew, port skew                  24.9, 15.7    24.8, 12.8    ps
+static drop, VDD and VSS               1.18, 1.53    1.38, 1.59    %
+power at the workload                  75.887        74.423        mW
+cells after synthesis                  64,851        65,175
+placed cells                           73,662        72,839
+cell area                              12,019.0      11,936.0      um2
+routed wire                            392,400       385,700       um
+SLVT share                             13.9          11.9          %
+=====================================  ============  ============  ======
+
+Every view differs from 4.0, because the netlist and the layout are new.
+The hand-off folder of release 4.1 is ``build/r41/handoff/``, written by
+``make handoff-4.1`` with the report of its release run.
+
+15 Open at release
 ==================
 
-Nothing stands in the sign-off's pending list at release 4.0, nor stood at
-2.0 and 3.0. The items below are known and left as they are (design review,
+Nothing stands in the sign-off's pending list at release 4.1, nor stood at
+2.0, 3.0 and 4.0. The items below are known and left as they are (design review,
 section 5).
 
 =========================  ====================================================
@@ -1260,7 +1315,10 @@ Outline, 4.0               1.56:1 with a 39.5% notch, not the 1.6:1 and 35%
                            of section 2; the block moves by (20.304, 8.64) um
                            against the notch (section 13.1)
 Bump grid, 4.0             the drop assumes the chip's bumps on a 50 um grid
-                           from the block's corner (section 13.3)
+                           from the block's corner (section 13.3), also in 4.1
+Register port, 1.0 to 4.0  every release before 4.1 carries the three faults
+                           of section 14.1
+``ID``, 4.1                reads as in 1.3 to 4.0 (section 14.1)
 =========================  ====================================================
 
 At release 1.3 the drop left 1.3 mV of margin on VDD at ``u_taps_a``, and
