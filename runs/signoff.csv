@@ -55,6 +55,20 @@ zconv_4,setup_slack_ns,0.032321
 zconv_4,synth_cells,64851
 zconv_4,timed_endpoints,83911
 zconv_4,wire_length_um,392400
+zconv_41,bench_cycles_per_beat,5
+zconv_41,cell_area_um2,11936
+zconv_41,core_area_um2,45996.8
+zconv_41,die_area_um2,46962.5
+zconv_41,excepted_endpoints,292
+zconv_41,exceptions,21
+zconv_41,hold_slack_ns,0.009589
+zconv_41,max_delays_ns,0.8138
+zconv_41,period_ns,0.8138
+zconv_41,power_mw,74.4229
+zconv_41,setup_slack_ns,0.022186
+zconv_41,synth_cells,65175
+zconv_41,timed_endpoints,83906
+zconv_41,wire_length_um,385738
 zconv_eco1,bench_cycles_per_beat,5
 zconv_eco1,cell_area_um2,12323.2
 zconv_eco1,core_area_um2,51969.4
