@@ -46,3 +46,6 @@ r45-r4-scan-ends,c403f86,final,25.9,0,10.1,0,0,,4.0 with scan_ends_at_pins in th
 r46-r4-signoff,8363865,sign-off,32.3,0,7.7,0,0,12019.0,clean-checkout make signoff-4.0 with --record and no HOME: SIGNOFF PASS with 30 checks; 46962.5 um2; 75.887 mW; drop 1.18 and 1.53%; 65.7% of the L; SLVT 13.9%; every own check the spare check and the 4.0 boundary cases passing; CI passed beside it in 31 min
 r47-r4-release,8363865,release,32.3,0,7.7,0,0,12019.0,signoff --release on r46's layout: SIGNOFF PASS with 31 checks (record 16 of 16; mutants 30/30 and 20/20 by the locked bench alone); make handoff-4.0 read back; port timing against 2.0 and power by group
 r48-earlier-beside-4.0,816baaa,sign-off,11.3,0,9.4,0,0,11964.7,clean-checkout make signoff-3.0 with --record and no HOME in a tree that holds 4.0: SIGNOFF PASS with 30 checks and the figures and drop of r36; make release-views 54 of 54 views of 1.0 to 3.0 equal to their hand-off sums; make r4 gave the final DEF SPEF netlist and abstract of r46
+r49-r41-layout,85fbda0,sign-off,22.2,0,9.6,0,0,11936.0,4.1 layout in the working tree (make r41 THREADS=8): sign-off layout checks alone PASS (22 checks; goals erred only on the bench figure not run); 74.423 mW; own checks and spare check passing
+r50-r41-signoff,ac0334e,sign-off,22.2,0,9.6,0,0,11936.0,clean-checkout make signoff-4.1 with --record and no HOME: SIGNOFF PASS with 30 checks; final DEF SPEF netlist equal to r49; 46962.5 um2; 74.423 mW; drop 1.38 and 1.59%; 65.4% of the L; SLVT 11.9%; own checks spare check boundary cases and eight faults passing; CI passed beside it in 67 min
+r51-r41-release,ac0334e,release,22.2,0,9.6,0,0,11936.0,signoff --release on r50's layout: SIGNOFF PASS with 31 checks (record 16 of 16; mutants 30/30 and 20/20 and lines 99.8% branches 99.3% by the locked bench alone; RTL proof 858 of 16450 next states); make handoff-4.1 read back
