@@ -11,7 +11,7 @@ ASAP7 block at 1.2288 GHz in an L-shaped outline, with four
 outline is 270.896 x 173.36 um from release 4.0, and 291.2 x 182.0 um in
 releases 1.0 to 3.0, around the same notch.
 
-![Routed layout of release 4.1 in the box of releases 1.0 to 3.0, whose L is dashed, run @@R50](doc/zconv_41_routed.png)
+![Routed layout of release 4.1 in the box of releases 1.0 to 3.0, whose L is dashed, run r49, whose layout r50 rebuilt byte for byte](doc/zconv_41_routed.png)
 
 Eight releases are signed off. Release 4.1 is release 4.0 with three faults
 of its register file repaired (specification, section 18): a write raised
@@ -20,11 +20,11 @@ of after tick 0, a register-file reset that meets a write in flight no
 longer raises `reg_ack` for the abandoned request, and `STATUS` reads 0
 through a core reset and the memory clear. It is laid out again with the
 4.0 outline, pins and bump sites. `make signoff-4.1`, run from a clean
-checkout of commit `@@C50` with an empty `build/`, gave SIGNOFF PASS with
-@@N50 checks passed, every own check, the spare check, the boundary cases
-and the register port faults passing (run @@R50): setup @@SETUP ps at SS,
-hold @@HOLD ps at FF, @@POWER mW at the workload. The release run gave
-SIGNOFF PASS and the 4.1 hand-off was built and read back (run @@R51).
+checkout of commit `ac0334e` with an empty `build/`, gave SIGNOFF PASS with
+30 checks passed, every own check, the spare check, the boundary cases
+and the register port faults passing (run r50): setup +22.2 ps at SS,
+hold +9.6 ps at FF, 74.42 mW at the workload. The release run gave
+SIGNOFF PASS with 31 checks and the 4.1 hand-off was built and read back (run r51).
 
 Releases 1.0 to 4.0 carry the three faults that 4.1 repairs, and their
 RTL, settings and sign-off stay as released, so that their layouts rebuild
@@ -53,7 +53,9 @@ reads, although the stages' content stamps count the file, and in release
 clocks (`b227154`), which no stage reads, and in release 4.0, where
 `flow/zconv/setup_4.tcl` gained comments only (`5cda095`), which the
 stages' content stamps count but which change no command (run r48 built
-the same layout from them). The README is
+the same layout from them), and in release 4.1, where
+`runs/signoff.csv` gained the rows that run r50 recorded, which the
+release run then compared. The README is
 updated after the release commit, so it names it. Every release up to 4.0
 carries the three register port faults that 4.1 repairs.
 
@@ -66,7 +68,7 @@ carries the three register port faults that 4.1 repairs.
 | 2.0 | `ec92474` | `6fdd207` | r30, r31, r40 | `make signoff-2.0 THREADS=8`, then the release run and `make handoff` (section Release 2.0) |
 | 3.0 | `814d000` | `bca17c9` | r36, r38 | `make signoff-3.0 THREADS=8`, then the release run and `make handoff-3.0` (section Release 3.0) |
 | 4.0 | `6ab9b89` | `8363865` | r46, r47, r48 | `make signoff-4.0 THREADS=8`, then the release run and `make handoff-4.0` (section Release 4.0) |
-| 4.1 | `@@C51` | `@@C50` | r49, r50, r51 | `make signoff-4.1 THREADS=8`, then the release run and `make handoff-4.1` (section Release 4.1) |
+| 4.1 | `cbd5fb7` | `ac0334e` | r49, r50, r51 | `make signoff-4.1 THREADS=8`, then the release run and `make handoff-4.1` (section Release 4.1) |
 
 `make signoff`, `make signoff-eco1` and `make signoff-eco2` still build and
 judge the 1.0, 1.1 and 1.2 layouts alone. In r33 the clean checkout rebuilt
@@ -77,41 +79,90 @@ recorded for r14, r18 and r21. Their whole sign-offs were not run again.
 
 ## Targets and results
 
-The table gives each target of the requirements and of release 4.0 against
-the figure of release 4.0 and the run that produced it, with that of 2.0
-(r31) where it moved. The sign-off figures are those of the release run
-r47, on the layout that the clean-checkout sign-off r46 built from commit
-`8363865`, where the own checks ran. The figures of 1.0 to 3.0 are in the
-runs records r14 to r40. Runs are recorded in `runs/`.
+The table gives each target of the requirements and of release 4.1 against
+the figure of release 4.1 and the run that produced it, with that of 4.0
+(r47) where it moved. The sign-off figures are those of the release run
+r51, on the layout that the clean-checkout sign-off r50 built from commit
+`ac0334e`, where the own checks ran. The figures of 1.0 to 4.0 are in the
+runs records r14 to r48. Runs are recorded in `runs/`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Die area | at most 47,000 um2 (4.0 goal; 53,000 um2 in the limits) | 46,962 um2, 270.896 x 173.36 um with the notch of 1.3, 145.616 x 127.46 um (2.0: 52,998 um2) | r47, goal `die_area_um2` |
-| Utilization over the L | about 67% | 65.7% (2.0: 54.5%) | r46, `make floorplan-check` |
-| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met, TNS 0 | +32.3 ps, TNS 0 (2.0: +27.3 ps) | r47 |
-| Hold at FF, 8 ps uncertainty, both modes | met | +7.7 ps (2.0: +9.5 ps) | r47 |
-| Shift mode at 200 MHz | met | setup +572.5 ps, hold +7.7 ps | r47 |
-| Power at the workload | at most 76.4 mW (2.0 plus 1%) | 75.89 mW (2.0: 75.69 mW) | r47, goal `power_mw` |
-| Static IR drop | at most 2% per rail | 1.18% VDD, 1.53% VSS, on 20 bump sites against 26 (2.0: 1.06%, 1.17%) | r47 |
-| Throughput | at most 5.0 cycles per beat | 5.000 | r47, bench `workload` |
-| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r47 bench, gatesim |
-| Coverage | 90% of lines and branches | 100% lines, 99.5% branches by the locked bench alone | r47 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; five faults caught | r47 |
-| Equivalence with the 4.0 synthesis, RTL proof, structure, crossings | pass | pass; the RTL proof rests 949 of 16,451 register next states on 64 random runs | r47 |
-| Ports and pin order of 1.3 | unchanged | unchanged (frozen against the 1.3 pins); each pin moved with its edge, the tap link pins unmoved against the notch | r47, r46 `make lef-check` |
-| Spare cells | the 1.2 plan, every cell within 54 um of a cluster | 55 clusters, 1,375 cells; at most 31.0 um | r46, `make spare-check` |
-| Clock skew, port skew | within 5% of the period or 30 ps | 24.9 ps, 15.7 ps | r47 |
-| Hold and coefficient nets, routed | the budgets of the specification | all within budget, the closest +128.6 ps | r46, `make hold-net-report` |
-| Routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router violations, 0 DRC markers, LVS passes | r47 |
-| Cells | planned size 100,000, synthesis at most 1.5 times it | 64,851 synthesized, 73,662 placed | r47 |
-| SLVT share | at most 32% of cells | 13.9% (2.0: 11.9%) | r46, `make vt-mix` |
-| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r46, `make scan-shift` |
-| Abstract | the L, notch free, every port a pin, the notch and tap link pins of 1.3 | notch 145.616 x 127.46 um free on every layer, 312 pins on their edges, 50 tap link pins at their 1.3 places against the notch | r46, `make lef-check` |
+| Register port | the rules of the interface, sections 2.4 to 4 | the three runs of the register port bench pass, and each of the three faults of 4.0 planted back fails its run | r50, bench and `faults` |
+| Die area | at most 47,000 um2 (4.0 goal; 53,000 um2 in the limits) | 46,962 um2, 270.896 x 173.36 um with the notch of 1.3, 145.616 x 127.46 um | r51, goal `die_area_um2` |
+| Starting utilization | 53% (requirements) | not met by 4.0 and 4.1: the floorplan starts at 62.4% over the L (r43), the routed layout fills 65.4% (4.0: 65.7%); 67% within 5 points is the release's own target (section Release 4.0) | r50, `make floorplan-check` |
+| Core clock, setup at SS, 5% OCV, 24.5 ps uncertainty | 813.8 ps met, TNS 0 | +22.2 ps, TNS 0 (4.0: +32.3 ps) | r51 |
+| Hold at FF, 8 ps uncertainty, both modes | met | +9.6 ps (4.0: +7.7 ps) | r51 |
+| Shift mode at 200 MHz | met | setup +564.0 ps, hold +9.6 ps | r51 |
+| Power at the workload | at most 76.4 mW (2.0 plus 1%) | 74.42 mW (4.0: 75.89 mW) | r51, goal `power_mw` |
+| Static IR drop | at most 2% per rail | 1.38% VDD, 1.59% VSS, on 20 bump sites against 26 (4.0: 1.18%, 1.53%) | r51 |
+| Throughput | at most 5.0 cycles per beat | 5.000 | r51, bench `workload` |
+| Output bit-exact, latency constant | every beat | 16 of 16 items of the locked 1.3 bench, RTL and netlist | r51 bench, gatesim |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches by the locked bench alone, which never lowers `reg_req` before its acknowledge; 100% and 99.8% with the own benches (r50) | r51 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 by the locked bench alone; eight faults caught | r51 |
+| Equivalence with the 4.1 synthesis, RTL proof, structure, crossings | pass | pass; the RTL proof decided 15,500 of 16,450 register next states in r50 but 858 in r51, and rests the rest on 64 random runs | r50, r51 |
+| Ports and pin order of 1.3 | unchanged | unchanged (frozen against the 1.3 pins), the pin plan of 4.0 | r51, r50 `make lef-check` |
+| Spare cells | the 1.2 plan, every cell within 54 um of a cluster | 55 clusters, 1,375 cells; at most 33.6 um | r50, `make spare-check` |
+| Clock skew, port skew | within 5% of the period or 30 ps | 24.8 ps, 12.8 ps | r51 |
+| Hold and coefficient nets, routed | the budgets of the specification | all within budget, the closest +103.6 ps | r50, `make hold-net-report` |
+| Routing, DRC, LVS | clean, signals on M1 to M7, power on M8 and M9 | 0 router violations, 0 DRC markers, LVS passes | r51 |
+| Cells | planned size 100,000, synthesis at most 1.5 times it | 65,175 synthesized, 72,839 placed | r51 |
+| SLVT share | at most 32% of cells | 11.9% (4.0: 13.9%) | r50, `make vt-mix` |
+| Full scan | 24 chains within two flip-flops | 24 chains of 706 to 707 flops, cfg_clk chain of 193, 110 spare flops on no chain | r50, `make scan-shift` |
+| Abstract | the L, notch free, every port a pin, the notch and tap link pins of 1.3 | notch 145.616 x 127.46 um free on every layer, 312 pins on their edges, 50 tap link pins at their 1.3 places against the notch | r50, `make lef-check` |
 
 The macros have a typical Liberty view only, so the power, the drop and the
-slack of paths through them are estimates. The box of 4.0 is 1.56:1 with a
-notch of 39.5%, where the requirements give 1.6:1 and 35%; section Release
-4.0 says why.
+slack of paths through them are estimates. The box of 4.0 and 4.1 is 1.56:1
+with a notch of 39.5%, where the requirements give 1.6:1 and 35%, and it
+starts above the 53% utilization that they give; section Release 4.0 says
+why.
+
+## Release 4.1
+
+Release 4.1 is release 4.0 with three faults of its register file repaired.
+Its RTL is `rtl2/` with the register file of `rtl41/zconv_regs.v`, named by
+`design_41.json`, so 2.0 to 4.0 still build from `rtl2/` unchanged. The
+interface, sections 2.4 to 4, gives the rules that it keeps: every core
+register write or flag clear is acknowledged within 10 `cfg_clk` edges in
+every state of the core, also before tick 0; `reg_ack` never rises while
+`reg_req` is low; and `STATUS` reads 0 through a core reset and the memory
+clear. The specification, section 18, gives the change, and the
+integration notes, section 14, what it means for the chip. `ID` still
+reads 0x5A43_0003.
+
+The bench of `tests/zconv_regs_tb.sv` has one run for each fault
+(`write_before_start`, `withdrawn_write`, `status_core_reset`), and each
+fault planted back in `rtl41/` (`tests/cases/regs41_*.patch`) fails its
+run. `signoff/zconv_41.toml` includes the locked limits and
+`signoff/zconv_41_verify.toml`, which holds the three faults, the faults of
+2.0 and 3.0 (two of them planted in `rtl41/`), and the restart, register
+write and register port benches. It holds the ports and pin order to the
+1.3 pins and keeps the goals of 4.0. The layout is built anew with the 4.0
+settings, pin plan and bump sites in `build/r41`; no ECO was made.
+
+To rebuild and hand off release 4.1, run `make signoff-4.1 THREADS=8
+SIGNOFF_FLAGS=--record`, then the release run
+`signoff run signoff/zconv_41.toml --release -j 8 --out build/signoff_41_release`,
+`make handoff-4.1 THREADS=8` and `make doc-picture-4.1`.
+
+Closed: the three faults in the RTL, their runs and planted faults, the
+interface with the acknowledge edges of every state, the frame from which a
+write before tick 0 is in use and how `UPDATES` counts it, the reads of
+`STATUS` in a core reset, the edge from which `reg_ack` is low in a
+register-file reset and the shortest resets, the 4.1 layout and its
+clean-checkout sign-off (run r50), the release run and the hand-off read
+back (run r51).
+
+Open: nothing stands in `signoff/pending`. `ID` reads 0x5A43_0003 as in 1.3
+to 4.0, so software cannot tell 4.1 by its registers (design review, RF-3).
+The new layout has +22.2 ps of setup at SS against +32.3 ps in 4.0, on a
+lane multiplier path, and the cause of the move was not traced. The bench
+checks the acknowledge edges with `cfg_clk` at 10 ns only, and its
+`withdrawn_write` run fails at 9.5 ns on its own fixed delays. The 4.0
+flow is no longer run in CI, where the 4.1 flow, which shares every script
+and setting with it, stands in. In the release run the sign-off's RTL proof decided 858 of
+16,450 register next states, against 15,500 in r50 on the same netlist,
+and rested the rest on random runs; the cause was not traced.
 
 ## Release 4.0
 
@@ -123,7 +174,12 @@ northeast corner, and the west arm is 20.304 um narrower and the lower leg
 52,998 um2, which saves 48,287 um2 over the chip's eight copies. The box
 is 1.56:1 and the notch 39.5% of it, where the requirements give 1.6:1 and
 35%; 4.0 departs from both because a smaller 1.6:1 box would shrink the
-generator's room. `signoff/zconv_4.toml` includes the locked limits, holds
+generator's room. It also departs from the starting utilization of 53% that
+the requirements give: its floorplan starts at 62.4% over the L (run r43)
+and the routed layout fills 65.7% (run r46). The 4.0 floorplan check holds
+it to the release's own target of 67% within 5 points. The area was the
+aim of the release, so the headroom that 53% leaves for later changes in
+the crowded inside corner went into the smaller box. `signoff/zconv_4.toml` includes the locked limits, holds
 the ports and pin order to the 1.3 pins, names 4.0's own bump sites
 (`signoff/zconv_4_power.toml`), and sets goals of 47,000 um2 on the die
 area and 76.4 mW on the power. It takes the faults and benches of 2.0 and
@@ -155,8 +211,10 @@ read-back bad cases on the release's own clocks (run r42), and the cause of
 the `scan_in[23]` change (integration notes, section 12.7), with each
 chain's ends taken nearest its pins in 4.0.
 
-Open: nothing stands in `signoff/pending`. The hold margin is +7.7 ps at
-FF, on the scan input of chain 18. Of the three area levers of the
+Open: nothing stands in `signoff/pending`. Release 4.0 carries the three
+register port faults that 4.1 repairs. It departs from the requirements'
+box of 1.6:1, notch of 35% and starting utilization of 53%. The hold margin
+is +7.7 ps at FF, on the scan input of chain 18. Of the three area levers of the
 specification, section 17.1, only the scan order was used. The bump sites
 assume the chip's bump grid from the block's corner, which moves with the
 notch held (integration notes, section 13.3). The estimate of region
@@ -197,7 +255,8 @@ branch (952 hold buffers on scan inputs against 2,631), and the four
 survivors of the second 2.0 draw each have a test or a proof (design
 review, section 9, PG-6).
 
-Open: nothing stands in `signoff/pending`. The margins are thin: setup
+Open: nothing stands in `signoff/pending`. Release 3.0 carries the three
+register port faults that 4.1 repairs. The margins are thin: setup
 +11.3 ps at SS and hold +9.4 ps at FF. The scan wiring grew from 30,588 to
 47,788 um with the chains ordered by branch. The proof of mutant 90 is by a
 property-directed prover from a start of zeros, since the equivalence tool
@@ -241,7 +300,8 @@ every clock it times is propagated, and the 1.3 figures it gave on ideal
 clocks are corrected (run r32), and `make signoff-eco3` passed from a clean
 checkout that holds 2.0 (run r33).
 
-Open: nothing stands in `signoff/pending`. The equivalence tool could not
+Open: nothing stands in `signoff/pending`. Release 2.0 carries the three
+register port faults that 4.1 repairs. The equivalence tool could not
 prove 2.0 against 1.3 with the gates read as enables, so the locked bench
 carries the function. The sign-off's proof of the netlist against the 2.0
 RTL rests 965 of 50,281 compare points on random simulation (971 for 1.3),
@@ -291,7 +351,8 @@ drivers without a load by class and fails on any other, the 1.2 setup loss
 is traced (run r22) with a margin that the 1.3 stage keeps, and the 1.2
 record no longer names a folder outside the repository.
 
-Open: nothing stands in `signoff/pending`. The 1.1 full-scale compare and
+Open: nothing stands in `signoff/pending`. Release 1.3 carries the three
+register port faults that 4.1 repairs. The 1.1 full-scale compare and
 the gates that the change cut stay in the layout and switch without a load,
 chains 2 and 22 are one flip-flop longer than the longest chain of 1.2, and
 in run r25 the check of the earlier releases' views first failed on 1.2
@@ -333,7 +394,8 @@ ECO stage and its sign-off with the frozen check, the spare check, the scan
 and floorplan checks that count spare flip-flops apart, the three bench
 corrections of the 1.1 review, and the hand-off of 1.2.
 
-Open: nothing stands in `signoff/pending`. The set-priority assertions run
+Open: nothing stands in `signoff/pending`. Release 1.2 carries the three
+register port faults that 4.1 repairs. The set-priority assertions run
 in RTL runs only, so the mutant runs do not see them, and the spare check
 measures reach to a cluster's centre along x and y, without detours (design
 review, section 5). Setup at SS is 1.4 ps lower than in 1.1. The thin
@@ -365,7 +427,8 @@ and the hand-off with the corrections of the 1.0 review: shift-mode Liberty
 views at SS and FF, constraints that each corner reads alone, and an
 abstract check that fails on a missing pin.
 
-Open at its release: nothing in `signoff/pending`. The bench could not
+Open at its release: nothing in `signoff/pending`. Release 1.1 carries the
+three register port faults that 4.1 repairs. The bench could not
 show from the ports that a set wins over a clear in the same cycle, and an
 empty slot during an output hold was counted by the RTL but pinned by no
 test. Release 1.2 closes both.
@@ -379,7 +442,8 @@ with the ECO stage and the hand-off views; every sign-off check; the
 project's own checks (floorplan, scan shift, four-state reset, Vt mix, clock
 report, hold-net report, abstract), each seen to fail on its bad case.
 
-Open at its release: nothing in `signoff/pending`. The clock gates lead
+Open at its release: nothing in `signoff/pending`. Release 1.0 carries the
+three register port faults that 4.1 repairs, on the fields it has. The clock gates lead
 their registers by 106 to 170 ps, more than the 40 to 70 ps that the
 hold-net budgets assume, and the hold slack at FF is 9.3 ps. The review of
 1.0 found three hand-off faults that release 1.1 corrects: the Liberty
@@ -408,10 +472,13 @@ at its clock, the 3.0 flow through placement with the same proofs, the
 repair clock check on a placement with ideal clocks and the hold buffer
 report's bad case, the register write bench on its planted mutant and the
 proofs of the three survivors of the second 2.0 draw that change no output.
-Last come the lock and design checks of 4.0, its flow through placement
-with the same proofs, its floorplan check and the bad cases of its boundary
-checks. `.ci/run` calls it, and it passed on a clean checkout of `bae8a95` with no HOME in 31
-minutes, beside run r48 (on `8363865` in 31 minutes, beside run r46).
+Then the lock and design checks of 4.0. Last come the lock, design and
+bench checks of 4.1, its register port bench and every fault of its
+configuration, its flow through placement with the same proofs, its
+floorplan check and the bad cases of the boundary checks, which 4.1 shares
+with 4.0, so the 4.0 flow itself is no longer run in CI. `.ci/run` calls
+it, and it passed on a clean checkout of `ac0334e` with no HOME in 67
+minutes, beside runs r50 and r51 (4.0 alone took 31 minutes).
 
 | Command | Result |
 |---|---|
@@ -455,6 +522,9 @@ minutes, beside run r48 (on `8363865` in 31 minutes, beside run r46).
 | `make ci-4.0-flow`, `make r4-cases` | the 4.0 flow through placement with equivalence and the early sign-off; the bad cases of the 4.0 boundary: `lef-notch-case`, `lef-tap-case`, `floorplan-pins-case`, `frozen-pins-case`, `floorplan-check-case-4.0`, each of which must fail its check |
 | `make pins-4.0`, `make power-sources-4.0` | the 4.0 pin plan, the 1.3 pins moved with their edges (`flow/lib/pins_move.py`); the 4.0 bump sites (`signoff/zconv_4_power.toml`) |
 | `make handoff-4.0`, `make liberty-ports-4.0`, `make doc-picture-4.0` | the 4.0 hand-off with the release run's report, read back; port timing of the 4.0 views against 2.0's; the pictures of the 4.0 layout, placed and routed in the box of 1.0 to 3.0 |
+| `make r41`, `make r41-views`, `make r41-checks`, `make signoff-4.1 THREADS=8` | release 4.1: `rtl2/` with the register file of `rtl41/` and the 4.0 settings through every stage in `build/r41/`; its views; its own checks, spare check, boundary cases and faults; the full sign-off with `--record`, then the own checks |
+| `make regs-bench-4.1`, `make gate-bench-4.1`, `make mutant-bench-4.1`, `make fault-cases-4.1` | the register port, restart and register write benches alone on the 4.1 RTL; each fault of `signoff/zconv_41_verify.toml` planted in a copy, which must fail its run |
+| `make ci-4.1-flow`, `make r41-cases`, `make handoff-4.1`, `make doc-picture-4.1` | the 4.1 flow through placement with equivalence and the early sign-off; the boundary cases on the 4.1 netlist and placement; the 4.1 hand-off with the release run's report, read back; the picture of the 4.1 layout in the box of 1.0 to 3.0 |
 | `make area-report LAYOUT=...`, `make area-report-case` | cell area by group, density and routing use by region of a routed layout, and region densities for a smaller box (run r41); the bad case must fail |
 | `make power-groups POWER_DIR=...`, `make enable-census CENSUS_POWER=...` | a sign-off run's power by cell group, macro and unit; the load share of every register group and macro clock in the workload run, with its flops, clock-pin power and the gated prediction (run r27); each has a `-case` target that must fail |
 
@@ -472,6 +542,7 @@ be a link to a cache folder.
 | `rtl/` | RTL of release 1.0, one module per file, and the macros' simulation models |
 | `rtl2/`, `design_2.json` | RTL of release 2.0, whole files, and its design file |
 | `design_3.json` | design file of release 3.0, the 2.0 RTL at 739.8 ps; release 4.0 uses `design_2.json` |
+| `rtl41/`, `design_41.json` | the register file of release 4.1, and its design file, which names it with the rest of `rtl2/` |
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `eco/` | release 1.1 patches of the RTL, model and bench, the release 1.2 bench patches in `eco/eco2/`, the release 1.3 RTL, model and bench patches in `eco/eco3/`, and each patched design's design file |
 | `constraints/` | SDC by mode |
@@ -483,4 +554,5 @@ be a link to a cache folder.
 | `tests/cases/` | bad inputs of the own checks, and the bench's bad designs and faults |
 | `tests/zconv_gate_tb.sv` | the restart bench of release 2.0 |
 | `tests/zconv_mutant_tb.sv`, `tests/zconv_hold_context.v` | the register write bench of release 3.0, and the proof context of the hold decision |
+| `tests/zconv_regs_tb.sv` | the register port bench of release 4.1 |
 | `tests/fixtures/` | the hand-off sums of the earlier releases' views, and a small abstract of the 4.0 corner for the abstract check's cases |
