@@ -477,8 +477,10 @@ bench checks of 4.1, its register port bench and every fault of its
 configuration, its flow through placement with the same proofs, its
 floorplan check and the bad cases of the boundary checks, which 4.1 shares
 with 4.0, so the 4.0 flow itself is no longer run in CI. `.ci/run` calls
-it, and it passed on a clean checkout of `ac0334e` with no HOME in 67
-minutes, beside runs r50 and r51 (4.0 alone took 31 minutes).
+it, and it passed on a clean checkout of `b861554` with no HOME in 60
+minutes with nothing beside it, and on `ac0334e` in 67 minutes beside
+runs r50 and r51. The 4.1 benches, faults and flow added about 29
+minutes to the 31 of 4.0.
 
 | Command | Result |
 |---|---|
