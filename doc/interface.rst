@@ -214,9 +214,9 @@ While the core is in reset or clearing memory, every field of ``STATUS``
 reads 0 for a read acknowledged from the fifth rising ``cfg_clk`` edge after
 ``rst_n`` falls until the first status refresh after the clear. ``RUN`` stays
 0 until the settings resend has ended. If ``cfg_clk`` is stopped when
-``rst_n`` falls, a read acknowledged before the seventh rising ``cfg_clk``
-edge after ``cfg_clk`` starts again can return the fields from before the
-stop.
+``rst_n`` falls, or stops before the second rising ``cfg_clk`` edge after
+it, a read acknowledged before the seventh rising ``cfg_clk`` edge after
+``cfg_clk`` starts again can return the fields from before the stop.
 
 ``CLIP`` and ``MISS`` are sticky flags kept in the core. ``CLIP`` is set by
 every beat loaded into the output register in which the output narrowing

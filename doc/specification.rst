@@ -1521,7 +1521,7 @@ Write crossing, core side  a request is taken whenever the core is up and the re
 Host handshake             a request lowered before its acknowledge returns the handshake to idle,
                            so ``reg_ack`` answers only a raised request
 Status copy                held at 0 while the register file sees the core in reset or clearing
-                           memory, so a word sent before the reset is never shown after it
+                           memory, so ``STATUS`` reads 0 through a core reset and the clear
 =========================  =======================================================================
 
 The write crossing's core side still raises its acknowledge for a request
